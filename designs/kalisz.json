@@ -1,0 +1,21 @@
+{
+  "top": "kalisz",
+  "files": ["rtl/kalisz_pkg.sv", "rtl/sram_*.sv", "rtl/regfile_64x64.sv", "rtl/sync_*.sv",
+            "rtl/quad_*.sv", "rtl/quadrant.sv", "rtl/l1_*.sv", "rtl/l1_cache.sv",
+            "rtl/top_*.sv", "rtl/kalisz.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+             {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {"top": "kalisz_tb", "files": ["tb/kalisz_model.sv", "tb/kalisz_tb.sv"], "inc": [], "data": [],
+            "seconds": 40, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "tb/kalisz_model.sv",
+  "macros": ["fakeram7_64x28", "fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/kalisz/config.mk", "sdc": ["constraints/kalisz_func.sdc"]},
+  "goal": {"figure": "bench_return_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,20 @@
+{
+  "top": "quadrant",
+  "files": ["rtl/kalisz_pkg.sv", "rtl/sram_64x28.sv", "rtl/quad_*.sv", "rtl/quadrant.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "kalisz_tb", "instance": "dut.u_quad0",
+            "files": ["rtl/sram_256x128.sv", "rtl/regfile_64x64.sv", "rtl/sync_*.sv",
+                      "rtl/l1_*.sv", "rtl/l1_cache.sv", "rtl/top_*.sv", "rtl/kalisz.sv",
+                      "tb/kalisz_model.sv", "tb/kalisz_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "tb/kalisz_model.sv",
+  "macros": ["fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/quadrant/config.mk", "sdc": ["constraints/quadrant_func.sdc"]},
+  "goal": {"figure": "bench_return_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,418 @@
+======================================================
+Kalisz-L1 interface: ports, registers and ordering
+======================================================
+
+1 Overview
+==========
+
+Kalisz-L1 takes decoded memory operations from the front end of one GPU
+compute unit, issues them from four scheduler quadrants of 16 warps, and
+serves loads from a 32 KB, 4-way L1 data cache that returns one 1024-bit
+line per cycle. Misses and write-through stores go to L2 over a request
+channel, and lines come back over a 256-bit fill channel. A throttle keeps
+warps with low locality scores from issuing loads. Configuration is APB on
+its own clock.
+
+Every signal is active high unless its name ends in ``_n``. Every transfer
+on the core clock happens at a rising edge of ``clk``. A warp is named
+block-wide by a 6-bit number, quadrant in bits 5:4 and the quadrant's own
+warp in bits 3:0.
+
+2 Top-level ports
+=================
+
+2.1 Clocks and resets
+---------------------
+
+The block has two clocks, asynchronous to each other, as listed below.
+
+========== ====== ========================================================
+Port       Dir    Function
+========== ====== ========================================================
+clk        in     Core clock, 1.25 ns (800 MHz) in function mode
+rst_n      in     Core reset, active low, asynchronous assertion
+pclk       in     APB clock, 10 ns
+presetn    in     APB reset, active low, asynchronous assertion
+========== ====== ========================================================
+
+2.2 Dispatch
+------------
+
+There is one dispatch port for each quadrant N (0 to 3). An operation
+transfers to warp ``dispN_warp`` of quadrant N at a rising edge where
+``dispN_valid`` and ``dispN_ready[dispN_warp]`` are both high. Each
+ready bit comes from a register and tells whether that warp's buffer has a
+free place at the next edge. A warp number at or above WARPS never transfers.
+
+=================== ====== ====================================================
+Port                Dir    Function
+=================== ====== ====================================================
+dispN_valid         in     An operation is offered
+dispN_warp[3:0]     in     Warp within the quadrant
+dispN_op[55:0]      in     Decoded operation (Table 1)
+dispN_ready[15:0]   out    One ready bit for each warp of the quadrant
+=================== ====== ====================================================
+
+The decoded operation has the fields below. Bits 6:0 (the byte offset in
+the line) and bits 55:51 are carried for the front end's own use and are
+ignored, since the whole line returns.
+
+=========== ===============================================================
+Bits        Field
+=========== ===============================================================
+43:0        Byte address; the line address is bits 43:7
+49:44       Register: destination of a load, source of a store
+50          1 for a store, 0 for a load
+55:51       Ignored
+=========== ===============================================================
+
+2.3 Line return
+---------------
+
+A load's line leaves on the return port with the warp and register that
+the load named. There is no ready signal, because the load writeback always
+accepts. Bank b of the line (bytes 32b to 32b+31) is
+``ret_data[256b+255:256b]``.
+
+=================== ====== ====================================================
+Port                Dir    Function
+=================== ====== ====================================================
+ret_valid           out    A line is returned in this cycle
+ret_warp[5:0]       out    Block-wide warp of the load
+ret_reg[5:0]        out    Destination register of the load
+ret_data[1023:0]    out    The 128-byte line
+=================== ====== ====================================================
+
+2.4 L2 request and fill
+-----------------------
+
+Requests transfer when ``l2req_valid`` and ``l2req_ready`` are both high.
+A read (``l2req_kind`` 0) names its miss entry in ``l2req_id`` bits 2:0,
+with bits 11:3 zero. A store (``l2req_kind`` 1) names its warp in bits 11:6
+and its source register in bits 5:0. A store carries no data here. The
+compute unit reads the store's source register at the store's handshake
+and sends the data to L2 on its own store data path, matched by
+``l2req_id``. The source register stays reserved in the quadrant's
+scoreboard until that handshake.
+
+A fill is four beats of 256 bits, beat 0 (bytes 0 to 31) first, each
+transferred when ``l2fill_valid`` and ``l2fill_ready`` are both high, all
+with the read's ``l2fill_id``. The four beats of one fill are not
+interleaved with another fill's beats, but may have gaps between them.
+Fills of different reads may return in any order. A beat whose id names no
+live miss entry is accepted and dropped.
+
+=================== ====== ====================================================
+Port                Dir    Function
+=================== ====== ====================================================
+l2req_valid         out    A request is offered
+l2req_ready         in     L2 accepts the request
+l2req_kind          out    0 read, 1 write-through store
+l2req_id[11:0]      out    Miss entry of a read; warp and register of a store
+l2req_line[36:0]    out    Line address
+l2fill_valid        in     A fill beat is offered
+l2fill_ready        out    The L1 accepts the beat
+l2fill_id[11:0]     in     Miss entry that the fill answers
+l2fill_data[255:0]  in     One beat of the line
+=================== ====== ====================================================
+
+L2 must obey these rules:
+
+- A read of a line accepted after a store to that line returns data that
+  includes the store.
+- The request and fill channels share the core reset. No fill for a read
+  accepted before a core reset is offered after it.
+
+2.5 APB
+-------
+
+The APB port follows AMBA APB (version 2.0 with ``PREADY`` and ``PSLVERR``)
+on ``pclk``. Byte address bits 11:8 select a 64-word window and bits 7:2 the
+word. Bits 1:0 are ignored, and every access is 32 bits wide.
+
+=================== ====== ====================================================
+Port                Dir    Function
+=================== ====== ====================================================
+apb_psel            in     Select
+apb_penable         in     Access phase
+apb_pwrite          in     1 for a write
+apb_paddr[11:0]     in     Byte address
+apb_pwdata[31:0]    in     Write data
+apb_prdata[31:0]    out    Read data, valid while apb_pready is high
+apb_pready          out    Transfer ends
+apb_pslverr         out    Transfer failed with no effect
+=================== ====== ====================================================
+
+The windows are as follows. An access above 0x5FF ends with PSLVERR and no
+effect.
+
+=============== =================================
+Byte address    Window
+=============== =================================
+0x000 - 0x0FF   Top (throttle and decay)
+0x100 - 0x1FF   Quadrant 0
+0x200 - 0x2FF   Quadrant 1
+0x300 - 0x3FF   Quadrant 2
+0x400 - 0x4FF   Quadrant 3
+0x500 - 0x5FF   L1 partition
+=============== =================================
+
+2.6 Scan
+--------
+
+The scan ports below are used in scan shift mode only. In function mode
+``scan_en`` and ``scan_mode`` are held at 0.
+
+=================== ====== ====================================================
+Port                Dir    Function
+=================== ====== ====================================================
+scan_en             in     Shift enable
+scan_mode           in     Test mode: bypasses the reset synchronizers
+scan_in[24:0]       in     Chain inputs
+scan_out[24:0]      out    Chain outputs
+=================== ====== ====================================================
+
+Chains 0 to 15 are quadrant n's chains 4n to 4n+3, chains 16 to 21 the L1's,
+chains 22 and 23 the top's core-clock registers, and chain 24 the APB-side
+registers on ``pclk``.
+
+3 Operation
+===========
+
+3.1 Issue
+---------
+
+Each warp holds at most two operations and issues them in order. In a cycle
+in which the top has granted the quadrant an issue slot, the quadrant
+issues the operation at the head of the oldest eligible warp. Age is the
+order in which operations reached the head of their warp's buffer. A head
+operation is eligible when all of these hold:
+
+- the warp's scoreboard has a free entry (four per warp);
+- its register is not reserved in the warp's scoreboard, by a load's
+  destination or a store's source;
+- for a load, the warp is not throttled (Section 3.4).
+
+An issued load reserves its destination register until its line returns.
+An issued store reserves its source register until its L2 request is
+accepted. A register reserved in one cycle is seen by the select in the
+next.
+
+The top grants at most one issue slot per cycle, round robin among the
+quadrants that want one, and only while it holds a credit for the L1's
+input queue. Two quadrants therefore never issue in the same cycle. A slot
+that its quadrant leaves unused returns its credit.
+
+3.2 Loads and stores in the L1
+------------------------------
+
+Requests are served in the order in which they were issued. A load that
+hits returns its line five edges after its issue edge, whatever the other
+quadrants do, and leaves the block in the following cycle. A load that
+misses allocates a miss entry, or joins the live entry of its line, and
+queues an L2 read. Every load miss probes its warp's victim tags. When the
+four fill beats have arrived, the line is installed in the way that the
+set's replacement state chooses, every load waiting on it returns in the
+order in which it joined, and the evicted line's tag is sent to the victim
+tags of its owner warp.
+
+A store writes through to L2 and invalidates the line if it is present. A
+store to a line with a live miss entry marks that entry stale. The stale
+fill returns its data to the loads that joined before the store and is not
+installed. A load after the store allocates a new entry.
+
+Where two requests meet on one line or resource, the outcome is as below.
+
+=============================================== ==========================================================
+Case                                            Outcome
+=============================================== ==========================================================
+Store then load, one line, one warp             The load returns data that includes the store
+Load then store, one line, one warp             The load returns data from before the store
+Load and store to one line from two warps       Served in issue order, as above
+Fill install and a request to the same set      The request sees the installed line (or its absence)
+                                                exactly as if it came after the install
+Two quadrants in one cycle                      Cannot occur; the slot grant serializes them
+Loads to one line while it misses               Join one entry, up to four loads; a fifth waits
+Probe and insert on one victim-tag macro        The probe goes first; the insert waits, or is dropped
+                                                and counted when two already wait
+Hit and decay of one warp in one cycle          One hit message carries the combined score
+=============================================== ==========================================================
+
+3.3 Locality scores
+-------------------
+
+Each warp has a 10-bit score, which starts at 0. Every load miss probes the
+warp's victim tags. A probe hit adds the quadrant's score increment,
+saturating at 1023. When decay is enabled, the top visits one warp of the
+block per decay tick, quadrants in turn, and subtracts the quadrant's decay
+amount, floored at 0. When a hit and a decay meet on one warp in one
+cycle, the decay is applied first.
+
+3.4 Throttle
+------------
+
+The bucket of a warp is bits 9:6 of its score. The top keeps a copy of all
+scores and the sum of the scores in each bucket. The cutoff is the lowest
+bucket b for which the sum over buckets b to 15 is at most the programmed
+capacity, but never above the highest bucket with a nonzero sum. A warp
+whose bucket is below the cutoff is throttled and may not issue loads. The
+warp's stores are not throttled.
+
+A probe hit changes the throttle mask that the select uses exactly six
+cycles after the probe reaches the quadrant, so the comparison of a
+warp's bucket with the cutoff always uses both from the same scores.
+
+4 Registers
+===========
+
+Registers are 32 bits wide. Unused bits and words read 0, and writes to them
+are ignored. Counters saturate and are cleared by writing any value.
+
+4.1 Top (0x000)
+---------------
+
+=========== ============ ======== ======= ==========================================
+Word        Name         Access   Reset   Function
+=========== ============ ======== ======= ==========================================
+0           CAPACITY     RW       0xFFFF  Bits 15:0: score capacity of the throttle
+1           DECAY_PERIOD RW       0       Bits 15:0: cycles between decay ticks;
+                                          0 disables decay
+2           CUTOFF       RO       0       Bits 3:0: current cutoff bucket
+16 - 31     BUCKET_SUM   RO       0       Bits 15:0: sum of scores in bucket (word-16)
+=========== ============ ======== ======= ==========================================
+
+4.2 Quadrant (0x100 times n+1)
+------------------------------
+
+=========== ============ ======== ======= ==========================================
+Word        Name         Access   Reset   Function
+=========== ============ ======== ======= ==========================================
+0           SCORE_INC    RW       16      Bits 9:0: added to a score on a probe hit
+1           DECAY_AMOUNT RW       1       Bits 9:0: taken from a score on a decay
+2           VTA_DROPS    RC       0       Bits 15:0: victim-tag inserts dropped
+3           THROTTLED    RO       0       Bit w: warp w is throttled
+16 - 31     SCORE        RO       0       Bits 9:0: score of warp (word-16)
+32 - 63     (final)      -        -       Kept for the final revision
+=========== ============ ======== ======= ==========================================
+
+4.3 L1 partition (0x500)
+------------------------
+
+=========== ============ ======== ======= ==========================================
+Word        Name         Access   Reset   Function
+=========== ============ ======== ======= ==========================================
+0           LOAD_HITS    RC       0       Loads that hit
+1           LOAD_MISSES  RC       0       Loads that missed, merged ones included
+2           STORES       RC       0       Stores accepted
+3           FILLS        RC       0       Lines installed
+4           EVICTIONS    RC       0       Valid lines evicted and sent to victim tags
+5           FILL_DROPS   RC       0       Fill beats dropped for want of a live entry
+=========== ============ ======== ======= ==========================================
+
+5 Resets
+========
+
+5.1 Core reset
+--------------
+
+``rst_n`` asserts asynchronously and is released on ``clk`` through a
+synchronizer. It must stay low for at least 30 ns, with both clocks
+running. That covers three ``pclk`` periods, so that the APB side sees it,
+and the deepest core pipeline, so that every core register is cleared.
+
+From the instant ``rst_n`` falls, no port accepts or offers a transfer:
+every ``dispN_ready`` bit, ``l2fill_ready``, ``ret_valid`` and
+``l2req_valid`` are low. ``l2req_valid`` may fall without ``l2req_ready``.
+After release, the partitions write every victim-tag, tag and owner word
+invalid, which takes 64 cycles. The ports open together once every
+partition has finished, within 80 ``clk`` cycles of the release. All
+scores, registers, miss entries and queues start empty, and any line
+cached before the reset is gone.
+
+An APB transfer during a core reset ends with PSLVERR and no effect. A
+transfer that starts within three ``pclk`` periods of either edge of the
+core reset may end either way, but never with a partial effect.
+
+5.2 APB reset
+-------------
+
+``presetn`` asserts asynchronously and is released on ``pclk`` through a
+synchronizer. It must stay low for at least 30 ns, which is three ``pclk``
+periods and covers the core side's handshake. During an APB reset the
+bridge starts no core-side access, and a transfer in progress is
+abandoned. After it, the first transfer waits until the core side has
+dropped its acknowledge. An APB reset alone changes no register and no
+core-side state.
+
+6 Partition ports
+=================
+
+The tables below give the ports of the hardened partitions, for
+integration. Every partition port is driven by a register or lands on a
+register, and ``rst_n`` of a partition is a registered copy of the core
+reset, timed as data.
+
+6.1 Quadrant
+------------
+
+=========================== ====== =============================================
+Port                        Dir    Function
+=========================== ====== =============================================
+disp_valid, disp_warp,      in     Dispatch, as at the top
+disp_op
+disp_ready[15:0]            out    Ready bit for each warp
+iss_want                    out    The quadrant has an eligible operation
+iss_grant                   in     An issue slot, granted two edges before the
+                                   issue edge
+iss_valid                   out    An operation issued, only in a granted slot
+iss_store, iss_warp[3:0],   out    The issued operation
+iss_reg[5:0],
+iss_line[36:0]
+cpl_load_valid,             in     A load's line returned; releases the
+cpl_load_warp[3:0],                destination register
+cpl_load_reg[5:0]
+cpl_store_valid,            in     A store's L2 request was accepted; releases
+cpl_store_warp[3:0],               the source register
+cpl_store_reg[5:0]
+vta_probe_valid,            in     Victim-tag probe of line bits 28:0
+vta_probe_warp[3:0],
+vta_probe_line[28:0]
+vta_ins_valid,              in     Victim-tag insert of an evicted line
+vta_ins_warp[3:0],
+vta_ins_line[28:0]
+score_hit_valid,            out    New score of a warp after a probe hit
+score_hit_warp[3:0],
+score_hit_value[9:0]
+score_decay_valid,          out    New score of a warp after a decay
+score_decay_warp[3:0],
+score_decay_value[9:0]
+decay_tick                  in     Decay the next warp in turn
+cutoff[3:0]                 in     Cutoff bucket from the throttle
+cfg_valid, cfg_write,       in     Register access, one cycle
+cfg_addr[5:0],
+cfg_wdata[31:0]
+cfg_rvalid, cfg_rdata[31:0] out    Access done, one edge after cfg_valid is
+                                   captured; read data
+cfg_ready                   out    Post-reset sweep finished
+scan_en, scan_in[3:0]       in     Scan
+scan_out[3:0]               out    Scan
+=========================== ====== =============================================
+
+6.2 L1 partition
+----------------
+
+=========================== ====== =============================================
+Port                        Dir    Function
+=========================== ====== =============================================
+req_valid, req_store,       in     A request from the top's request register
+req_warp[5:0], req_reg[5:0],
+req_line[36:0]
+req_credit                  out    One input-queue entry freed (8 credits)
+ret_*                       out    Line return, as at the top
+cpl_load_*, cpl_store_*     out    Completions with block-wide warps
+vta_probe_*, vta_ins_*      out    Probes and inserts with block-wide warps
+l2req_*, l2fill_*           both   As at the top
+cfg_*                       both   As for the quadrant
+scan_en, scan_in[5:0]       in     Scan
+scan_out[5:0]               out    Scan
+=========================== ====== =============================================

@@ -1,0 +1,22 @@
+// =============================================================================
+// sram_64x28.sv  Single-port 64x28 SRAM wrapper
+// =============================================================================
+module sram_64x28 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
