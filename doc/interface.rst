@@ -118,8 +118,9 @@ l2fill_data[255:0]  in     One beat of the line
 
 L2 must obey these rules:
 
-- A read of a line accepted after a store to that line returns data that
-  includes the store.
+- A read returns the line as it stands when L2 accepts the read. It
+  includes every store to that line accepted before it and no store accepted
+  after it.
 - The request and fill channels share the core reset. No fill for a read
   accepted before a core reset is offered after it.
 
@@ -211,8 +212,9 @@ hits returns its line five edges after its issue edge, whatever the other
 quadrants do, and leaves the block in the following cycle. A load that
 misses allocates a miss entry, or joins the live entry of its line, and
 queues an L2 read. Every load miss probes its warp's victim tags. When the
-four fill beats have arrived, the line is installed in the way that the
-set's replacement state chooses, every load waiting on it returns in the
+four fill beats have arrived, the line is installed in the lowest invalid
+way of its set, or where every way is valid in the way that the set's
+replacement state names, every load waiting on it returns in the
 order in which it joined, and the evicted line's tag is sent to the victim
 tags of its owner warp.
 
@@ -254,7 +256,8 @@ cycle, the decay is applied first.
 The bucket of a warp is bits 9:6 of its score. The top keeps a copy of all
 scores and the sum of the scores in each bucket. The cutoff is the lowest
 bucket b for which the sum over buckets b to 15 is at most the programmed
-capacity, but never above the highest bucket with a nonzero sum. A warp
+capacity, but never above the highest bucket with a nonzero sum. The cutoff
+is therefore 0 while every score is below 64. A warp
 whose bucket is below the cutoff is throttled and may not issue loads. The
 warp's stores are not throttled.
 

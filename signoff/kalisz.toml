@@ -20,3 +20,89 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Hardened partitions; their views are added once the partitions are routed
+[[macro]]
+name = "quadrant"
+
+[[macro]]
+name = "l1_cache"
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+[timing]
+max_delay_ns = 10.0
+
+# The scan ports leave the tester half the period of their chain's clock.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# The functional ports keep their budgets in shift mode, because the paths
+# outside the block do not change with the mode.
+[[timing.port]]
+name = "disp*"
+modes = ["shift"]
+input_ns = [0.05, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "l2*"
+modes = ["shift"]
+input_ns = [0.05, 0.68]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "Each reset asserts asynchronously and is released on its own clock by a two-flop reset synchronizer (u_reset.u_core_sync, u_reset.u_apb_sync)."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, so in shift mode each reset pin drives the resets of its domain directly and is controlled by the tester."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bridge_req*", "u_cfg.bridge_ack*", "u_reset.u_core_sync.stage*"]
+reason = "The bridge request and acknowledge of the four-phase handshake, and the synchronized core reset that the APB side reads, each pass a two-flop synchronizer (sync_bit)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bridge_window*", "u_apb.bridge_addr*", "u_apb.bridge_write*", "u_apb.bridge_wdata*", "u_cfg.bridge_rdata*"]
+reason = "Window, address, direction and write data are held while the request is high, and read data while the acknowledge is high, so each is read only after its synchronized qualifier."
+
+# ------------------------------------------------------------------------------
+# Inserted logic
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, scan_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched after synthesis, so the synthesized netlist has no scan path."
+
+# ------------------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Every APB access is a 32-bit word, so the two low address bits are ignored."

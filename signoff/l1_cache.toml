@@ -20,3 +20,32 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+# Every port is driven by or lands on a register that keeps 20% of the period
+# inside the partition, and the top's wiring gets the other 80%.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Inserted logic
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, scan_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched after synthesis, so the synthesized netlist has no scan path."
+
+# ------------------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "Every writable L1 register is an event counter that a write of any value clears, so the write data is not read."

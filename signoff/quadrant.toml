@@ -12,3 +12,45 @@ sdc = ["constraints/quadrant_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+# Every port is driven by or lands on a register that keeps 20% of the period
+# inside the partition, and the top's wiring gets the other 80%.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Inserted logic
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, scan_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched after synthesis, so the synthesized netlist has no scan path."
+
+# ------------------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = [
+  "disp_op[0]", "disp_op[1]", "disp_op[2]", "disp_op[3]", "disp_op[4]", "disp_op[5]",
+  "disp_op[6]", "disp_op[51]", "disp_op[52]", "disp_op[53]", "disp_op[54]", "disp_op[55]",
+]
+reason = "The byte offset (bits 6:0) and bits 55:51 of a decoded operation are for the front end and are ignored, because the whole line returns."
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+  "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+  "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+  "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+]
+reason = "The quadrant's writable registers are 10 bits wide, and writes to the bits above are ignored."
