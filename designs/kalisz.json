@@ -1,7 +1,7 @@
 {
   "top": "kalisz",
   "files": ["rtl/kalisz_pkg.sv", "rtl/sram_*.sv", "rtl/regfile_64x64.sv", "rtl/sync_*.sv",
-            "rtl/quad_*.sv", "rtl/quadrant.sv", "rtl/l1_*.sv", "rtl/l1_cache.sv",
+            "rtl/quad_*.sv", "rtl/quadrant.sv", "rtl/l1_*.sv",
             "rtl/top_*.sv", "rtl/kalisz.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25},

@@ -1,7 +1,7 @@
 {
   "top": "l1_cache",
   "files": ["rtl/kalisz_pkg.sv", "rtl/sram_64x28.sv", "rtl/sram_256x128.sv", "rtl/regfile_64x64.sv",
-            "rtl/l1_*.sv", "rtl/l1_cache.sv"],
+            "rtl/l1_*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "kalisz_tb", "instance": "dut.u_quad0",
             "files": ["rtl/sram_256x128.sv", "rtl/regfile_64x64.sv", "rtl/sync_*.sv",
-                      "rtl/l1_*.sv", "rtl/l1_cache.sv", "rtl/top_*.sv", "rtl/kalisz.sv",
+                      "rtl/l1_*.sv", "rtl/top_*.sv", "rtl/kalisz.sv",
                       "tb/kalisz_model.sv", "tb/kalisz_tb.sv"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload"]},
