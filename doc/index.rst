@@ -1,0 +1,26 @@
+.. =============================================================================
+.. index.rst  Contents of the design documents
+.. =============================================================================
+
+Kalisz-L1 documents
+###################
+
+Kalisz-L1 is the locality-throttled load scheduler and L1 data cache of a GPU
+compute unit, built in ASAP7 at 800 MHz as three levels. Its documents are
+listed below.
+
+===================================================================== ========================================
+Document                                                              Contents
+===================================================================== ========================================
+`Kalisz-L1 design specification <spec.rst>`_                          levels, clocks and resets, units,
+                                                                      pipelines, floorplan, power grid, clock
+                                                                      tree, scan, final revision and budgets
+`Kalisz-L1 interface: ports, registers and ordering <interface.rst>`_ ports, registers, ordering and resets as
+                                                                      seen from outside
+`Kalisz-L1 protocol models <protocol_model.rst>`_                     Murphi models of the L1's miss, fill,
+                                                                      store and eviction rules
+`Kalisz-L1 design review <design_review.rst>`_                        faults found in the plan, their fixes
+                                                                      and the tests that cover them
+`Kalisz-L1 integration notes <integration.rst>`_                      what the chip provides and receives, and
+                                                                      the hand-off views
+===================================================================== ========================================

@@ -1,0 +1,190 @@
+.. =============================================================================
+.. integration.rst  Notes for chip integration
+.. =============================================================================
+
+Kalisz-L1 integration notes
+###########################
+
+1 Block
+=======
+
+Kalisz-L1 is delivered as one hardened block, ``kalisz``, which contains four
+copies of the hardened ``quadrant`` and one ``l1_cache``. The first estimate
+of its outline is 328 x 172 um (Kalisz-L1 design specification, section 6).
+The block routes signals up to M7, so the chip may route over it on M8 and
+above. Dispatch enters on the north edge, the line return leaves on the south
+edge towards the load writeback, L2 is on the east edge, and APB and scan are
+on the west edge.
+
+Two revisions are delivered. The final revision keeps the base revision's
+outline, pins and pin placement, so its views replace the base views without
+any change to the chip's floorplan.
+
+Ports, registers and ordering are specified in Kalisz-L1 interface: ports,
+registers and ordering. This note adds what the chip must provide and what
+it receives.
+
+2 Clocks and resets
+===================
+
+The block needs the two clocks below. They are asynchronous to each other,
+and the only crossing between them is inside the block.
+
+====== ========================= ============================================
+Port   Frequency                 Use
+====== ========================= ============================================
+clk    800 MHz (100 MHz shift)   core, every register but the APB side
+pclk   100 MHz                   APB side of the register bridge
+====== ========================= ============================================
+
+``rst_n`` and ``presetn`` are active low and may be asserted asynchronously.
+Each is released inside the block through a synchronizer, so the chip needs
+no synchronizer for them. Each reset must be held low for at least
+30 ns with both clocks running. This is three periods of a 100 MHz ``pclk``,
+so with a slower ``pclk`` the minimum grows to three of its periods.
+
+From the instant ``rst_n`` falls, all ``dispN_ready`` bits, ``ret_valid``,
+``l2req_valid`` and ``l2fill_ready`` are low. They follow ``rst_n``
+asynchronously, so the chip's timing must treat the path from ``rst_n`` to
+these outputs as asynchronous. ``l2req_valid`` can therefore fall without
+``l2req_ready``, and the fabric must accept a request withdrawn in this way.
+After release the block clears the valid bits in its tag, owner and
+victim-tag memories and keeps its ports closed until that is done, at most
+80 ``clk`` cycles. The front end may keep offering its operations, which are
+accepted once the ports open.
+
+An APB transfer during a core reset ends with ``PSLVERR`` and no effect.
+Software should wait until the core reset is over before it programs the
+block.
+
+3 L2 fabric
+===========
+
+The L2 fabric must obey the rules below, which the block relies on for
+correct data.
+
+- The request and fill channels share the core reset. No fill for a read
+  accepted before a core reset may be offered after it.
+- A read returns the line as it stands when L2 accepts the read. It
+  includes every store to the line accepted before the read, and no store
+  accepted after it.
+- A fill is four beats of 256 bits, beat 0 (bytes 0 to 31) first, all with
+  the read's ``l2fill_id``. The beats of one fill are never interleaved with
+  those of another fill, but may have gaps between them.
+
+Fills of different reads may return in any order. At most eight reads are
+outstanding, with ids 0 to 7. ``l2fill_ready`` can stay low for several
+cycles while the block returns earlier data from its staging registers, and
+the fabric must hold the beat until it is accepted. A beat whose id names no
+live read is accepted and dropped, and the block counts it in
+``FILL_DROPS``.
+
+The L2 ports have the widest budget of the core-clock ports, because L2
+lies on the far side of the fabric. The budgets of all interfaces are given
+in the Kalisz-L1 design specification, section 5.1.
+
+4 Store data path
+=================
+
+A store carries no data through this block. The block sends the store to L2
+as a write-through request (``l2req_kind`` 1) whose ``l2req_id`` holds the
+warp in bits 11:6 and the source register in bits 5:0. The compute unit must
+read the store's source register at the handshake of that request
+(``l2req_valid`` and ``l2req_ready`` both high) and send the data to L2 on its
+own store data path, matched by ``l2req_id``.
+
+The source register stays reserved in the block's scoreboard until that
+handshake, so no younger load of the same warp can overwrite it earlier. The
+data must not be read at dispatch, because the register may still wait for
+an earlier load, nor when the request first appears, because the request can
+wait for ``l2req_ready``. L2 must join the data to its request in time to
+meet the read-after-store rule of section 3.
+
+5 Pins
+======
+
+The top's pins are placed as below. Signal pins on the north and south edges
+are on M5, and those on the east and west edges on M4 or M6.
+
+====== ====== =============================================================
+Edge   Pins   Contents
+====== ====== =============================================================
+north  310    dispatch ports, each over its quadrant, and ``clk`` and
+              ``rst_n`` at the centre between ``u_quad1`` and ``u_quad2``
+south  1037   line return, the 256 pins of each bank spread over that bank's
+              width, with ``ret_valid``, ``ret_warp`` and ``ret_reg`` near
+              the middle of the L1
+east   322    L2 request and fill
+west   135    APB with ``pclk`` and ``presetn``, and scan
+====== ====== =============================================================
+
+The line return has no ready signal, so the load writeback must accept one
+line in each cycle.
+
+6 Power
+=======
+
+The block's supply pins are its VDD and VSS straps on M7, which run north to
+south over the whole block. The chip grid should join them from M8.
+
+The static IR limit of 2% per rail is shared between the levels of the block.
+Each partition's grid may drop 1% from its M6 pins, and the top's grid 1%
+from its M7 pins, which is 7 mV each at the typical 0.70 V. The block's 2% is
+counted from its M7 pins, so the chip grid's drop up to those pins is the
+chip's own budget.
+
+The SRAM macros draw 43 mW in all, 35 mW of it in the L1 along the south
+half of the block. The block's total power is measured by the sign-off power
+check on the workload run.
+
+7 Scan
+======
+
+Scan uses 25 chains on ``scan_in[24:0]`` and ``scan_out[24:0]``, which are
+listed below. In shift mode ``scan_en`` and ``scan_mode`` are 1, and
+``scan_mode`` bypasses the reset synchronizers. In function mode both must be
+held at 0.
+
+============ ======================== ============
+Chains       Registers                Clock
+============ ======================== ============
+4n to 4n+3   quadrant n (``u_quadn``) ``clk``
+16 to 21     L1 partition             ``clk``
+22, 23       top, core side           ``clk``
+24           top, APB side            ``pclk``
+============ ======================== ============
+
+A chain holds at most 1,000 flops and is shifted at 100 MHz. The scan flops
+(``SDFHx1``) have only an inverted output, so data inverts at each flop
+along a chain, and the pattern expected at ``scan_out`` depends on whether
+the chain's length is odd or even.
+
+8 Hand-off views
+================
+
+Each level is delivered as the views below. ``make signoff`` builds and signs
+off all levels, and ``make views`` then collects the views of level LEVEL
+in ``build/views/LEVEL/``. The levels are ``kalisz``, ``quadrant`` and
+``l1_cache``, and the final revision adds ``kalisz_final`` and
+``quadrant_final``. The views are built from the checkout and are never
+committed.
+
+========== ================================= ===================================
+View       File                              Contents
+========== ================================= ===================================
+GDS        LEVEL.gds                         final layout
+LEF        LEVEL.lef                         abstract with pins and blockages
+Liberty    LEVEL_SS.lib, LEVEL_TT.lib,       timing model at each corner
+           LEVEL_FF.lib
+Netlist    LEVEL.v                           final netlist with scan
+SPEF       LEVEL_SS.spef, LEVEL_TT.spef,     extracted parasitics at each corner
+           LEVEL_FF.spef
+SDC        LEVEL_func.sdc, LEVEL_shift.sdc   constraints of each mode
+========== ================================= ===================================
+
+Each Liberty view is written in a session with only that corner loaded.
+The views are written from an SDC without a driving cell on ``clk``, so their
+arcs start at the clock pin and the chip's timing adds the clock driver.
+The corners are SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V). The SRAM
+macros have a typical view only, and any figure that rests on them is an
+estimate.
