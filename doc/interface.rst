@@ -262,7 +262,8 @@ whose bucket is below the cutoff is throttled and may not issue loads. The
 warp's stores are not throttled.
 
 A probe hit changes the throttle mask that the select uses exactly six
-cycles after the probe reaches the quadrant, so the comparison of a
+cycles after the hit is registered, which is eight edges after the probe's
+input register in the quadrant captures it, so the comparison of a
 warp's bucket with the cutoff always uses both from the same scores.
 
 4 Registers

@@ -1,0 +1,200 @@
+// =============================================================================
+// quad_arbiter.sv  Age-matrix issue select and issue register
+// =============================================================================
+module quad_arbiter
+  import kalisz_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // Issue slots and issued operations
+  input  logic                             iss_grant,
+  output logic                             iss_want,
+  output logic                             iss_valid,
+  output logic                             iss_store,
+  output logic [LWARP_W-1:0]               iss_warp,
+  output logic [REG_W-1:0]                 iss_reg,
+  output logic [LINE_W-1:0]                iss_line,
+
+  // Head operations
+  input  logic [WARPS-1:0]                 head_valid,
+  input  logic [WARPS-1:0]                 head_store,
+  input  logic [WARPS-1:0][REG_W-1:0]      head_reg,
+  input  logic [WARPS-1:0][LINE_W-1:0]     head_line,
+  input  logic [WARPS-1:0]                 tail_valid,
+
+  // Eligibility of the head after this edge
+  input  logic [WARPS-1:0]                 stay_valid,
+  input  logic [WARPS-1:0]                 stay_store,
+  input  logic [WARPS-1:0]                 move_valid,
+  input  logic [WARPS-1:0]                 move_store,
+  input  logic [WARPS-1:0]                 clear_stay,
+  input  logic [WARPS-1:0]                 clear_move,
+  input  logic [WARPS-1:0]                 throttled_next,
+
+  // Selected warp, valid only in a granted cycle
+  output logic [WARPS-1:0]                 issue
+);
+
+  localparam int PAIRS = WARPS * (WARPS - 1) / 2;
+
+  // Bit of warp pair (i, j) with i < j in the upper triangle
+  function automatic int pair(int i, int j);
+    return i * WARPS - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  logic                            grant;
+  logic [PAIRS-1:0]                age;
+  logic [WARPS-1:0][WARPS-1:0]     older_than;
+  logic [WARPS-1:0]                eligible;
+  logic [WARPS-1:0]                eligible_next;
+  logic [WARPS-1:0]                blocked;
+  logic [WARPS-1:0]                select;
+  logic [WARPS-1:0]                new_head;
+  logic [WARPS-1:0]                dispatched_head;
+  logic [WARPS-1:0]                eligible_stay;
+  logic [WARPS-1:0]                eligible_move;
+
+  logic                            store_next;
+  logic [LWARP_W-1:0]              warp_next;
+  logic [REG_W-1:0]                reg_next;
+  logic [LINE_W-1:0]               line_next;
+
+  // ---------------------------------------------------------------------------
+  // Grant input register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      grant <= 1'b0;
+    else
+      grant <= iss_grant;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Eligibility register
+  // ---------------------------------------------------------------------------
+  // Eligibility is prepared for both outcomes of this cycle's select from
+  // next-state head, scoreboard and mask terms, and registered. The select
+  // then starts from one register a warp and leaves room for a further term.
+  assign eligible_stay = stay_valid & clear_stay & (stay_store | ~throttled_next);
+  assign eligible_move = move_valid & clear_move & (move_store | ~throttled_next);
+  assign eligible_next = (issue & eligible_move) | (~issue & eligible_stay);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      eligible <= '0;
+    else
+      eligible <= eligible_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Select
+  // ---------------------------------------------------------------------------
+  // older_than[w][j] is set when warp j reached its head before warp w
+  for (genvar w = 0; w < WARPS; w++) begin : g_select
+    for (genvar j = 0; j < WARPS; j++) begin : g_pair
+      if (j < w) begin : g_lower
+        assign older_than[w][j] = age[pair(j, w)];
+      end else if (j > w) begin : g_upper
+        assign older_than[w][j] = !age[pair(w, j)];
+      end else begin : g_self
+        assign older_than[w][j] = 1'b0;
+      end
+    end
+    assign blocked[w] = |(eligible & older_than[w]);
+  end
+
+  assign select = eligible & ~blocked;
+  assign issue  = grant ? select : '0;
+
+  // ---------------------------------------------------------------------------
+  // Age matrix
+  // ---------------------------------------------------------------------------
+  // A warp whose head changes becomes the youngest. When two heads change
+  // at one edge, the one moved up from the tail is older than the one
+  // written from dispatch.
+  assign new_head        = (issue & move_valid) | (~issue & ~head_valid & stay_valid);
+  assign dispatched_head = new_head & ~(issue & tail_valid);
+
+  for (genvar i = 0; i < WARPS; i++) begin : g_age_row
+    for (genvar j = i + 1; j < WARPS; j++) begin : g_age_column
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          age[pair(i, j)] <= 1'b0;
+        else if (new_head[j])
+          age[pair(i, j)] <= !dispatched_head[i];
+        else if (new_head[i])
+          age[pair(i, j)] <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue register
+  // ---------------------------------------------------------------------------
+  // The operation is taken from the select before the grant gate, and the
+  // grant register enables the capture. This keeps the wide payload off
+  // the fanout of the issue vector.
+  always_comb begin
+    store_next = 1'b0;
+    warp_next  = '0;
+    reg_next   = '0;
+    line_next  = '0;
+    for (int w = 0; w < WARPS; w++) begin
+      if (select[w]) begin
+        store_next = store_next | head_store[w];
+        warp_next  = warp_next  | LWARP_W'(w);
+        reg_next   = reg_next   | head_reg[w];
+        line_next  = line_next  | head_line[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_valid <= 1'b0;
+      iss_store <= 1'b0;
+      iss_warp  <= '0;
+      iss_reg   <= '0;
+      iss_line  <= '0;
+    end else begin
+      iss_valid <= |issue;
+      if (grant) begin
+        iss_store <= store_next;
+        iss_warp  <= warp_next;
+        iss_reg   <= reg_next;
+        iss_line  <= line_next;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot request
+  // ---------------------------------------------------------------------------
+  // iss_want drops at the edge that issues the last eligible operation.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      iss_want <= 1'b0;
+    else
+      iss_want <= |eligible_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  a_issue_in_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !iss_valid || $past(grant));
+
+  a_one_issue: assert property (@(posedge clk) disable iff (!rst_n)
+    $countones(issue) <= 1);
+
+  a_one_dispatched_head: assert property (@(posedge clk) disable iff (!rst_n)
+    $countones(dispatched_head) <= 1);
+
+  a_issue_when_eligible: assert property (@(posedge clk) disable iff (!rst_n)
+    !(grant && (eligible != '0)) || (issue != '0));
+
+  a_eligible_head: assert property (@(posedge clk) disable iff (!rst_n)
+    (eligible & ~head_valid) == '0);
+
+endmodule
