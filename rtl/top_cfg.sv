@@ -66,7 +66,6 @@ module top_cfg
       cfg_addr     <= '0;
       cfg_wdata    <= '0;
       bridge_ack   <= 1'b0;
-      bridge_rdata <= '0;
     end else begin
       cfg_valid <= '0;
       if (!req)
@@ -88,11 +87,18 @@ module top_cfg
       if (busy && answer != '0) begin
         busy         <= 1'b0;
         bridge_ack   <= 1'b1;
-        bridge_rdata <= answer_data;
       end else if (bridge_ack && !req) begin
         bridge_ack <= 1'b0;
       end
     end
+  end
+
+  // Read data has no reset. The APB side can still sample it for two pclk
+  // edges after a core reset clears the acknowledge, so it must keep the
+  // value that was read.
+  always_ff @(posedge clk) begin
+    if (busy && answer != '0)
+      bridge_rdata <= answer_data;
   end
 
 endmodule
