@@ -10,10 +10,20 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {"top": "kalisz_tb", "files": ["tb/kalisz_model.sv", "tb/kalisz_tb.sv"], "inc": [], "data": [],
             "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload",
+                         "+test=loads +seed=1",
+                         "+test=l1_hazards",
+                         "+test=l2_backpressure",
+                         "+test=throttle",
+                         "+test=vta_storm",
+                         "+test=core_reset",
+                         "+test=apb_reset",
+                         "+test=both_resets",
+                         "+test=registers",
+                         "+test=random +seed=2"]},
   "spec": "doc/interface.rst",
   "model": "tb/kalisz_model.sv",
-  "macros": ["fakeram7_64x28", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": ["fakeram7_64x28", "fakeram_256x128", "fakeregfile_64x64", "quadrant", "l1_cache"],
   "platform": "asap7",
   "flow": {"config": "flow/kalisz/config.mk", "sdc": ["constraints/kalisz_func.sdc"]},
   "goal": {"figure": "bench_return_gbps", "claimed": null},

@@ -9,7 +9,17 @@
                       "rtl/l1_*.sv", "rtl/top_*.sv", "rtl/kalisz.sv",
                       "tb/kalisz_model.sv", "tb/kalisz_tb.sv"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload",
+                         "+test=loads +seed=1",
+                         "+test=l1_hazards",
+                         "+test=l2_backpressure",
+                         "+test=throttle",
+                         "+test=vta_storm",
+                         "+test=core_reset",
+                         "+test=apb_reset",
+                         "+test=both_resets",
+                         "+test=registers",
+                         "+test=random +seed=2"]},
   "spec": "doc/interface.rst",
   "model": "tb/kalisz_model.sv",
   "macros": ["fakeram7_64x28"],
