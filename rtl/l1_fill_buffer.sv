@@ -108,8 +108,16 @@ module l1_fill_buffer
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  no_beat_lost:     assert property (@(posedge clk) disable iff (!rst_n) !(l2fill_ready && beat_valid && !beat_move));
-  no_interleave:    assert property (@(posedge clk) disable iff (!rst_n) !(beat_move && beat_live && beat_count != '0 && beat_id[MSHR_W-1:0] != line_id));
-  release_of_line:  assert property (@(posedge clk) disable iff (!rst_n) !(line_release && !line_ready));
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  no_beat_lost:     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(l2fill_ready && beat_valid && !beat_move));
+  no_interleave:    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(beat_move && beat_live && beat_count != '0 && beat_id[MSHR_W-1:0] != line_id));
+  release_of_line:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(line_release && !line_ready));
 
 endmodule

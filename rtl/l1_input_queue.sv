@@ -99,7 +99,15 @@ module l1_input_queue
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  no_overflow:  assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  no_overflow:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && full));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
 
 endmodule

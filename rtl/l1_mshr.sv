@@ -124,11 +124,19 @@ module l1_mshr
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  no_miss_without_entry: assert property (@(posedge clk) disable iff (!rst_n) !(allocate && free_count == '0));
-  no_list_overflow:      assert property (@(posedge clk) disable iff (!rst_n) !(merge && joined[merge_entry] == COUNT_W'(PLACES)));
-  no_merge_into_free:    assert property (@(posedge clk) disable iff (!rst_n) !(merge && !live[merge_entry]));
-  no_stale_mark_on_free: assert property (@(posedge clk) disable iff (!rst_n) !(mark_stale && !live[stale_entry]));
-  no_merge_as_freed:     assert property (@(posedge clk) disable iff (!rst_n) !(merge && release_entry && merge_entry == released_entry));
-  no_second_read:        assert property (@(posedge clk) disable iff (!rst_n) !(read_accepted && (!live[read_entry] || sent[read_entry])));
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  no_miss_without_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(allocate && free_count == '0));
+  no_list_overflow:      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(merge && joined[merge_entry] == COUNT_W'(PLACES)));
+  no_merge_into_free:    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(merge && !live[merge_entry]));
+  no_stale_mark_on_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(mark_stale && !live[stale_entry]));
+  no_merge_as_freed:     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(merge && release_entry && merge_entry == released_entry));
+  no_second_read:        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(read_accepted && (!live[read_entry] || sent[read_entry])));
 
 endmodule

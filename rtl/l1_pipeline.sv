@@ -489,7 +489,12 @@ module l1_pipeline
 
   always_comb begin
     owner_wdata = fill_owner_word;
-    owner_wdata[FIELD_W*fill_way +: FIELD_W] = {1'b1, tag_warp};
+    // Assigned way by way, because Yosys writes a variable part-select here
+    // with a negative start index, which Verilator then reads wrongly.
+    for (int w = 0; w < WAYS; w++) begin
+      if (fill_way == WAY_W'(w))
+        owner_wdata[FIELD_W*w +: FIELD_W] = {1'b1, tag_warp};
+    end
   end
 
   assign victim_owned = fill_owner_word[FIELD_W*fill_way + FIELD_W - 1];
@@ -580,12 +585,20 @@ module l1_pipeline
       loads_owed <= loads_owed + 8'(is_load) - 8'(load_return);
   end
 
-  one_return_per_load:  assert property (@(posedge clk) disable iff (!rst_n) !(load_return && loads_owed == '0));
-  fill_entry_live:      assert property (@(posedge clk) disable iff (!rst_n) !(fill_issuing && !live[line_id]));
-  owner_port_free:      assert property (@(posedge clk) disable iff (!rst_n) !(is_install_write && fill_issuing && fill_kind == KIND_INSTALL_READ));
-  no_request_in_sweep:  assert property (@(posedge clk) disable iff (!rst_n) !(head_pop && !sweep_done));
-  one_tag_match:        assert property (@(posedge clk) disable iff (!rst_n) !((is_load || is_store) && $countones(hit_ways) > 1));
-  one_live_entry:       assert property (@(posedge clk) disable iff (!rst_n) !((is_load || is_store) && $countones(join_ways) > 1));
-  victim_unchanged:     assert property (@(posedge clk) disable iff (!rst_n) !(is_install_write && tag_same_set && write_done && write_done_ways[fill_way]));
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  one_return_per_load:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(load_return && loads_owed == '0));
+  fill_entry_live:      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(fill_issuing && !live[line_id]));
+  owner_port_free:      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(is_install_write && fill_issuing && fill_kind == KIND_INSTALL_READ));
+  no_request_in_sweep:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(head_pop && !sweep_done));
+  one_tag_match:        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((is_load || is_store) && $countones(hit_ways) > 1));
+  one_live_entry:       assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((is_load || is_store) && $countones(join_ways) > 1));
+  victim_unchanged:     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(is_install_write && tag_same_set && write_done && write_done_ways[fill_way]));
 
 endmodule

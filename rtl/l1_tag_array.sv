@@ -108,6 +108,14 @@ module l1_tag_array
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  no_access_in_sweep: assert property (@(posedge clk) disable iff (!rst_n) !(sweeping && (tag_write || owner_enable)));
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  no_access_in_sweep: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(sweeping && (tag_write || owner_enable)));
 
 endmodule

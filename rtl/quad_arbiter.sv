@@ -182,19 +182,27 @@ module quad_arbiter
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_issue_in_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_issue_in_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !iss_valid || $past(grant));
 
-  a_one_issue: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_issue: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $countones(issue) <= 1);
 
-  a_one_dispatched_head: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_dispatched_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $countones(dispatched_head) <= 1);
 
-  a_issue_when_eligible: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_when_eligible: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(grant && (eligible != '0)) || (issue != '0));
 
-  a_eligible_head: assert property (@(posedge clk) disable iff (!rst_n)
+  a_eligible_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (eligible & ~head_valid) == '0);
 
 endmodule

@@ -128,13 +128,21 @@ module quad_scoreboard
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_insert_room: assert property (@(posedge clk) disable iff (!rst_n)
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_insert_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (issue & full) == '0);
 
-  a_load_release: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_release: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !load_valid || ($countones(load_match) == 1));
 
-  a_store_release: assert property (@(posedge clk) disable iff (!rst_n)
+  a_store_release: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !store_valid || ($countones(store_match) == 1));
 
 endmodule

@@ -210,7 +210,15 @@ module quad_scores
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_one_message_a_warp: assert property (@(posedge clk) disable iff (!rst_n)
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_one_message_a_warp: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(score_hit_valid && score_decay_valid && (score_hit_warp == score_decay_warp)));
 
 endmodule

@@ -212,13 +212,21 @@ module quad_vta
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_probe_after_sweep: assert property (@(posedge clk) disable iff (!rst_n)
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_probe_after_sweep: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !probe_valid || swept);
 
-  a_insert_after_sweep: assert property (@(posedge clk) disable iff (!rst_n)
+  a_insert_after_sweep: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !ins_valid || swept);
 
-  a_queue_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     queue_valid != 2'b10);
 
 endmodule

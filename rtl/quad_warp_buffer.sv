@@ -160,13 +160,21 @@ module quad_warp_buffer
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (in_hit & head_valid & tail_valid) == '0);
 
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (issue & ~head_valid) == '0);
 
-  a_tail_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tail_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (tail_valid & ~head_valid) == '0);
 
 endmodule

@@ -145,14 +145,21 @@ module top_slots
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
 
-  a_credits_range: assert property (@(posedge clk) disable iff (!rst_n)
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_credits_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits_next <= (CREDIT_W + 1)'(L1_CREDITS));
 
-  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $countones(iss_grant) <= 1);
 
-  a_issue_in_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_in_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (iss_valid & ~slot_issue) == '0);
 
 endmodule

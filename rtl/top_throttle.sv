@@ -239,14 +239,21 @@ module top_throttle
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // The initializer keeps the checks off from a random start until rst_n has
+  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
 
-  a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  a_one_hit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $countones(hit_valid) <= 1);
 
-  a_one_decay: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_decay: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $countones(decay_valid) <= 1);
 
-  a_distinct_warps: assert property (@(posedge clk) disable iff (!rst_n)
+  a_distinct_warps: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (hit_msg_warp & decay_msg_warp) == '0);
 
 endmodule
