@@ -13,6 +13,15 @@ sdc = ["constraints/quadrant_shift.sdc"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# Macros of the rest of the block, which the top's bench simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------

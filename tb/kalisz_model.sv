@@ -263,7 +263,13 @@ package kalisz_model;
         fail($sformatf("warp %0d store out of order: got r%0d line %h, expected r%0d line %h",
                        warp, register_index, line, op.register_index, op.line));
 
-      // The register is read at the handshake
+      // The register is read at the handshake, so its load must have
+      // returned at an earlier edge
+      if (op.expected_writer != null) begin
+        if (op.expected_writer.done && op.expected_writer.done_edge >= edge_index)
+          fail($sformatf("warp %0d store from r%0d was accepted in the cycle its load returned",
+                         warp, op.register_index));
+      end
       if (writer[warp][op.register_index] != op.expected_writer) begin
         if (pending_writer(op))
           fail($sformatf("warp %0d store from r%0d read the register before the load writing it returned",

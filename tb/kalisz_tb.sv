@@ -201,6 +201,10 @@ module kalisz_tb;
   real      reset_rise[$];
   real      reset_open[$];
 
+  // Every decay position that the scores read so far allow. A window of
+  // ticks often fits several counts, so all of them are carried forward.
+  ThrottleModel decay_states[$];
+
   // Measurements
   bit       measuring             = 1'b0;
   int       window_returns        = 0;
@@ -540,6 +544,7 @@ module kalisz_tb;
     reset_open.push_back(1.0e12);
     model.core_reset();
     throttle.reset();
+    decay_states.delete();
     registers_core_reset();
     for (int warp = 0; warp < BLOCK_WARPS; warp++) begin
       last_dispatched[warp] = null;
@@ -1401,6 +1406,45 @@ module kalisz_tb;
       wait_ticket(tickets[index]);
     tickets.delete();
 
+    // Every scoreboard entry of every warp. A store from the register of a
+    // load that misses behind zero to three hits, with one younger hit after
+    // it where an entry is left, waits for that line,
+    // eight warps at a time so that no store queues behind a miss that
+    // waits for a free miss entry.
+    for (int warp = 0; warp < BLOCK_WARPS; warp++)
+      void'(push(warp, 1'b0, make_line(warp, 950), 20));
+    drain();
+    fill_delay_min = 30;
+    fill_delay_max = 40;
+    for (int round = 0; round < 4; round++) begin
+      for (int first = 0; first < BLOCK_WARPS; first += MSHRS) begin
+        for (int warp = first; warp < first + MSHRS; warp++) begin
+          for (int index = 0; index < round; index++)
+            void'(push(warp, 1'b0, make_line(warp, 950), 21 + index));
+          void'(push(warp, 1'b0, make_line(warp, 970 + round), 21 + round));
+          if (round < 3)
+            void'(push(warp, 1'b0, make_line(warp, 950), 25));
+          void'(push(warp, 1'b1, make_line(warp, 960), 21 + round));
+        end
+        drain();
+      end
+    end
+    fill_delay_min = 1;
+    fill_delay_max = 8;
+
+    // A load to the register of a store held by l2req_ready waits for the
+    // store's handshake
+    for (int round = 0; round < 4; round++) begin
+      l2req_block_until = edge_count + 20;
+      for (int warp = 0; warp < BLOCK_WARPS; warp++) begin
+        for (int index = 0; index <= round; index++)
+          void'(push(warp, 1'b0, make_line(warp, 950), 21 + index));
+        void'(push(warp, 1'b1, make_line(warp, 960), 21 + round));
+        void'(push(warp, 1'b0, make_line(warp, 950), 21 + round));
+      end
+      drain();
+    end
+
     // Same-warp stores and loads through repeated stalls
     burst_active = 1'b1;
     fork
@@ -1437,41 +1481,60 @@ module kalisz_tb;
                  $sformatf("THROTTLED of quadrant %0d", quad));
   endtask
 
-  // Finds how many decay ticks explain the scores read back. While no tick
-  // has been seen since the core reset, each quadrant is tried as the first.
+  // Finds the decay tick counts that explain the scores read back. While no
+  // tick has been seen since the core reset, each quadrant is tried as the
+  // first.
   task automatic match_decay(int warps[$], int fewest, int most);
-    int          scores[int];
-    logic [31:0] data;
-    bit          found = 1'b0;
-    bit          fresh = 1'b1;
+    int           scores[int];
+    logic [31:0]  data;
+    ThrottleModel starts[$];
+    ThrottleModel fits[$];
+    bit           seen[int];
     foreach (warps[index]) begin
       apb_read(address_of(warps[index] / WARPS + 1, 16 + warps[index] % WARPS), data);
       scores[warps[index]] = int'(data);
     end
-    foreach (throttle.quadrant_ticks[quad])
-      if (throttle.quadrant_ticks[quad] != 0)
-        fresh = 1'b0;
-    if (fewest < 0)
-      fewest = 0;
-    for (int start = 0; start < (fresh ? QUADS : 1) && !found; start++) begin
-      for (int ticks = fewest; ticks <= most && !found; ticks++) begin
-        ThrottleModel trial = throttle.copy();
-        bit           same  = 1'b1;
-        if (fresh)
-          trial.next_quadrant = start;
-        repeat (ticks) trial.tick();
-        foreach (warps[index])
-          if (trial.score[warps[index]] != scores[warps[index]])
-            same = 1'b0;
-        if (same) begin
-          throttle = trial;
-          found    = 1'b1;
-          $display("decay matched after %0d ticks", ticks);
-        end
+    if (decay_states.size() > 0) begin
+      starts = decay_states;
+    end else begin
+      for (int quad = 0; quad < QUADS; quad++) begin
+        ThrottleModel start = throttle.copy();
+        start.next_quadrant = quad;
+        starts.push_back(start);
       end
     end
-    if (!found)
+    if (fewest < 0)
+      fewest = 0;
+
+    foreach (starts[index]) begin
+      ThrottleModel trial = starts[index].copy();
+      trial.score    = throttle.score;
+      trial.amount   = throttle.amount;
+      trial.capacity = throttle.capacity;
+      repeat (fewest) trial.tick();
+      for (int ticks = fewest; ticks <= most; ticks++) begin
+        bit same = 1'b1;
+        int key  = trial.next_quadrant;
+        foreach (warps[position])
+          if (trial.score[warps[position]] != scores[warps[position]])
+            same = 1'b0;
+        foreach (trial.quadrant_ticks[quad])
+          key = key * WARPS + trial.quadrant_ticks[quad] % WARPS;
+        if (same && !seen.exists(key)) begin
+          seen[key] = 1'b1;
+          fits.push_back(trial.copy());
+        end
+        trial.tick();
+      end
+    end
+
+    if (fits.size() == 0) begin
       fail($sformatf("no count of decay ticks from %0d to %0d explains the scores read back", fewest, most));
+    end else begin
+      throttle     = fits[0];
+      decay_states = fits;
+      $display("decay matched in %0d positions", fits.size());
+    end
   endtask
 
   // Picks a capacity under which some of the warps are throttled and some not
@@ -1611,6 +1674,63 @@ module kalisz_tb;
         fail($sformatf("decay crossed no bucket edge in quadrant %0d", quad));
     end
 
+    // Decay every cycle while victim-tag hits keep coming. Hits go only to
+    // the warps of quadrant 0 with bit 2 set, so the scores of their partners
+    // with bit 2 clear follow decay alone and must match a tick count. Then
+    // every score against the bucket sums, the cutoff and the throttled bits.
+    begin
+      int    all_warps[$];
+      int    decayed[$];
+      int    struck[$];
+      throttle.capacity = 'hFFFF;
+      apb_write(address_of(WINDOW_TOP, 0), 32'hFFFF);
+      for (int local_warp = 0; local_warp < WARPS; local_warp++) begin
+        if (local_warp[2])
+          struck.push_back(local_warp);
+        else
+          decayed.push_back(local_warp);
+      end
+      apb_write(address_of(1, 0), 60);
+      for (int round = 0; round < 12; round++)
+        foreach (decayed[index])
+          void'(push(decayed[index], 1'b0, make_line(decayed[index], 8000 + index * 8 + round % 5), round % 4));
+      drain();
+      foreach (decayed[index]) begin
+        apb_read(address_of(1, 16 + decayed[index]), data);
+        throttle.score[decayed[index]] = int'(data);
+      end
+
+      for (int quad = 0; quad < QUADS; quad++) begin
+        apb_write(address_of(quad + 1, 0), 8);
+        apb_write(address_of(quad + 1, 1), 2);
+        throttle.amount[quad] = 2;
+      end
+      apb_transfer(1'b1, address_of(WINDOW_TOP, 1), 1, result);
+      judge(result, 1'b1);
+      enable_start = result.start_ns;
+      enable_end   = result.end_ns;
+      for (int round = 0; round < 20; round++)
+        foreach (struck[index])
+          void'(push(struck[index], 1'b0, make_line(struck[index], 8100 + index * 8 + round % 5), round % 4));
+      drain();
+      apb_transfer(1'b1, address_of(WINDOW_TOP, 1), 0, result);
+      judge(result, 1'b1);
+      wait_cycles(10);
+      match_decay(decayed, int'((result.start_ns - enable_end) / period_ns) - 2,
+                  int'((result.end_ns - enable_start) / period_ns) + 2);
+
+      for (int warp = 0; warp < BLOCK_WARPS; warp++) begin
+        apb_read(address_of(warp / WARPS + 1, 16 + warp % WARPS), data);
+        throttle.score[warp] = int'(data);
+        all_warps.push_back(warp);
+      end
+      check_throttle('{});
+      if (choose_capacity(all_warps)) begin
+        apb_write(address_of(WINDOW_TOP, 0), throttle.capacity);
+        check_throttle('{});
+      end
+    end
+
     // The highest warp decays across bucket edges and keeps issuing loads
     core_reset_pulse(40.0);
     wait_ports_open();
@@ -1712,23 +1832,45 @@ module kalisz_tb;
   // Run: core_reset
   // ===========================================================================
   line_t cached_line;
+  line_t edge_lines[$];
 
-  // Resets the core from the current instant while L2 changes a cached line,
-  // queues stray beats for the first open cycle, and expects the line to miss
+  // Resets the core from the current instant while L2 changes the cached
+  // lines, queues stray beats for the first open cycle, and expects every
+  // cached line to miss
   task automatic reset_and_expect_miss(real length_ns, int strays);
-    int ticket;
-    int reads_before = reads_of(cached_line);
+    line_t lines[$] = {edge_lines, cached_line};
+    int    reads_before[$];
+    int    tickets[$];
+    edge_lines.delete();
+    foreach (lines[index])
+      reads_before.push_back(reads_of(lines[index]));
     core_reset_assert();
-    model.external_write(cached_line);
+    foreach (lines[index])
+      model.external_write(lines[index]);
     for (int index = 0; index < strays; index++)
       stray_ids.push_back(index);
     #(length_ns);
     core_reset_release();
     wait_ports_open();
-    ticket = push(40, 1'b0, cached_line, 30);
-    wait_ticket(ticket);
-    if (reads_of(cached_line) == reads_before)
-      fail($sformatf("line %h cached before the core reset hit after it", cached_line));
+    foreach (lines[index])
+      tickets.push_back(push(40 + index, 1'b0, lines[index], 30));
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
+    foreach (lines[index])
+      if (reads_of(lines[index]) == reads_before[index])
+        fail($sformatf("line %h cached before the core reset hit after it", lines[index]));
+  endtask
+
+  // Caches lines in the first and last sets and around the middle
+  task automatic cache_edge_lines(int tag);
+    int sets[4] = '{0, 31, 32, 63};
+    int tickets[$];
+    foreach (sets[index]) begin
+      edge_lines.push_back(make_line(sets[index], tag));
+      tickets.push_back(push(48 + index, 1'b0, edge_lines[index], 31));
+    end
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
   endtask
 
   task automatic check_fill_drops();
@@ -1750,6 +1892,7 @@ module kalisz_tb;
     // Every phase of a dispatch; a held offer is accepted once after release
     for (int phase = -1; phase < 3; phase++) begin
       line = make_line(34, 10 + phase);
+      cache_edge_lines(200 + phase);
       hold_offer[1] = 1'b1;
       if (phase < 0) begin
         at_cycle_point(0.3);
@@ -1845,22 +1988,22 @@ module kalisz_tb;
 
     fork
       random_traffic(500, lines, 30);
-      for (int phase = 0; phase < 14; phase++) begin
+      for (int phase = 0; phase < 28; phase++) begin
         apb_result_t result;
         logic [11:0] address = address_of(phase % 4 + 1, 0);
         fork
-          apb_transfer(1'b1, address, 100 + phase, result);
+          apb_transfer(phase % 2 == 0, address, 100 + phase, result);
           begin
             @(posedge pclk);
-            #(1.0 + 4.3 * phase);
+            #(1.0 + 4.3 * (phase / 2) + 2.1 * (phase % 2));
             apb_reset_pulse(30.0);
           end
         join
         judge(result, 1'b1);
 
         // First transfer right after the reset
-        apb_read(address, data);
         apb_expect(address_of(3, 1), 77, "DECAY_AMOUNT of quadrant 2 after an APB reset");
+        apb_read(address, data);
       end
     join
     drain(8000);

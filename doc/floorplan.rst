@@ -1,0 +1,138 @@
+.. =============================================================================
+.. floorplan.rst  Outlines sized from measured areas
+.. =============================================================================
+
+Kalisz-L1 floorplan
+###################
+
+1 Outlines
+==========
+
+The outlines replace the first estimate of the Kalisz-L1 design
+specification, section 6, with areas measured on the synthesized and placed
+netlists. Each partition core is sized so that its cells, taps and macros
+reach the specification's utilization once the cell area has grown by 15%
+in clock tree, hold and routing repair. The measured cell area is taken
+after the first complete placement, because the timing-driven placer removes
+the 3,600 or so buffers that ABC leaves in each netlist before it does
+anything else. That area already holds the SDFHx1 scan flops and the repair
+of placement.
+
+The first synthesis of each level gave the counts below (WARPS = 16,
+slow corner, macros not counted).
+
+========== ========== ==================== ========== ================
+Level      Cells      Area (um\ :sup:`2`)  Flops      Estimate (cells)
+========== ========== ==================== ========== ================
+quadrant   20,679     2,598                2,996      20,000
+l1_cache   23,858     3,106                4,342      19,000
+kalisz     15,442     1,868                1,566      12,000
+========== ========== ==================== ========== ================
+
+The derivation of the partition cores is given below.
+
+=========================== ============== ==============
+Item (um\ :sup:`2`)         quadrant       l1_cache
+=========================== ============== ==============
+Placed cell area            2,644.7        3,474.4
+With 15% growth             3,041.4        3,995.6
+Taps and end caps           30.1           152.8
+Macros                      175.6          11,791.8
+Total                       3,247.1        15,940.2
+Target utilization          52%            56%
+Core area needed            6,244          28,465
+Core chosen (um)            85.428 x 73.17 296.136 x 96.12
+Core area chosen            6,250.8        28,464.6
+=========================== ============== ==============
+
+The quadrant at 52% takes the final revision's 8% more cells at 55.8%, so
+the final revision closes in the base outline. Each partition die is its
+core with a 1.08 um margin, which gives 87.588 x 75.33 um for the quadrant
+and 298.296 x 98.28 um for the L1.
+
+The top die follows from the partitions, as below.
+
+=============== ================================================ ==========
+Item            Derivation                                       Size (um)
+=============== ================================================ ==========
+Die width       3 + 4 x 87.588 + 3 x 6 + 3, on the site grid     374.382
+Die height      3 + 98.28 + 12 + 75.33 + 3, on the row grid      191.70
+Ratio                                                            1.95
+Top region      374.382 - 3 - 298.296 - 3 wide, 98.28 high       70.1 x 98.3
+=============== ================================================ ==========
+
+The channels are 6 um between quadrants and 12 um for the spine, within the
+specification's 12 um.
+
+2 Quadrant
+==========
+
+The two victim-tag macros stand on the south core edge as a facing pair,
+the west one mirrored (MY) and the east one in R0, with 8 um between their
+pin edges. The pair is centred at three quarters of the core width, under
+the probe, insert, score, decay and cutoff pins. Dispatch pins spread over
+the whole north edge above the warp buffers. The other pins lie on the
+south edge, with ``clk`` and ``rst_n`` in the middle and the issue,
+completion, register and scan pins to the west.
+
+3 L1 partition
+==============
+
+The data macros stand flush with the north core edge. This leaves a 12.1 um
+band of rows under them, over the return pins, for the bank return
+registers and the port buffers. The pieces from west to east are given
+below.
+
+============== =========== ===============================================
+Piece          Width (um)  Contents
+============== =========== ===============================================
+Banks 0 and 1  86.88       macros 0 to 3, two 10 um bank channels
+Centre column  48.6        tag pair (8 um channel) and owner macro under
+                           it, request pipeline
+Banks 2 and 3  86.88       macros 4 to 7, two 10 um bank channels
+East column    73.8        MSHRs, fill path, L2 request queue
+============== =========== ===============================================
+
+Bank b is macros 2b (MY, west) and 2b+1 (R0, east), so both pin edges open
+onto the bank channel. The pairs stand back to back. Each bank's 256 return
+pins spread along its own 43.44 um of the south edge on M5, bit 0 to the
+west, about one pin in three tracks. ``ret_valid``, ``ret_warp`` and
+``ret_reg`` lie under the centre column. Requests, load completions and
+victim-tag pins lie over the centre column, store completions over the east
+column by the L2 request queue, and register and scan pins over banks 0 and
+1. The L2 pins spread along the east edge on M4.
+
+Note that the macros are named by their generate index, and the plan takes
+the data macros in dictionary order of their names, so that index m is
+macro m of the specification.
+
+4 Top
+=====
+
+The quadrants stand in R0 in a row 3 um from the north edge, and the L1
+stands 3 um from the south and west edges. Every top pin that feeds a
+partition pin of the same name (dispatch, line return, L2) sits straight
+across the edge band from it on the same track. ``clk`` and ``rst_n`` are in
+the north edge's channel between ``u_quad1`` and ``u_quad2``. APB and scan
+pins spread over 60 um of the west edge, level with the spine. The top core
+has a 0.54 um margin, so the edge band keeps five rows for port buffers and
+taps.
+
+5 Power grid
+============
+
+Every level has M1 and M2 rails on the rows and M5 and M6 straps. The top
+adds M7 straps over the whole die, which land on the partitions' M6 supply
+pins. The straps are given below.
+
+====== ======== =========== ========== ===============================
+Layer  Width    Pitch (um)  Levels     Joins
+====== ======== =========== ========== ===============================
+M1, M2 0.018    0.54        all        rails of every row
+M5     0.12     5.4         all        rails, SRAM M4 supply pins
+M6     0.288    5.4         all        M5; supply pins of a partition
+M7     0.544    10.8        kalisz     M6 of the top and partitions
+====== ======== =========== ========== ===============================
+
+The M6 to M7 vias have a cut pitch of 0.34 x 0.08 um, because pdngen's
+default array breaks the V6 spacing rule.

@@ -1,0 +1,179 @@
+# =============================================================================
+# flow.mk  Synthesis, floorplan and placement of every level
+# =============================================================================
+FLOW_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLOW_DIR     := $(patsubst %/,%,$(dir $(FLOW_MK)))
+PROJECT_DIR  := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+FLOW_OUT     ?= $(PROJECT_DIR)/build/flow
+FLOW_LEVELS  := quadrant l1_cache kalisz
+PARTITIONS   := quadrant l1_cache
+THREADS      ?= 6
+FLOW_HOME    ?= /opt/orfs/flow
+OPENROAD     ?= openroad
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: ci-flow test-flow
+
+# -----------------------------------------------------------------------------
+# Level targets
+# -----------------------------------------------------------------------------
+SYNTH_TARGETS     := $(addprefix synth-,$(FLOW_LEVELS))
+FLOORPLAN_TARGETS := $(addprefix floorplan-,$(FLOW_LEVELS))
+PLACE_TARGETS     := $(addprefix place-,$(FLOW_LEVELS))
+CHECK_TARGETS     := $(addprefix check-floorplan-,$(FLOW_LEVELS))
+RUN_TARGETS       := $(addprefix run-,$(FLOW_LEVELS))
+
+.PHONY: $(SYNTH_TARGETS) $(FLOORPLAN_TARGETS) $(PLACE_TARGETS) $(CHECK_TARGETS)
+.PHONY: $(RUN_TARGETS)
+
+STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_MK) THREADS=$(THREADS) \
+             DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+$(SYNTH_TARGETS): synth-%:
+	$(STAGE_MAKE) LEVEL=$* stage-synth
+
+$(FLOORPLAN_TARGETS): floorplan-%: synth-%
+	$(STAGE_MAKE) LEVEL=$* stage-floorplan
+
+$(PLACE_TARGETS): place-%: floorplan-%
+	$(STAGE_MAKE) LEVEL=$* stage-place
+
+$(CHECK_TARGETS): check-floorplan-%: place-%
+	$(STAGE_MAKE) LEVEL=$* stage-check CHECK_DB=$(FLOW_OUT)/$*/place/$*.odb
+
+# An OpenROAD script in a level's settings: make run-quadrant SCRIPT=file.tcl
+$(RUN_TARGETS): run-%:
+	$(STAGE_MAKE) LEVEL=$* stage-run SCRIPT=$(abspath $(SCRIPT))
+
+# The top floorplan places the partitions from their placed abstracts.
+floorplan-kalisz: place-quadrant place-l1_cache
+
+# -----------------------------------------------------------------------------
+# Continuous integration: the main partition through global placement
+# -----------------------------------------------------------------------------
+ci-flow: check-floorplan-l1_cache
+
+# The check must fail on this database, whose utilization, macro halo, pin
+# layer and routing layer break the l1_cache targets.
+test-flow:
+	if $(STAGE_MAKE) LEVEL=l1_cache stage-check \
+	     CHECK_DB=$(PROJECT_DIR)/tests/cases/check_floorplan_bad/l1_cache.def; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# =============================================================================
+# Stages of one level, run as a sub-make with LEVEL set
+# =============================================================================
+ifdef LEVEL
+
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LEVEL_CONFIG := $(FLOW_DIR)/$(LEVEL)/config.mk
+include $(LEVEL_CONFIG)
+LIB_MODEL     = NLDM
+include $(PLATFORM_DIR)/config.mk
+
+LEVEL_OUT     = $(FLOW_OUT)/$(LEVEL)
+SCRIPTS       = $(FLOW_DIR)/scripts
+NETLIST       = $(LEVEL_OUT)/synth/$(LEVEL).v
+ORFS_RESULTS  = $(LEVEL_OUT)/synth/orfs/results/asap7/$(LEVEL)/base
+ORFS_REPORTS  = $(LEVEL_OUT)/synth/orfs/reports/asap7/$(LEVEL)/base
+
+# The layout picture needs Qt without a display.
+export QT_QPA_PLATFORM = offscreen
+export FLOW_SCRIPTS = $(SCRIPTS)
+export LEVEL_OUT
+export NETLIST
+export PROJECT_DIR
+export CHECK_DB
+
+# A stage runs again only when the content of its inputs changes. The hash
+# of the input files and settings is kept beside the result and written
+# after success. The thread count is a setting of the OpenROAD stages,
+# whose placement and repair depend on it.
+# $(1) stage, $(2) result, $(3) input files, $(4) settings, $(5) command
+define run_stage
+	@mkdir -p $(LEVEL_OUT)/$(1)
+	@sum=$$( { cat $(3); echo "$(4)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(LEVEL_OUT)/$(1)/$(2) ] && \
+	   [ "$$sum" = "$$(cat $(LEVEL_OUT)/$(1)/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "$(LEVEL) $(1): inputs unchanged, result kept"; \
+	else \
+	  rm -f $(LEVEL_OUT)/$(1)/inputs.sha256 && \
+	  ( $(5) ) && echo "$$sum" > $(LEVEL_OUT)/$(1)/inputs.sha256; \
+	fi
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Synthesis (ORFS, slow corner)
+# -----------------------------------------------------------------------------
+# ORFS runs in a clean environment, so that the settings exported here are
+# not appended twice by the platform configuration.
+ORFS_ENV = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) \
+           PYTHON_EXE=$$(command -v python3)
+
+# Synthesis depends on these settings only, so that a change of floorplan
+# settings in the same file does not synthesize again.
+SYNTH_INPUTS   = $(VERILOG_FILES) $(SDC_FILE)
+SYNTH_SETTINGS = $(foreach name,DESIGN_NAME CORNER ASAP7_USE_VT SYNTH_HDL_FRONTEND \
+                   SYNTH_HIERARCHICAL SYNTH_ARGS SYNTH_BLACKBOXES ABC_AREA \
+                   ADDER_MAP_FILE ADDITIONAL_LIBS DONT_USE_CELLS,$(name)=$($(name)))
+
+# Yosys writes the header localparams of a black-boxed partition as
+# parameters of its instance, which OpenSTA cannot read, so they are dropped.
+STRIP_PARAMETERS = s/^(  \w+) \#\(\n(?:    \.\w+\([^)]*\),?\n)+  \) /$$1 /mg
+
+.PHONY: stage-synth stage-floorplan stage-place stage-check stage-run
+
+stage-check:
+	$(OPENROAD_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+stage-run:
+	$(OPENROAD_RUN) $(SCRIPT)
+
+stage-synth:
+	$(call run_stage,synth,$(LEVEL).v,$(SYNTH_INPUTS),$(SYNTH_SETTINGS), \
+	  rm -rf $(LEVEL_OUT)/synth/orfs && \
+	  $(ORFS_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(LEVEL_CONFIG) WORK_HOME=$(LEVEL_OUT)/synth/orfs \
+	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	    VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE) \
+	    $(ORFS_RESULTS)/1_2_yosys.v && \
+	  perl -0pe '$(STRIP_PARAMETERS)' $(ORFS_RESULTS)/1_2_yosys.v > $(NETLIST) && \
+	  cp $(ORFS_REPORTS)/synth_stat.txt $(LEVEL_OUT)/synth/synth_stat.txt)
+
+# -----------------------------------------------------------------------------
+# Floorplan: scan flops, outline, macros, pins, taps and power grid
+# -----------------------------------------------------------------------------
+PARTITION_VIEWS  = $(foreach name,$(PARTITIONS),$(addprefix $(FLOW_OUT)/$(name)/place/$(name),.lef .lib))
+
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LEVEL_CONFIG) \
+                   $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl \
+                   $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/$(LEVEL)_plan.tcl \
+                   $(SCRIPTS)/pdn.tcl $(PARTITION_VIEWS)
+
+stage-floorplan:
+	$(call run_stage,floorplan,$(LEVEL).odb,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/floorplan/floorplan.log \
+	    $(SCRIPTS)/floorplan.tcl)
+
+# -----------------------------------------------------------------------------
+# Placement: global, repair, detailed, reports and picture
+# -----------------------------------------------------------------------------
+PLACE_INPUTS = $(LEVEL_OUT)/floorplan/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
+               $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl \
+               $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
+               $(SCRIPTS)/abstract.tcl $(PARTITION_VIEWS)
+
+stage-place:
+	$(call run_stage,place,$(LEVEL).odb,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/place/place.log \
+	    $(SCRIPTS)/place.tcl)
+
+endif

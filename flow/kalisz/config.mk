@@ -1,0 +1,63 @@
+# =============================================================================
+# config.mk  Flow settings of the kalisz top level
+# =============================================================================
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export DESIGN_NAME     = kalisz
+export DESIGN_NICKNAME = kalisz
+export PLATFORM        = asap7
+
+# The partitions are black boxes here, but the front end still elaborates
+# their bodies, so all of the RTL and the SRAM views are read.
+export VERILOG_FILES   = $(PROJECT_DIR)/rtl/kalisz_pkg.sv \
+                         $(filter-out %/kalisz_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/kalisz_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# The partitions come in as placed views from their own runs
+export PARTITIONS      = quadrant l1_cache
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_BLACKBOXES   = quadrant l1_cache
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export ADDER_MAP_FILE    :=
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export EDGE_BAND       = 3.0
+export PARTITION_GAP   = 6.0
+export SPINE_HEIGHT    = 12.0
+export MACRO_HALO      = 1.08
+export MACRO_PAIRS     =
+export PINS_NORTH      = clk rst_n disp*
+export PINS_SOUTH      = ret_*
+export PINS_EAST       = l2req_* l2fill_*
+export PINS_WEST       = pclk presetn apb_* scan_*
+export PDN_M5_PITCH    = 5.4
+export PDN_M6_PITCH    = 5.4
+export PDN_M7_PITCH    = 10.8
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY   = 0.60
+export SETUP_MARGIN    = 0

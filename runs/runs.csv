@@ -1,0 +1,20 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,record
+q1,quadrant,synth,,,,,,2598.0,20679,074e3a9+,quadrant_outline.rst
+q2,quadrant,place,-0.010,-0.030,0.021,,,2645.4,18309,074e3a9+,quadrant_outline.rst
+q3,quadrant,place,0.000,0.000,0.013,,,2644.7,18288,074e3a9+,quadrant_outline.rst
+l1,l1_cache,synth,,,,,,3105.6,23858,074e3a9+,
+l2,l1_cache,repair (stopped),-0.152,-85.635,,,,,,074e3a9+,l1_cache_port_buffers.rst
+l3,l1_cache,place,-0.106,-0.448,0.032,,,3474.4,24053,074e3a9+,l1_cache_port_buffers.rst
+l4,l1_cache,place,-0.011,-0.011,0.048,,,3469.7,24017,d88b235+,l1_cache_port_buffers.rst
+q4,quadrant,place,0.000,0.000,0.013,,,2644.7,18288,3067841+,
+k1,kalisz,synth,,,,,,1868.2,15442,c415371+,
+k2,kalisz,repair,-5.547,-2671.502,,,,,,c415371+,kalisz_first_placement.rst
+q5,quadrant,place,-0.000,-0.000,0.023,,,2662.1,18440,c415371+,
+l5,l1_cache,place,-0.014,-0.017,0.025,,,3491.5,24368,c415371+,scan_ties.rst
+q6,quadrant,place,-0.000,-0.000,0.023,,,2662.1,18440,dd32fa0,scan_ties.rst
+l6,l1_cache,place,-0.014,-0.017,0.025,,,3491.5,24368,dd32fa0,scan_ties.rst
+k3,kalisz,place (report stopped),0.000,0.000,,,,,,dd32fa0,kalisz_first_placement.rst
+q7,quadrant,synth,,,,,,2625.8,20861,dd32fa0,
+q8,quadrant,place,-0.000,-0.000,0.023,0,,2662.1,18440,dd32fa0,
+l7,l1_cache,synth,,,,,,3098.7,23655,dd32fa0,
+l8,l1_cache,place,-0.014,-0.017,0.025,0,,3491.5,24368,dd32fa0,
