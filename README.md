@@ -20,17 +20,17 @@ it. Figures come from commit 63fd3d0 unless the run names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns | Placed WNS with scan flops: quadrant -0.000 ns, l1_cache -0.014 ns, kalisz 0.000 ns (within the 0.06 ns placement bar) | q8, l8, k3 in runs/runs.csv |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns | Placed WNS with scan flops: quadrant -0.000 ns, l1_cache -0.014 ns, kalisz +0.043 ns (within the 0.06 ns placement bar) | q8, l8, k5 in runs/runs.csv |
 | Issue select, one cycle with room for the final revision's term | 10% of the period | 0.410 ns of slack (33%) after placement | q8 |
 | Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload, FIGURE return_gbps |
 | Load issue to line data, no bank contention | at most 8 cycles | 6 cycles over 1,000 loads | bench run workload |
 | Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles by the pipeline of the specification, section 4; not yet measured by the bench | none |
 | Utilization, quadrant base revision | 52% | core sized for 52% after 15% repair growth; 45.9% at placement | q8, runs/quadrant_outline.rst |
 | Utilization, l1_cache | 56% | 54.2% at placement | l8 |
-| Channels between partitions | at most 12 um | 6 um between quadrants, 12 um spine | k3, doc/floorplan.rst |
-| SLVT share | at most 32% a level | quadrant 18.9%, l1_cache 5.4%, kalisz 11.2% | q8, l8, k3 |
-| Cells (estimate in the specification) | quadrant 20,000, l1_cache 19,000, top 12,000 | 20,861, 23,655, 15,442 after synthesis | q7, l7, k1 |
-| Top global route | no overflow | 86,359 overflowed edges | k3, open |
+| Channels between partitions | at most 12 um | 6 um between quadrants, 12 um spine | k5, doc/floorplan.rst |
+| SLVT share | at most 32% a level | quadrant 18.9%, l1_cache 5.4%, kalisz 11.2% | q8, l8, k5 |
+| Cells (estimate in the specification) | quadrant 20,000, l1_cache 19,000, top 12,000 | 20,861, 23,655, 15,496 after synthesis | q7, l7, k4 |
+| Top global route | no overflow | 86,359 overflow, almost all inside the partition outlines next to their pins; 377 in the spine | k5, open |
 | Hold at FF, IR drop, DRC, LVS, routing | see the specification | not run yet | none |
 | Mutants caught | 85% of 30, 70% of 20 in control | l1_cache passes; quadrant 22 of 30; kalisz 24 of 30 | CI function checks |
 
@@ -52,8 +52,10 @@ Open, each listed in `signoff/pending` where sign-off judges it:
 - Mutants of quadrant (22 of 30) and kalisz (24 of 30) survive above the
   bar; the bench needs cases for victim-tag way 1, the drop counter, the
   per-set replacement pointer and the tag sweep of the upper sets.
-- The top's global route overflows (86,359 edges), so the spine and the
-  corner region need another floorplan before the top is routed.
+- The top's global route overflows (86,359), almost all of it in the
+  partitions' blocked outlines next to their pins, and hold with ideal
+  clocks reads -61.2 ns on the shift-mode path from scan_en to the APB
+  flops (runs/kalisz_first_placement.rst).
 - The score-loop latency is not measured by the bench.
 - Clock trees, routing, GDS, hand-off views and a full sign-off run of
   every level have not been done. `make signoff` does not exist yet.
