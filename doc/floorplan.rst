@@ -46,7 +46,10 @@ Core area chosen            6,250.8        28,464.6
 =========================== ============== ==============
 
 The quadrant at 52% takes the final revision's 8% more cells at 55.8%, so
-the final revision closes in the base outline. Each partition die is its
+the final revision closes in the base outline. The later quadrant RTL places
+at 2,662.1 um\ :sup:`2`, which projects to 52.3% and 56.2%. The outline is
+kept until the growth after the clock tree and routing has been measured,
+since the 15% allowance is an estimate. Each partition die is its
 core with a 1.08 um margin, which gives 87.588 x 75.33 um for the quadrant
 and 298.296 x 98.28 um for the L1.
 

@@ -23,4 +23,5 @@ Document                                                              Contents
                                                                       and the tests that cover them
 `Kalisz-L1 integration notes <integration.rst>`_                      what the chip provides and receives, and
                                                                       the hand-off views
+`Kalisz-L1 floorplan <floorplan.rst>`_                                outlines sized from measured areas
 ===================================================================== ========================================

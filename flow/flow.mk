@@ -6,7 +6,6 @@ FLOW_DIR     := $(patsubst %/,%,$(dir $(FLOW_MK)))
 PROJECT_DIR  := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 FLOW_OUT     ?= $(PROJECT_DIR)/build/flow
 FLOW_LEVELS  := quadrant l1_cache kalisz
-PARTITIONS   := quadrant l1_cache
 THREADS      ?= 6
 FLOW_HOME    ?= /opt/orfs/flow
 OPENROAD     ?= openroad
@@ -52,12 +51,12 @@ $(RUN_TARGETS): run-%:
 floorplan-kalisz: place-quadrant place-l1_cache
 
 # -----------------------------------------------------------------------------
-# Continuous integration: the main partition through global placement
+# Continuous integration: the main partition through placement
 # -----------------------------------------------------------------------------
 ci-flow: check-floorplan-l1_cache
 
-# The check must fail on this database, whose utilization, macro halo, pin
-# layer and routing layer break the l1_cache targets.
+# The check must fail on this database, which misses the l1_cache targets
+# for utilization, halo, orientation, pins, supply pins and scan flops.
 test-flow:
 	if $(STAGE_MAKE) LEVEL=l1_cache stage-check \
 	     CHECK_DB=$(PROJECT_DIR)/tests/cases/check_floorplan_bad/l1_cache.def; then \

@@ -20,3 +20,6 @@ l7,l1_cache,synth,,,,,,3098.7,23655,dd32fa0,
 l8,l1_cache,place,-0.014,-0.017,0.025,0,,3491.5,24368,dd32fa0,
 k4,kalisz,synth,,,,,,1877.8,15496,dd32fa0,
 k5,kalisz,place,0.000,0.000,-61.196,86359,,2112.3,16959,dd32fa0,kalisz_first_placement.rst
+q9,quadrant,place,-0.000,-0.000,0.023,0,,2662.1,18440,fb5ccf0+,
+l9,l1_cache,place,-0.014,-0.017,0.025,0,,3491.5,24368,fb5ccf0+,
+k6,kalisz,place,0.000,0.000,-61.196,86359,,2112.3,16959,fb5ccf0+,

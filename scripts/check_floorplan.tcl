@@ -29,7 +29,7 @@ proc verdict {name ok detail} {
 
 proc box_of {object} {
   set box [$object getBBox]
-  return [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+  return [list [to_microns [$box xMin]] [to_microns [$box yMin]] [to_microns [$box xMax]] [to_microns [$box yMax]]]
 }
 
 proc matches_any {name patterns} {
@@ -43,8 +43,14 @@ proc matches_any {name patterns} {
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
+set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
+# Hard macros: the SRAMs in a partition, the partitions at the top
 set macros [insts_of_master fake*]
+if {[info exists ::env(PARTITIONS)]} {
+  foreach partition $::env(PARTITIONS) {
+    lappend macros {*}[insts_of_master $partition]
+  }
+}
 set halo $::env(MACRO_HALO)
 set tolerance 0.1
 
@@ -62,7 +68,7 @@ if {[info exists ::env(UTILIZATION)]} {
     if {[$master getType] eq "CORE_SPACER"} {
       continue
     }
-    set used [expr {$used + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    set used [expr {$used + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $used / $core_area}]
   set target $::env(UTILIZATION)
@@ -76,8 +82,8 @@ if {[info exists ::env(UTILIZATION)]} {
 set bad {}
 foreach macro $macros {
   lassign [box_of $macro] x0 y0 x1 y1
-  if {$x0 < [dbu [$core xMin]] || $y0 < [dbu [$core yMin]] ||
-      $x1 > [dbu [$core xMax]] || $y1 > [dbu [$core yMax]]} {
+  if {$x0 < [to_microns [$core xMin]] || $y0 < [to_microns [$core yMin]] ||
+      $x1 > [to_microns [$core xMax]] || $y1 > [to_microns [$core yMax]]} {
     lappend bad "[$macro getName] outside the core"
   }
   if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {

@@ -34,6 +34,8 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_BLACKBOXES   = quadrant l1_cache
+# Adders go to ABC rather than to the platform's full-adder cells, which are
+# slow at the slow corner.
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 export ADDER_MAP_FILE    :=
@@ -41,23 +43,25 @@ export ADDER_MAP_FILE    :=
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-export EDGE_BAND       = 3.0
-export PARTITION_GAP   = 6.0
-export SPINE_HEIGHT    = 12.0
-export MACRO_HALO      = 1.08
-export MACRO_PAIRS     =
-export PINS_NORTH      = clk rst_n disp*
-export PINS_SOUTH      = ret_*
-export PINS_EAST       = l2req_* l2fill_*
-export PINS_WEST       = pclk presetn apb_* scan_*
-export PDN_M5_PITCH    = 5.4
-export PDN_M6_PITCH    = 5.4
-export PDN_M7_PITCH    = 10.8
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export EDGE_BAND          = 3.0
+export PARTITION_GAP      = 6.0
+export SPINE_HEIGHT       = 12.0
+# A halo of four rows round each partition leaves five rows of the 3 um edge
+# band for port buffers and taps.
+export MACRO_HALO         = 1.08
+export MACRO_PAIRS        =
+export PINS_NORTH         = clk rst_n disp*
+export PINS_SOUTH         = ret_*
+export PINS_EAST          = l2req_* l2fill_*
+export PINS_WEST          = pclk presetn apb_* scan_*
+export PDN_M5_PITCH       = 5.4
+export PDN_M6_PITCH       = 5.4
+export PDN_M7_PITCH       = 10.8
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY   = 0.60
-export SETUP_MARGIN    = 0
+export PLACE_DENSITY      = 0.60
+export SETUP_MARGIN       = 0

@@ -31,6 +31,8 @@ export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+# Adders go to ABC rather than to the platform's full-adder cells, which are
+# slow at the slow corner.
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 export ADDER_MAP_FILE    :=
@@ -38,25 +40,25 @@ export ADDER_MAP_FILE    :=
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-export CORE_WIDTH      = 296.136
-export CORE_HEIGHT     = 96.12
-export CORE_MARGIN     = 1.08
-export UTILIZATION     = 56
-export MACRO_HALO      = 2.0
-export MACRO_PAIRS     = fakeram_256x128:10.0 fakeregfile_64x64:8.0
-export BANK_CHANNEL    = 10.0
-export CENTRE_COLUMN   = 48.6
-export TAG_CHANNEL     = 8.0
-export PINS_NORTH      = clk rst_n req_* cpl_* vta_* cfg_* scan_*
-export PINS_SOUTH      = ret_*
-export PINS_EAST       = l2req_* l2fill_*
-export PDN_M5_PITCH    = 5.4
-export PDN_M6_PITCH    = 5.4
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export CORE_WIDTH         = 296.136
+export CORE_HEIGHT        = 96.12
+export CORE_MARGIN        = 1.08
+export UTILIZATION        = 56
+export MACRO_HALO         = 2.0
+export MACRO_PAIRS        = fakeram_256x128:10.0 fakeregfile_64x64:8.0
+export BANK_CHANNEL       = 10.0
+export CENTRE_COLUMN      = 48.6
+export TAG_CHANNEL        = 8.0
+export PINS_NORTH         = clk rst_n req_* cpl_* vta_* cfg_* scan_*
+export PINS_SOUTH         = ret_*
+export PINS_EAST          = l2req_* l2fill_*
+export PDN_M5_PITCH       = 5.4
+export PDN_M6_PITCH       = 5.4
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY   = 0.62
-export SETUP_MARGIN    = 0
+export PLACE_DENSITY      = 0.62
+export SETUP_MARGIN       = 0

@@ -26,6 +26,8 @@ export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+# Adders go to ABC rather than to the platform's full-adder cells, which are
+# slow at the slow corner.
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 export ADDER_MAP_FILE    :=
@@ -33,23 +35,23 @@ export ADDER_MAP_FILE    :=
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-export CORE_WIDTH      = 85.428
-export CORE_HEIGHT     = 73.17
-export CORE_MARGIN     = 1.08
-export UTILIZATION     = 52
-export MACRO_HALO      = 2.0
-export MACRO_PAIRS     = fakeram7_64x28:8.0
-export VTA_CHANNEL     = 8.0
-export PINS_NORTH      = disp_*
-export PINS_SOUTH      = clk rst_n iss_* cpl_* vta_* score_* decay_tick cutoff* cfg_* scan_*
-export PDN_M5_PITCH    = 5.4
-export PDN_M6_PITCH    = 5.4
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export CORE_WIDTH         = 85.428
+export CORE_HEIGHT        = 73.17
+export CORE_MARGIN        = 1.08
+export UTILIZATION        = 52
+export MACRO_HALO         = 2.0
+export MACRO_PAIRS        = fakeram7_64x28:8.0
+export VTA_CHANNEL        = 8.0
+export PINS_NORTH         = disp_*
+export PINS_SOUTH         = clk rst_n iss_* cpl_* vta_* score_* decay_tick cutoff* cfg_* scan_*
+export PDN_M5_PITCH       = 5.4
+export PDN_M6_PITCH       = 5.4
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY   = 0.62
-export SETUP_MARGIN    = 0
-export SELECT_PATH_FROM = u_arbiter.eligible* u_arbiter.age*
+export PLACE_DENSITY      = 0.62
+export SETUP_MARGIN       = 0
+export SELECT_PATH_FROM   = u_arbiter.eligible* u_arbiter.age*

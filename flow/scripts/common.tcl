@@ -41,11 +41,11 @@ proc set_parasitic_model {} {
   source $::env(SET_RC_TCL)
 }
 
-proc um {value} {
+proc to_dbu {value} {
   return [ord::microns_to_dbu $value]
 }
 
-proc dbu {value} {
+proc to_microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
@@ -70,7 +70,7 @@ proc insts_of_master {pattern} {
   return $sorted
 }
 
-# Port names matching any of the patterns, in bus order.
+# Port names matching any of the patterns, in bus order
 proc ports_matching {patterns} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -102,17 +102,13 @@ proc init_outline {core_width core_height margin} {
   source $::env(MAKE_TRACKS)
 }
 
-proc snap_down {value step {origin 0.0}} {
-  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
-}
-
 # Place a macro with its lower-left corner at (x, y) in core coordinates.
 # place_macro moves the macro onto the track grid of its pins, which can push
 # it past the core edge, so it steps back by one track until it fits.
 proc place_block {inst x y orient} {
   set core [[ord::get_db_block] getCoreArea]
-  set x [expr {[dbu [$core xMin]] + $x}]
-  set y [expr {[dbu [$core yMin]] + $y}]
+  set x [expr {[to_microns [$core xMin]] + $x}]
+  set y [expr {[to_microns [$core yMin]] + $y}]
   set step 0.048
   for {set try 0} {$try < 4} {incr try} {
     $inst setPlacementStatus UNPLACED
@@ -133,11 +129,11 @@ proc place_block {inst x y orient} {
 }
 
 proc master_width {inst} {
-  return [dbu [[$inst getMaster] getWidth]]
+  return [to_microns [[$inst getMaster] getWidth]]
 }
 
 proc master_height {inst} {
-  return [dbu [[$inst getMaster] getHeight]]
+  return [to_microns [[$inst getMaster] getHeight]]
 }
 
 # Spread pins in the given order along one side of the die, from offset
@@ -158,24 +154,24 @@ proc spread_pins {pins side layer from to} {
   }
   set origin [lindex $tracks 0]
   set pitch [expr {[lindex $tracks 1] - $origin}]
-  set width [dbu [$tech_layer getWidth]]
+  set width [to_microns [$tech_layer getWidth]]
   set length [expr {max(4 * $width, 0.2)}]
   set step [expr {($to - $from) / [llength $pins]}]
   set used [dict create]
   set index 0
   foreach pin $pins {
-    set target [um [expr {$from + ($index + 0.5) * $step}]]
+    set target [to_dbu [expr {$from + ($index + 0.5) * $step}]]
     set track [expr {round(double($target - $origin) / $pitch)}]
     while {[dict exists $used $track]} {
       incr track
     }
     dict set used $track 1
-    set coordinate [dbu [expr {$origin + $track * $pitch}]]
+    set coordinate [to_microns [expr {$origin + $track * $pitch}]]
     switch $side {
-      north { set location [list $coordinate [expr {[dbu [$die yMax]] - $length / 2}]] }
-      south { set location [list $coordinate [expr {[dbu [$die yMin]] + $length / 2}]] }
-      east  { set location [list [expr {[dbu [$die xMax]] - $length / 2}] $coordinate] }
-      west  { set location [list [expr {[dbu [$die xMin]] + $length / 2}] $coordinate] }
+      north { set location [list $coordinate [expr {[to_microns [$die yMax]] - $length / 2}]] }
+      south { set location [list $coordinate [expr {[to_microns [$die yMin]] + $length / 2}]] }
+      east  { set location [list [expr {[to_microns [$die xMax]] - $length / 2}] $coordinate] }
+      west  { set location [list [expr {[to_microns [$die xMin]] + $length / 2}] $coordinate] }
     }
     place_pin -pin_name $pin -layer $layer -location $location \
       -pin_size [list $width $length] -force_to_die_boundary

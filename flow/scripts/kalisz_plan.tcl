@@ -24,8 +24,8 @@ set core_width [expr {ceil(($die_width - 2 * $margin) / 0.054) * 0.054}]
 set core_height [expr {ceil(($die_height - 2 * $margin) / 0.27) * 0.27}]
 init_outline $core_width $core_height $margin
 set die [[ord::get_db_block] getDieArea]
-set die_width [dbu [$die xMax]]
-set die_height [dbu [$die yMax]]
+set die_width [to_microns [$die xMax]]
+set die_height [to_microns [$die yMax]]
 
 # -----------------------------------------------------------------------------
 # Partitions
@@ -33,7 +33,7 @@ set die_height [dbu [$die yMax]]
 # Every copy of the quadrant stands in R0, so its pins keep their offsets.
 proc place_partition {inst x y} {
   $inst setOrient R0
-  $inst setLocation [um $x] [um $y]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
   $inst setPlacementStatus FIRM
 }
 
@@ -54,15 +54,15 @@ proc align_pins {ports inst side layer {rename {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set width [dbu [$tech_layer getWidth]]
+  set width [to_microns [$tech_layer getWidth]]
   set length [expr {max(4 * $width, 0.2)}]
   foreach port $ports {
     set pin [string map $rename $port]
     set box [[$inst findITerm $pin] getBBox]
     switch $side {
-      north { set location [list [dbu [$box xCenter]] [expr {[dbu [$die yMax]] - $length / 2}]] }
-      south { set location [list [dbu [$box xCenter]] [expr {[dbu [$die yMin]] + $length / 2}]] }
-      east  { set location [list [expr {[dbu [$die xMax]] - $length / 2}] [dbu [$box yCenter]]] }
+      north { set location [list [to_microns [$box xCenter]] [expr {[to_microns [$die yMax]] - $length / 2}]] }
+      south { set location [list [to_microns [$box xCenter]] [expr {[to_microns [$die yMin]] + $length / 2}]] }
+      east  { set location [list [expr {[to_microns [$die xMax]] - $length / 2}] [to_microns [$box yCenter]]] }
     }
     place_pin -pin_name $port -layer $layer -location $location \
       -pin_size [list $width $length] -force_to_die_boundary

@@ -3,15 +3,17 @@
 # =============================================================================
 init_outline $::env(CORE_WIDTH) $::env(CORE_HEIGHT) $::env(CORE_MARGIN)
 set core [[ord::get_db_block] getCoreArea]
-set core_width [dbu [$core dx]]
-set core_height [dbu [$core dy]]
-set core_x [dbu [$core xMin]]
+set core_width [to_microns [$core dx]]
+set core_height [to_microns [$core dy]]
+set core_x [to_microns [$core xMin]]
 
 # -----------------------------------------------------------------------------
 # Data banks
 # -----------------------------------------------------------------------------
-# Bank b is macros 2b (west, FN) and 2b+1 (east, R0). Both pin edges open
-# onto the bank channel, and the pairs stand back to back.
+# Bank b is macros 2b (west, FN, which OpenROAD calls MY) and 2b+1 (east,
+# R0). Both pin edges open onto the bank channel, and the pairs stand back
+# to back. The macros stand flush with the north core edge, which leaves a
+# band of rows under them for the return registers, over the return pins.
 set data_macros [insts_of_master fakeram_256x128]
 set data_width [master_width [lindex $data_macros 0]]
 set data_height [master_height [lindex $data_macros 0]]
@@ -77,6 +79,6 @@ foreach bank {0 1 2 3} x $bank_x {
 spread_pins [ports_matching {ret_valid ret_warp* ret_reg*}] south M5 $centre_from $centre_to
 
 # L2 side
-set east_from [expr {[dbu [$core yMin]] + 2.0}]
-set east_to [expr {[dbu [$core yMax]] - 2.0}]
+set east_from [expr {[to_microns [$core yMin]] + 2.0}]
+set east_to [expr {[to_microns [$core yMax]] - 2.0}]
 spread_pins [ports_matching {l2req_* l2fill_*}] east M4 $east_from $east_to

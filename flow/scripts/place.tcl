@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 set ties [lsort -dictionary $ties]
-set band [um 5.0]
+set band [to_dbu 5.0]
 set tied {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SI]
@@ -78,7 +78,7 @@ foreach name $ties {
 # outside driver on the long wire, so each buffer moves back to its pin and
 # the legalizer finds it a site in the edge rows.
 set core [$block getCoreArea]
-set inset [um 1.0]
+set inset [to_dbu 1.0]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$bterm getBPins]] == 0} {

@@ -3,8 +3,8 @@
 # =============================================================================
 init_outline $::env(CORE_WIDTH) $::env(CORE_HEIGHT) $::env(CORE_MARGIN)
 set core [[ord::get_db_block] getCoreArea]
-set core_width [dbu [$core dx]]
-set core_x [dbu [$core xMin]]
+set core_width [to_microns [$core dx]]
+set core_x [to_microns [$core xMin]]
 set die_mid [expr {$core_x + $core_width / 2.0}]
 
 # -----------------------------------------------------------------------------

@@ -104,7 +104,7 @@ set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -117,7 +117,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
+set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set slvt_share [expr {100.0 * $slvt / max(1, $cells)}]
 if {$slvt_share > 32.0} {

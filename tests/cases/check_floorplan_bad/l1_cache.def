@@ -1,3 +1,6 @@
+# =============================================================================
+# l1_cache.def  L1 floorplan that misses its targets
+# =============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
