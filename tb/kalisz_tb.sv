@@ -1675,9 +1675,11 @@ module kalisz_tb;
     end
 
     // Decay every cycle while victim-tag hits keep coming. Hits go only to
-    // the warps of quadrant 0 with bit 2 set, so the scores of their partners
-    // with bit 2 clear follow decay alone and must match a tick count. Then
-    // every score against the bucket sums, the cutoff and the throttled bits.
+    // the warps of quadrant 0 with bit 2 set, one load at a time through five
+    // lines of a set so that nearly every load hits its victim tags. The
+    // scores of their partners with bit 2 clear follow decay alone and must
+    // match a tick count. Then every score against the bucket sums, the
+    // cutoff and the throttled bits.
     begin
       int    all_warps[$];
       int    decayed[$];
@@ -1709,10 +1711,14 @@ module kalisz_tb;
       judge(result, 1'b1);
       enable_start = result.start_ns;
       enable_end   = result.end_ns;
-      for (int round = 0; round < 20; round++)
+      foreach (struck[index])
+        serial_warp[struck[index]] = 1'b1;
+      for (int round = 0; round < 24; round++)
         foreach (struck[index])
           void'(push(struck[index], 1'b0, make_line(struck[index], 8100 + index * 8 + round % 5), round % 4));
       drain();
+      foreach (struck[index])
+        serial_warp[struck[index]] = 1'b0;
       apb_transfer(1'b1, address_of(WINDOW_TOP, 1), 0, result);
       judge(result, 1'b1);
       wait_cycles(10);
@@ -1789,12 +1795,61 @@ module kalisz_tb;
   // ===========================================================================
   // Run: vta_storm
   // ===========================================================================
+  // Two victims of one warp land in one victim-tag index and both must be
+  // found. Stores empty the set between the steps, because an invalidated
+  // line is not sent to the victim tags, so the only inserts are the two
+  // evictions and the probes that follow evict nothing.
+  task automatic two_victims(int warp, int tag);
+    line_t first[$];
+    line_t second[$];
+    int    set = warp;
+    for (int index = 0; index < 5; index++) begin
+      first.push_back(make_line(set, tag + index));
+      second.push_back(make_line(set, tag + 8 + index));
+    end
+    foreach (first[index])
+      void'(push(warp, 1'b0, first[index], index));
+    foreach (first[index])
+      void'(push(warp, 1'b1, first[index], 10));
+    foreach (second[index])
+      void'(push(warp, 1'b0, second[index], index));
+    foreach (second[index])
+      void'(push(warp, 1'b1, second[index], 10));
+    for (int index = 0; index < 4; index++)
+      void'(push(warp, 1'b0, first[index], index));
+    for (int index = 0; index < 4; index++)
+      void'(push(warp, 1'b1, first[index], 10));
+    for (int index = 0; index < 4; index++)
+      void'(push(warp, 1'b0, second[index], index));
+    for (int index = 0; index < 4; index++)
+      void'(push(warp, 1'b1, second[index], 10));
+  endtask
+
   task automatic run_vta_storm();
     line_t       lines[$];
     logic [31:0] drops[QUADS];
     logic [31:0] evictions;
     int          installs[int];
     int          bound = 0;
+    int          tested[$];
+
+    // Each tested warp must score two victim-tag hits
+    for (int quad = 0; quad < QUADS; quad++)
+      for (int index = 0; index < 4; index++)
+        tested.push_back(quad * WARPS + 5 * index);
+    foreach (tested[index]) begin
+      serial_warp[tested[index]] = 1'b1;
+      two_victims(tested[index], 100 * index);
+    end
+    drain(8000);
+    foreach (tested[index]) begin
+      serial_warp[tested[index]] = 1'b0;
+      throttle.score[tested[index]] = 2 * 16;
+    end
+    check_throttle(tested);
+    model.clear_counts();
+    for (int word = 0; word < 6; word++)
+      apb_write(address_of(WINDOW_L1, word), 0);
 
     small_line_set(lines, 4, 10, 3);
     fill_delay_min = 0;
