@@ -154,7 +154,7 @@ module kalisz
   logic [BUCKET_W-1:0]                    read_bucket;
   logic [SUM_W-1:0]                       read_sum;
 
-  logic [SCAN_CHAINS+1:0]                 unused_inputs;
+  logic [TOP_CHAINS+1:0]                  unused_inputs;
 
   // ===========================================================================
   // Resets and core-active
@@ -568,9 +568,9 @@ module kalisz
   // Scan
   // ===========================================================================
 
-  // Chains are inserted and stitched by the flow, so the RTL ties the outputs
-  // to 0 and gathers its unread inputs in one unused net.
-  assign scan_out      = '0;
-  assign unused_inputs = {apb_paddr[1:0], scan_in[SCAN_CHAINS-1 -: TOP_CHAINS], quad_scan_out, l1_scan_out};
+  // The partitions' chains pass straight to the pins. The top's own chains
+  // are inserted and stitched by the flow, so the RTL ties their outputs to 0.
+  assign scan_out      = {{TOP_CHAINS{1'b0}}, l1_scan_out, quad_scan_out};
+  assign unused_inputs = {apb_paddr[1:0], scan_in[SCAN_CHAINS-1 -: TOP_CHAINS]};
 
 endmodule

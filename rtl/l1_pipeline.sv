@@ -585,13 +585,18 @@ module l1_pipeline
       loads_owed <= loads_owed + 8'(is_load) - 8'(load_return);
   end
 
-  // The initializer keeps the checks off from a random start until rst_n has
-  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  // The initializers keep the checks off from a random start until rst_n has
+  // been low at two edges in a row, since the registered reset copy can show
+  // one random low edge before the reset itself. Only assertions read these
+  // flags, so synthesis drops them.
+  logic reset_low  = 1'b0;
   logic reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
+  end
 
   one_return_per_load:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(load_return && loads_owed == '0));
   fill_entry_live:      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(fill_issuing && !live[line_id]));

@@ -160,13 +160,18 @@ module quad_warp_buffer
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  // The initializer keeps the checks off from a random start until rst_n has
-  // been low at an edge. Only assertions read this flag, so synthesis drops it.
+  // The initializers keep the checks off from a random start until rst_n has
+  // been low at two edges in a row, since the registered reset copy can show
+  // one random low edge before the reset itself. Only assertions read these
+  // flags, so synthesis drops them.
+  logic reset_low  = 1'b0;
   logic reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
+  end
 
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (in_hit & head_valid & tail_valid) == '0);
