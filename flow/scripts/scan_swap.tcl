@@ -12,15 +12,9 @@ if {$scan_en_net eq "NULL"} {
   $scan_en_port connect $scan_en_net
 }
 
-# Scan-in ties
-# Chains are stitched after placement. Until then each SI is tied low, at
-# most 16 to one tie cell, so that the tie nets keep a sane slew.
-lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
-set tie_master [$db findMaster $tie_cell]
-set tie_loads 16
-set tie_net NULL
-
 # Flop swap
+# SI is left open, since the chains are stitched by location after global
+# placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -40,15 +34,48 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_en_net
-  if {$swapped % $tie_loads == 0} {
-    set tie [odb::dbInst_create $block $tie_master scan_tie_[expr {$swapped / $tie_loads}]]
-    set tie_net [odb::dbNet_create $block [$tie getName]]
-    [$tie findITerm $tie_pin] connect $tie_net
-  }
-  [$scan_flop findITerm SI] connect $tie_net
   incr swapped
 }
 puts "scan_swap: $swapped flops replaced by SDFHx1"
+
+# Scan outputs
+# The RTL drives the scan_out of every chain of this level low, through a
+# buffer and a tie cell. The tie is removed here, before any timing is run,
+# because the resizer keeps the drivers it has seen and crashes on a deleted
+# one. The buffer input stays open until the chain's last flop drives it.
+set cleared 0
+foreach name [ports_matching scan_out*] {
+  set net [[$block findBTerm $name] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      odb::dbInst_destroy $inst
+      if {[llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+      }
+      incr cleared
+      break
+    }
+    if {![string match BUF* $master_name]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+puts "scan_swap: $cleared scan_out ties removed"
 
 # Flops left without scan (reset synchronizers at the top)
 foreach inst [$block getInsts] {
