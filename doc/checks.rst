@@ -1,0 +1,204 @@
+.. =============================================================================
+.. checks.rst  Own checks of the targets that sign-off leaves out
+.. =============================================================================
+
+Kalisz-L1 own checks
+####################
+
+1 Scope
+=======
+
+Kalisz-L1 is signed off level by level. The signoff command judges
+``quadrant``, ``l1_cache`` and ``kalisz`` each on its own layout, and times
+the top with the partitions as their Liberty views. The targets of the
+Kalisz-L1 block implementation specification (section Targets) that span
+levels, or that the command does not measure, are held by the two checks
+below.
+
+============================ ============================= =====================
+Check                        Targets                       Command
+============================ ============================= =====================
+``scripts/targets.py``       utilization, channels, SLVT,  ``make check-targets``
+                             shared IR drop, latency
+``scripts/flat_timing.sh``   flat slack, clock arrival at  ``make check-flat``
+                             the partition boundaries
+============================ ============================= =====================
+
+Both print one line per item in the form ``PASS|FAIL item figure limit``,
+followed by the detail of the measurement, and exit with 1 if any item
+fails. An input that is missing or cannot be read or parsed fails the items
+that need it. It never turns into a pass or a skipped item.
+
+2 Targets check
+===============
+
+2.1 Inputs
+----------
+
+``targets.py`` runs ``targets.tcl`` in OpenROAD once for each level's
+database, with two threads, and reads the sign-off reports directly. Its
+inputs are given below, with the defaults of ``scripts/checks.mk``.
+
+====================== ================================================ ==================
+Input                  Default                                          Variable
+====================== ================================================ ==================
+Routed database        ``build/flow/LEVEL/route/LEVEL.odb``             ``TARGETS_DB_LEVEL``
+Sign-off report        ``build/signoff/LEVEL/report.json``              ``TARGETS_REPORT_LEVEL``
+Bench figures          the top's sign-off report                        ``TARGETS_BENCH_REPORT``
+Quadrant target        52 (base revision), 56 for the final revision    ``TARGETS_QUADRANT_PCT``
+====================== ================================================ ==================
+
+``TARGETS_STAGE`` moves every database to another flow stage, for example
+``TARGETS_STAGE=place`` while the levels are not yet routed. A DEF is read
+in place of an odb when its LEF files are given with ``--lef``.
+
+2.2 Items
+---------
+
+The items and their bounds are given below.
+
+================================== ===================================== =============
+Item                               Figure                                Bound
+================================== ===================================== =============
+``utilization/quadrant``           cells, taps and macros over the core  50% to 54%
+``utilization/l1_cache``           cells, taps and macros over the core  54% to 58%
+``channel/u_quadN-u_quadN+1``      gap between neighbouring quadrants    at most 12 um
+``channel/spine``                  height of the spine above ``u_l1``    at most 12 um
+``slvt/LEVEL``                     SLVT share of the standard cells      at most 32%
+``ir/RAIL``                        top's drop plus the worst partition's at most 2%
+``latency/issue_to_data_cycles``   bench figure ``issue_to_data_cycles`` at most 8
+``latency/score_loop_cycles``      bench figure ``score_loop_cycles``    at most 8
+================================== ===================================== =============
+
+Utilization is counted as the signoff command counts its placement figure
+``utilisation_pct``. Standard cells, taps and macros are summed over the core
+area, and fill and decap cells are left out. In ASAP7 both fill and decap
+cells are of LEF class CORE SPACER. The band of two points either way is
+printed with each figure.
+
+The channels are read from the top's database, from the boxes of the
+partition instances. Following the Kalisz-L1 floorplan, section 1, a
+channel is the gap between two neighbouring quadrants of the north row
+(6 um in the plan), and the spine between that row and ``u_l1`` (12 um in
+the plan) counts as a channel too. The spine holds the top's own logic and
+is reported as its own item, as the largest distance from the north edge of
+``u_l1`` to the south edge of a quadrant above it. A gap that is negative
+(overlapping boxes), a missing or unplaced partition or quadrants that do
+not face each other fails the item.
+
+The SLVT share is taken at each level over its own standard cells, whose
+master ends in ``_SL``. Fill, decap, taps and macros are left out, and the
+partitions are not counted at the top. Both counts are printed.
+
+The static IR limit of 2% per rail is shared between the levels (Kalisz-L1
+design specification, section 7). For each rail the top's drop is added to
+the larger of the quadrant's and the L1's. The drop of each rail is read
+from the items ``drop/NET`` of the ``ir`` check in each level's report, and
+the worst of them must equal the report's figure ``ir_drop_pct``. A level
+whose report has the figure but no rail items counts the figure on every
+rail, which can only overstate the sum.
+
+The two latencies come from the bench figures that the signoff command
+records in ``report.json`` as ``bench_NAME``, taken from the workload run.
+The figure fails when it is missing, and when the report's bench check did
+not pass.
+
+3 Flat timing check
+===================
+
+3.1 Session
+-----------
+
+``flat_timing.sh`` runs one OpenSTA session (``sta``, two threads) for each
+corner, and ``flat_timing.tcl`` inside it reads the inputs below.
+
+========== ===================================================== ================================
+Corner     Liberty                                               Parasitics
+========== ===================================================== ================================
+slow       SS files of the flow's platform lists (LVT, RVT,      ``parasitics/SS.spef`` of each
+           SLVT) and the SRAM views                              level's sign-off run
+fast       FF files of the same lists                            ``parasitics/FF.spef``
+========== ===================================================== ================================
+
+The Liberty lists are taken from the platform settings of the ``kalisz``
+level, so they are those of the flow. Each level's final netlist
+(``layout/final.v`` of its sign-off run) is read, and ``kalisz`` is linked
+with the partitions as netlists, not as their Liberty views. The top's SPEF
+is read first and each partition's with ``read_spef -path`` on every
+instance (``u_quad0`` to ``u_quad3``, ``u_l1``). The partitions' nets are
+joined to the top's at the hierarchical pins that the top's SPEF names.
+
+``constraints/kalisz_func.sdc`` is then read with ``SIGNOFF_MODE``,
+``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` set as in a sign-off session, and
+with ``clock_tree_built`` set, so that its port budgets count from the
+register nearest the mean arrival. Clocks are propagated.
+
+3.2 Items
+---------
+
+The items of each corner are given below.
+
+=========================== ================================================= ==============
+Item                        Figure                                            Bound
+=========================== ================================================= ==============
+``sdc/CORNER``              SDC objects not found in the flat netlist         0
+``parasitics/CORNER``       drivers with missing or partial parasitics        0
+``setup/CORNER``            worst setup slack over the hierarchy, with TNS    at least 0
+``hold/CORNER``             worst hold slack over the hierarchy, with TNS     at least 0
+``skew/CORNER/INSTANCE``    worst difference of clock arrival between the     at most 62.5 ps
+                            registers on the two sides of one port
+``arrival/CORNER/INSTANCE`` worst distance from the flat mean arrival of a    at most 62.5 ps
+                            register on the partition's port paths
+=========================== ================================================= ==============
+
+The bound is the signoff command's clocks rule for ASAP7 port registers,
+5% of the ``core_clk`` period of 1.25 ns. It is derived from the period in
+the SDC.
+
+A register's arrival is the mean of its early and late clock latency at the
+rising edge, as for the port budgets. The mean is taken over every
+``core_clk`` register of the flat design, memories left out. For each pin of
+a partition instance the registers inside are found among its fanout (an
+input) or fanin (an output), and those outside among the other side, which
+is the top's own logic or another partition. The pair of registers with the
+largest difference gives the pin's figure, and the worst pin gives the
+item, printed with both registers and their arrivals.
+``boundary_CORNER.tsv`` lists every pin. A pin that faces a top port has no
+register outside and counts only towards ``arrival``.
+
+3.3 Ideal clocks
+----------------
+
+Before the layouts are routed the check can run on a flow stage's netlists
+(``make check-flat FLAT_STAGE=place``). No SPEF is read, so clocks stay
+ideal and wires have no load. Slack is then that of ideal clocks, and every
+``skew`` and ``arrival`` item fails with the figure ``ideal``, because no
+insertion delay is measured. Note that the SDC's driving cell on ``clk``
+then drives the whole unbuffered clock net, which puts every register many
+ns late by the same amount. That offset cancels in every difference.
+
+4 Bad cases
+===========
+
+``make test-checks`` runs each check on the cases below. A case passes only
+when the check exits with 1 and prints every line of the case's ``.expect``
+file, so a crash or a failure for another reason does not count.
+
+=================================== ================================================= ===================================
+Case                                Input                                             Lines expected
+=================================== ================================================= ===================================
+``targets_bad``, values             a DEF of each level and reports that miss the     FAIL on quadrant utilization
+                                    targets as listed on the right, while the L1      (0.53%), the channel between
+                                    and the top's SLVT meet theirs                    ``u_quad1`` and ``u_quad2`` (14 um),
+                                                                                      the spine (15 um), quadrant SLVT
+                                                                                      (6 of 10), IR on VDD (2.1%),
+                                                                                      issue latency (9) and the missing
+                                                                                      score-loop figure, PASS on the rest
+``targets_bad``, inputs             a missing top database and L1 report, and a       FAIL with the reason on every item
+                                    bench report cut short                            that needs them
+``flat_timing_bad``, values         two copies of a small partition, one with a       FAIL on setup, hold and both items
+                                    6 kOhm clock wire and one with a short one,       of ``u_right``; PASS on ``u_left``
+                                    and an 80 kOhm wire from ``u_left`` to the top
+``flat_timing_bad``, inputs         the same with a missing SPEF at the slow corner   FAIL ``flat/slow`` with the reason,
+                                                                                      the fast corner still judged
+=================================== ================================================= ===================================

@@ -1,0 +1,126 @@
+# =============================================================================
+# checks.mk  Own checks of the targets that sign-off leaves out
+# =============================================================================
+CHECKS_OUT     ?= build/checks
+CHECKS_THREADS ?= 2
+CHECKS_SIGNOFF ?= build/signoff
+CHECKS_FLOW    ?= build/flow
+CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+
+.PHONY: check-targets check-flat test-checks test-targets test-flat
+
+# -----------------------------------------------------------------------------
+# Utilization, channels, SLVT, shared IR drop and latency
+# -----------------------------------------------------------------------------
+TARGETS_STAGE           ?= route
+TARGETS_DB_quadrant     ?= $(CHECKS_FLOW)/quadrant/$(TARGETS_STAGE)/quadrant.odb
+TARGETS_DB_l1_cache     ?= $(CHECKS_FLOW)/l1_cache/$(TARGETS_STAGE)/l1_cache.odb
+TARGETS_DB_kalisz       ?= $(CHECKS_FLOW)/kalisz/$(TARGETS_STAGE)/kalisz.odb
+TARGETS_REPORT_quadrant ?= $(CHECKS_SIGNOFF)/quadrant/report.json
+TARGETS_REPORT_l1_cache ?= $(CHECKS_SIGNOFF)/l1_cache/report.json
+TARGETS_REPORT_kalisz   ?= $(CHECKS_SIGNOFF)/kalisz/report.json
+TARGETS_BENCH_REPORT    ?= $(TARGETS_REPORT_kalisz)
+# 52 for the base quadrant, 56 for the final revision
+TARGETS_QUADRANT_PCT    ?= 52
+
+TARGETS_RUN = python3 scripts/targets.py --threads $(CHECKS_THREADS)
+
+check-targets:
+	$(TARGETS_RUN) --out $(CHECKS_OUT)/targets \
+	  --quadrant-db $(TARGETS_DB_quadrant) --quadrant-report $(TARGETS_REPORT_quadrant) \
+	  --l1_cache-db $(TARGETS_DB_l1_cache) --l1_cache-report $(TARGETS_REPORT_l1_cache) \
+	  --kalisz-db $(TARGETS_DB_kalisz) --kalisz-report $(TARGETS_REPORT_kalisz) \
+	  --bench-report $(TARGETS_BENCH_REPORT) \
+	  --quadrant-utilization $(TARGETS_QUADRANT_PCT)
+
+# -----------------------------------------------------------------------------
+# Flat timing and boundary clock skew
+# -----------------------------------------------------------------------------
+# FLAT_STAGE=signoff takes the final netlist and the SPEF of each level's
+# sign-off run. A flow stage instead (FLAT_STAGE=place) takes that stage's
+# netlists with ideal clocks and no parasitics, so the skew items fail.
+FLAT_STAGE     ?= signoff
+FLAT_SLOW_SPEF ?= SS
+FLAT_FAST_SPEF ?= FF
+FLAT_QUADRANTS := u_quad0 u_quad1 u_quad2 u_quad3
+
+ifeq ($(FLAT_STAGE),signoff)
+flat_netlist = $(CHECKS_SIGNOFF)/$(1)/layout/final.v
+flat_spefs   = --top-spef $(1) $(CHECKS_SIGNOFF)/kalisz/parasitics/$(2).spef \
+               $(foreach instance,$(FLAT_QUADRANTS), \
+                 --block-spef $(1) $(instance) $(CHECKS_SIGNOFF)/quadrant/parasitics/$(2).spef) \
+               --block-spef $(1) u_l1 $(CHECKS_SIGNOFF)/l1_cache/parasitics/$(2).spef
+FLAT_PARASITICS ?= $(call flat_spefs,slow,$(FLAT_SLOW_SPEF)) $(call flat_spefs,fast,$(FLAT_FAST_SPEF))
+else
+flat_netlist = $(CHECKS_FLOW)/$(1)/$(FLAT_STAGE)/$(1).v
+FLAT_PARASITICS ?=
+endif
+
+FLAT_NETLIST_quadrant ?= $(call flat_netlist,quadrant)
+FLAT_NETLIST_l1_cache ?= $(call flat_netlist,l1_cache)
+FLAT_NETLIST_kalisz   ?= $(call flat_netlist,kalisz)
+
+check-flat:
+	bash scripts/flat_timing.sh --out $(CHECKS_OUT)/flat --threads $(CHECKS_THREADS) \
+	  --netlist $(FLAT_NETLIST_kalisz) --netlist $(FLAT_NETLIST_quadrant) \
+	  --netlist $(FLAT_NETLIST_l1_cache) \
+	  $(addprefix --partition ,$(FLAT_QUADRANTS) u_l1) $(FLAT_PARASITICS)
+
+# -----------------------------------------------------------------------------
+# Bad cases, each of which must fail
+# -----------------------------------------------------------------------------
+# A case passes only when its check exits with 1 and prints every line of
+# the case's .expect file, so that a crash or a failure for another reason
+# is caught. $(1) log, $(2) expected lines, $(3) command
+define expect_failure
+	@mkdir -p $(dir $(1)); \
+	$(3) > $(1) 2>&1; status=$$?; \
+	cat $(1); \
+	if [ $$status -ne 1 ]; then \
+	  echo "test-checks: exit $$status for $(2), not a failed check"; exit 1; \
+	fi; \
+	while read -r pattern; do \
+	  case $$pattern in ''|'#'*) continue ;; esac; \
+	  if ! grep -Eq -- "$$pattern" $(1); then \
+	    echo "test-checks: no line of $(1) matches $$pattern"; exit 1; \
+	  fi; \
+	done < $(2); \
+	echo "test-checks: the check failed $(2) as it must"
+endef
+
+TARGETS_BAD = tests/cases/targets_bad
+TARGETS_BAD_LEFS = $(addprefix --lef ,$(addprefix $(CHECKS_LEF)/,asap7_tech_1x_201209.lef \
+                     asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                     asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x28.lef) \
+                     $(TARGETS_BAD)/partitions.lef)
+
+FLAT_BAD = tests/cases/flat_timing_bad
+FLAT_BAD_RUN = bash scripts/flat_timing.sh --threads $(CHECKS_THREADS) --top flat_top \
+               --sdc $(FLAT_BAD)/flat_top.sdc --netlist $(FLAT_BAD)/flat_top.v \
+               --netlist $(FLAT_BAD)/flat_part.v --partition u_left --partition u_right
+FLAT_BAD_SPEFS = $(foreach corner,slow fast,--top-spef $(corner) $(FLAT_BAD)/flat_top.spef \
+                   --block-spef $(corner) u_left $(FLAT_BAD)/flat_part_short.spef \
+                   --block-spef $(corner) u_right $(FLAT_BAD)/flat_part_long.spef)
+
+test-checks: test-targets test-flat
+
+test-targets:
+	$(call expect_failure,$(CHECKS_OUT)/bad/targets_values.log,$(TARGETS_BAD)/values.expect, \
+	  $(TARGETS_RUN) --out $(CHECKS_OUT)/bad/targets_values $(TARGETS_BAD_LEFS) \
+	    --quadrant-db $(TARGETS_BAD)/quadrant.def --quadrant-report $(TARGETS_BAD)/quadrant.json \
+	    --l1_cache-db $(TARGETS_BAD)/l1_cache.def --l1_cache-report $(TARGETS_BAD)/l1_cache.json \
+	    --kalisz-db $(TARGETS_BAD)/kalisz.def --kalisz-report $(TARGETS_BAD)/kalisz.json \
+	    --bench-report $(TARGETS_BAD)/bench.json)
+	$(call expect_failure,$(CHECKS_OUT)/bad/targets_inputs.log,$(TARGETS_BAD)/inputs.expect, \
+	  $(TARGETS_RUN) --out $(CHECKS_OUT)/bad/targets_inputs $(TARGETS_BAD_LEFS) \
+	    --quadrant-db $(TARGETS_BAD)/quadrant.def --quadrant-report $(TARGETS_BAD)/quadrant.json \
+	    --l1_cache-db $(TARGETS_BAD)/l1_cache.def --l1_cache-report $(TARGETS_BAD)/absent.json \
+	    --kalisz-db $(TARGETS_BAD)/absent.odb --kalisz-report $(TARGETS_BAD)/kalisz.json \
+	    --bench-report $(TARGETS_BAD)/broken.json)
+
+test-flat:
+	$(call expect_failure,$(CHECKS_OUT)/bad/flat_values.log,$(FLAT_BAD)/values.expect, \
+	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_values $(FLAT_BAD_SPEFS))
+	$(call expect_failure,$(CHECKS_OUT)/bad/flat_inputs.log,$(FLAT_BAD)/inputs.expect, \
+	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_inputs $(FLAT_BAD_SPEFS) \
+	    --block-spef slow u_left $(FLAT_BAD)/absent.spef)
