@@ -12,12 +12,13 @@ all: test
 
 include flow/flow.mk
 include scripts/fourstate.mk
+include scripts/checks.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 # The README names this target as the test command.
-test: function early ci-flow test-flow fourstate-all test-fourstate
+test: function early ci-flow test-flow fourstate-all test-fourstate test-checks ci-scan-shift test-scan-shift
 
 # -----------------------------------------------------------------------------
 # Function checks: lock, design, bench and mutants of each level
@@ -64,3 +65,43 @@ fourstate-all: synth-quadrant synth-l1_cache synth-kalisz
 # -----------------------------------------------------------------------------
 model:
 	bash model/run_models.sh build/model
+
+# -----------------------------------------------------------------------------
+# Full sign-off, outside CI
+# -----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, then the signoff command on each
+# level and the project's own checks. The partitions are signed off before
+# the top, whose levels check reads their verdicts. Run with make -k to reach
+# every level past a failing one.
+SIGNOFF_TARGETS := $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff $(SIGNOFF_TARGETS)
+
+signoff: $(SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory -k $(SCAN_SHIFT_TARGETS) check-targets check-flat
+
+signoff-quadrant: views-quadrant
+signoff-l1_cache: views-l1_cache
+signoff-kalisz: gds-kalisz signoff-quadrant signoff-l1_cache
+
+$(SIGNOFF_TARGETS): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+# Every chain of a level is flushed on its routed netlist. CI runs the placed
+# L1 netlist, and a copy with one link broken, which must fail.
+SCAN_SHIFT_TARGETS := $(addprefix scan-shift-,$(LEVELS))
+.PHONY: $(SCAN_SHIFT_TARGETS) test-scan-shift ci-scan-shift
+
+$(SCAN_SHIFT_TARGETS): scan-shift-%: route-%
+	bash scripts/scan_shift.sh $* build/flow/$*/route/$*.v \
+	  build/flow/$*/place/scan_chains.txt build/scan_shift/$*
+
+ci-scan-shift: place-l1_cache
+	bash scripts/scan_shift.sh l1_cache build/flow/l1_cache/place/l1_cache.v \
+	  build/flow/l1_cache/place/scan_chains.txt build/scan_shift/ci_l1_cache
+
+test-scan-shift: place-l1_cache
+	bash scripts/scan_shift.sh --expect-fail l1_cache build/flow/l1_cache/place/l1_cache.v \
+	  build/flow/l1_cache/place/scan_chains.txt build/scan_shift/bad_l1_cache

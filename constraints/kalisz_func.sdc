@@ -119,6 +119,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # so it gets eight core periods for setup and keeps its hold check at the edge.
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold  7 -from [get_ports scan_en]
+  # Each domain's flops take scan_en against their own clock, since the two
+  # clocks are asynchronous and the tester changes scan_en between shifts.
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+  set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # ------------------------------------------------------------------------------

@@ -46,6 +46,12 @@ set_load 5 [all_outputs]
 # its register, or from the register to the port, gets 20% of the period
 # (250 ps), and the top's wiring the remaining 80% (1000 ps).
 #
+# Requests and the L2 inputs are the exception. Requests come from the slot
+# register in the spine next to the north edge, and the L2 inputs straight
+# across the edge band from top pins whose outside budget is 680 ps, so both
+# reach the partition within 60% of the period (750 ps). The rest goes to the
+# input queue and the L2 queue logic behind them.
+#
 # Neither side of a partition boundary takes hold credit from the other. An
 # input may change right at the clock edge, because the driving register's
 # fastest clock-to-output (28 ps, LVT at FF) is no larger than the 30 ps by
@@ -60,7 +66,7 @@ set_input_delay  {*}$core_edge -max 1000 [get_ports rst_n]
 set_input_delay  {*}$core_edge -min 0    [get_ports rst_n]
 
 # Requests from the slot arbiter, and credits back
-set_input_delay  {*}$core_edge -max 1000 [get_ports {req_valid req_store req_warp* req_reg* req_line*}]
+set_input_delay  {*}$core_edge -max 750  [get_ports {req_valid req_store req_warp* req_reg* req_line*}]
 set_input_delay  {*}$core_edge -min 0    [get_ports {req_valid req_store req_warp* req_reg* req_line*}]
 set_output_delay {*}$core_edge -max 1000 [get_ports req_credit]
 set_output_delay {*}$core_edge -min 0    [get_ports req_credit]
@@ -74,13 +80,13 @@ set_output_delay {*}$core_edge -max 1000 [get_ports {cpl_* vta_*}]
 set_output_delay {*}$core_edge -min 0    [get_ports {cpl_* vta_*}]
 
 # L2 request
-set_input_delay  {*}$core_edge -max 1000 [get_ports l2req_ready]
+set_input_delay  {*}$core_edge -max 750  [get_ports l2req_ready]
 set_input_delay  {*}$core_edge -min 0    [get_ports l2req_ready]
 set_output_delay {*}$core_edge -max 1000 [get_ports {l2req_valid l2req_kind l2req_id* l2req_line*}]
 set_output_delay {*}$core_edge -min 0    [get_ports {l2req_valid l2req_kind l2req_id* l2req_line*}]
 
 # L2 fill
-set_input_delay  {*}$core_edge -max 1000 [get_ports {l2fill_valid l2fill_id* l2fill_data*}]
+set_input_delay  {*}$core_edge -max 750  [get_ports {l2fill_valid l2fill_id* l2fill_data*}]
 set_input_delay  {*}$core_edge -min 0    [get_ports {l2fill_valid l2fill_id* l2fill_data*}]
 set_output_delay {*}$core_edge -max 1000 [get_ports l2fill_ready]
 set_output_delay {*}$core_edge -min 0    [get_ports l2fill_ready]

@@ -46,6 +46,11 @@ set_load 5 [all_outputs]
 # its register, or from the register to the port, gets 20% of the period
 # (250 ps), and the top's wiring the remaining 80% (1000 ps).
 #
+# Dispatch is the exception. It comes straight across the top's edge band
+# from a top pin whose outside budget is 500 ps, so it reaches the partition
+# well inside 60% of the period (750 ps), and the rest goes to the decode of
+# the warp index into the ready bits.
+#
 # Neither side of a partition boundary takes hold credit from the other. An
 # input may change right at the clock edge, because the driving register's
 # fastest clock-to-output (28 ps, LVT at FF) is no larger than the 30 ps by
@@ -60,7 +65,7 @@ set_input_delay  {*}$core_edge -max 1000 [get_ports rst_n]
 set_input_delay  {*}$core_edge -min 0    [get_ports rst_n]
 
 # Dispatch
-set_input_delay  {*}$core_edge -max 1000 [get_ports {disp_valid disp_warp* disp_op*}]
+set_input_delay  {*}$core_edge -max 750  [get_ports {disp_valid disp_warp* disp_op*}]
 set_input_delay  {*}$core_edge -min 0    [get_ports {disp_valid disp_warp* disp_op*}]
 set_output_delay {*}$core_edge -max 1000 [get_ports disp_ready*]
 set_output_delay {*}$core_edge -min 0    [get_ports disp_ready*]

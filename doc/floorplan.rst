@@ -41,27 +41,31 @@ Macros                      175.6          11,791.8
 Total                       3,247.1        15,940.2
 Target utilization          52%            56%
 Core area needed            6,244          28,465
-Core chosen (um)            85.428 x 73.17 296.136 x 96.12
-Core area chosen            6,250.8        28,464.6
+First core (um)             85.428 x 73.17 296.136 x 96.12
+First core area             6,250.8        28,464.6
+Core after run q10 (um)     78.678 x 73.17 296.136 x 96.12
+Core area after run q10     5,756.9        28,464.6
 =========================== ============== ==============
 
-The quadrant at 52% takes the final revision's 8% more cells at 55.8%, so
-the final revision closes in the base outline. The later quadrant RTL places
-at 2,662.1 um\ :sup:`2`, which projects to 52.3% and 56.2%. The outline is
-kept until the growth after the clock tree and routing has been measured,
-since the 15% allowance is an estimate. Each partition die is its
-core with a 1.08 um margin, which gives 87.588 x 75.33 um for the quadrant
-and 298.296 x 98.28 um for the L1.
+The first routed quadrant (run q10) grew by only 4.9% from placement to
+routing, from 2,662.1 to 2,791.5 um\ :sup:`2`, and came out at 47.9%
+against the 52% target. The 15% allowance was therefore replaced by the
+measured growth, and the quadrant core was cut to 78.678 x 73.17 um, which
+brings the routed quadrant to 52% and the final revision's 8% more cells to
+about 56%. The L1 partition grew by 6.3% (run l10), mostly in hold buffers
+at the SRAM inputs, and stays in its outline at 55% to 56%. Each partition
+die is its core with a 1.08 um margin, which gives 80.838 x 75.33 um for
+the quadrant and 298.296 x 98.28 um for the L1.
 
 The top die follows from the partitions, as below.
 
 =============== ================================================ ==========
 Item            Derivation                                       Size (um)
 =============== ================================================ ==========
-Die width       3 + 4 x 87.588 + 3 x 6 + 3, on the site grid     374.382
+Die width       3 + 4 x 80.838 + 3 x 6 + 3, on the site grid     347.382
 Die height      3 + 98.28 + 12 + 75.33 + 3, on the row grid      191.70
-Ratio                                                            1.95
-Top region      374.382 - 3 - 298.296 - 3 wide, 98.28 high       70.1 x 98.3
+Ratio                                                            1.81
+Top region      347.382 - 3 - 298.296 - 3 wide, 98.28 high       43.1 x 98.3
 =============== ================================================ ==========
 
 The channels are 6 um between quadrants and 12 um for the spine, within the

@@ -24,4 +24,8 @@ Document                                                              Contents
 `Kalisz-L1 integration notes <integration.rst>`_                      what the chip provides and receives, and
                                                                       the hand-off views
 `Kalisz-L1 floorplan <floorplan.rst>`_                                outlines sized from measured areas
+`Kalisz-L1 implementation flow <flow.rst>`_                           stages, settings and partition views
+`Kalisz-L1 scan <scan.rst>`_                                          chains by level and the shift simulation
+`Kalisz-L1 own checks <checks.rst>`_                                  checks of the targets that the sign-off
+                                                                      command leaves out
 ===================================================================== ========================================

@@ -22,11 +22,17 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_TARGETS     := $(addprefix synth-,$(FLOW_LEVELS))
 FLOORPLAN_TARGETS := $(addprefix floorplan-,$(FLOW_LEVELS))
 PLACE_TARGETS     := $(addprefix place-,$(FLOW_LEVELS))
+CTS_TARGETS       := $(addprefix cts-,$(FLOW_LEVELS))
+ROUTE_TARGETS     := $(addprefix route-,$(FLOW_LEVELS))
+ECO_TARGETS       := $(addprefix eco-,$(FLOW_LEVELS))
+GDS_TARGETS       := $(addprefix gds-,$(FLOW_LEVELS))
+VIEW_TARGETS      := $(addprefix views-,$(FLOW_LEVELS))
 CHECK_TARGETS     := $(addprefix check-floorplan-,$(FLOW_LEVELS))
 RUN_TARGETS       := $(addprefix run-,$(FLOW_LEVELS))
 
 .PHONY: $(SYNTH_TARGETS) $(FLOORPLAN_TARGETS) $(PLACE_TARGETS) $(CHECK_TARGETS)
-.PHONY: $(RUN_TARGETS)
+.PHONY: $(RUN_TARGETS) $(CTS_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(GDS_TARGETS)
+.PHONY: $(VIEW_TARGETS)
 
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_MK) THREADS=$(THREADS) \
              DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -40,6 +46,21 @@ $(FLOORPLAN_TARGETS): floorplan-%: synth-%
 $(PLACE_TARGETS): place-%: floorplan-%
 	$(STAGE_MAKE) LEVEL=$* stage-place
 
+$(CTS_TARGETS): cts-%: place-%
+	$(STAGE_MAKE) LEVEL=$* stage-cts
+
+$(ROUTE_TARGETS): route-%: cts-%
+	$(STAGE_MAKE) LEVEL=$* stage-route
+
+$(ECO_TARGETS): eco-%: route-%
+	$(STAGE_MAKE) LEVEL=$* stage-eco
+
+$(GDS_TARGETS): gds-%: eco-%
+	$(STAGE_MAKE) LEVEL=$* stage-gds
+
+$(VIEW_TARGETS): views-%: gds-%
+	$(STAGE_MAKE) LEVEL=$* stage-views
+
 $(CHECK_TARGETS): check-floorplan-%: place-%
 	$(STAGE_MAKE) LEVEL=$* stage-check CHECK_DB=$(FLOW_OUT)/$*/place/$*.odb
 
@@ -47,8 +68,8 @@ $(CHECK_TARGETS): check-floorplan-%: place-%
 $(RUN_TARGETS): run-%:
 	$(STAGE_MAKE) LEVEL=$* stage-run SCRIPT=$(abspath $(SCRIPT))
 
-# The top floorplan places the partitions from their placed abstracts.
-floorplan-kalisz: place-quadrant place-l1_cache
+# The top floorplan places the partitions from their hand-off views.
+floorplan-kalisz: views-quadrant views-l1_cache
 
 # -----------------------------------------------------------------------------
 # Continuous integration: the main partition through placement
@@ -150,7 +171,7 @@ stage-synth:
 # -----------------------------------------------------------------------------
 # Floorplan: scan flops, outline, macros, pins, taps and power grid
 # -----------------------------------------------------------------------------
-PARTITION_VIEWS  = $(foreach name,$(PARTITIONS),$(addprefix $(FLOW_OUT)/$(name)/place/$(name),.lef .lib))
+PARTITION_VIEWS  = $(foreach name,$(PARTITIONS),$(addprefix $(FLOW_OUT)/$(name)/views/$(name),.lef _slow.lib _typical.lib _fast.lib))
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LEVEL_CONFIG) \
                    $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl \
@@ -166,7 +187,7 @@ stage-floorplan:
 # Placement: global, repair, detailed, reports and picture
 # -----------------------------------------------------------------------------
 PLACE_INPUTS = $(LEVEL_OUT)/floorplan/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
-               $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl \
+               $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl \
                $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
                $(SCRIPTS)/abstract.tcl $(PARTITION_VIEWS)
 
@@ -174,5 +195,76 @@ stage-place:
 	$(call run_stage,place,$(LEVEL).odb,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/place/place.log \
 	    $(SCRIPTS)/place.tcl)
+
+# -----------------------------------------------------------------------------
+# Clock tree and timing repair at two corners
+# -----------------------------------------------------------------------------
+CTS_INPUTS = $(LEVEL_OUT)/place/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
+             $(SCRIPTS)/common.tcl $(SCRIPTS)/cts.tcl $(PARTITION_VIEWS)
+
+.PHONY: stage-cts stage-route stage-eco stage-gds stage-views
+
+stage-cts:
+	$(call run_stage,cts,$(LEVEL).odb,$(CTS_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/cts/cts.log $(SCRIPTS)/cts.tcl)
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+ROUTE_INPUTS = $(LEVEL_OUT)/cts/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
+               $(SCRIPTS)/common.tcl $(SCRIPTS)/route.tcl $(PARTITION_VIEWS)
+
+stage-route:
+	$(call run_stage,route,$(LEVEL).odb,$(ROUTE_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/route/route.log $(SCRIPTS)/route.tcl)
+
+# -----------------------------------------------------------------------------
+# Repair against extracted wires
+# -----------------------------------------------------------------------------
+ECO_INPUTS = $(LEVEL_OUT)/route/$(LEVEL).odb $(LEVEL_OUT)/route/$(LEVEL).spef $(SDC_FILE) \
+             $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/eco.tcl $(PARTITION_VIEWS)
+
+stage-eco:
+	$(call run_stage,eco,$(LEVEL).odb,$(ECO_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/eco/eco.log $(SCRIPTS)/eco.tcl)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# KLayout finds the LEF files relative to the DEF's folder, so the technology
+# file is written there.
+PARTITION_GDS = $(foreach name,$(PARTITIONS),$(FLOW_OUT)/$(name)/views/$(name).gds)
+GDS_INPUTS    = $(LEVEL_OUT)/eco/$(LEVEL).def $(LEVEL_CONFIG) $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY
+
+stage-gds:
+	$(call run_stage,gds,$(LEVEL).gds,$(GDS_INPUTS),$(GDS_FILES), \
+	  cp $(TECH_LEF) $(LEVEL_OUT)/gds/tech.lef && \
+	  $$(command -v python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(KLAYOUT_TECH_FILE) --output $(LEVEL_OUT)/gds/klayout.lyt \
+	    --lef-files $(LEVEL_OUT)/gds/tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) $(PARTITION_LEFS) \
+	    --reference-dir $(LEVEL_OUT)/eco && \
+	  klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(LEVEL_OUT)/eco/$(LEVEL).def \
+	    -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= \
+	    -rd out_file=$(LEVEL_OUT)/gds/$(LEVEL).gds \
+	    -rd tech_file=$(LEVEL_OUT)/gds/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LEVEL_OUT)/gds/gds.log 2>&1)
+
+PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(FLOW_OUT)/$(name)/views/$(name).lef)
+
+# -----------------------------------------------------------------------------
+# Hand-off views of a partition: LEF, Liberty by corner, GDS, netlist, SPEF
+# -----------------------------------------------------------------------------
+VIEW_INPUTS = $(LEVEL_OUT)/eco/$(LEVEL).odb $(LEVEL_OUT)/gds/$(LEVEL).gds $(SDC_FILE) \
+              $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl
+
+stage-views:
+	$(call run_stage,views,$(LEVEL)_fast.lib,$(VIEW_INPUTS),$(THREADS), \
+	  for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(LEVEL_OUT)/views/views_$$corner.log \
+	      $(SCRIPTS)/views.tcl || exit 1; \
+	  done && \
+	  cp $(LEVEL_OUT)/gds/$(LEVEL).gds $(LEVEL_OUT)/eco/$(LEVEL).v \
+	     $(LEVEL_OUT)/eco/$(LEVEL).spef $(SDC_FILE) $(LEVEL_OUT)/views/)
 
 endif

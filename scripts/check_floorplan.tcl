@@ -204,22 +204,24 @@ verdict pins [expr {[llength $faults] == 0}] \
 # Routing layers
 # -----------------------------------------------------------------------------
 # Partitions route to M6 and the top to M7, and the supply pins of a
-# partition are on M6.
-if {$::env(DESIGN_NAME) eq "kalisz"} {
-  set top_layer M7
-} else {
-  set top_layer M6
-}
+# partition are on M6. The quadrant's signals stop at M5, which leaves M6
+# over the quadrants to the top.
+set top_layer [dict get {kalisz M7 quadrant M6 l1_cache M6} $::env(DESIGN_NAME)]
+set signal_layer [dict get {kalisz M7 quadrant M5 l1_cache M6} $::env(DESIGN_NAME)]
 set tech [ord::get_db_tech]
 set limit [[$tech findLayer $top_layer] getRoutingLevel]
+set signal_limit [[$tech findLayer $signal_layer] getRoutingLevel]
 set faults {}
-if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
+if {$::env(MAX_ROUTING_LAYER) ne $signal_layer} {
   lappend faults "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)"
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
-      if {[[$pin_box getTechLayer] getRoutingLevel] > $limit} {
+      if {[[$pin_box getTechLayer] getRoutingLevel] > $signal_limit} {
         lappend faults "[$bterm getName] on [[$pin_box getTechLayer] getName]"
       }
     }
@@ -253,7 +255,7 @@ if {$top_layer eq "M6"} {
   }
 }
 verdict routing_layers [expr {[llength $faults] == 0}] \
-  "up to $top_layer [join [lrange $faults 0 4] {, }]"
+  "signals up to $signal_layer, straps up to $top_layer [join [lrange $faults 0 4] {, }]"
 
 # -----------------------------------------------------------------------------
 # Scan flops and chains

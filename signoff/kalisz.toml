@@ -1,6 +1,11 @@
 include = "signoff/kalisz.limits.toml"
 design = "designs/kalisz.json"
 
+[files]
+synth = "build/flow/kalisz/synth/kalisz.v"
+odb   = "build/flow/kalisz/eco/kalisz.odb"
+gds   = "build/flow/kalisz/gds/kalisz.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kalisz_func.sdc"]
@@ -21,12 +26,20 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# Hardened partitions; their views are added once the partitions are routed
+# Hardened partitions, from their own routed runs
 [[macro]]
-name = "quadrant"
+name   = "quadrant"
+lef    = "build/flow/quadrant/views/quadrant.lef"
+gds    = "build/flow/quadrant/views/quadrant.gds"
+lib    = { slow = "build/flow/quadrant/views/quadrant_slow.lib", typical = "build/flow/quadrant/views/quadrant_typical.lib", fast = "build/flow/quadrant/views/quadrant_fast.lib" }
+report = "build/signoff/quadrant/report.json"
 
 [[macro]]
-name = "l1_cache"
+name   = "l1_cache"
+lef    = "build/flow/l1_cache/views/l1_cache.lef"
+gds    = "build/flow/l1_cache/views/l1_cache.gds"
+lib    = { slow = "build/flow/l1_cache/views/l1_cache_slow.lib", typical = "build/flow/l1_cache/views/l1_cache_typical.lib", fast = "build/flow/l1_cache/views/l1_cache_fast.lib" }
+report = "build/signoff/l1_cache/report.json"
 
 # ------------------------------------------------------------------------------
 # Timing

@@ -1,6 +1,11 @@
 include = "signoff/l1_cache.limits.toml"
 design = "designs/l1_cache.json"
 
+[files]
+synth = "build/flow/l1_cache/synth/l1_cache.v"
+odb   = "build/flow/l1_cache/eco/l1_cache.odb"
+gds   = "build/flow/l1_cache/gds/l1_cache.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l1_cache_func.sdc"]
@@ -26,6 +31,16 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # ------------------------------------------------------------------------------
 # Every port is driven by or lands on a register that keeps 20% of the period
 # inside the partition, and the top's wiring gets the other 80%.
+# Requests come from the slot register in the spine next to the north edge, so the partition keeps 40% of the period for them.
+[[timing.port]]
+name = "req_*"
+input_pct = [0.0, 60.0]
+
+# The L2 ports come straight across the top's edge band from pins with a 680 ps outside budget, so the partition keeps 40% of the period for their inputs.
+[[timing.port]]
+name = "l2*"
+input_pct = [0.0, 60.0]
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 80.0]

@@ -1,6 +1,11 @@
 include = "signoff/quadrant.limits.toml"
 design = "designs/quadrant.json"
 
+[files]
+synth = "build/flow/quadrant/synth/quadrant.v"
+odb   = "build/flow/quadrant/eco/quadrant.odb"
+gds   = "build/flow/quadrant/gds/quadrant.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/quadrant_func.sdc"]
@@ -27,6 +32,11 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # ------------------------------------------------------------------------------
 # Every port is driven by or lands on a register that keeps 20% of the period
 # inside the partition, and the top's wiring gets the other 80%.
+# Dispatch comes straight across the top's edge band from a pin with a 500 ps outside budget, so the partition keeps 40% of the period for it.
+[[timing.port]]
+name = "disp_*"
+input_pct = [0.0, 60.0]
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 80.0]
@@ -63,3 +73,12 @@ names = [
   "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
 ]
 reason = "The quadrant's writable registers are 10 bits wide, and writes to the bits above are ignored."
+
+[[allow]]
+what = "constant_output"
+names = [
+  "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]",
+  "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]",
+  "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]",
+]
+reason = "The widest quadrant register, the throttled mask, has 16 bits, so the upper half of read data is always zero."

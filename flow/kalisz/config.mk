@@ -25,6 +25,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # The partitions come in as placed views from their own runs
 export PARTITIONS      = quadrant l1_cache
+export PARTITION_SOURCE = views
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -65,3 +66,19 @@ export MAX_ROUTING_LAYER  = M7
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.60
 export SETUP_MARGIN       = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS        = BUFx12_ASAP7_75t_L
+export HOLD_MARGIN        = 5
+export CLOCK_TRUNK        = kalisz_trunk.tcl
+
+# -----------------------------------------------------------------------------
+# Routing and GDS
+# -----------------------------------------------------------------------------
+export MIN_CLOCK_LAYER    = M4
+export ROUTING_ADJUSTMENT = 0.25
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY    = fake.*

@@ -56,9 +56,25 @@ export PDN_M5_PITCH       = 5.4
 export PDN_M6_PITCH       = 5.4
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
+export ABSTRACT_OPEN_LAYERS =
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.62
 export SETUP_MARGIN       = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS        = BUFx12_ASAP7_75t_L
+export HOLD_MARGIN        = 5
+
+# -----------------------------------------------------------------------------
+# Routing and GDS
+# -----------------------------------------------------------------------------
+export MIN_CLOCK_LAYER    = M4
+export ROUTING_ADJUSTMENT = 0.25
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY    = fake.*

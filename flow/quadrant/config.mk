@@ -35,7 +35,7 @@ export ADDER_MAP_FILE    :=
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-export CORE_WIDTH         = 85.428
+export CORE_WIDTH         = 78.678
 export CORE_HEIGHT        = 73.17
 export CORE_MARGIN        = 1.08
 export UTILIZATION        = 52
@@ -47,7 +47,10 @@ export PINS_SOUTH         = clk rst_n iss_* cpl_* vta_* score_* decay_tick cutof
 export PDN_M5_PITCH       = 5.4
 export PDN_M6_PITCH       = 5.4
 export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M6
+# Quadrant signals stay under M6, so the top can run its wires across the
+# spine over the quadrants on M6.
+export MAX_ROUTING_LAYER  = M5
+export ABSTRACT_OPEN_LAYERS = M6
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -55,3 +58,18 @@ export MAX_ROUTING_LAYER  = M6
 export PLACE_DENSITY      = 0.62
 export SETUP_MARGIN       = 0
 export SELECT_PATH_FROM   = u_arbiter.eligible* u_arbiter.age*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS        = BUFx12_ASAP7_75t_L
+export HOLD_MARGIN        = 5
+
+# -----------------------------------------------------------------------------
+# Routing and GDS
+# -----------------------------------------------------------------------------
+export MIN_CLOCK_LAYER    = M4
+export ROUTING_ADJUSTMENT = 0.25
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY    = fake.*

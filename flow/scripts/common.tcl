@@ -14,12 +14,21 @@ proc read_libraries {} {
   read_timing_libraries
 }
 
-# Placed views of the partitions, for the top level
-proc partition_views {extension} {
+# Views of the partitions, for the top level. The hand-off views of a routed
+# partition have a Liberty file for each corner; the placed views one.
+proc partition_views {extension {corner slow}} {
   set views {}
-  if {[info exists ::env(PARTITIONS)]} {
-    foreach partition $::env(PARTITIONS) {
-      lappend views [file dirname $::env(LEVEL_OUT)]/$partition/place/$partition.$extension
+  if {![info exists ::env(PARTITIONS)]} {
+    return $views
+  }
+  foreach partition $::env(PARTITIONS) {
+    set folder [file dirname $::env(LEVEL_OUT)]/$partition
+    if {$::env(PARTITION_SOURCE) eq "place"} {
+      lappend views $folder/place/$partition.$extension
+    } elseif {$extension eq "lib"} {
+      lappend views $folder/views/${partition}_$corner.lib
+    } else {
+      lappend views $folder/views/$partition.$extension
     }
   }
   return $views
@@ -27,8 +36,34 @@ proc partition_views {extension} {
 
 proc read_timing_libraries {} {
   source $::env(PLATFORM_TCL)
+  if {[info exists ::timing_corners]} {
+    read_corner_libraries
+    return
+  }
+  if {[info exists ::view_corner]} {
+    foreach lib [concat $::env([corner_libraries $::view_corner]) $::env(ADDITIONAL_LIBS)] {
+      read_liberty $lib
+    }
+    return
+  }
   foreach lib [concat $::env(LIB_FILES) [partition_views lib]] {
     read_liberty $lib
+  }
+}
+
+proc corner_libraries {corner} {
+  return [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+}
+
+# Slow and fast corners, for the stages from the clock tree on. The SRAMs
+# have one typical view, which serves both.
+proc read_corner_libraries {} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    foreach lib [concat $::env([corner_libraries $corner]) $::env(ADDITIONAL_LIBS) \
+                   [partition_views lib $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -136,6 +171,15 @@ proc master_height {inst} {
   return [to_microns [[$inst getMaster] getHeight]]
 }
 
+# A pin shape runs across the edge: upright on the north and south edges,
+# flat on the east and west edges.
+proc pin_size {side width length} {
+  if {$side in {north south}} {
+    return [list $width $length]
+  }
+  return [list $length $width]
+}
+
 # Spread pins in the given order along one side of the die, from offset
 # "from" to offset "to" (um, along the side, west to east or south to north).
 # Each pin sits on a routing track of its layer.
@@ -174,7 +218,87 @@ proc spread_pins {pins side layer from to} {
       west  { set location [list [expr {[to_microns [$die xMin]] + $length / 2}] $coordinate] }
     }
     place_pin -pin_name $pin -layer $layer -location $location \
-      -pin_size [list $width $length] -force_to_die_boundary
+      -pin_size [pin_size $side $width $length] -force_to_die_boundary
     incr index
   }
+}
+
+# -----------------------------------------------------------------------------
+# Stage reports
+# -----------------------------------------------------------------------------
+# Setup at the slow corner and hold at both, cell mix and utilization, written
+# to the stage folder as reports and one metrics file for the table of runs.
+proc report_stage {stage {extra {}} {tag {}}} {
+  set out $::env(LEVEL_OUT)/$stage
+  set block [ord::get_db_block]
+  report_checks -path_delay max -corner slow -group_path_count 20 \
+    -fields {slew cap fanout} -digits 1 > $out/setup$tag.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out/hold$tag.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical$tag.rpt
+  report_clock_skew -digits 1 > $out/clock_skew$tag.rpt
+  set metrics [dict create level $::env(DESIGN_NAME) stage $stage$tag]
+  dict set metrics wns_ns [format %.3f [expr {min(0.0, [sta::worst_slack -max -corner slow]) / 1000.0}]]
+  dict set metrics tns_ns [format %.3f [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}]]
+  foreach corner $::timing_corners {
+    dict set metrics hold_${corner}_ns [format %.3f [expr {[sta::worst_slack -min -corner $corner] / 1000.0}]]
+  }
+
+  set cells 0
+  set slvt 0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set used [expr {$used + $area}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
+  dict set metrics cells $cells
+  dict set metrics utilization_pct [format %.1f [expr {100.0 * $used / $core_area}]]
+  dict set metrics slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]
+  set metrics [dict merge $metrics $extra]
+
+  set channel [open $out/metrics$tag.txt w]
+  dict for {key value} $metrics {
+    puts $channel "$key $value"
+  }
+  close $channel
+  puts "$stage metrics: $metrics"
+}
+
+# Routed database, DEF, netlist and SPEF of a stage, with the extracted
+# wires loaded at both corners for its reports and its layout picture
+proc write_routed {stage} {
+  set out $::env(LEVEL_OUT)/$stage
+  write_db $out/$::env(DESIGN_NAME).odb
+  write_def $out/$::env(DESIGN_NAME).def
+  write_verilog $out/$::env(DESIGN_NAME).v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/$::env(DESIGN_NAME).spef
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $out/$::env(DESIGN_NAME).spef
+  }
+  save_image -width 800 \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Misc/Instances/Names false} \
+    $out/$::env(DESIGN_NAME)_routed.png
+}
+
+# Violations left in a detailed router report
+proc router_violations {report} {
+  set channel [open $report]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $violations
 }

@@ -37,7 +37,9 @@ proc place_partition {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-set quad_y [expr {$die_height - $band - $quad_height}]
+# The rounding of the die goes to the north edge band, so the spine keeps its
+# planned height.
+set quad_y [expr {$band + $l1_height + $spine}]
 set index 0
 foreach quad $quadrants {
   place_partition $quad [expr {$band + $index * ($quad_width + $gap)}] $quad_y
@@ -65,7 +67,7 @@ proc align_pins {ports inst side layer {rename {}}} {
       east  { set location [list [expr {[to_microns [$die xMax]] - $length / 2}] [to_microns [$box yCenter]]] }
     }
     place_pin -pin_name $port -layer $layer -location $location \
-      -pin_size [list $width $length] -force_to_die_boundary
+      -pin_size [pin_size $side $width $length] -force_to_die_boundary
   }
 }
 

@@ -42,10 +42,16 @@ if {$top_level} {
     -cells $::env(PARTITIONS) -halo [lrepeat 4 $::env(MACRO_HALO)]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 } else {
-  # SRAM supply pins on M4, joined to the M5 straps over them
+  # SRAM supply pins on M4, under M5 straps at five times the core pitch
+  # The core straps alone left the victim-tag macros 1.1% below the supply,
+  # over the partition's 1% share of the drop, since their current entered
+  # through only three straps.
   define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [lrepeat 4 $::env(MACRO_HALO)]
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 \
+    -pitch [expr {$::env(PDN_M5_PITCH) / 5.0}] -offset 0.3
   add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 }
 
 pdngen

@@ -19,64 +19,14 @@ global_placement -timing_driven -routability_driven \
 estimate_parasitics -placement
 write_db $::env(LEVEL_OUT)/place/$::env(DESIGN_NAME)_global.odb
 
-# Scan-in ties by location
-# The swap tied the SI pins in netlist order, which can spread one tie net
-# over the whole block. Each tie now takes 16 neighbouring flops in a sweep
-# along 5 um bands and moves to their middle.
-set block [ord::get_db_block]
-set ties {}
-foreach inst [$block getInsts] {
-  if {[string match scan_tie_* [$inst getName]]} {
-    lappend ties [$inst getName]
-  }
-}
-set ties [lsort -dictionary $ties]
-set band [to_dbu 5.0]
-set tied {}
-foreach inst [$block getInsts] {
-  set scan_in [$inst findITerm SI]
-  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" ||
-      ![string match scan_tie_* [[$scan_in getNet] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  if {$row % 2} {
-    set x [expr {-$x}]
-  }
-  lappend tied [list $row $x $inst]
-}
-set tied [lsort -integer -index 0 [lsort -integer -index 1 $tied]]
-set index 0
-foreach entry $tied {
-  set tie [$block findInst [lindex $ties [expr {$index / 16}]]]
-  set scan_in [[lindex $entry 2] findITerm SI]
-  $scan_in disconnect
-  $scan_in connect [$block findNet [$tie getName]]
-  incr index
-}
-foreach name $ties {
-  set tie [$block findInst $name]
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm getInst] ne $tie} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr loads
-    }
-  }
-  if {$loads > 0} {
-    $tie setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
-  }
-}
+# Scan chains by location
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Port buffers at their pins
 # The placer pulls a port buffer towards its loads and leaves the weak
 # outside driver on the long wire, so each buffer moves back to its pin and
 # the legalizer finds it a site in the edge rows.
+set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [to_dbu 1.0]
 foreach bterm [$block getBTerms] {

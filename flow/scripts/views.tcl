@@ -1,0 +1,43 @@
+# =============================================================================
+# views.tcl  Hand-off timing view of a routed partition at one corner
+# =============================================================================
+# Each corner is written in a session of its own. With several corners
+# loaded, the fast view takes the slow corner's clock-to-output delays.
+source $::env(FLOW_SCRIPTS)/common.tcl
+
+set ::view_corner $::env(VIEW_CORNER)
+set ::clock_tree_built 1
+read_stage_db eco
+read_sdc $::env(SDC_FILE)
+read_spef $::env(LEVEL_OUT)/eco/$::env(DESIGN_NAME).spef
+set_propagated_clock [all_clocks]
+set out $::env(LEVEL_OUT)/views
+
+# The model is written with ideal input drivers, because it would otherwise
+# count the SDC's driving cell into every arc, the clock's included.
+set_drive 0 [all_inputs]
+write_timing_model -library_name $::env(DESIGN_NAME)_$::view_corner \
+  $out/$::env(DESIGN_NAME)_$::view_corner.lib
+
+if {$::view_corner ne "slow"} {
+  return
+}
+write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+
+# Layers left to the top
+# The partition routes no signal on these layers, so the blockage over them
+# goes. Its supply straps there remain as pins, which the top's router keeps
+# clear of.
+set lef_file $out/$::env(DESIGN_NAME).lef
+set channel [open $lef_file]
+set lef [read $channel]
+close $channel
+foreach layer $::env(ABSTRACT_OPEN_LAYERS) {
+  set opened [regsub -all "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $lef "\n" lef]
+  if {$opened != 1} {
+    error "views: expected one blockage on $layer in the abstract, found $opened"
+  }
+}
+set channel [open $lef_file w]
+puts -nonewline $channel $lef
+close $channel
