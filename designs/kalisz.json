@@ -16,6 +16,7 @@
                          "+test=l2_backpressure",
                          "+test=throttle",
                          "+test=vta_storm",
+                         "+test=scoreboard",
                          "+test=core_reset",
                          "+test=apb_reset",
                          "+test=both_resets",

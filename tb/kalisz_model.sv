@@ -233,6 +233,22 @@ package kalisz_model;
       return op;
     endfunction
 
+    // Each warp has four scoreboard entries, and every older operation of
+    // the warp issued ahead of this one. Four older ones still owed when it
+    // completes therefore mean that it issued as a fifth.
+    function void check_in_flight(Op op);
+      int older = 0;
+      foreach (warp_ops[op.warp][index]) begin
+        if (warp_ops[op.warp][index] == op)
+          break;
+        if (!warp_ops[op.warp][index].done)
+          older++;
+      end
+      if (older >= 4)
+        fail($sformatf("warp %0d completed an operation while %0d older ones were in flight",
+                       op.warp, older));
+    endfunction
+
     function void retire(Op op, longint edge_index);
       op.done      = 1'b1;
       op.done_edge = edge_index;
@@ -283,6 +299,7 @@ package kalisz_model;
       floor_version[op.line]  = memory_version[op.line];
       op.version = memory_version[op.line];
       stores_accepted++;
+      check_in_flight(op);
       retire(op, edge_index);
     endfunction
 
@@ -405,6 +422,7 @@ package kalisz_model;
       writer[warp][register_index] = op;
       loads_returned++;
       loads_waiting_on_line[op.line]--;
+      check_in_flight(op);
       retire(op, edge_index);
       return op;
     endfunction

@@ -215,6 +215,7 @@ module kalisz_tb;
   longint   issue_to_data_total   = 0;
   longint   load_latency_total    = 0;
   int       load_latency_count    = 0;
+  longint   returns_seen          = 0;
   int       returns_by_warp[BLOCK_WARPS];
   longint   last_return_edge[BLOCK_WARPS];
   int       largest_gap[BLOCK_WARPS];
@@ -293,6 +294,13 @@ module kalisz_tb;
         late_open_reported = 1'b1;
       end
     end
+
+    // Free places. A warp that owes at most one operation holds at most one
+    // in its buffer, so its ready bit must be high.
+    if (rst_n && ports_open)
+      for (int warp = 0; warp < BLOCK_WARPS; warp++)
+        if (model.outstanding[warp] <= 1 && !ready_bit(warp))
+          fail($sformatf("warp %0d not ready with %0d operations owed", warp, model.outstanding[warp]));
 
     // Issue edges of full warps
     for (int warp = 0; warp < BLOCK_WARPS; warp++) begin
@@ -383,6 +391,7 @@ module kalisz_tb;
   endfunction
 
   function automatic void record_return(Op op, longint edge_index);
+    returns_seen++;
     if (last_return_edge[op.warp] >= 0 && edge_index - last_return_edge[op.warp] > longint'(largest_gap[op.warp]))
       largest_gap[op.warp] = int'(edge_index - last_return_edge[op.warp]);
     last_return_edge[op.warp] = edge_index;
@@ -595,6 +604,15 @@ module kalisz_tb;
     line_t line;
     line[5:0]  = 6'(set);
     line[36:6] = 31'(mix32(32'(tag) ^ 32'h1234_5678 ^ 32'(seed)));
+    return line;
+  endfunction
+
+  // Lines of one set that differ only above bit 28 share one victim-tag
+  // entry, so once any of them has been evicted a load of another hits its
+  // warp's victim tags, whichever way the L1 chose
+  function automatic line_t alias_line(int set, int tag, int high);
+    line_t line = make_line(set, tag);
+    line[36:29] = 8'(high);
     return line;
   endfunction
 
@@ -1047,6 +1065,13 @@ module kalisz_tb;
       while (quadrant_busy(quad))
         @(posedge clk);
       wait_cycles(3);
+      begin
+        longint first = returns_seen;
+        wait_cycles(100);
+        if (returns_seen - first < 100)
+          fail($sformatf("%0d lines in 100 cycles with quadrant %0d idle and the others streaming",
+                         returns_seen - first, quad));
+      end
       for (int probe = 0; probe < 4; probe++) begin
         int ticket  = push(quad * WARPS + 4 + probe, 1'b0, working[8 * probe + quad], 20);
         int latency;
@@ -1559,6 +1584,105 @@ module kalisz_tb;
     return 1'b0;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Score loop
+  // ---------------------------------------------------------------------------
+  // Warp 3 has score 0 and warp 21 a score of 64, and a capacity of 70 leaves
+  // the cutoff at 0. The probing load of warp 3 hits its victim tags, and its
+  // score of 16 lifts the cutoff to 1, which throttles warp 3. A second load
+  // of warp 3, a hit, follows the probing load offset cycles later. It issues
+  // only if its issue edge is not after the edge at which the mask closes.
+  // The probing load's line is held in L2, so no fill takes the tag stage.
+  task automatic score_loop_trial(int offset, output bit issued, output int distance);
+    int    warp   = 3;
+    int    other  = WARPS + 5;
+    line_t near   = make_line(44, 9300);
+    int    idle_latency;
+    int    probe_ticket;
+    int    late_ticket;
+
+    core_reset_pulse(30.0);
+    wait_ports_open();
+    wait_cycles(4);
+    throttle.capacity = 70;
+    apb_write(address_of(WINDOW_TOP, 0), 70);
+
+    // Four victim-tag hits for warp 21 and none yet for warp 3
+    serial_warp[warp]  = 1'b1;
+    serial_warp[other] = 1'b1;
+    void'(push(warp, 1'b0, near, 1));
+    for (int index = 0; index < 9; index++)
+      void'(push(other, 1'b0, alias_line(21, 9300, index), 2));
+    for (int index = 0; index < 5; index++)
+      void'(push(warp, 1'b0, alias_line(20, 9300, index), 2));
+    drain();
+    serial_warp[warp]  = 1'b0;
+    serial_warp[other] = 1'b0;
+    late_ticket = push(warp, 1'b0, near, 4);
+    wait_ticket(late_ticket);
+    idle_latency = int'(model.ticket_done_edge[late_ticket] - model.ticket_dispatch_edge[late_ticket]);
+    wait_cycles(4);
+
+    // Probing load, then the late load
+    fill_hold_new = 1'b1;
+    probe_ticket  = push(warp, 1'b0, alias_line(20, 9300, 5), 3);
+    wait_cycles(offset);
+    late_ticket = push(warp, 1'b0, near, 4);
+    wait_cycles(40);
+    issued   = ticket_finished(late_ticket);
+    distance = int'(model.ticket_dispatch_edge[late_ticket] - model.ticket_dispatch_edge[probe_ticket]);
+    if (issued && model.ticket_done_edge[late_ticket] - model.ticket_dispatch_edge[late_ticket] != idle_latency)
+      fail($sformatf("late load took %0d cycles, %0d with the block idle",
+                     model.ticket_done_edge[late_ticket] - model.ticket_dispatch_edge[late_ticket], idle_latency));
+    if (!issued && offset == 18) begin
+      throttle.score[other] = 64;
+      throttle.score[warp]  = 16;
+      check_throttle('{warp, other});
+    end
+
+    throttle.capacity = 'hFFFF;
+    apb_write(address_of(WINDOW_TOP, 0), 32'hFFFF);
+    wait_ticket(late_ticket);
+    fill_hold_new = 1'b0;
+    release_reads();
+    drain();
+  endtask
+
+  // Both loads take the same path from dispatch to issue, so the largest
+  // distance at which the late load still issues is the number of edges from
+  // the probing load's issue to the edge that closes the mask. Eight of them
+  // reach the hit register: issue to tag stage (3), the L1's probe register,
+  // the top's fan-out, the probe input register, the victim-tag macro and
+  // the hit register. The rest is the score loop.
+  task automatic measure_score_loop();
+    int last_issued = -1;
+    int first_held  = -1;
+    int loop_cycles;
+    for (int offset = 8; offset <= 18; offset++) begin
+      bit issued;
+      int distance;
+      score_loop_trial(offset, issued, distance);
+      if (issued && first_held >= 0)
+        fail($sformatf("late load at distance %0d issued after one at %0d was held", distance, first_held));
+      if (issued)
+        last_issued = distance;
+      else if (first_held < 0)
+        first_held = distance;
+    end
+    if (last_issued < 0 || first_held < 0) begin
+      fail($sformatf("no edge of the throttle mask within the sweep (last issued %0d, first held %0d)",
+                     last_issued, first_held));
+      return;
+    end
+    loop_cycles = last_issued - 8;
+    $display("FIGURE score_loop_issue_cycles %0d", last_issued);
+    $display("FIGURE score_loop_cycles %0d", loop_cycles);
+    if (loop_cycles > 8)
+      fail($sformatf("victim-tag hit to throttle mask took %0d cycles, limit 8", loop_cycles));
+    if (loop_cycles != 6)
+      fail($sformatf("victim-tag hit to throttle mask took %0d cycles, the interface gives six", loop_cycles));
+  endtask
+
   task automatic run_throttle();
     int          active[$];
     int          tickets[$];
@@ -1674,55 +1798,65 @@ module kalisz_tb;
         fail($sformatf("decay crossed no bucket edge in quadrant %0d", quad));
     end
 
-    // Decay every cycle while victim-tag hits keep coming. Hits go only to
-    // the warps of quadrant 0 with bit 2 set, one load at a time through five
-    // lines of a set so that nearly every load hits its victim tags. The
-    // scores of their partners with bit 2 clear follow decay alone and must
-    // match a tick count. Then every score against the bucket sums, the
-    // cutoff and the throttled bits.
+    // Hits and decay together in quadrant 0, from a core reset. Each warp
+    // misses one load at a time through new lines of its own set that share
+    // bits 28:0, so every load from the sixth on hits its victim tags and the
+    // hits are known exactly. Then decay runs every cycle while the warps with
+    // bit 2 set keep hitting, and every score must match one count of decay
+    // ticks on top of its hits. A hit and a decay combined wrongly, on one
+    // warp or on two, leave a score that no count explains.
     begin
-      int    all_warps[$];
-      int    decayed[$];
-      int    struck[$];
-      throttle.capacity = 'hFFFF;
-      apb_write(address_of(WINDOW_TOP, 0), 32'hFFFF);
-      for (int local_warp = 0; local_warp < WARPS; local_warp++) begin
-        if (local_warp[2])
-          struck.push_back(local_warp);
-        else
-          decayed.push_back(local_warp);
-      end
+      int all_warps[$];
+      int local_warps[$];
+      int struck[$];
+      int throttled_warps[$];
+      int store_tickets[$];
+      int load_tickets[$];
+      core_reset_pulse(40.0);
+      wait_ports_open();
+      wait_cycles(4);
       apb_write(address_of(1, 0), 60);
-      for (int round = 0; round < 12; round++)
-        foreach (decayed[index])
-          void'(push(decayed[index], 1'b0, make_line(decayed[index], 8000 + index * 8 + round % 5), round % 4));
-      drain();
-      foreach (decayed[index]) begin
-        apb_read(address_of(1, 16 + decayed[index]), data);
-        throttle.score[decayed[index]] = int'(data);
+      for (int warp = 0; warp < WARPS; warp++) begin
+        local_warps.push_back(warp);
+        if (warp[2])
+          struck.push_back(warp);
+        serial_warp[warp] = 1'b1;
+        for (int index = 0; index < (warp[2] ? 10 : 20); index++)
+          void'(push(warp, 1'b0, alias_line(warp, 8000 + warp, index), index % 4));
+      end
+      drain(8000);
+      foreach (local_warps[index]) begin
+        int warp = local_warps[index];
+        throttle.score[warp] = 60 * ((warp[2] ? 10 : 20) - 5);
+        apb_expect(address_of(1, 16 + warp), 32'(throttle.score[warp]),
+                   $sformatf("SCORE of warp %0d after its victim-tag hits", warp));
       end
 
-      for (int quad = 0; quad < QUADS; quad++) begin
-        apb_write(address_of(quad + 1, 0), 8);
-        apb_write(address_of(quad + 1, 1), 2);
-        throttle.amount[quad] = 2;
-      end
+      apb_write(address_of(1, 0), 8);
+      apb_write(address_of(1, 1), 2);
+      throttle.amount[0] = 2;
       apb_transfer(1'b1, address_of(WINDOW_TOP, 1), 1, result);
       judge(result, 1'b1);
       enable_start = result.start_ns;
       enable_end   = result.end_ns;
-      foreach (struck[index])
-        serial_warp[struck[index]] = 1'b1;
-      for (int round = 0; round < 24; round++)
+      for (int round = 0; round < 40; round++)
         foreach (struck[index])
-          void'(push(struck[index], 1'b0, make_line(struck[index], 8100 + index * 8 + round % 5), round % 4));
-      drain();
-      foreach (struck[index])
-        serial_warp[struck[index]] = 1'b0;
+          void'(push(struck[index], 1'b0, alias_line(struck[index], 8000 + struck[index], 20 + round), round % 4));
+      drain(8000);
       apb_transfer(1'b1, address_of(WINDOW_TOP, 1), 0, result);
       judge(result, 1'b1);
       wait_cycles(10);
-      match_decay(decayed, int'((result.start_ns - enable_end) / period_ns) - 2,
+      foreach (local_warps[index])
+        serial_warp[local_warps[index]] = 1'b0;
+      foreach (struck[index]) begin
+        int reads = 0;
+        for (int round = 0; round < 40; round++)
+          reads += reads_of(alias_line(struck[index], 8000 + struck[index], 20 + round));
+        if (reads != 40)
+          fail($sformatf("warp %0d read %0d of its 40 new lines from L2", struck[index], reads));
+        throttle.score[struck[index]] += 8 * 40;
+      end
+      match_decay(local_warps, int'((result.start_ns - enable_end) / period_ns) - 2,
                   int'((result.end_ns - enable_start) / period_ns) + 2);
 
       for (int warp = 0; warp < BLOCK_WARPS; warp++) begin
@@ -1735,6 +1869,36 @@ module kalisz_tb;
         apb_write(address_of(WINDOW_TOP, 0), throttle.capacity);
         check_throttle('{});
       end
+
+      // With no capacity every warp below the highest bucket is throttled.
+      // One warp at a time sends a store with a load behind it, and the load
+      // must wait in its buffer after the store has left, even in the slot
+      // that the store's eligibility had already requested.
+      throttle.capacity = 0;
+      apb_write(address_of(WINDOW_TOP, 0), 0);
+      for (int warp = 0; warp < BLOCK_WARPS; warp++) begin
+        if (throttle.bucket(warp) >= throttle.cutoff())
+          continue;
+        throttled_warps.push_back(warp);
+        store_tickets.push_back(push(warp, 1'b1, make_line(warp, 8500), 30));
+        load_tickets.push_back(push(warp, 1'b0, make_line(warp, 8600), 31));
+        while (pending_total() != 0)
+          @(posedge clk);
+        wait_cycles(6);
+      end
+      foreach (store_tickets[index])
+        wait_ticket(store_tickets[index]);
+      wait_cycles(100);
+      foreach (load_tickets[index])
+        if (ticket_finished(load_tickets[index]))
+          fail($sformatf("throttled warp %0d issued the load behind its store", throttled_warps[index]));
+      if (throttled_warps.size() < BLOCK_WARPS / 2)
+        fail($sformatf("only %0d warps throttled with no capacity", throttled_warps.size()));
+      throttle.capacity = 'hFFFF;
+      apb_write(address_of(WINDOW_TOP, 0), 32'hFFFF);
+      foreach (load_tickets[index])
+        wait_ticket(load_tickets[index]);
+      drain();
     end
 
     // The highest warp decays across bucket edges and keeps issuing loads
@@ -1790,6 +1954,8 @@ module kalisz_tb;
       fail($sformatf("warp %0d score %0d after nine decay rounds of 120", top_warp, data));
     throttle.score[top_warp] = int'(data);
     check_throttle('{top_warp});
+
+    measure_score_loop();
   endtask
 
   // ===========================================================================
@@ -1881,6 +2047,144 @@ module kalisz_tb;
     // Clear on write
     apb_write(address_of(3, 2), 32'hFFFF_FFFF);
     apb_expect(address_of(3, 2), 0, "VTA_DROPS after a write");
+  endtask
+
+  // ===========================================================================
+  // Run: scoreboard
+  // ===========================================================================
+  line_t hot_lines[$];
+  int    fresh_tag = 0;
+
+  // A line that misses, in the upper half of the sets, away from the hot ones
+  function automatic line_t fresh_line(int warp);
+    fresh_tag++;
+    return make_line(32 + warp % 32, 20000 + fresh_tag);
+  endfunction
+
+  // A load of the target register that misses, behind fillers that take the
+  // lower scoreboard entries, then a load of another register and a load of
+  // the target that hits. The hit must return after the miss. The middle
+  // load reuses the first filler's register, so it waits and the last load
+  // comes up from the tail of the buffer. Direct chains leave out the
+  // fillers and the middle load.
+  function automatic void push_chain(int warp, int target, int fillers, bit direct);
+    int others[3] = '{target ^ 1, target ^ 2, target ^ 3};
+    for (int index = 0; index < fillers; index++)
+      void'(push(warp, 1'b0, hot_lines[index], others[index]));
+    void'(push(warp, 1'b0, fresh_line(warp), target));
+    if (!direct)
+      void'(push(warp, 1'b0, hot_lines[4], fillers > 0 ? others[0] : target ^ 4));
+    void'(push(warp, 1'b0, hot_lines[5], target));
+  endfunction
+
+  // A load of the target that misses and stays in L2, a load of another
+  // register that misses and returns first, a load that waits on that
+  // register, and a load of the target that hits. The last load comes up
+  // from the tail of the buffer while the held miss keeps entry 0.
+  function automatic void push_held_chain(int warp, int target, ref line_t held[$], ref line_t early[$]);
+    line_t first  = fresh_line(warp);
+    line_t second = fresh_line(warp);
+    held.push_back(first);
+    early.push_back(second);
+    void'(push(warp, 1'b0, first, target));
+    void'(push(warp, 1'b0, second, target ^ 5));
+    void'(push(warp, 1'b0, hot_lines[4], target ^ 5));
+    void'(push(warp, 1'b0, hot_lines[5], target));
+  endfunction
+
+  task automatic run_scoreboard();
+    int targets[2] = '{21, 42};
+
+    fill_delay_min = 0;
+    fill_delay_max = 1;
+    for (int index = 0; index < 8; index++)
+      hot_lines.push_back(make_line(index, 19000 + index));
+    foreach (hot_lines[index])
+      void'(push(index, 1'b0, hot_lines[index], 0));
+    drain();
+
+    // Register chains in every warp, first in quadrant 0 alone so that its
+    // fillers issue back to back, then in the other three together. Each
+    // target is first written by a load that completes just before the
+    // chain starts. The misses stay in L2 long enough for a hit issued too
+    // early to return first.
+    fill_delay_min = 24;
+    fill_delay_max = 24;
+    for (int group = 0; group < 2; group++) begin
+      for (int local_warp = 0; local_warp < WARPS; local_warp++) begin
+        int warps[$];
+        if (group == 0)
+          warps = '{local_warp};
+        else
+          warps = '{WARPS + local_warp, 2 * WARPS + local_warp, 3 * WARPS + local_warp};
+        foreach (targets[target]) begin
+          foreach (warps[index])
+            void'(push(warps[index], 1'b0, hot_lines[6], targets[target]));
+          drain();
+          foreach (warps[index])
+            push_chain(warps[index], targets[target], 0, 1'b1);
+          drain();
+          begin
+            line_t held[$];
+            line_t early[$];
+            fill_hold_new = 1'b1;
+            foreach (warps[index])
+              push_held_chain(warps[index], targets[target], held, early);
+            foreach (early[index])
+              wait_reads(early[index], 1);
+            wait_cycles(4);
+            foreach (early[index])
+              void'(release_read_of(early[index]));
+            wait_cycles(40);
+            fill_hold_new = 1'b0;
+            release_reads();
+            drain();
+          end
+          for (int fillers = 0; fillers < 4; fillers++) begin
+            foreach (warps[index])
+              push_chain(warps[index], targets[target], fillers, 1'b0);
+            drain();
+          end
+        end
+      end
+    end
+
+    // Four loads held in L2 take every scoreboard entry of a warp, and a
+    // fifth operation, a hit or a store, must wait for one of them. Three
+    // warps at a time use six miss entries.
+    fill_delay_min = 0;
+    fill_delay_max = 1;
+    for (int local_warp = 0; local_warp < WARPS; local_warp++) begin
+      for (int quad = 0; quad < QUADS; quad += 3) begin
+        int warps[$];
+        int fifth[$];
+        if (quad == 0)
+          warps = '{local_warp, WARPS + local_warp, 2 * WARPS + local_warp};
+        else
+          warps = '{3 * WARPS + local_warp};
+        fill_hold_new = 1'b1;
+        foreach (warps[index]) begin
+          line_t first  = fresh_line(warps[index]);
+          line_t second = fresh_line(warps[index]);
+          void'(push(warps[index], 1'b0, first, 1));
+          void'(push(warps[index], 1'b0, first, 2));
+          void'(push(warps[index], 1'b0, second, 3));
+          void'(push(warps[index], 1'b0, second, 4));
+          if (local_warp % 2 == 1)
+            fifth.push_back(push(warps[index], 1'b1, make_line(8, 19100 + warps[index]), 5));
+          else
+            fifth.push_back(push(warps[index], 1'b0, hot_lines[7], 5));
+        end
+        wait_cycles(40);
+        foreach (fifth[index])
+          if (ticket_finished(fifth[index]))
+            fail($sformatf("warp %0d completed a fifth operation with four loads held in L2", warps[index]));
+        fill_hold_new = 1'b0;
+        release_reads();
+        drain();
+      end
+    end
+    check_l1_counters();
   endtask
 
   // ===========================================================================
@@ -2405,6 +2709,7 @@ module kalisz_tb;
       "l2_backpressure": run_l2_backpressure();
       "throttle":        run_throttle();
       "vta_storm":       run_vta_storm();
+      "scoreboard":      run_scoreboard();
       "core_reset":      run_core_reset();
       "apb_reset":       run_apb_reset();
       "both_resets":     run_both_resets();
