@@ -42,7 +42,10 @@ There is one dispatch port for each quadrant N (0 to 3). An operation
 transfers to warp ``dispN_warp`` of quadrant N at a rising edge where
 ``dispN_valid`` and ``dispN_ready[dispN_warp]`` are both high. Each
 ready bit comes from a register and tells whether that warp's buffer has a
-free place at the next edge. A warp number at or above WARPS never transfers.
+free place at the next edge, and it is high whenever fewer than two of the
+warp's operations wait to issue. A warp number at or above WARPS never
+transfers. A quadrant with no eligible operation takes no issue slot, so the
+other quadrants keep the line rate between them.
 
 =================== ====== ====================================================
 Port                Dir    Function
@@ -239,6 +242,12 @@ Probe and insert on one victim-tag macro        The probe goes first; the insert
                                                 and counted when two already wait
 Hit and decay of one warp in one cycle          One hit message carries the combined score
 =============================================== ==========================================================
+
+In the block, every victim-tag insert follows an install read and an
+install write of the L1, which leave that quadrant's probe input idle for
+two cycles. The insert queue therefore drains before the next insert, no
+insert is dropped, and ``VTA_DROPS`` stays 0. The drop path serves a
+quadrant driven on its own ports.
 
 3.3 Locality scores
 -------------------
