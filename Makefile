@@ -3,7 +3,7 @@
 # =============================================================================
 SHELL           := /bin/bash
 LEVELS          := quadrant l1_cache kalisz
-THREADS         ?= 6
+THREADS         ?= 4
 SIGNOFF_THREADS ?= 3
 
 .PHONY: all test model function early clean-signoff
@@ -21,7 +21,7 @@ include scripts/checks.mk
 test: function early ci-flow test-flow fourstate-all test-fourstate test-checks ci-scan-shift test-scan-shift
 
 # -----------------------------------------------------------------------------
-# Function checks: lock, design, bench and mutants of each level
+# Function checks: lock, design, bench, mutants and coverage of each level
 # -----------------------------------------------------------------------------
 FUNCTION_TARGETS := $(addprefix function-,$(LEVELS))
 .PHONY: $(FUNCTION_TARGETS)
@@ -29,7 +29,7 @@ FUNCTION_TARGETS := $(addprefix function-,$(LEVELS))
 function: $(FUNCTION_TARGETS)
 
 $(FUNCTION_TARGETS): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants \
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/function_$*
 
 # -----------------------------------------------------------------------------
@@ -89,13 +89,13 @@ $(SIGNOFF_TARGETS): signoff-%:
 # -----------------------------------------------------------------------------
 # Scan shift simulation
 # -----------------------------------------------------------------------------
-# Every chain of a level is flushed on its routed netlist. CI runs the placed
+# Every chain of a level is flushed on its final netlist. CI runs the placed
 # L1 netlist, and a copy with one link broken, which must fail.
 SCAN_SHIFT_TARGETS := $(addprefix scan-shift-,$(LEVELS))
 .PHONY: $(SCAN_SHIFT_TARGETS) test-scan-shift ci-scan-shift
 
-$(SCAN_SHIFT_TARGETS): scan-shift-%: route-%
-	bash scripts/scan_shift.sh $* build/flow/$*/route/$*.v \
+$(SCAN_SHIFT_TARGETS): scan-shift-%: eco-%
+	bash scripts/scan_shift.sh $* build/flow/$*/eco/$*.v \
 	  build/flow/$*/place/scan_chains.txt build/scan_shift/$*
 
 ci-scan-shift: place-l1_cache

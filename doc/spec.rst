@@ -739,3 +739,13 @@ The cell limits are locked at twice the estimates because synthesis settings
 alone move the count by half. The size check allows 1.5 times the locked
 figure, so the run records compare each count with the estimates of
 section 1 instead.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit fa1a60a. Its last change held the assertion
+checks off until ``rst_n`` has been low at two edges in a row, after gate
+simulation from random starts showed that the registered reset copy can
+present one random low edge before the reset. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit, and CI runs the coverage check with the other function checks.

@@ -6,7 +6,7 @@ FLOW_DIR     := $(patsubst %/,%,$(dir $(FLOW_MK)))
 PROJECT_DIR  := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 FLOW_OUT     ?= $(PROJECT_DIR)/build/flow
 FLOW_LEVELS  := quadrant l1_cache kalisz
-THREADS      ?= 6
+THREADS      ?= 4
 FLOW_HOME    ?= /opt/orfs/flow
 OPENROAD     ?= openroad
 
@@ -128,7 +128,10 @@ define run_stage
 	fi
 endef
 
-OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
+# A level may pin its own thread count, since placement and repair depend on
+# it. The others take THREADS.
+LEVEL_THREADS = $(or $(FLOW_THREADS),$(THREADS))
+OPENROAD_RUN  = $(OPENROAD) -no_init -exit -threads $(LEVEL_THREADS)
 
 # -----------------------------------------------------------------------------
 # Synthesis (ORFS, slow corner)
@@ -179,7 +182,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LEVEL_CONFIG) \
                    $(SCRIPTS)/pdn.tcl $(PARTITION_VIEWS)
 
 stage-floorplan:
-	$(call run_stage,floorplan,$(LEVEL).odb,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	$(call run_stage,floorplan,$(LEVEL).odb,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/floorplan/floorplan.log \
 	    $(SCRIPTS)/floorplan.tcl)
 
@@ -192,7 +195,7 @@ PLACE_INPUTS = $(LEVEL_OUT)/floorplan/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
                $(SCRIPTS)/abstract.tcl $(PARTITION_VIEWS)
 
 stage-place:
-	$(call run_stage,place,$(LEVEL).odb,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	$(call run_stage,place,$(LEVEL).odb,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/place/place.log \
 	    $(SCRIPTS)/place.tcl)
 
@@ -205,7 +208,7 @@ CTS_INPUTS = $(LEVEL_OUT)/place/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
 .PHONY: stage-cts stage-route stage-eco stage-gds stage-views
 
 stage-cts:
-	$(call run_stage,cts,$(LEVEL).odb,$(CTS_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	$(call run_stage,cts,$(LEVEL).odb,$(CTS_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/cts/cts.log $(SCRIPTS)/cts.tcl)
 
 # -----------------------------------------------------------------------------
@@ -215,7 +218,7 @@ ROUTE_INPUTS = $(LEVEL_OUT)/cts/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
                $(SCRIPTS)/common.tcl $(SCRIPTS)/route.tcl $(PARTITION_VIEWS)
 
 stage-route:
-	$(call run_stage,route,$(LEVEL).odb,$(ROUTE_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	$(call run_stage,route,$(LEVEL).odb,$(ROUTE_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/route/route.log $(SCRIPTS)/route.tcl)
 
 # -----------------------------------------------------------------------------
@@ -225,7 +228,7 @@ ECO_INPUTS = $(LEVEL_OUT)/route/$(LEVEL).odb $(LEVEL_OUT)/route/$(LEVEL).spef $(
              $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/eco.tcl $(PARTITION_VIEWS)
 
 stage-eco:
-	$(call run_stage,eco,$(LEVEL).odb,$(ECO_INPUTS),$(DONT_USE_CELLS) $(THREADS), \
+	$(call run_stage,eco,$(LEVEL).odb,$(ECO_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/eco/eco.log $(SCRIPTS)/eco.tcl)
 
 # -----------------------------------------------------------------------------
@@ -259,7 +262,7 @@ VIEW_INPUTS = $(LEVEL_OUT)/eco/$(LEVEL).odb $(LEVEL_OUT)/gds/$(LEVEL).gds $(SDC_
               $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl
 
 stage-views:
-	$(call run_stage,views,$(LEVEL)_fast.lib,$(VIEW_INPUTS),$(THREADS), \
+	$(call run_stage,views,$(LEVEL)_fast.lib,$(VIEW_INPUTS),$(LEVEL_THREADS), \
 	  for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(LEVEL_OUT)/views/views_$$corner.log \
 	      $(SCRIPTS)/views.tcl || exit 1; \

@@ -23,3 +23,11 @@ k5,kalisz,place,0.000,0.000,-61.196,86359,,2112.3,16959,dd32fa0,kalisz_first_pla
 q9,quadrant,place,-0.000,-0.000,0.023,0,,2662.1,18440,fb5ccf0+,
 l9,l1_cache,place,-0.014,-0.017,0.025,0,,3491.5,24368,fb5ccf0+,
 k6,kalisz,place,0.000,0.000,-61.196,86359,,2112.3,16959,fb5ccf0+,
+q10,quadrant,route,-0.023,-0.212,0.019,0,0,,19479,b7dd3cd+,first_route.rst
+l10,l1_cache,route (stopped: no pin access),-0.043,-2.000,0.003,0,,,28203,b7dd3cd+,first_route.rst
+q11,quadrant,cts (stopped),,,,,,,21448,b7dd3cd+,first_route.rst
+l11,l1_cache,cts (stopped: buffer limit),,,,,,,,b7dd3cd+,first_route.rst
+q12,quadrant,route (stopped: incremental route),-0.002,-0.003,-0.003,,,,18770,b7dd3cd+,first_route.rst
+l12,l1_cache,cts (stopped),0.000,0.000,-0.020,,,,25924,b7dd3cd+,first_route.rst
+q13,quadrant,route,0.000,0.000,0.005,0,0,,18921,b7dd3cd+,first_route.rst
+l13,l1_cache,route,0.000,0.000,-0.018,0,0,,27693,b7dd3cd+,first_route.rst

@@ -26,6 +26,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # The partitions come in as placed views from their own runs
 export PARTITIONS      = quadrant l1_cache
 export PARTITION_SOURCE = views
+# The top runs on eight threads whatever the partitions use.
+export FLOW_THREADS    = 8
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -79,6 +81,9 @@ export CLOCK_TRUNK        = kalisz_trunk.tcl
 # Routing and GDS
 # -----------------------------------------------------------------------------
 export MIN_CLOCK_LAYER    = M4
-export ROUTING_ADJUSTMENT = 0.25
+# The spine's global-route cells run one track over the capacity that a
+# derating of 0.25 leaves, under the M7 straps, so the top derates less and
+# leaves the rest to the detailed router.
+export ROUTING_ADJUSTMENT = 0.15
 # The SRAM views have no layout, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY    = fake.*

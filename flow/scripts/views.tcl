@@ -19,25 +19,23 @@ set_drive 0 [all_inputs]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::view_corner \
   $out/$::env(DESIGN_NAME)_$::view_corner.lib
 
-if {$::view_corner ne "slow"} {
-  return
-}
-write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
-
-# Layers left to the top
-# The partition routes no signal on these layers, so the blockage over them
-# goes. Its supply straps there remain as pins, which the top's router keeps
-# clear of.
-set lef_file $out/$::env(DESIGN_NAME).lef
-set channel [open $lef_file]
-set lef [read $channel]
-close $channel
-foreach layer $::env(ABSTRACT_OPEN_LAYERS) {
-  set opened [regsub -all "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $lef "\n" lef]
-  if {$opened != 1} {
-    error "views: expected one blockage on $layer in the abstract, found $opened"
+# Abstract, once
+# The partition routes no signal on the layers left to the top, so the
+# blockage over them goes. Its supply straps there remain as pins, which the
+# top's router keeps clear of.
+if {$::view_corner eq "slow"} {
+  set lef_file $out/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set channel [open $lef_file]
+  set lef [read $channel]
+  close $channel
+  foreach layer $::env(ABSTRACT_OPEN_LAYERS) {
+    set opened [regsub -all "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $lef "\n" lef]
+    if {$opened != 1} {
+      error "views: expected one blockage on $layer in the abstract, found $opened"
+    }
   }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $lef
+  close $channel
 }
-set channel [open $lef_file w]
-puts -nonewline $channel $lef
-close $channel
