@@ -88,9 +88,12 @@ R11  Cells locked at twice the estimate give  minor    Not changed. Synthesis se
      the estimate.                                     figure is loose on purpose (11).       counts with the
                                                                                               estimate)
 
-R12  A mid cut of the spine carries about 340 minor    Not a fault yet. The top's global      global route of the
-     long nets against about 410 horizontal            route is judged on its congestion map  top
-     tracks.                                           before detailed routing (6.4).
+R12  A mid cut of the spine carries about 340 minor    Confirmed at the top's global route:   global route of the
+     long nets against about 410 horizontal            131,916 overflow with every partition  top, runs k6 to k8
+     tracks.                                           layer blocked. Quadrant signals stop
+                                                       at M5 and the top routes over the
+                                                       quadrants on M6, which leaves 60
+                                                       overflow at the west end of the spine.
 ==== ======================================== ======== ====================================== ====================
 
 3 Findings of the second review

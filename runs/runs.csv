@@ -31,3 +31,8 @@ q12,quadrant,route (stopped: incremental route),-0.002,-0.003,-0.003,,,,18770,b7
 l12,l1_cache,cts (stopped),0.000,0.000,-0.020,,,,25924,b7dd3cd+,first_route.rst
 q13,quadrant,route,0.000,0.000,0.005,0,0,,18921,b7dd3cd+,first_route.rst
 l13,l1_cache,route,0.000,0.000,-0.018,0,0,,27693,b7dd3cd+,first_route.rst
+q16,quadrant,eco (sign-off),0.000,0.000,0.003,0,0,,19454,fa1a60a flow ce0a93a,partition_signoff.rst
+l15,l1_cache,eco (sign-off),-0.010,-0.031,-0.002,0,0,,26220,fa1a60a flow ce0a93a,partition_signoff.rst
+k6,kalisz,place (stopped),0.000,0.000,0.001,131916,,2115.4,16917,b7dd3cd+,top_route.rst
+k7,kalisz,place (trial),0.000,0.000,0.002,134,,2101.3,16788,310c27b+,top_route.rst
+k8,kalisz,route (stopped: overflow),0.000,0.000,0.005,60,,2101.6,17019,ce0a93a,top_route.rst

@@ -1,0 +1,49 @@
+name,figure,value
+l1_cache,bench_cycles,4291
+l1_cache,bench_evictions,324
+l1_cache,bench_hit_latency_idle_cycles,10
+l1_cache,bench_hit_latency_loaded_cycles,12
+l1_cache,bench_issue_samples,1000
+l1_cache,bench_issue_to_data_cycles,6
+l1_cache,bench_issue_to_data_mean_cycles,6
+l1_cache,bench_load_latency_mean_cycles,132.78
+l1_cache,bench_return_gbps,102.4
+l1_cache,bench_score_loop_cycles,6
+l1_cache,bench_score_loop_issue_cycles,14
+l1_cache,bench_vta_drops,0
+l1_cache,cell_area_um2,3709.52
+l1_cache,core_area_um2,28464.6
+l1_cache,die_area_um2,29316.5
+l1_cache,excepted_endpoints,0
+l1_cache,exceptions,2
+l1_cache,hold_slack_ns,-0.00222
+l1_cache,period_ns,1.25
+l1_cache,power_mw,76.2775
+l1_cache,setup_slack_ns,0.007219
+l1_cache,synth_cells,23421
+l1_cache,timed_endpoints,22676
+l1_cache,wire_length_um,315266
+quadrant,bench_cycles,4291
+quadrant,bench_evictions,324
+quadrant,bench_hit_latency_idle_cycles,10
+quadrant,bench_hit_latency_loaded_cycles,12
+quadrant,bench_issue_samples,1000
+quadrant,bench_issue_to_data_cycles,6
+quadrant,bench_issue_to_data_mean_cycles,6
+quadrant,bench_load_latency_mean_cycles,132.78
+quadrant,bench_return_gbps,102.4
+quadrant,bench_score_loop_cycles,6
+quadrant,bench_score_loop_issue_cycles,14
+quadrant,bench_vta_drops,0
+quadrant,cell_area_um2,2774.89
+quadrant,core_area_um2,5756.87
+quadrant,die_area_um2,6089.53
+quadrant,excepted_endpoints,0
+quadrant,exceptions,2
+quadrant,hold_slack_ns,0.003467
+quadrant,period_ns,1.25
+quadrant,power_mw,12.8588
+quadrant,setup_slack_ns,0.018836
+quadrant,synth_cells,21435
+quadrant,timed_endpoints,12364
+quadrant,wire_length_um,105778

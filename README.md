@@ -10,77 +10,89 @@ from issuing loads. The block is built in three levels: the top `kalisz`,
 the `quadrant` partition placed four times, and the `l1_cache` partition,
 with 19 SRAM macros in all.
 
-![Placed top level](runs/img/kalisz_placed.png)
+![Routed quadrant](runs/img/quadrant_routed.png)
 
 ## Targets and results
 
 The table gives each target of the Kalisz-L1 block implementation
 specification against the figure measured so far, with the run that gave
-it. Figures come from commit 63fd3d0 unless the run names another.
+it (runs/runs.csv). Partition figures come from runs q16 and l15 (RTL of commit fa1a60a,
+flow of commit ce0a93a), the top's from run k8 (commit ce0a93a), and the
+bench figures from the bench of commit e1bee71, as recorded in
+`runs/signoff.csv` by the sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns | Placed WNS with scan flops: quadrant -0.000 ns, l1_cache -0.014 ns, kalisz +0.043 ns (within the 0.06 ns placement bar) | q8, l8, k5 in runs/runs.csv |
-| Issue select, one cycle with room for the final revision's term | 10% of the period | 0.410 ns of slack (33%) after placement | q8 |
-| Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload, FIGURE return_gbps |
+| Sign-off verdict | SIGNOFF PASS at every level | quadrant: SIGNOFF PASS; l1_cache: SIGNOFF OPEN (slew, hold); kalisz: not routed | q16, l15, k8 |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met in both partitions in both modes (sign-off slack); top met after its clock tree with ideal wires | q16, l15, k8 |
+| Hold at FF, 10 ps uncertainty | 0 ns | quadrant met; l1_cache -2.2 ps on 13 L2 fill inputs | q16, l15 |
+| Issue select in one cycle, room for the final revision's term | 10% of the period | 0.347 ns of slack (28%) at SS on the routed quadrant | q16 |
+| Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload |
 | Load issue to line data, no bank contention | at most 8 cycles | 6 cycles over 1,000 loads | bench run workload |
-| Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles by the pipeline of the specification, section 4; not yet measured by the bench | none |
-| Utilization, quadrant base revision | 52% | core sized for 52% after 15% repair growth; 45.9% at placement | q8, runs/quadrant_outline.rst |
-| Utilization, l1_cache | 56% | 54.2% at placement | l8 |
-| Channels between partitions | at most 12 um | 6 um between quadrants, 12 um spine | k5, doc/floorplan.rst |
-| SLVT share | at most 32% a level | quadrant 18.9%, l1_cache 5.4%, kalisz 11.2% | q8, l8, k5 |
-| Cells (estimate in the specification) | quadrant 20,000, l1_cache 19,000, top 12,000 | 20,861, 23,655, 15,496 after synthesis | q7, l7, k4 |
-| Top global route | no overflow | 86,359 overflow, almost all inside the partition outlines next to their pins; 377 in the spine | k5, open |
-| Hold at FF, IR drop, DRC, LVS, routing | see the specification | not run yet | none |
-| Mutants caught | 85% of 30, 70% of 20 in control | l1_cache passes; quadrant 22 of 30; kalisz 24 of 30 | CI function checks |
-
-The design is not signed off. Routing, the clock trees, GDS and the full
-sign-off run of every level have not been done yet, so hold at the fast
-corner, IR drop, DRC and LVS have no figures.
+| Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles (14 from the probing load's issue to the mask edge, measured at the ports) | bench run throttle |
+| Utilization, quadrant base revision | 52% | 51.7% routed | q16, `make check-targets` |
+| Utilization, l1_cache | 56% | 55.0% routed | l15, `make check-targets` |
+| Channels between partitions | at most 12 um | 6 um between quadrants, 12 um spine | k8, `make check-targets` |
+| SLVT share | at most 32% a level | quadrant 16.3%, l1_cache 3.0%, kalisz 11.3% | q16, l15, k8 |
+| Static IR drop | 2% a rail, shared between levels | quadrant and l1_cache within their 1% share; top not yet judged | q16, l15 |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean on both partitions | q16, l15 |
+| Scan | chains flushed | every chain of both partitions flushes on the final netlists; top chains on its placed netlist only | `make scan-shift-LEVEL` |
+| Top global route | no overflow | 60 overflow (131,916 before M6 was left open over the quadrants) | k8, runs/top_route.rst |
+| Cells (estimate in the specification) | quadrant 20,000, l1_cache 19,000, top 12,000 | 19,454, 26,220, 17,019 after the clock tree or routing | q16, l15, k8 |
 
 ## Status
 
-Closed: the specification and its interface, integration notes and review
-table; the two protocol models of the L1, which found and fixed three faults
-of the plan's rules; the RTL of every level at full size (WARPS = 16); the
-self-checking testbench with eleven runs, all passing on the RTL; the
-four-state reset simulation; the constraints of every level by mode; and
-synthesis, floorplan, power grid and placement of every level.
+RTL freeze is declared at commit fa1a60a (see the design specification,
+section 12). From there on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit, and CI also runs coverage.
 
-Open, each listed in `signoff/pending` where sign-off judges it:
+Closed:
 
-- Mutants of quadrant (22 of 30) and kalisz (24 of 30) survive above the
-  bar; the bench needs cases for victim-tag way 1, the drop counter, the
-  per-set replacement pointer and the tag sweep of the upper sets.
-- The top's global route overflows (86,359), almost all of it in the
-  partitions' blocked outlines next to their pins, and hold with ideal
-  clocks reads -61.2 ns on the shift-mode path from scan_en to the APB
-  flops (runs/kalisz_first_placement.rst).
-- The score-loop latency is not measured by the bench.
-- Clock trees, routing, GDS, hand-off views and a full sign-off run of
-  every level have not been done. `make signoff` does not exist yet.
+- Specification, interface, integration notes, review table, floorplan,
+  flow, scan and own-check documents (`doc/`).
+- Two Murphi models of the L1 protocol (`make model`).
+- RTL of every level at full size (WARPS = 16), frozen.
+- Self-checking testbench, twelve runs: coverage of lines and branches
+  kalisz 99.6/98.7%, quadrant 98.5/97.4%, l1_cache 100/100%; mutants caught
+  kalisz 27/30 and 17/20, quadrant 30/30 and 16/20, l1_cache 26/30 and
+  20/20. The score-loop latency is measured at the ports.
+- Scan: chains stitched by location at every level, and a shift
+  simulation that flushes every chain (`make scan-shift-LEVEL`).
+- Both partitions taken through clock tree, routing, an extracted-wire
+  repair stage, GDS and hand-off views by `make views-LEVEL`.
 
-The mutation flow first failed on a Yosys-written part-select with a
-negative start index, which Verilator misreads. The owner-word write of the
-L1 is coded way by way to avoid it; its function is unchanged.
+Open, each listed in `signoff/pending`:
+
+- The top (run k8) stops at its global route with 60 overflow, at the
+  west end of the spine where the APB and scan pins beside the L1 turn
+  into it. The top therefore has no routed database, GDS or full sign-off
+  run, and flat timing and the IR drop shared between levels are not
+  judged (runs/top_route.rst).
+- The L1 misses the slew limit at 43 pins (worst 358 ps against 320 ps)
+  and hold by up to 2.2 ps on 13 L2 fill inputs. The extracted-wire repair
+  stage routes the block afresh after its repair, and the new wires need a
+  second round (runs/partition_signoff.rst).
 
 ## Building and testing
 
 The tools below must be installed: `signoff` (the project's sign-off
-command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
-platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and,
-for the protocol models only, Debian's `rumur`.
+command; only its SIGNOFF PASS counts as signed off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog, KLayout and, for the protocol
+models only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI: lock, design, bench and mutants at every level, early constraint checks at every level, l1_cache through global placement with its floorplan check, the floorplan check's failing case, and the four-state simulation with its failing case |
-| `make place-LEVEL` | Synthesis, floorplan, power grid and placement of one level (`quadrant`, `l1_cache`, `kalisz`) |
+| `make test` | The test command of CI: lock, design, bench, mutants and coverage at every level, early constraint checks at every level, l1_cache through placement with its floorplan check, the four-state simulation, the scan shift simulation of the placed L1, and the failing cases of the floorplan check, the four-state simulation, the scan shift simulation and the own target checks |
+| `make views-LEVEL` | A partition (`quadrant`, `l1_cache`) from synthesis to its hand-off views |
+| `make gds-kalisz` | The top from synthesis to GDS, on the partitions' views |
+| `make signoff` | Every level from a clean checkout to GDS, the signoff command on each level, then the scan shift simulations, the target checks and flat timing (outside CI) |
 | `make model` | The two Murphi models of the L1 protocol (outside CI) |
-| `make early` | Early sign-off constraint checks of every level |
-| `make fourstate` | The four-state reset simulation of the RTL and the synthesized netlists |
 
-`build/` holds every result and is never committed. The pictures in
-`runs/img/` are written by `flow/scripts/image.tcl` during placement.
+The partitions run on `THREADS` threads (default 4) and the top on eight;
+placement and repair depend on the thread count. `build/` holds every
+result and is never committed. The pictures in `runs/img/` are written by
+the place and eco stages.
 
 ## Contents
 
@@ -92,6 +104,6 @@ for the protocol models only, Debian's `rumur`.
 | `constraints/` | SDC of every level, by mode |
 | `flow/` | Synthesis settings and the OpenROAD stages of every level |
 | `designs/`, `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, integration notes, review table, protocol model, floorplan |
+| `doc/` | Specification, interface, integration notes, review table, protocol model, floorplan, flow, scan, own checks |
 | `runs/` | Table of runs, run records and layout pictures |
 | `scripts/`, `tests/cases/` | Own checks and the inputs on which they must fail |
