@@ -36,3 +36,4 @@ l15,l1_cache,eco (sign-off),-0.010,-0.031,-0.002,0,0,,26220,fa1a60a flow ce0a93a
 k6,kalisz,place (stopped),0.000,0.000,0.001,131916,,2115.4,16917,b7dd3cd+,top_route.rst
 k7,kalisz,place (trial),0.000,0.000,0.002,134,,2101.3,16788,310c27b+,top_route.rst
 k8,kalisz,route (stopped: overflow),0.000,0.000,0.005,60,,2101.6,17019,ce0a93a,top_route.rst
+k9,kalisz,place,0.000,0.000,0.001,769,,2100.2,16796,bc31a3f+,top_route.rst

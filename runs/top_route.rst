@@ -44,6 +44,7 @@ k6, every partition layer blocked                place   131,916
 k7, M6 open over the quadrants, derating 0.25    place   134
 k8, as k7, final views                           place   1,023
 k8, derating 0.15                                route   60
+k9, APB and scan pins moved up beside u_quad0    place   769
 ================================================ ======= ==============
 
 Run k8 stopped at its global route (GRT-0116). Its clock tree met setup
@@ -57,6 +58,9 @@ spine's middle and their nets turn into the spine:
    4.5600 95.1900  H capacity:0 usage:1 overflow:1 net:cfg_wdata[22]
    1.7100 99.1800  V capacity:25 usage:27 overflow:2 ...
 
-The next run moves those pins to the height of the spine. The top has no
+Run k9 moves those pins up, from the middle of the spine to 28 um above it
+beside ``u_quad0``, where their wires can cross the quadrant on M6. Its
+placement-stage estimate fell from 1,023 to 769; its global route had not
+finished when this record was written. The top has no
 routed database yet, so its GDS, its full sign-off run, flat timing and the
 IR drop shared between levels are not done.

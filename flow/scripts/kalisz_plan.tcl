@@ -86,7 +86,9 @@ align_pins [ports_matching {l2req_* l2fill_*}] $l1 east M4
 set clock_x [expr {$band + 2 * $quad_width + 1.5 * $gap}]
 spread_pins {clk rst_n} north M5 [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]
 
-# APB and scan on the west edge, level with the spine
+# APB and scan on the west edge, from the spine up beside u_quad0
+# Pins beside the L1 crowded the edge band there, since the L1 blocks every
+# layer up to M6. Beside the quadrant their wires can cross on M6.
 set spine_y [expr {$band + $l1_height + $spine / 2.0}]
 spread_pins [ports_matching {pclk presetn apb_* scan_*}] west M4 \
-  [expr {$spine_y - 30.0}] [expr {$spine_y + 30.0}]
+  [expr {$spine_y - 4.0}] [expr {$spine_y + 28.0}]
