@@ -62,14 +62,22 @@ The top die follows from the partitions, as below.
 =============== ================================================ ==========
 Item            Derivation                                       Size (um)
 =============== ================================================ ==========
-Die width       3 + 4 x 80.838 + 3 x 6 + 3, on the site grid     347.382
+Die width       3 + 4 x 80.838 + 3 x 12 + 3, on the site grid    365.364
 Die height      3 + 98.28 + 12 + 75.33 + 3, on the row grid      191.70
-Ratio                                                            1.81
-Top region      347.382 - 3 - 298.296 - 3 wide, 98.28 high       43.1 x 98.3
+Ratio                                                            1.91
+Top region      from the L1's 1.08 um halo to the east edge      59.4 x 97.8
+                band, from the south edge band to the L1's top
 =============== ================================================ ==========
 
-The channels are 6 um between quadrants and 12 um for the spine, within the
-specification's 12 um.
+The channels are 12 um between quadrants and 12 um for the spine, at the
+specification's limit. The channels between quadrants were 6 um at first.
+They were widened because the throttle, which the top region holds, is an
+adder network of about 12,800 cells (1,680 um\ :sup:`2`), and in the first
+43 um wide region its wiring overflowed the global route (runs k14 and k15,
+in the top's route record). Each partition stands on a multiple of the M5
+and M4 track pitch (48 nm), so that its pins stay on the top's tracks. This
+moves the L1 by 24 nm from the edge band and leaves the spine 11.976 um
+high.
 
 2 Quadrant
 ==========

@@ -22,14 +22,17 @@ synth      ORFS                 Yosys at the slow corner, partitions as
                                 black boxes at the top
 floorplan  ``floorplan.tcl``    tie cells, scan flops, outline, macros,
                                 pins, taps, power grid
-place      ``place.tcl``        port buffers, global placement, scan
-                                stitching, repair, detailed placement
+place      ``place.tcl``        port buffers, global placement, the
+                                top's throttle moved to its corner
+                                (``kalisz_place.tcl``), scan stitching,
+                                repair, detailed placement
 cts        ``cts.tcl``          clock tree (with the top's trunk), repair
                                 of setup and hold at the slow and fast
                                 corners
 route      ``route.tcl``        global route, repair, detailed route, fill
-eco        ``eco.tcl``          repair against the extracted wires, and a
-                                fresh route where a cell changed
+eco        ``eco.tcl``          repair against the extracted wires, then a
+                                route of the change, in one or more
+                                rounds (section 4)
 gds        ``def2stream.py``    GDS merged with the cell and partition
                                 layouts
 views      ``views.tcl``        LEF, Liberty at each corner, GDS, netlist,
@@ -68,8 +71,12 @@ Quadrant signal layers    M2 to M5          M6 over the quadrants is left to
 L1 signal layers          M2 to M6
 Top signal layers         M2 to M7
 Clock layers              M4 up
-Global route adjustment   0.25 on all
-                          layers
+Global route adjustment   0.25 on all       the top takes 0.15, since its
+                          layers            spine runs one track over what
+                                            0.25 leaves
+Top throttle              south-east        its adder network spread along
+                          corner            the spine and overflowed it
+                                            (section 5)
 ========================= ================= ===================================
 
 3 Partition views
@@ -82,3 +89,52 @@ fast view would take the slow corner's clock-to-output delays. The abstract
 LEF blocks every layer that the partition uses for signals. On the quadrant
 it leaves M6 open, where only the supply straps lie, and those stay in the
 LEF as supply pins.
+
+4 Extracted-wire repair
+=======================
+
+The eco stage repairs slew, hold and setup against the parasitics extracted
+from the routed wires, routes what changed and extracts again. A level's
+``eco.mk`` sets its margins and how the change is routed:
+
+* ``full`` routes every signal and clock wire afresh after the repair. The
+  quadrant uses it (one round).
+* ``incremental`` locks every cell that the repair did not add or resize
+  while the new ones are legalized, and takes the wires off only the nets
+  whose pins changed, moved or changed master; the global router routes
+  those again and the detailed router patches them in. Where the detailed
+  router stops on a pin without an access point (DRT-1231), that pin's net
+  loses its wires too and the router runs again. The clock tree keeps its
+  wires, so the clock arrivals that the hold repair used stay as they were.
+  The L1 uses it, in up to two rounds, with 20% of slew margin and 10 ps of
+  hold margin.
+
+On the L1, a full route after the repair moved the clock arrivals at the
+SRAMs and lengthened some nets by more than any margin covered (run
+records of l15 and l16).
+
+5 Top placement
+===============
+
+The throttle's suffix sums are an adder network of about 12,000 cells
+between its own registers. Left free, the placer spread it along the spine,
+where its nets were two thirds of the 750 that crossed the spine's middle,
+and the global route then took detours round the die (run k9). The
+placer's own regions diverged on this design (GPL-0305 and GPL-0307), so
+``kalisz_place.tcl`` moves the throttle after global placement in two
+incremental passes: the throttle and its register file alone, with every
+other cell held and the rest of the core blocked, then every other cell,
+with the throttle held. A throttle cell is one of the registers of the
+throttle, of its register file or of the decay timer, or a combinational
+cell whose fan-out reaches only those registers. The step fails if any
+throttle cell ends outside the corner.
+
+The repair places buffers on each net's Steiner tree, which can lie over
+the L1. After each repair of the placement stage, ``kalisz_repair.tcl``
+moves every cell that lies over the L1 or its halo straight up into the
+spine, or straight down into the edge band under the L1 where more of the
+pins that it joins lie there. Left to the legalizer, such buffers went to
+whichever free row was nearest, and their wires then ran round the L1.
+
+Each partition is placed on a multiple of the M5 and M4 track pitch, so
+that its pins stay on the top's tracks.

@@ -575,8 +575,11 @@ the L1, which moves no quadrant. The quadrant outline gives 51.3% on the
 estimate, and 55.2% with the final revision's 8% more cells.
 
 The channels between partitions are 6 um between quadrants and 12 um for
-the spine, within the 12 um limit. The 3 um edge band holds port buffers and
-taps.
+the spine in this estimate, within the 12 um limit. The 3 um edge band
+holds port buffers and taps. The measured outlines in the floorplan
+description replace these figures: the throttle came out at about 12,800
+cells, and the channels between quadrants are 12 um, so that the die and
+the throttle region are 18 um wider.
 
 6.2 Quadrant
 ------------

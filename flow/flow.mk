@@ -192,7 +192,9 @@ stage-floorplan:
 PLACE_INPUTS = $(LEVEL_OUT)/floorplan/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
                $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl \
                $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
-               $(SCRIPTS)/abstract.tcl $(PARTITION_VIEWS)
+               $(SCRIPTS)/abstract.tcl $(PARTITION_VIEWS) \
+               $(if $(PLACE_HOOK),$(SCRIPTS)/$(PLACE_HOOK)) \
+               $(if $(REPAIR_HOOK),$(SCRIPTS)/$(REPAIR_HOOK))
 
 stage-place:
 	$(call run_stage,place,$(LEVEL).odb,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
@@ -226,6 +228,14 @@ stage-route:
 # -----------------------------------------------------------------------------
 ECO_INPUTS = $(LEVEL_OUT)/route/$(LEVEL).odb $(LEVEL_OUT)/route/$(LEVEL).spef $(SDC_FILE) \
              $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/eco.tcl $(PARTITION_VIEWS)
+
+# A level's settings of this stage alone (margins of the repair) sit in its
+# eco.mk, so that a change there reruns this stage and the later ones only.
+ECO_CONFIG := $(wildcard $(FLOW_DIR)/$(LEVEL)/eco.mk)
+ifneq ($(ECO_CONFIG),)
+include $(ECO_CONFIG)
+ECO_INPUTS += $(ECO_CONFIG)
+endif
 
 stage-eco:
 	$(call run_stage,eco,$(LEVEL).odb,$(ECO_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \

@@ -47,7 +47,9 @@ export ADDER_MAP_FILE    :=
 # Floorplan
 # -----------------------------------------------------------------------------
 export EDGE_BAND          = 3.0
-export PARTITION_GAP      = 6.0
+# Channels at the 12 um limit widen the die, and with it the throttle's corner,
+# by 18 um. The 42 um corner overflowed (run k14).
+export PARTITION_GAP      = 12.0
 export SPINE_HEIGHT       = 12.0
 # A halo of four rows round each partition leaves five rows of the 3 um edge
 # band for port buffers and taps.
@@ -67,6 +69,12 @@ export MAX_ROUTING_LAYER  = M7
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.60
+# The throttle goes to the south-east corner after global placement, where
+# its cells take about 30% of the area, and they are spread over all of it.
+export PLACE_HOOK         = kalisz_place.tcl
+export THROTTLE_DENSITY   = 0.45
+# Repair buffers that land over the L1 go up to the spine.
+export REPAIR_HOOK        = kalisz_repair.tcl
 export SETUP_MARGIN       = 0
 
 # -----------------------------------------------------------------------------

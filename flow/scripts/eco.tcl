@@ -1,7 +1,24 @@
 # =============================================================================
 # eco.tcl  Repair against extracted wires, then route again
 # =============================================================================
+# Each round repairs slew, hold and setup against the parasitics extracted
+# from the routed wires, routes the change and extracts again. A level's
+# eco.mk may set:
+#   ECO_SLEW_MARGIN  percent under the slew limit that the repair aims at (0)
+#   ECO_HOLD_MARGIN  hold margin in ps (HOLD_MARGIN)
+#   ECO_REROUTE      full: every signal and clock wire is routed afresh
+#                    incremental: only the nets that the repair touched
+#                    (full)
+#   ECO_ROUNDS       rounds of repair and routing, ended early once nothing
+#                    is left to repair (1)
 source $::env(FLOW_SCRIPTS)/common.tcl
+
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
 
 set ::timing_corners {slow fast}
 set ::clock_tree_built 1
@@ -17,6 +34,14 @@ foreach corner $::timing_corners {
 set out $::env(LEVEL_OUT)/eco
 set block [ord::get_db_block]
 
+set slew_margin [setting ECO_SLEW_MARGIN 0]
+set hold_margin [setting ECO_HOLD_MARGIN $::env(HOLD_MARGIN)]
+set reroute [setting ECO_REROUTE full]
+set rounds [setting ECO_ROUNDS 1]
+if {$reroute ni {full incremental}} {
+  error "ECO_REROUTE must be full or incremental, not $reroute"
+}
+
 proc cell_list {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -25,48 +50,220 @@ proc cell_list {} {
   return [lsort $cells]
 }
 
-# Repairs
-# The routed wires can be longer than the global route promised, which
-# leaves slew and hold misses that only the extracted parasitics show.
-set before [cell_list]
-repair_design
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
-  -max_buffer_percent 40
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-set changed [expr {[cell_list] ne $before}]
-
-# Routing again
-# The repaired cells are legalized, and every signal and clock wire is routed
-# afresh, since a partial reroute of a routed block stopped on pins without
-# access.
-if {$changed} {
-  remove_fillers
-  detailed_placement
-  check_placement -verbose
-  foreach net [$block getNets] {
+# Every net's pins, with the place and master of each pin's cell
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc repair {slew_margin hold_margin} {
+  if {$slew_margin > 0} {
+    repair_design -slew_margin $slew_margin
+  } else {
+    repair_design
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_MARGIN) \
+    -max_buffer_percent 40
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+}
+
+proc set_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_ADJUSTMENT)
+}
+
+# Full round
+# The repaired cells are legalized, and every signal and clock wire is routed
+# afresh, since a partial reroute of a routed block stopped on pins without
+# access.
+proc full_round {out slew_margin hold_margin} {
+  set block [ord::get_db_block]
+  set before [cell_list]
+  repair $slew_margin $hold_margin
+  set changed [expr {[cell_list] ne $before}]
+  if {$changed} {
+    remove_fillers
+    detailed_placement
+    check_placement -verbose
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set_layers
+    global_route -congestion_report_file $out/congestion.rpt
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+  }
+  return $changed
+}
+
+# Incremental round
+# Only new and resized cells move: the others are locked while the new ones
+# are legalized. Only the nets whose pins changed, moved or changed master
+# lose their wires, so that the clock tree and every other net keep theirs.
+proc incremental_round {out round slew_margin hold_margin} {
+  set block [ord::get_db_block]
+  set before [net_pins]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  set_layers
+  global_route -start_incremental
+  repair $slew_margin $hold_margin
+
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      dict set status $name [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
+  check_placement -verbose
+
+  set after [net_pins]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "eco: round $round touched $touched nets"
+  global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
+  if {$touched > 0} {
+    patch_route $out
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  return [expr {$touched > 0}]
+}
+
+# Detailed route of a patched block
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the repair did not touch. That net loses its wires too, and the
+# router runs again. The router also leaves violations between new wires
+# and old ones that it does not move (130 on the L1, shorts and cut
+# spacing). Every net named in them loses its wires, and the router runs
+# again.
+proc unroute {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(ROUTING_ADJUSTMENT)
-  global_route -congestion_report_file $out/congestion.rpt
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
+}
+
+proc patch_route {out} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= 4} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      set channel [open $out/route_drc.rpt]
+      set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+      close $channel
+      if {[llength $names] == 0} {
+        return
+      }
+      puts "eco: [llength $names] nets in router violations routed again"
+      foreach name $names {
+        unroute [$block findNet [string range $name 4 end]]
+      }
+      continue
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      # The database keeps the escapes of the names that the message shows.
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "eco: pin $pin without access, net [$net getName] routed again"
+      unroute $net
+    }
+  }
+  puts "eco: router violations or pins without access remain after four routes"
+}
+
+# What is left to repair after a round
+proc misses {hold_margin} {
+  set slew [sta::max_slew_violation_count]
+  set hold [expr {[sta::worst_slack -min -corner fast] < 0.0}]
+  set setup [expr {[sta::worst_slack -max -corner slow] < 0.0}]
+  return [expr {$slew + $hold + $setup}]
+}
+
+set changed 0
+set routed 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$reroute eq "full"} {
+    set round_changed [full_round $out $slew_margin $hold_margin]
+  } else {
+    set round_changed [incremental_round $out $round $slew_margin $hold_margin]
+  }
+  puts "eco: round $round cells changed: $round_changed"
+  if {!$round_changed} {
+    break
+  }
+  set changed 1
+  set routed 1
+  # The next round reads the parasitics of this round's wires.
+  write_routed eco
+  if {[misses $hold_margin] == 0} {
+    break
+  }
 }
 puts "eco: cells changed: $changed"
 
-write_routed eco
+if {!$routed} {
+  write_routed eco
+}
 set violations 0
 if {$changed} {
   set violations [router_violations $out/route_drc.rpt]
 }
-report_stage eco [dict create changed $changed drc $violations]
+# Electrical misses on the new wires, which only a further round would mend
+set slew_misses [sta::max_slew_violation_count]
+report_stage eco [dict create changed $changed drc $violations slew_violations $slew_misses \
+  rounds [expr {min($round, $rounds)}]]

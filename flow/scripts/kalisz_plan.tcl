@@ -37,15 +37,33 @@ proc place_partition {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-# The rounding of the die goes to the north edge band, so the spine keeps its
-# planned height.
-set quad_y [expr {$band + $l1_height + $spine}]
-set index 0
-foreach quad $quadrants {
-  place_partition $quad [expr {$band + $index * ($quad_width + $gap)}] $quad_y
-  incr index
+# A partition's pins lie on its own routing tracks, so each partition is
+# placed on a multiple of the pitch of its pin layers (M5 across, M4 up),
+# where those tracks meet the top's. Placed at the edge band's 3 um, the L1's
+# north pins fell half a track off and had no access point (DRT-0073, run
+# k15). The rounding of the die goes to the north edge band, so the spine
+# keeps its planned height.
+proc track_pitch {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  return [to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
 }
-place_partition $l1 $band $band
+set pitch_x [track_pitch M5 x]
+set pitch_y [track_pitch M4 y]
+proc on_track {value pitch direction} {
+  set steps [expr {$value / $pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {round($steps) * $pitch}]
+}
+set l1_x [on_track $band $pitch_x up]
+set l1_y [on_track $band $pitch_y up]
+set quad_y [on_track [expr {$l1_y + $l1_height + $spine}] $pitch_y down]
+set quad_x [on_track $band $pitch_x up]
+foreach quad $quadrants {
+  place_partition $quad $quad_x $quad_y
+  set quad_x [on_track [expr {$quad_x + $quad_width + $gap}] $pitch_x down]
+}
+place_partition $l1 $l1_x $l1_y
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -16,6 +16,10 @@ buffer_ports
 # Global placement
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# A level's own step after global placement
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(FLOW_SCRIPTS)/$::env(PLACE_HOOK)
+}
 estimate_parasitics -placement
 write_db $::env(LEVEL_OUT)/place/$::env(DESIGN_NAME)_global.odb
 
@@ -48,11 +52,17 @@ estimate_parasitics -placement
 
 # Electrical repair
 repair_design
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(FLOW_SCRIPTS)/$::env(REPAIR_HOOK)
+}
 detailed_placement
 estimate_parasitics -placement
 
 # Setup repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(FLOW_SCRIPTS)/$::env(REPAIR_HOOK)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

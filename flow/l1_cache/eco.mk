@@ -1,0 +1,15 @@
+# =============================================================================
+# eco.mk  Settings of the l1_cache extracted-wire repair
+# =============================================================================
+# Run l15 repaired to the limits and then routed every wire afresh, the clock
+# tree too. Three nets (an OR5x1 with 15 loads, a BUFx6f with 63 loads and a
+# register with 5) then came out 1 to 38 ps over the 320 ps slew limit, and
+# the l2fill_data inputs 2.2 ps short of hold at FF. Margins alone did not
+# cover that change: with 20% on slew and 15 ps on hold, the fresh route left
+# 14 pins over the slew limit and SRAM data inputs 5 ps short of hold, since
+# the clock wires to the SRAMs were routed anew. The repair now routes only
+# the nets that it touched, and a second round mends what the first leaves.
+export ECO_SLEW_MARGIN = 20
+export ECO_HOLD_MARGIN = 10
+export ECO_REROUTE     = incremental
+export ECO_ROUNDS      = 2

@@ -1,0 +1,202 @@
+# =============================================================================
+# kalisz_place.tcl  The top's throttle moved to the south-east corner
+# =============================================================================
+# Sourced by place.tcl after global placement.
+#
+# Left free, the placer spread the throttle's adder network along the spine,
+# where its nets were two thirds of those crossing the spine's middle, and
+# the global route detoured round the die (run k9). The throttle goes to the
+# corner beside the L1 instead. The placer's own regions diverged on this
+# design (GPL-0305, GPL-0307), so the move takes two incremental passes of
+# the placer: the throttle alone, with every other cell held and the rest of
+# the core blocked, then every other cell, with the throttle held.
+
+# Register modules that a net's logic reaches, through combinational cells
+proc reached_modules {net} {
+  global reached
+  set name [$net getName]
+  if {[info exists reached($name)]} {
+    return $reached($name)
+  }
+  set reached($name) {}
+  set modules {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend modules [$inst getName]
+    } elseif {[$master isSequential]} {
+      lappend modules [lindex [split [$inst getName] .] 0]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend modules {*}[reached_modules [$output getNet]]
+        }
+      }
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    lappend modules port
+  }
+  set reached($name) [lsort -unique $modules]
+  return $reached($name)
+}
+
+# The registers of the throttle, of its register file and of the decay timer
+# that the register file sets, and the logic that feeds only those. The register file reads the bucket sums through a wide
+# multiplexer; left free, that alone put 257 nets across the spine's middle
+# (run k10).
+proc throttle_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[$master isSequential]} {
+      if {[regexp {^u_(throttle|regs|decay)\.} [$inst getName]]} {
+        lappend cells $inst
+      }
+      continue
+    }
+    set modules {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend modules {*}[reached_modules [$output getNet]]
+      }
+    }
+    set others [lsearch -all -inline -not -regexp [lsort -unique $modules] {^(u_throttle|u_regs|u_decay)$}]
+    if {[llength $modules] > 0 && [llength $others] == 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set l1 [lindex [insts_of_master l1_cache] 0]
+set l1_box [$l1 getBBox]
+set halo [to_dbu $::env(MACRO_HALO)]
+set band [to_dbu $::env(EDGE_BAND)]
+
+# The corner: east of the L1 and its halo, inside the edge band, as high as
+# the L1
+set corner [list [expr {[$l1_box xMax] + $halo}] [expr {[$core yMin] + $band}] \
+              [expr {[$core xMax] - $band}] [$l1_box yMax]]
+lassign $corner corner_x0 corner_y0 corner_x1 corner_y1
+
+set throttle [throttle_cells]
+set throttle_names [dict create]
+set area 0.0
+foreach inst $throttle {
+  dict set throttle_names [$inst getName] 1
+  set master [$inst getMaster]
+  set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+set corner_area [expr {[to_microns [expr {$corner_x1 - $corner_x0}]] * \
+                       [to_microns [expr {$corner_y1 - $corner_y0}]]}]
+puts [format "throttle: %d cells, %.1f um2 in a corner of %.1f um2 (%.1f%%)" \
+        [llength $throttle] $area $corner_area [expr {100.0 * $area / $corner_area}]]
+if {[llength $throttle] == 0} {
+  error "no throttle cells found"
+}
+
+# Movable standard cells other than the throttle
+set others {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $throttle_names [$inst getName]]} {
+    lappend others $inst
+  }
+}
+
+# Pass 1: the throttle alone, inside the corner
+# Every other place in the core is blocked, and the placer only spreads and
+# shortens from where the throttle's cells start. The placer leaves the
+# throttle in a strip along the spine, which is folded into the corner like
+# a paper strip, so that cells that were neighbours stay neighbours. Mapped
+# onto the corner by scaling each axis instead (run k11), the strip's
+# order was lost, its nets grew long, and the corner overflowed by
+# 245,255. Placed from the start in the corner, the placer diverged
+# (GPL-0305).
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+set xs {}
+set ys {}
+foreach inst $throttle {
+  set box [$inst getBBox]
+  lappend xs [$box xMin]
+  lappend ys [$box yMin]
+}
+set x_min [quantile $xs 0.01]
+set x_max [quantile $xs 0.99]
+set y_min [quantile $ys 0.01]
+set y_max [quantile $ys 0.99]
+set inner [to_dbu 1.0]
+set fold_width [expr {$corner_x1 - $corner_x0 - 2 * $inner}]
+set folds [expr {max(1, int(ceil(double($x_max - $x_min) / $fold_width)))}]
+set fold_height [expr {double($corner_y1 - $corner_y0 - 2 * $inner) / $folds}]
+puts [format "throttle: strip of %.1f x %.1f um folded %d times" \
+        [to_microns [expr {$x_max - $x_min}]] [to_microns [expr {$y_max - $y_min}]] $folds]
+foreach inst $throttle {
+  set box [$inst getBBox]
+  set along [expr {min(max([$box xMin] - $x_min, 0), $x_max - $x_min)}]
+  set across [expr {($y_max > $y_min) ? \
+                      min(max(double([$box yMin] - $y_min) / ($y_max - $y_min), 0.0), 1.0) : 0.5}]
+  set fold [expr {min(int($along / $fold_width), $folds - 1)}]
+  set u [expr {$along - $fold * $fold_width}]
+  if {$fold % 2} {
+    set u [expr {$fold_width - $u}]
+    set across [expr {1.0 - $across}]
+  }
+  set x [expr {round($corner_x0 + $inner + min($u, $fold_width - [$box getDX]))}]
+  set y [expr {round($corner_y0 + $inner + ($fold + $across) * $fold_height - $across * [$box getDY])}]
+  $inst setLocation $x $y
+}
+foreach inst $others {
+  $inst setPlacementStatus FIRM
+}
+set blockages {}
+foreach box [list \
+    [list [$core xMin] [$core yMin] $corner_x0 [$core yMax]] \
+    [list $corner_x0 $corner_y1 [$core xMax] [$core yMax]] \
+    [list $corner_x1 [$core yMin] [$core xMax] $corner_y1] \
+    [list $corner_x0 [$core yMin] $corner_x1 $corner_y0]] {
+  lappend blockages [odb::dbBlockage_create $block {*}$box]
+}
+global_placement -incremental -density $::env(THROTTLE_DENSITY) -pad_left 1 -pad_right 1
+
+# Pass 2: every other cell, with the throttle held
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $others {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $throttle {
+  $inst setPlacementStatus FIRM
+}
+global_placement -incremental -routability_driven \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach inst $throttle {
+  $inst setPlacementStatus PLACED
+}
+
+# Every throttle cell must now lie in the corner
+set outside 0
+foreach inst $throttle {
+  set box [$inst getBBox]
+  if {[$box xMin] < $corner_x0 || [$box xMax] > $corner_x1 ||
+      [$box yMin] < $corner_y0 || [$box yMax] > $corner_y1} {
+    incr outside
+  }
+}
+puts "throttle: $outside cells outside the corner"
+if {$outside > 0} {
+  error "$outside throttle cells outside the corner"
+}
