@@ -175,19 +175,7 @@ proc incremental_round {out round slew_margin hold_margin} {
 # Detailed route of a patched block
 # The router can stop on a pin without an access point (DRT-1231), on a net
 # that the repair did not touch. That net loses its wires too, and the
-# router runs again. The router also leaves violations between new wires
-# and old ones that it does not move (130 on the L1, shorts and cut
-# spacing). Every net named in them loses its wires, and the router runs
-# again.
-proc unroute {net} {
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
+# router runs again.
 proc patch_route {out} {
   set block [ord::get_db_block]
   for {set try 1} {$try <= 4} {incr try} {
@@ -195,17 +183,7 @@ proc patch_route {out} {
     set failed [catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
-      set channel [open $out/route_drc.rpt]
-      set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-      close $channel
-      if {[llength $names] == 0} {
-        return
-      }
-      puts "eco: [llength $names] nets in router violations routed again"
-      foreach name $names {
-        unroute [$block findNet [string range $name 4 end]]
-      }
-      continue
+      return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {[llength $pins] == 0} {
@@ -220,10 +198,13 @@ proc patch_route {out} {
       }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       puts "eco: pin $pin without access, net [$net getName] routed again"
-      unroute $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-  puts "eco: router violations or pins without access remain after four routes"
+  error "eco: detailed route still stops on pins without access after $try tries"
 }
 
 # What is left to repair after a round

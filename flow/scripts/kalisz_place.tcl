@@ -117,46 +117,48 @@ foreach inst [$block getInsts] {
 # Every other place in the core is blocked, and the placer only spreads and
 # shortens from where the throttle's cells start. The placer leaves the
 # throttle in a strip along the spine, which is folded into the corner like
-# a paper strip, so that cells that were neighbours stay neighbours. Mapped
-# onto the corner by scaling each axis instead (run k11), the strip's
-# order was lost, its nets grew long, and the corner overflowed by
-# 245,255. Placed from the start in the corner, the placer diverged
-# (GPL-0305).
-proc quantile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
-}
-set xs {}
-set ys {}
-foreach inst $throttle {
-  set box [$inst getBBox]
-  lappend xs [$box xMin]
-  lappend ys [$box yMin]
-}
-set x_min [quantile $xs 0.01]
-set x_max [quantile $xs 0.99]
-set y_min [quantile $ys 0.01]
-set y_max [quantile $ys 0.99]
+# a paper strip, so that cells that were neighbours stay neighbours. Each
+# cell's place along the strip and across it goes by its rank, which
+# spreads the cells evenly. Mapped onto the corner by scaling each axis
+# (run k11), the strip's order was lost and the corner overflowed; folded by
+# coordinates (run k17), the cells stayed in dense bands that the placer did
+# not spread, and the detailed router stalled there at 19,000 violations.
+# Placed from the start in the corner, the placer diverged (GPL-0305).
 set inner [to_dbu 1.0]
 set fold_width [expr {$corner_x1 - $corner_x0 - 2 * $inner}]
-set folds [expr {max(1, int(ceil(double($x_max - $x_min) / $fold_width)))}]
+set strip [lsort -integer -index 1 [lmap inst $throttle {list $inst [[$inst getBBox] xMin]}]]
+set count [llength $strip]
+set folds [expr {max(1, int(ceil(double([lindex $strip end 1] - [lindex $strip 0 1]) / $fold_width)))}]
 set fold_height [expr {double($corner_y1 - $corner_y0 - 2 * $inner) / $folds}]
-puts [format "throttle: strip of %.1f x %.1f um folded %d times" \
-        [to_microns [expr {$x_max - $x_min}]] [to_microns [expr {$y_max - $y_min}]] $folds]
-foreach inst $throttle {
-  set box [$inst getBBox]
-  set along [expr {min(max([$box xMin] - $x_min, 0), $x_max - $x_min)}]
-  set across [expr {($y_max > $y_min) ? \
-                      min(max(double([$box yMin] - $y_min) / ($y_max - $y_min), 0.0), 1.0) : 0.5}]
-  set fold [expr {min(int($along / $fold_width), $folds - 1)}]
-  set u [expr {$along - $fold * $fold_width}]
-  if {$fold % 2} {
-    set u [expr {$fold_width - $u}]
-    set across [expr {1.0 - $across}]
+puts [format "throttle: strip of %.1f um folded %d times" \
+        [to_microns [expr {[lindex $strip end 1] - [lindex $strip 0 1]}]] $folds]
+set members [dict create]
+set rank 0
+foreach item $strip {
+  set along [expr {double($rank) / max(1, $count - 1) * $folds}]
+  set fold [expr {min(int($along), $folds - 1)}]
+  dict lappend members $fold [list [lindex $item 0] [expr {$along - $fold}]]
+  incr rank
+}
+dict for {fold cells} $members {
+  set cells [lsort -integer -index 2 [lmap cell $cells {
+    list {*}$cell [[[lindex $cell 0] getBBox] yMin]
+  }]]
+  set size [llength $cells]
+  set rank 0
+  foreach cell $cells {
+    lassign $cell inst u
+    set box [$inst getBBox]
+    set across [expr {double($rank) / max(1, $size - 1)}]
+    if {$fold % 2} {
+      set u [expr {1.0 - $u}]
+      set across [expr {1.0 - $across}]
+    }
+    set x [expr {round($corner_x0 + $inner + $u * ($fold_width - [$box getDX]))}]
+    set y [expr {round($corner_y0 + $inner + ($fold + $across) * $fold_height - $across * [$box getDY])}]
+    $inst setLocation $x $y
+    incr rank
   }
-  set x [expr {round($corner_x0 + $inner + min($u, $fold_width - [$box getDX]))}]
-  set y [expr {round($corner_y0 + $inner + ($fold + $across) * $fold_height - $across * [$box getDY])}]
-  $inst setLocation $x $y
 }
 foreach inst $others {
   $inst setPlacementStatus FIRM
