@@ -94,8 +94,8 @@ $(SIGNOFF_TARGETS): signoff-%:
 SCAN_SHIFT_TARGETS := $(addprefix scan-shift-,$(LEVELS))
 .PHONY: $(SCAN_SHIFT_TARGETS) test-scan-shift ci-scan-shift
 
-$(SCAN_SHIFT_TARGETS): scan-shift-%: eco-%
-	bash scripts/scan_shift.sh $* build/flow/$*/eco/$*.v \
+$(SCAN_SHIFT_TARGETS): scan-shift-%: clean-%
+	bash scripts/scan_shift.sh $* build/flow/$*/clean/$*.v \
 	  build/flow/$*/place/scan_chains.txt build/scan_shift/$*
 
 ci-scan-shift: place-l1_cache

@@ -33,6 +33,9 @@ route      ``route.tcl``        global route, repair, detailed route, fill
 eco        ``eco.tcl``          repair against the extracted wires, then a
                                 route of the change, in one or more
                                 rounds (section 4)
+clean      ``clean.tcl``        the nets named in router violations that
+                                the repair left, routed again in a
+                                session of their own
 gds        ``def2stream.py``    GDS merged with the cell and partition
                                 layouts
 views      ``views.tcl``        LEF, Liberty at each corner, GDS, netlist,
@@ -106,8 +109,14 @@ from the routed wires, routes what changed and extracts again. A level's
   router stops on a pin without an access point (DRT-1231), that pin's net
   loses its wires too and the router runs again. The clock tree keeps its
   wires, so the clock arrivals that the hold repair used stay as they were.
-  The L1 uses it, in up to two rounds, with 20% of slew margin and 10 ps of
-  hold margin.
+  The L1 and the top use it, in up to two rounds, with 20% of slew margin
+  and 10 ps of hold margin.
+
+The router can leave violations between the new wires and old ones that it
+does not move. Rerouted in the repair's own session they came back, so the
+clean stage takes the wires off every net that they name and routes those
+nets again in a session of its own. Without violations it passes the
+repaired database on unchanged.
 
 On the L1, a full route after the repair moved the clock arrivals at the
 SRAMs and lengthened some nets by more than any margin covered (run

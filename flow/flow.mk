@@ -25,6 +25,7 @@ PLACE_TARGETS     := $(addprefix place-,$(FLOW_LEVELS))
 CTS_TARGETS       := $(addprefix cts-,$(FLOW_LEVELS))
 ROUTE_TARGETS     := $(addprefix route-,$(FLOW_LEVELS))
 ECO_TARGETS       := $(addprefix eco-,$(FLOW_LEVELS))
+CLEAN_TARGETS     := $(addprefix clean-,$(FLOW_LEVELS))
 GDS_TARGETS       := $(addprefix gds-,$(FLOW_LEVELS))
 VIEW_TARGETS      := $(addprefix views-,$(FLOW_LEVELS))
 CHECK_TARGETS     := $(addprefix check-floorplan-,$(FLOW_LEVELS))
@@ -32,6 +33,7 @@ RUN_TARGETS       := $(addprefix run-,$(FLOW_LEVELS))
 
 .PHONY: $(SYNTH_TARGETS) $(FLOORPLAN_TARGETS) $(PLACE_TARGETS) $(CHECK_TARGETS)
 .PHONY: $(RUN_TARGETS) $(CTS_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(GDS_TARGETS)
+.PHONY: $(CLEAN_TARGETS)
 .PHONY: $(VIEW_TARGETS)
 
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_MK) THREADS=$(THREADS) \
@@ -55,7 +57,10 @@ $(ROUTE_TARGETS): route-%: cts-%
 $(ECO_TARGETS): eco-%: route-%
 	$(STAGE_MAKE) LEVEL=$* stage-eco
 
-$(GDS_TARGETS): gds-%: eco-%
+$(CLEAN_TARGETS): clean-%: eco-%
+	$(STAGE_MAKE) LEVEL=$* stage-clean
+
+$(GDS_TARGETS): gds-%: clean-%
 	$(STAGE_MAKE) LEVEL=$* stage-gds
 
 $(VIEW_TARGETS): views-%: gds-%
@@ -242,12 +247,31 @@ stage-eco:
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/eco/eco.log $(SCRIPTS)/eco.tcl)
 
 # -----------------------------------------------------------------------------
+# Router violations left by the repair, cleared in a session of their own
+# -----------------------------------------------------------------------------
+# Without violations the repaired database passes on unchanged.
+CLEAN_FILES  = $(addprefix $(LEVEL_OUT)/eco/$(LEVEL),.odb .def .v .spef)
+CLEAN_INPUTS = $(CLEAN_FILES) $(LEVEL_OUT)/eco/route_drc.rpt $(SDC_FILE) $(LEVEL_CONFIG) \
+               $(SCRIPTS)/common.tcl $(SCRIPTS)/clean.tcl
+
+.PHONY: stage-clean
+
+stage-clean:
+	@touch $(LEVEL_OUT)/eco/route_drc.rpt
+	$(call run_stage,clean,$(LEVEL).odb,$(CLEAN_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
+	  if grep -q "violation type" $(LEVEL_OUT)/eco/route_drc.rpt; then \
+	    $(OPENROAD_RUN) -log $(LEVEL_OUT)/clean/clean.log $(SCRIPTS)/clean.tcl; \
+	  else \
+	    cp $(CLEAN_FILES) $(LEVEL_OUT)/clean/; \
+	  fi)
+
+# -----------------------------------------------------------------------------
 # GDS
 # -----------------------------------------------------------------------------
 # KLayout finds the LEF files relative to the DEF's folder, so the technology
 # file is written there.
 PARTITION_GDS = $(foreach name,$(PARTITIONS),$(FLOW_OUT)/$(name)/views/$(name).gds)
-GDS_INPUTS    = $(LEVEL_OUT)/eco/$(LEVEL).def $(LEVEL_CONFIG) $(PARTITION_GDS)
+GDS_INPUTS    = $(LEVEL_OUT)/clean/$(LEVEL).def $(LEVEL_CONFIG) $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY
 
 stage-gds:
@@ -256,8 +280,8 @@ stage-gds:
 	  $$(command -v python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(KLAYOUT_TECH_FILE) --output $(LEVEL_OUT)/gds/klayout.lyt \
 	    --lef-files $(LEVEL_OUT)/gds/tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) $(PARTITION_LEFS) \
-	    --reference-dir $(LEVEL_OUT)/eco && \
-	  klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(LEVEL_OUT)/eco/$(LEVEL).def \
+	    --reference-dir $(LEVEL_OUT)/clean && \
+	  klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(LEVEL_OUT)/clean/$(LEVEL).def \
 	    -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= \
 	    -rd out_file=$(LEVEL_OUT)/gds/$(LEVEL).gds \
 	    -rd tech_file=$(LEVEL_OUT)/gds/klayout.lyt -rd layer_map= \
@@ -268,7 +292,7 @@ PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(FLOW_OUT)/$(name)/views/$(name).
 # -----------------------------------------------------------------------------
 # Hand-off views of a partition: LEF, Liberty by corner, GDS, netlist, SPEF
 # -----------------------------------------------------------------------------
-VIEW_INPUTS = $(LEVEL_OUT)/eco/$(LEVEL).odb $(LEVEL_OUT)/gds/$(LEVEL).gds $(SDC_FILE) \
+VIEW_INPUTS = $(LEVEL_OUT)/clean/$(LEVEL).odb $(LEVEL_OUT)/gds/$(LEVEL).gds $(SDC_FILE) \
               $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl
 
 stage-views:
@@ -277,7 +301,7 @@ stage-views:
 	    VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(LEVEL_OUT)/views/views_$$corner.log \
 	      $(SCRIPTS)/views.tcl || exit 1; \
 	  done && \
-	  cp $(LEVEL_OUT)/gds/$(LEVEL).gds $(LEVEL_OUT)/eco/$(LEVEL).v \
-	     $(LEVEL_OUT)/eco/$(LEVEL).spef $(SDC_FILE) $(LEVEL_OUT)/views/)
+	  cp $(LEVEL_OUT)/gds/$(LEVEL).gds $(LEVEL_OUT)/clean/$(LEVEL).v \
+	     $(LEVEL_OUT)/clean/$(LEVEL).spef $(SDC_FILE) $(LEVEL_OUT)/views/)
 
 endif

@@ -3,7 +3,7 @@ design = "designs/kalisz.json"
 
 [files]
 synth = "build/flow/kalisz/synth/kalisz.v"
-odb   = "build/flow/kalisz/eco/kalisz.odb"
+odb   = "build/flow/kalisz/clean/kalisz.odb"
 gds   = "build/flow/kalisz/gds/kalisz.gds"
 
 [[mode]]

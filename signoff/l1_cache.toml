@@ -3,7 +3,7 @@ design = "designs/l1_cache.json"
 
 [files]
 synth = "build/flow/l1_cache/synth/l1_cache.v"
-odb   = "build/flow/l1_cache/eco/l1_cache.odb"
+odb   = "build/flow/l1_cache/clean/l1_cache.odb"
 gds   = "build/flow/l1_cache/gds/l1_cache.gds"
 
 [[mode]]

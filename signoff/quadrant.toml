@@ -3,7 +3,7 @@ design = "designs/quadrant.json"
 
 [files]
 synth = "build/flow/quadrant/synth/quadrant.v"
-odb   = "build/flow/quadrant/eco/quadrant.odb"
+odb   = "build/flow/quadrant/clean/quadrant.odb"
 gds   = "build/flow/quadrant/gds/quadrant.gds"
 
 [[mode]]

@@ -7,9 +7,9 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 
 set ::view_corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
-read_stage_db eco
+read_stage_db clean
 read_sdc $::env(SDC_FILE)
-read_spef $::env(LEVEL_OUT)/eco/$::env(DESIGN_NAME).spef
+read_spef $::env(LEVEL_OUT)/clean/$::env(DESIGN_NAME).spef
 set_propagated_clock [all_clocks]
 set out $::env(LEVEL_OUT)/views
 
