@@ -4,7 +4,7 @@
 # Runs in a session of its own. After an incremental repair the router can
 # leave violations between new wires and old ones that it does not move.
 # Rerouted inside the repair's session, the same 130 came back on the L1
-# (run l18); in a fresh session the router cleared them (829, 43, 0).
+# (run l18); in a fresh session the router cleared them (829, 62, 43, 0).
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 set ::timing_corners {slow fast}
