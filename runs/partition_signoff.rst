@@ -84,3 +84,71 @@ The worst L1 hold and slew items:
 
    fail hold/func/FF: -0.00222 ns (at least 0), l2fill_data[23] to u_fill_buffer.beat_data[23]$_SDFFE_PN0P_/D; 13 of 10110 endpoints miss, by 0.0
    fail slew/func/SS: 43 pins over; worst place4646/A 0.3583 ns (at most 0.32), place4649/A 0.3583 ns (at most 0.32)
+
+5 Second round on the L1
+========================
+
+Three runs after l15 changed the L1's extracted-wire repair (flow of commit
+d01449d). None of them has been signed off, and the views that the top
+used come from l16.
+
+Run l16 kept the fresh route of every wire and repaired with 20% of slew
+margin and 15 ps of hold margin. The repair added 1,891 hold buffers, and
+the fresh route still left 14 pins over the slew limit and SRAM data inputs
+5 ps short of hold, because the clock wires to the SRAMs were routed anew
+as well:
+
+::
+
+   u_fill_buffer.staging[0][133] -> u_data_array.g_macro[1].u_data.u_macro/wd_in[5]
+   clock network delay 129.9 ps (flop), 178.9 ps (macro)     -5.0 ps slack (VIOLATED)
+   place4646/A   320.00  363.52  -43.52 (VIOLATED)
+
+The slew net is an OR5x1 with 14 loads, two of them 75 um away. Its slew
+was 249 ps on the route before the repair, under the margin, and 363 ps on
+the fresh route.
+
+Run l17 routes only what the repair touched (incremental mode, two rounds,
+10 ps of hold margin). The first round added 25 slew buffers and 479 hold
+buffers and touched 990 nets, the second 4 and 20 and touched 46. The
+detailed router stopped once on a scan-enable pin without an access point,
+and that net was routed again:
+
+::
+
+   [ERROR DRT-1231] Pin u_return.ret_data\[981\]$_SDFFE_PN0P_/SE does not have access point
+   eco: pin u_return.ret_data\[981\]$_SDFFE_PN0P_/SE without access, net net6561 routed again
+
+The flow's report of l17 has no setup, hold or slew miss, but the router
+left 130 violations between new wires and old ones (49 shorts, 47 cut
+spacing, 18 end-of-line keep-out, 13 metal spacing, 3 end-of-line spacing):
+
+============================ ============ ============ ============
+Figure                       l15          l16          l17
+============================ ============ ============ ============
+Setup WNS (ns)               -0.010       -0.008       0.000
+Hold WNS, fast (ns)          -0.002       -0.005       +0.007
+Pins over the slew limit     43           14           0
+Router violations            0            0            130
+Cells                        26,220       28,096       26,708
+Utilization                  55.0%        55.5%        55.1%
+============================ ============ ============ ============
+
+In a session of its own, on l17's database, the wires of the 126 nets named
+in those violations were taken off and the router run again: the count went
+from 829 to 62 to 43 to 0 in 20 minutes. The same step inside the repair's own
+session (run l18, stopped) came back to the same 130 violations twice, so
+it was taken out of the flow again. The clean-up has to run as a stage of
+its own, after the repair.
+
+Run l19 adds the clean stage to l17: in a session of its own it routed the
+126 nets named in the violations again, and the router went from 829 to 62
+to 43 to 0. The signoff command then gave:
+
+::
+
+   SIGNOFF PASS l1_cache: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A first run on the same database failed only because the pending rows of
+slew and hold had nothing left under them; the rows were removed and the
+run made again.

@@ -37,3 +37,17 @@ k6,kalisz,place (stopped),0.000,0.000,0.001,131916,,2115.4,16917,b7dd3cd+,top_ro
 k7,kalisz,place (trial),0.000,0.000,0.002,134,,2101.3,16788,310c27b+,top_route.rst
 k8,kalisz,route (stopped: overflow),0.000,0.000,0.005,60,,2101.6,17019,ce0a93a,top_route.rst
 k9,kalisz,place,0.000,0.000,0.001,769,,2100.2,16796,bc31a3f+,top_route.rst
+k9,kalisz,route (stopped: detours),-4.328,-377.115,-0.184,0,,,17022,bc31a3f+,top_route.rst
+k10,kalisz,place (stopped),,,,,,,,e981a9f+,top_route.rst
+k11,kalisz,place,0.000,0.000,,245255,,,17322,e981a9f+,top_route.rst
+k13,kalisz,place,0.000,0.000,,31776,,,,e981a9f+,top_route.rst
+k14,kalisz,place,0.000,0.000,,5733,,,17262,e981a9f+,top_route.rst
+k15,kalisz,route (stopped: DRT-0073),-0.631,-0.797,-0.025,0,,,17523,e981a9f+,top_route.rst
+k16,kalisz,route (stopped: ret_valid),-0.574,-1.219,-0.007,0,,,17584,e981a9f+,top_route.rst
+l16,l1_cache,eco (full reroute with margins),-0.008,-0.021,-0.005,,0,,28096,e981a9f+,partition_signoff.rst
+l17,l1_cache,eco (incremental),0.000,0.000,0.007,,130,,26708,e981a9f+,partition_signoff.rst
+l18,l1_cache,eco (stopped: violations back in session),,,,,130,,,d01449d+,partition_signoff.rst
+k17,kalisz,route (stopped: router stalled),-0.107,-0.491,-0.019,0,18665,,17584,d01449d,top_route.rst
+k18,kalisz,route,0.000,0.000,-0.005,0,0,,17662,9725f9e,top_route.rst
+l19,l1_cache,clean (sign-off),0.000,0.000,0.007,,0,,26708,8b5df93,partition_signoff.rst
+k18,kalisz,eco and gds,0.000,0.000,0.010,,0,,17847,8b5df93,top_route.rst

@@ -11,18 +11,18 @@ l1_cache,bench_return_gbps,102.4
 l1_cache,bench_score_loop_cycles,6
 l1_cache,bench_score_loop_issue_cycles,14
 l1_cache,bench_vta_drops,0
-l1_cache,cell_area_um2,3709.52
+l1_cache,cell_area_um2,3746.19
 l1_cache,core_area_um2,28464.6
 l1_cache,die_area_um2,29316.5
 l1_cache,excepted_endpoints,0
 l1_cache,exceptions,2
-l1_cache,hold_slack_ns,-0.00222
+l1_cache,hold_slack_ns,0.002738
 l1_cache,period_ns,1.25
-l1_cache,power_mw,76.2775
-l1_cache,setup_slack_ns,0.007219
+l1_cache,power_mw,76.2969
+l1_cache,setup_slack_ns,0.007318
 l1_cache,synth_cells,23421
 l1_cache,timed_endpoints,22676
-l1_cache,wire_length_um,315266
+l1_cache,wire_length_um,315192
 quadrant,bench_cycles,4291
 quadrant,bench_evictions,324
 quadrant,bench_hit_latency_idle_cycles,10

@@ -10,35 +10,37 @@ from issuing loads. The block is built in three levels: the top `kalisz`,
 the `quadrant` partition placed four times, and the `l1_cache` partition,
 with 19 SRAM macros in all.
 
-![Routed quadrant](runs/img/quadrant_routed.png)
+![Routed top](runs/img/kalisz_routed.png)
 
 ## Targets and results
 
 The table gives each target of the Kalisz-L1 block implementation
 specification against the figure measured so far, with the run that gave
-it (runs/runs.csv). Partition figures come from runs q16 and l15 (RTL of commit fa1a60a,
-flow of commit ce0a93a), the top's from run k8 (commit ce0a93a), and the
+it (runs/runs.csv). The quadrant's figures come from run q16 (RTL of
+commit fa1a60a, flow of commit ce0a93a, whose placed and repaired databases
+the current flow rebuilds byte for byte), the L1's from run l19 (flow of
+commit 8b5df93), the top's from run k18 (flow of commit 9725f9e), and the
 bench figures from the bench of commit e1bee71, as recorded in
 `runs/signoff.csv` by the sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | quadrant: SIGNOFF PASS; l1_cache: SIGNOFF OPEN (slew, hold); kalisz: not routed | q16, l15, k8 |
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met in both partitions in both modes (sign-off slack); top met after its clock tree with ideal wires | q16, l15, k8 |
-| Hold at FF, 10 ps uncertainty | 0 ns | quadrant met; l1_cache -2.2 ps on 13 L2 fill inputs | q16, l15 |
+| Sign-off verdict | SIGNOFF PASS at every level | quadrant: SIGNOFF PASS; l1_cache: SIGNOFF PASS; kalisz: routed to GDS, not yet run | q16, l19, k18 |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met in both partitions in both modes (sign-off slack); top met on its routed wires in the flow's own report (WNS 0.000 ns) | q16, l19, k18 |
+| Hold at FF, 10 ps uncertainty | 0 ns | met in both partitions (sign-off); top +0.010 ns in the flow's own report | q16, l19, k18 |
 | Issue select in one cycle, room for the final revision's term | 10% of the period | 0.347 ns of slack (28%) at SS on the routed quadrant | q16 |
 | Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload |
 | Load issue to line data, no bank contention | at most 8 cycles | 6 cycles over 1,000 loads | bench run workload |
 | Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles (14 from the probing load's issue to the mask edge, measured at the ports) | bench run throttle |
 | Utilization, quadrant base revision | 52% | 51.7% routed | q16, `make check-targets` |
-| Utilization, l1_cache | 56% | 55.0% routed | l15, `make check-targets` |
-| Channels between partitions | at most 12 um | 6 um between quadrants, 12 um spine | k8, `make check-targets` |
-| SLVT share | at most 32% a level | quadrant 16.3%, l1_cache 3.0%, kalisz 11.3% | q16, l15, k8 |
-| Static IR drop | 2% a rail, shared between levels | quadrant and l1_cache within their 1% share; top not yet judged | q16, l15 |
-| DRC, LVS, routing, gate simulation, equivalence | clean | clean on both partitions | q16, l15 |
+| Utilization, l1_cache | 56% | 55.1% routed | l17 |
+| Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k18 floorplan |
+| SLVT share | at most 32% a level | quadrant 16.3%, l1_cache 3.0%, kalisz 11.0% | q16, l17, k18 |
+| Static IR drop | 2% a rail, shared between levels | quadrant and l1_cache within their 1% share; top not yet judged | q16, l19 |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean on both partitions | q16, l19 |
 | Scan | chains flushed | every chain of both partitions flushes on the final netlists; top chains on its placed netlist only | `make scan-shift-LEVEL` |
-| Top global route | no overflow | 60 overflow (131,916 before M6 was left open over the quadrants) | k8, runs/top_route.rst |
-| Cells (estimate in the specification) | quadrant 20,000, l1_cache 19,000, top 12,000 | 19,454, 26,220, 17,019 after the clock tree or routing | q16, l15, k8 |
+| Top routing | no overflow, no router violation | 0 overflow in 4 minutes, 0 router violations after 8 rounds of the detailed router | k18, runs/top_route.rst |
+| Cells (estimate in the specification) | quadrant 20,000, l1_cache 19,000, top 12,000 | 19,454, 26,708, 17,847 routed and repaired | q16, l17, k18 |
 
 ## Status
 
@@ -58,20 +60,22 @@ Closed:
   20/20. The score-loop latency is measured at the ports.
 - Scan: chains stitched by location at every level, and a shift
   simulation that flushes every chain (`make scan-shift-LEVEL`).
-- Both partitions taken through clock tree, routing, an extracted-wire
-  repair stage, GDS and hand-off views by `make views-LEVEL`.
+- Both partitions taken through clock tree, routing, extracted-wire repair,
+  clean-up of router violations, GDS and hand-off views by
+  `make views-LEVEL`. Both signed off: quadrant (q16) and l1_cache
+  (l19, SIGNOFF PASS after the incremental repair and the clean stage).
+- The top placed with its throttle in the corner beside the L1, the
+  channels between quadrants at 12 um and the partitions on the routing
+  tracks, and routed without overflow or router violations (k18).
 
 Open, each listed in `signoff/pending`:
 
-- The top (run k8) stops at its global route with 60 overflow, at the
-  west end of the spine where the APB and scan pins beside the L1 turn
-  into it. The top therefore has no routed database, GDS or full sign-off
-  run, and flat timing and the IR drop shared between levels are not
-  judged (runs/top_route.rst).
-- The L1 misses the slew limit at 43 pins (worst 358 ps against 320 ps)
-  and hold by up to 2.2 ps on 13 L2 fill inputs. The extracted-wire repair
-  stage routes the block afresh after its repair, and the new wires need a
-  second round (runs/partition_signoff.rst).
+- The top has no full sign-off run yet. Run k18 is routed (WNS 0.000 ns,
+  hold -0.005 ns at FF in the flow's own report), and its extracted-wire
+  repair (two incremental rounds) leaves WNS 0.000 ns, hold +0.010 ns at FF,
+  no slew miss and no router violation; its GDS is written. The top's
+  sign-off run has not been made. Flat timing and the IR drop shared between levels are
+  therefore not judged either (runs/top_route.rst).
 
 ## Building and testing
 
