@@ -15,6 +15,8 @@ set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 
 # Trunk buffers
 # One under the pin, one halfway down the channel and one in the spine.
+# Buffers and nets take different names: a Verilog netlist cannot hold a
+# wire and an instance of the same name.
 set points [list \
   [expr {[$west yMax] - [to_dbu 2.0]}] \
   [expr {([$west yMax] + [$west yMin]) / 2}] \
@@ -27,8 +29,8 @@ foreach iterm [$clock_net getITerms] {
 set feed $clock_net
 set index 0
 foreach y $points {
-  set buffer [odb::dbInst_create $block $buffer_master clk_trunk_$index]
-  set net [odb::dbNet_create $block clk_trunk_$index]
+  set buffer [odb::dbInst_create $block $buffer_master clk_trunk_buf_$index]
+  set net [odb::dbNet_create $block clk_trunk_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
@@ -43,4 +45,5 @@ foreach iterm $sinks {
 }
 puts "trunk: [llength $sinks] clock sinks moved to [$feed getName]"
 
+set clock_trunk_end $feed
 lappend tree_roots [$feed getName] [[[$block findBTerm pclk] getNet] getName]
