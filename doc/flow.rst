@@ -26,7 +26,8 @@ place      ``place.tcl``        port buffers, global placement, the
                                 top's throttle moved to its corner
                                 (``kalisz_place.tcl``), scan stitching,
                                 repair, detailed placement
-cts        ``cts.tcl``          clock tree (with the top's trunk), repair
+cts        ``cts.tcl``          clock tree (with the top's trunk and
+                                clean-up, section 6), repair
                                 of setup and hold at the slow and fast
                                 corners
 route      ``route.tcl``        global route, repair, detailed route, fill
@@ -147,3 +148,38 @@ whichever free row was nearest, and their wires then ran round the L1.
 
 Each partition is placed on a multiple of the M5 and M4 track pitch, so
 that its pins stay on the top's tracks.
+
+6 Top clock tree
+================
+
+The core clock reaches the top through a trunk of three BUFx12 buffers
+(``kalisz_trunk.tcl``): one under the clk pin, one halfway down the channel
+between u_quad1 and u_quad2 and one in the spine. Its instances are named
+``clk_trunk_buf_N`` and its nets ``clk_trunk_net_N``: a Verilog netlist
+cannot hold a wire and an instance of the same name, and the sign-off's
+netlist reader stops on such a pair. The tree builder grows the partitions'
+tree and the register tree from the trunk's end.
+
+``kalisz_clock.tcl`` then changes the register tree in three ways before
+the repairs, each for a cause seen on a built tree:
+
+* A register that the builder left on an inner net of the tree, beside
+  the leaf buffers of that net, moves to the nearest leaf buffer's net
+  (run k18: 99 ps of clock slew at TT on one register, against 60 ps).
+* A last-level branch buffer whose leaf buffers see more than 100 ps of
+  slew at the slow corner moves to the centroid of those leaves. The
+  builder had left three of them up to 75 um away, next to the level
+  above (run k19: 154 ps at their leaves).
+* The leaf buffers west of the trunk's end get a branch of their own:
+  repeaters every 40 um along the spine from the trunk's end to their
+  middle, then a binary tree split at the median abscissa. The builder had
+  fed them from the registers' mass in the east corner, on branches that
+  ran east and back west along the spine; their registers were up to
+  56 ps behind the mean arrival of the registers on port paths
+  (run k19), against the specification's 5% of the period.
+
+With the three, the spread of the leaves' mean register arrivals at
+clock tree synthesis (slow corner, placement parasitics) went from
+-32/+56 ps (run k19) to -32/+27 ps around that mean (run k20).
+Moving every branch buffer to the centroid of its loads was also tried on
+the tree of run k18; it widened the spread and was left out.

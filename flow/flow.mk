@@ -210,7 +210,9 @@ stage-place:
 # Clock tree and timing repair at two corners
 # -----------------------------------------------------------------------------
 CTS_INPUTS = $(LEVEL_OUT)/place/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
-             $(SCRIPTS)/common.tcl $(SCRIPTS)/cts.tcl $(PARTITION_VIEWS)
+             $(SCRIPTS)/common.tcl $(SCRIPTS)/cts.tcl $(PARTITION_VIEWS) \
+             $(if $(CLOCK_TRUNK),$(SCRIPTS)/$(CLOCK_TRUNK)) \
+             $(if $(CTS_HOOK),$(SCRIPTS)/$(CTS_HOOK))
 
 .PHONY: stage-cts stage-route stage-eco stage-gds stage-views
 

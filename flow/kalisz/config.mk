@@ -84,6 +84,9 @@ export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS        = BUFx12_ASAP7_75t_L
 export HOLD_MARGIN        = 5
 export CLOCK_TRUNK        = kalisz_trunk.tcl
+# Registers that the builder leaves on an inner net of the tree go to the
+# nearest leaf buffer's net.
+export CTS_HOOK           = kalisz_clock.tcl
 
 # -----------------------------------------------------------------------------
 # Routing and GDS

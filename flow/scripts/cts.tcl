@@ -79,6 +79,12 @@ foreach iterm $sram_clocks {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins on leaf buffers beside them"
 
+# A level's own clean-up of the built tree, legalised by the detailed
+# placement that follows.
+if {[info exists ::env(CTS_HOOK)]} {
+  source $::env(FLOW_SCRIPTS)/$::env(CTS_HOOK)
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
