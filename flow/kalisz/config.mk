@@ -54,6 +54,11 @@ export SPINE_HEIGHT       = 12.0
 # A halo of four rows round each partition leaves five rows of the 3 um edge
 # band for port buffers and taps.
 export MACRO_HALO         = 1.08
+# The core's M5 straps stop this far from a partition. At the placement
+# halo they stopped 0.36 um short of the VDD rail of the last row under the
+# L1, which was then fed only from its ends, 300 um apart (run k20: 447 mV
+# static drop at the port buffers on that row).
+export PDN_PARTITION_HALO = 0.54
 export MACRO_PAIRS        =
 export PINS_NORTH         = clk rst_n disp*
 export PINS_SOUTH         = ret_*

@@ -38,8 +38,10 @@ if {$top_level} {
 # Macros
 # -----------------------------------------------------------------------------
 if {$top_level} {
+  # The core straps stop PDN_PARTITION_HALO from a partition, which can be
+  # less than the placement halo, so that they reach the last row's rails.
   define_pdn_grid -name partitions -voltage_domains CORE -macro \
-    -cells $::env(PARTITIONS) -halo [lrepeat 4 $::env(MACRO_HALO)]
+    -cells $::env(PARTITIONS) -halo [lrepeat 4 $::env(PDN_PARTITION_HALO)]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 } else {
   # SRAM supply pins on M4, under M5 straps at five times the core pitch
