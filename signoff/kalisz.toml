@@ -103,6 +103,12 @@ scheme = "qualified"
 from = ["u_apb.bridge_window*", "u_apb.bridge_addr*", "u_apb.bridge_write*", "u_apb.bridge_wdata*", "u_cfg.bridge_rdata*"]
 reason = "Window, address, direction and write data are held while the request is high, and read data while the acknowledge is high, so each is read only after its synchronized qualifier."
 
+[[crossing]]
+scheme = "static"
+from = ["u_quad*.cfg_rdata[16]", "u_quad*.cfg_rdata[17]", "u_quad*.cfg_rdata[18]", "u_quad*.cfg_rdata[19]", "u_quad*.cfg_rdata[20]", "u_quad*.cfg_rdata[21]", "u_quad*.cfg_rdata[22]", "u_quad*.cfg_rdata[23]", "u_quad*.cfg_rdata[24]", "u_quad*.cfg_rdata[25]", "u_quad*.cfg_rdata[26]", "u_quad*.cfg_rdata[27]", "u_quad*.cfg_rdata[28]", "u_quad*.cfg_rdata[29]", "u_quad*.cfg_rdata[30]", "u_quad*.cfg_rdata[31]"]
+to = ["u_cfg.bridge_rdata*"]
+reason = "A quadrant's configuration words are at most 16 bits wide, so its read data bits 16 to 31 are constant 0 (tie cells in the quadrant's netlist) and have no timing arc in its Liberty view."
+
 # ------------------------------------------------------------------------------
 # Inserted logic
 # ------------------------------------------------------------------------------
