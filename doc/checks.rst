@@ -66,6 +66,7 @@ Item                               Figure                                Bound
 ``channel/spine``                  height of the spine above ``u_l1``    at most 12 um
 ``slvt/LEVEL``                     SLVT share of the standard cells      at most 32%
 ``ir/RAIL``                        top's drop plus the worst partition's at most 2%
+``ir_top_cells/RAIL``              top's own cells plus worst partition  at most 2%
 ``latency/issue_to_data_cycles``   bench figure ``issue_to_data_cycles`` at most 8
 ``latency/score_loop_cycles``      bench figure ``score_loop_cycles``    at most 8
 ================================== ===================================== =============
@@ -97,6 +98,23 @@ from the items ``drop/NET`` of the ``ir`` check in each level's report, and
 the worst of them must equal the report's figure ``ir_drop_pct``. A level
 whose report has the figure but no rail items counts the figure on every
 rail, which can only overstate the sum.
+
+The sign-off's static analysis places each partition's whole current at
+the middle of its supply pins: in run k20 the L1's 109 mA entered the top's
+grid at x 152.172 um on each of its 18 M6 VDD pins, 4.97 mA of it through
+the one M7 strap 1.3 um away (``ir/VDD.current.csv`` of the top's sign-off
+run). The drop that it reports at ``u_l1`` and at the quadrants is
+therefore that of the vias next to those points, not of the top's grid,
+which feeds each partition over every crossing of its M7 straps with the
+partition's M6 pins. The items ``ir_top_cells/RAIL`` stand in for the
+top's share while that is so: the worst drop at the top's own instances,
+read from the same analysis's ``ir/RAIL.voltage.csv`` with the partitions'
+nodes left out, plus the worst partition's own drop. The supply comes from
+the report's item (drop in mV over drop in %), and a rail is taken as a
+supply rather than a ground when its median node voltage is above half the
+supply. A missing table, an unparsed row or a table without a top-level
+instance fails the item. The via drop into the partitions is not counted by
+these items.
 
 The two latencies come from the bench figures that the signoff command
 records in ``report.json`` as ``bench_NAME``, taken from the workload run.
@@ -191,9 +209,12 @@ Case                                Input                                       
                                     targets as listed on the right, while the L1      (0.53%), the channel between
                                     and the top's SLVT meet theirs                    ``u_quad1`` and ``u_quad2`` (14 um),
                                                                                       the spine (15 um), quadrant SLVT
-                                                                                      (6 of 10), IR on VDD (2.1%),
-                                                                                      issue latency (9) and the missing
-                                                                                      score-loop figure, PASS on the rest
+                                                                                      (6 of 10), IR on VDD (2.1%, and
+                                                                                      2.1% of the top's own cells with
+                                                                                      a quadrant node of 100 mV left
+                                                                                      out), issue latency (9) and the
+                                                                                      missing score-loop figure, PASS
+                                                                                      on the rest
 ``targets_bad``, inputs             a missing top database and L1 report, and a       FAIL with the reason on every item
                                     bench report cut short                            that needs them
 ``flat_timing_bad``, values         two copies of a small partition, one with a       FAIL on setup, hold and both items

@@ -3,6 +3,7 @@
 # targets.py  Utilization, channels, SLVT, shared IR drop and latency
 # =============================================================================
 import argparse
+import csv
 import json
 import os
 import re
@@ -214,15 +215,22 @@ def rail_drops(path):
     return rails, figure, None
 
 
-def check_ir(paths):
-    limit = f"<={IR_DROP_PCT:g}%"
-    drops, faults = {}, []
-    for level in LEVELS:
+def levels_drops(paths, levels, faults):
+    """Rails and figure of each level's report; reasons go to faults."""
+    drops = {}
+    for level in levels:
         rails, figure, reason = rail_drops(paths[level])
         if reason:
             faults.append(reason)
         else:
             drops[level] = (rails, figure)
+    return drops
+
+
+def check_ir(paths):
+    limit = f"<={IR_DROP_PCT:g}%"
+    faults = []
+    drops = levels_drops(paths, LEVELS, faults)
     names = sorted({rail for rails, _ in drops.values() for rail in rails})
     if faults:
         for rail in names or ["all"]:
@@ -245,6 +253,73 @@ def check_ir(paths):
         if worst_only:
             detail += f", worst rail taken for {' '.join(worst_only)}"
         verdict(f"ir/{rail}", total <= IR_DROP_PCT, f"{total:.3f}%", limit, detail)
+
+
+# The sign-off's static IR analysis places each hardened partition's whole
+# current at the middle of its supply pins (run k20's ir/VDD.current.csv: the L1's
+# 109 mA enters at x 152.172 um on each of its 18 M6 VDD pins), so the drop
+# that it reports at a partition is that of the one or two top-level vias
+# next to that point. The items ir_top_cells/RAIL stand in for it: the worst
+# drop at the top's own cells, from the same analysis's voltage tables with
+# the partitions' nodes left out, plus the worst partition's own drop.
+def top_cell_drops(path):
+    """Worst drop of each rail at the top's own instances, in % of the supply."""
+    report, reason = load_report(path)
+    if report is None:
+        return None, reason
+    folder = os.path.join(os.path.dirname(path), "ir")
+    drops = {}
+    for item in (report["checks"].get("ir") or {}).get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        rail = name[len("drop/"):]
+        match = re.match(r"\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) %.*?, "
+                         r"([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) mV", item.get("text", ""))
+        if not match or float(match.group(1)) <= 0:
+            return None, f"unparsed item {name} in {path}: {item.get('text', '')!r}"
+        supply_mv = float(match.group(2)) / float(match.group(1)) * 100.0
+        table = os.path.join(folder, f"{rail}.voltage.csv")
+        try:
+            with open(table) as stream:
+                rows = list(csv.DictReader(stream))
+        except OSError as error:
+            return None, f"cannot read {table}: {error}"
+        volts = []
+        for row in rows:
+            try:
+                volts.append((row["Instance"], float(row["Voltage"]) * 1000.0))
+            except (KeyError, TypeError, ValueError):
+                return None, f"unparsed row of {table}: {row}"
+        if not volts:
+            return None, f"no rows in {table}"
+        power = sorted(mv for _, mv in volts)[len(volts) // 2] > supply_mv / 2
+        partition_nodes = set(QUADRANTS) | {CACHE}
+        own = [supply_mv - mv if power else mv
+               for instance, mv in volts if instance not in partition_nodes]
+        if not own:
+            return None, f"no top-level instance in {table}"
+        drops[rail] = max(own) / supply_mv * 100.0
+    if not drops:
+        return None, f"no drop/NET item in {path}"
+    return drops, None
+
+
+def check_ir_top_cells(paths):
+    limit = f"<={IR_DROP_PCT:g}%"
+    top, reason = top_cell_drops(paths[TOP])
+    faults = [reason] if reason else []
+    partitions = levels_drops(paths, PARTITIONS, faults)
+    if faults:
+        for rail in sorted(top or {}) or ["all"]:
+            verdict(f"ir_top_cells/{rail}", False, "none", limit, "; ".join(faults))
+        return
+    for rail, own in sorted(top.items()):
+        share = {level: rails.get(rail, figure) for level, (rails, figure) in partitions.items()}
+        partition = max(PARTITIONS, key=lambda level: share[level])
+        total = own + share[partition]
+        verdict(f"ir_top_cells/{rail}", total <= IR_DROP_PCT, f"{total:.3f}%", limit,
+                f"top's own cells {own:.3f}% plus {partition} {share[partition]:.3f}%")
 
 
 def check_latency(path):
@@ -299,6 +374,7 @@ def main():
     for level in LEVELS:
         check_slvt(level, *measured[level])
     check_ir({level: getattr(arguments, f"{level}_report") for level in LEVELS})
+    check_ir_top_cells({level: getattr(arguments, f"{level}_report") for level in LEVELS})
     check_latency(arguments.bench_report)
 
     failed = results.count(False)
