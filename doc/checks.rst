@@ -169,6 +169,13 @@ Item                        Figure                                            Bo
                             register on the partition's port paths
 =========================== ================================================= ==============
 
+The parasitics item counts the drivers that ``report_parasitic_annotation``
+finds without a wire, or with part of one, after all SPEF files are read;
+its list is written to ``annotation_CORNER.rpt``. A top input port that
+drives no pin (the top's ``apb_paddr[1:0]``, since the registers are word
+addressed) has no wire to annotate: it is named in the item and not
+counted.
+
 The bound is the signoff command's clocks rule for ASAP7 port registers,
 5% of the ``core_clk`` period of 1.25 ns. It is derived from the period in
 the SDC.
@@ -222,4 +229,7 @@ Case                                Input                                       
                                     and an 80 kOhm wire from ``u_left`` to the top
 ``flat_timing_bad``, inputs         the same with a missing SPEF at the slow corner   FAIL ``flat/slow`` with the reason,
                                                                                       the fast corner still judged
+``flat_timing_bad``, parasitics     the top's SPEF without the wire of one loaded     FAIL on ``parasitics`` at both
+                                    output, both partitions with the short clock      corners (1), with the unloaded
+                                    wire, and an input that drives nothing            input named and not counted
 =================================== ================================================= ===================================

@@ -102,6 +102,10 @@ FLAT_BAD_SPEFS = $(foreach corner,slow fast,--top-spef $(corner) $(FLAT_BAD)/fla
                    --block-spef $(corner) u_left $(FLAT_BAD)/flat_part_short.spef \
                    --block-spef $(corner) u_right $(FLAT_BAD)/flat_part_long.spef)
 
+FLAT_CUT_SPEFS = $(foreach corner,slow fast,--top-spef $(corner) $(FLAT_BAD)/flat_top_cut.spef \
+                   --block-spef $(corner) u_left $(FLAT_BAD)/flat_part_short.spef \
+                   --block-spef $(corner) u_right $(FLAT_BAD)/flat_part_short.spef)
+
 test-checks: test-targets test-flat
 
 test-targets:
@@ -124,3 +128,5 @@ test-flat:
 	$(call expect_failure,$(CHECKS_OUT)/bad/flat_inputs.log,$(FLAT_BAD)/inputs.expect, \
 	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_inputs $(FLAT_BAD_SPEFS) \
 	    --block-spef slow u_left $(FLAT_BAD)/absent.spef)
+	$(call expect_failure,$(CHECKS_OUT)/bad/flat_parasitics.log,$(FLAT_BAD)/parasitics.expect, \
+	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_parasitics $(FLAT_CUT_SPEFS))

@@ -125,7 +125,10 @@ verdict sdc/$corner [expr {$unmatched == 0}] $unmatched 0 \
 # Parasitics
 # -----------------------------------------------------------------------------
 if {$propagated} {
-  set annotation [captured {report_parasitic_annotation}]
+  set annotation [captured {report_parasitic_annotation -report_unannotated}]
+  set stream [open $out/annotation_$corner.rpt w]
+  puts $stream $annotation
+  close $stream
   set missing 0
   foreach {match count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
     incr missing $count
@@ -133,9 +136,26 @@ if {$propagated} {
   if {![regexp {Found \d+ unannotated drivers} $annotation]} {
     error "report_parasitic_annotation printed no count"
   }
+  # An input port that drives no pin has no wire to annotate; it is named in
+  # the item and not counted.
+  set unloaded {}
+  if {[regexp {Found \d+ unannotated drivers\.\n(.*?)(?:\nFound|$)} $annotation -> listed]} {
+    foreach name [split [string trim $listed] "\n"] {
+      set name [string trim $name]
+      set port [get_ports -quiet $name]
+      if {[llength $port] == 1 && [get_property $port direction] eq "input" &&
+          [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+        lappend unloaded $name
+      }
+    }
+  }
+  set missing [expr {$missing - [llength $unloaded]}]
   set unknown [regexp -all -line {not found} $spef_log]
-  verdict parasitics/$corner [expr {$missing == 0 && $unknown == 0}] $missing 0 \
-    "drivers with missing or partial parasitics, $unknown SPEF names not found"
+  set detail "drivers with missing or partial parasitics, $unknown SPEF names not found, in annotation_$corner.rpt"
+  if {[llength $unloaded]} {
+    append detail "; inputs that drive nothing, not counted: [join $unloaded {, }]"
+  }
+  verdict parasitics/$corner [expr {$missing == 0 && $unknown == 0}] $missing 0 $detail
 }
 
 # -----------------------------------------------------------------------------

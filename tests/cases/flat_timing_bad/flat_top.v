@@ -1,9 +1,11 @@
 // =============================================================================
-// flat_top.v  Top with two partition copies and its own registers
+// flat_top.v  Top with two partition copies, its own registers and an
+//             input that drives nothing
 // =============================================================================
-module flat_top (clk, in_data, out_left, out_right);
+module flat_top (clk, in_data, spare_in, out_left, out_right);
   input  clk;
   input  in_data;
+  input  spare_in;
   output out_left;
   output out_right;
   wire   to_partitions;
