@@ -160,12 +160,17 @@ cannot hold a wire and an instance of the same name, and the sign-off's
 netlist reader stops on such a pair. The tree builder grows the partitions'
 tree and the register tree from the trunk's end.
 
-``kalisz_clock.tcl`` then changes the register tree in three ways before
-the repairs, each for a cause seen on a built tree:
+``kalisz_clock.tcl`` then changes the tree in four ways before the
+repairs, each for a cause seen on a built tree:
 
 * A register that the builder left on an inner net of the tree, beside
   the leaf buffers of that net, moves to the nearest leaf buffer's net
   (run k18: 99 ps of clock slew at TT on one register, against 60 ps).
+* The L1's clock pin moves from the partitions' tree, two buffers after
+  the trunk's end, to the trunk's end itself. The L1's own tree is deeper
+  than a quadrant's, and its port registers came out up to 422 ps against
+  the top's registers' mean of 353 ps in the flat timing of run k20 at the
+  slow corner (bound 62.5 ps).
 * A last-level branch buffer whose leaf buffers see more than 100 ps of
   slew at the slow corner moves to the centroid of those leaves. The
   builder had left three of them up to 75 um away, next to the level
@@ -178,7 +183,8 @@ the repairs, each for a cause seen on a built tree:
   56 ps behind the mean arrival of the registers on port paths
   (run k19), against the specification's 5% of the period.
 
-With the three, the spread of the leaves' mean register arrivals at
+With the register tree's three, the spread of the leaves' mean register
+arrivals at
 clock tree synthesis (slow corner, placement parasitics) went from
 -32/+56 ps (run k19) to -32/+27 ps around that mean (run k20).
 Moving every branch buffer to the centroid of its loads was also tried on

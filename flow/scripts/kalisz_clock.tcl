@@ -1,5 +1,5 @@
 # =============================================================================
-# kalisz_clock.tcl  Clean-up of the top's register tree after the builder
+# kalisz_clock.tcl  Clean-up of the top's clock tree after the builder
 # =============================================================================
 # Sourced by cts.tcl once the tree is built, ahead of the detailed placement
 # and the repairs. The builder can leave a register on an inner net of the
@@ -8,9 +8,10 @@
 # the specification's clock slew limit of 60 ps). Each such register moves
 # to the net of the nearest leaf buffer that the same net feeds.
 #
-# Two more changes follow for the register tree, each below with its
-# reason: branch buffers whose leaf buffers see slow edges move to the middle
-# of those leaves, and the leaves west of the trunk get a branch of their own.
+# More changes follow, each below with its reason: the L1 takes its clock
+# from the trunk's end, branch buffers whose leaf buffers see slow edges move
+# to the middle of those leaves, and the leaves west of the trunk get a
+# branch of their own.
 
 set block [ord::get_db_block]
 
@@ -130,6 +131,27 @@ foreach inst [$block getInsts] {
     lappend other_leaves $inst
   }
 }
+
+# -----------------------------------------------------------------------------
+# Partition clock pins on the trunk's end
+# -----------------------------------------------------------------------------
+# The builder feeds every partition's clock pin two buffers after the
+# trunk's end. The L1's own tree is deeper than a quadrant's, so its port
+# registers came out late against the top's (flat timing of run k20 at the
+# slow corner: the L1's up to 422 ps, the top's registers' mean 353 ps, 69
+# ps over against the 62.5 ps bound). The partitions named here take their
+# clock from the trunk's end instead, about two buffers earlier.
+set trunk_taps {u_l1}
+foreach name $trunk_taps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "kalisz_clock: no instance $name to tap the trunk's end"
+  }
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  $pin connect $clock_trunk_end
+}
+puts "kalisz_clock: clock pins of $trunk_taps on the trunk's end"
 
 # -----------------------------------------------------------------------------
 # Branch buffers far from their leaves
