@@ -51,3 +51,6 @@ k17,kalisz,route (stopped: router stalled),-0.107,-0.491,-0.019,0,18665,,17584,d
 k18,kalisz,route,0.000,0.000,-0.005,0,0,,17662,9725f9e,top_route.rst
 l19,l1_cache,clean (sign-off),0.000,0.000,0.007,,0,,26708,8b5df93,partition_signoff.rst
 k18,kalisz,eco and gds,0.000,0.000,0.010,,0,,17847,8b5df93,top_route.rst
+k19,kalisz,route (stopped: clock tree rebuilt),0.000,0.000,-0.006,0,0,,17655,cfa2246+,top_signoff.rst
+k20,kalisz,clean and gds,0.000,0.000,0.004,0,0,,17752,3f61f24,top_signoff.rst
+k21,kalisz,clean and gds,0.000,0.000,0.010,0,0,,17753,899309a,top_signoff.rst

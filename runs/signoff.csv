@@ -1,4 +1,29 @@
 name,figure,value
+kalisz,bench_cycles,4291
+kalisz,bench_evictions,324
+kalisz,bench_hit_latency_idle_cycles,10
+kalisz,bench_hit_latency_loaded_cycles,12
+kalisz,bench_issue_samples,1000
+kalisz,bench_issue_to_data_cycles,6
+kalisz,bench_issue_to_data_mean_cycles,6
+kalisz,bench_load_latency_mean_cycles,132.78
+kalisz,bench_return_gbps,102.4
+kalisz,bench_score_loop_cycles,6
+kalisz,bench_score_loop_issue_cycles,14
+kalisz,bench_vta_drops,0
+kalisz,cell_area_um2,2305.29
+kalisz,core_area_um2,69439.8
+kalisz,die_area_um2,70040.3
+kalisz,excepted_endpoints,3570
+kalisz,exceptions,30
+kalisz,hold_slack_ns,0.009926
+kalisz,max_delays_ns,11.25
+kalisz,period_ns,1.25
+kalisz,power_mw,131.853
+kalisz,setup_slack_ns,0.041034
+kalisz,synth_cells,15372
+kalisz,timed_endpoints,10702
+kalisz,wire_length_um,302461
 l1_cache,bench_cycles,4291
 l1_cache,bench_evictions,324
 l1_cache,bench_hit_latency_idle_cycles,10
