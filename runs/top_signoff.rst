@@ -182,3 +182,29 @@ Flat hold, fast (ps)      +3.4         +3.4         0
 Worst boundary skew (ps)  91.2 (u_l1)  80.6 (u_l1)  62.5
 Cells                     17,752       17,753
 ========================= ============ ============ ============
+
+6 Report excerpts of k21
+========================
+
+Worst setup path, func mode at SS (sign-off ``timing/func/SS/setup.rpt``),
+from ``u_throttle.decay_move_valid`` to ``u_throttle.suffix_above[159]``
+through the throttle's suffix sums; the capture clock runs down the trunk
+and the register tree:
+
+::
+
+   1.5173 ^ u_throttle.suffix_above[159]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+            data arrival time
+   1.3355 ^ clk_trunk_buf_2/Y (BUFx12_ASAP7_75t_L)
+   1.5529 ^ clkbuf_4_8_0_clk_trunk_net_2_regs/Y (BUFx12_ASAP7_75t_L)
+   1.5898 ^ clkbuf_leaf_118_clk_trunk_net_2_regs/Y (BUFx12_ASAP7_75t_L)
+  -0.0350   clock uncertainty
+   1.5583   data required time
+   0.0410   slack (MET)
+
+Worst hold slack, func mode at FF: 0.0099 ns, from ``u_throttle.score[608]``
+to ``u_throttle.score[188]``. DRC (sign-off ``drc``): 148
+of 740 windows, no marker in a judged rule; 46,345 markers in 17 rules
+that the kit's stock blocks break too, not judged by the command.
+Routing: 0 router violations after the clean stage (3,896, 166, 78, 6, 6,
+0 over its rounds). Global route: no overflow.
