@@ -45,6 +45,8 @@ First core (um)             85.428 x 73.17 296.136 x 96.12
 First core area             6,250.8        28,464.6
 Core after run q10 (um)     78.678 x 73.17 296.136 x 96.12
 Core area after run q10     5,756.9        28,464.6
+Core after run l19 (um)     78.678 x 73.17 291.546 x 96.12
+Core area after run l19     5,756.9        28,023.4
 =========================== ============== ==============
 
 The first routed quadrant (run q10) grew by only 4.9% from placement to
@@ -55,7 +57,29 @@ brings the routed quadrant to 52% and the final revision's 8% more cells to
 about 56%. The L1 partition grew by 6.3% (run l10), mostly in hold buffers
 at the SRAM inputs, and stays in its outline at 55% to 56%. Each partition
 die is its core with a 1.08 um margin, which gives 80.838 x 75.33 um for
-the quadrant and 298.296 x 98.28 um for the L1.
+the quadrant and 298.296 x 98.28 um for the L1 at first.
+
+The L1 signed off at 55.0% in that outline (run l19), short of its 56%.
+Its cells, taps and macros took 15,691 um\ :sup:`2`, which at 56% needs a
+core of 28,020 um\ :sup:`2` and a die of at most 28,870 um\ :sup:`2`. The
+cut is taken from the width, at the east column, for these reasons:
+
+- The data macros set the height, and the 12.1 um band of rows under them
+  holds the 1,024 bank return registers and the return port buffers at the
+  highest density in the partition. A cut in height comes out of that band.
+- A cut in height also moves every L2 pin on the east edge and shortens the
+  top die, so the top's pins and rows move with it. A cut in width moves the
+  east edge only, so the L2 pins keep their rows and the top's outline, pins
+  and quadrant row stay as they are. The 4.6 um go to the top region beside
+  the L1, which holds the throttle.
+- The east column holds the MSHRs, the fill path and the L2 request queue,
+  and is the least dense part of the L1 at placement. It keeps 69.2 um of
+  its 73.8 um.
+
+The new core is 291.546 x 96.12 um (5,399 sites by 356 rows), 28,023.4
+um\ :sup:`2`, which gives 56.0% with the cells of run l19 and a die of
+293.706 x 98.28 um, 28,865 um\ :sup:`2`. Placement in this outline gave
+55.0% with no overflow and no setup miss.
 
 The top die follows from the partitions, as below.
 
@@ -65,7 +89,7 @@ Item            Derivation                                       Size (um)
 Die width       3 + 4 x 80.838 + 3 x 12 + 3, on the site grid    365.364
 Die height      3 + 98.28 + 12 + 75.33 + 3, on the row grid      191.70
 Ratio                                                            1.91
-Top region      from the L1's 1.08 um halo to the east edge      59.4 x 97.8
+Top region      from the L1's 1.08 um halo to the east edge      64.0 x 97.8
                 band, from the south edge band to the L1's top
 =============== ================================================ ==========
 
@@ -105,7 +129,7 @@ Banks 0 and 1  86.88       macros 0 to 3, two 10 um bank channels
 Centre column  48.6        tag pair (8 um channel) and owner macro under
                            it, request pipeline
 Banks 2 and 3  86.88       macros 4 to 7, two 10 um bank channels
-East column    73.8        MSHRs, fill path, L2 request queue
+East column    69.2        MSHRs, fill path, L2 request queue
 ============== =========== ===============================================
 
 Bank b is macros 2b (MY, west) and 2b+1 (R0, east), so both pin edges open

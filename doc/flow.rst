@@ -160,7 +160,7 @@ cannot hold a wire and an instance of the same name, and the sign-off's
 netlist reader stops on such a pair. The tree builder grows the partitions'
 tree and the register tree from the trunk's end.
 
-``kalisz_clock.tcl`` then changes the tree in four ways before the
+``kalisz_clock.tcl`` then changes the tree in five ways before the
 repairs, each for a cause seen on a built tree:
 
 * A register that the builder left on an inner net of the tree, beside
@@ -176,12 +176,28 @@ repairs, each for a cause seen on a built tree:
   builder had left three of them up to 75 um away, next to the level
   above (run k19: 154 ps at their leaves).
 * The leaf buffers west of the trunk's end get a branch of their own:
-  repeaters every 40 um along the spine from the trunk's end to their
-  middle, then a binary tree split at the median abscissa. The builder had
-  fed them from the registers' mass in the east corner, on branches that
-  ran east and back west along the spine; their registers were up to
-  56 ps behind the mean arrival of the registers on port paths
-  (run k19), against the specification's 5% of the period.
+  repeaters every 80 um along the spine from the trunk's end to their
+  middle, then a binary tree split at the median abscissa, and delay
+  buffers at its start while they bring its registers' mean arrival nearer
+  that of the others. The builder had fed them from the registers' mass in
+  the east corner, on branches that ran east and back west along the
+  spine; their registers were up to 56 ps behind the mean arrival of the
+  registers on port paths (run k19), against the specification's 5% of
+  the period. With repeaters every 40 um (run k21) the branch had ten
+  levels to the trunk's six, and flat timing put its registers at 360 to
+  387 ps against 310 to 350 ps east of the trunk.
+* One delay buffer goes between the clock pins of u_quad1, u_quad2 and
+  u_l1 and their nets. In run k21 the builder fed the four quadrants'
+  pins from one net in the spine, so the two beside the trunk were
+  clocked about 26 ps before the two at the spine's ends, and flat timing
+  at the slow corner missed the boundary skew bound of 62.5 ps at u_l1
+  (80.6 ps) and u_quad2 (63.9 ps). Their port registers stood at 304 to
+  344 ps (u_l1), 320 to 328 ps (u_quad2) and 326 to 334 ps (u_quad1),
+  against 348 to 359 ps in the outer quadrants and 310 to 387 ps at the
+  top's registers on the same ports. On the placed tree of run k21 the
+  buffer adds 23 to 25 ps, and the shorter west branch takes 28 ps off the
+  top's latest port registers, so every pair is expected within about
+  55 ps.
 
 With the register tree's three, the spread of the leaves' mean register
 arrivals at

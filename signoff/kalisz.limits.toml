@@ -67,3 +67,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_return_gbps"
 min = 102.0
+
+# Outline at RTL freeze: four quadrants and three 12 um channels across,
+# quadrant row, 12 um spine and L1 down, 3 um edge bands (365.364 x 191.70 um).
+[[goal]]
+figure = "die_area_um2"
+max = 70041.0

@@ -26,3 +26,9 @@ top_layer = "M6"
 fakeram_256x128 = 4.0
 fakeregfile_64x64 = 1.0
 fakeram7_64x28 = 1.0
+
+# Outline at RTL freeze: cells, taps and macros of the signed-off L1
+# (15,691 um2) at 56% of the core, with the 1.08 um die margin.
+[[goal]]
+figure = "die_area_um2"
+max = 28870.0

@@ -24,3 +24,9 @@ top_layer = "M6"
 
 [power.macro_mw]
 fakeram7_64x28 = 1.0
+
+# Outline at RTL freeze: the base revision at 52% and the final revision,
+# about 8% more cells, at 56% in the same die (80.838 x 75.33 um).
+[[goal]]
+figure = "die_area_um2"
+max = 6090.0

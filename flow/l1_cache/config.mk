@@ -10,6 +10,9 @@ export DESIGN_NAME     = l1_cache
 export DESIGN_NICKNAME = l1_cache
 export PLATFORM        = asap7
 
+# Placement and repair depend on the thread count, so it is pinned.
+export FLOW_THREADS    = 8
+
 export VERILOG_FILES   = $(PROJECT_DIR)/rtl/kalisz_pkg.sv \
                          $(PROJECT_DIR)/rtl/sram_64x28.sv \
                          $(PROJECT_DIR)/rtl/sram_256x128.sv \
@@ -40,7 +43,7 @@ export ADDER_MAP_FILE    :=
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-export CORE_WIDTH         = 296.136
+export CORE_WIDTH         = 291.546
 export CORE_HEIGHT        = 96.12
 export CORE_MARGIN        = 1.08
 export UTILIZATION        = 56

@@ -211,9 +211,15 @@ puts "kalisz_clock: $moved_buffers branch buffers moved"
 # ahead, delay buffers at its start bring its registers' mean arrival, at
 # the slow corner with placement parasitics, to that of the other
 # registers; a branch that is behind is only reported (run k20: 20 ps
-# behind, so no delay buffer).
+# behind, so no delay buffer). Repeaters stood every 40 um at first, which
+# gave the branch ten levels to the trunk's six, and flat timing of run k21
+# at the slow corner put its registers at 360 to 387 ps against 310 to 350
+# ps east of the trunk, 15 ps more than the estimate here had shown. At
+# every 80 um the branch loses two levels, and the delay buffers below bring
+# it back to the mean. A BUFx12 drives 80 um of M5 well within the clock
+# slew limit.
 set west_fanout     4
-set west_segment    [to_dbu 40.0]
+set west_segment    [to_dbu 80.0]
 set west_max_delays 8
 set buffer_master   [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
 set west_index      0
@@ -341,3 +347,48 @@ if {[llength $west_leaves]} {
   puts "kalisz_clock: west branch of $west_index buffers for [llength $west_leaves] leaves,\
     $removed unused buffers removed"
 }
+
+# -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+# The builder feeds the quadrants' clock pins from one net in the spine, so
+# u_quad1 and u_quad2 beside the trunk are clocked about 26 ps before
+# u_quad0 and u_quad3 at the spine's ends. The L1 on the trunk's end came out
+# early too. Flat timing of run k21 at the slow corner put the port
+# registers of u_quad1 at 326 to 334 ps, of u_quad2 at 320 to 328 ps and of
+# u_l1 at 304 to 344 ps, against 348 to 359 ps in u_quad0 and u_quad3 and
+# 310 to 387 ps at the top's registers on the same ports, whose middle is
+# 348 ps. One buffer of about 22 ps between each of these clock pins and its
+# net brings them to that middle.
+set pin_delays {u_quad1 1 u_quad2 1 u_l1 1}
+set delay_index 0
+dict for {name count} $pin_delays {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "kalisz_clock: no instance $name for a clock pin delay"
+  }
+  set pin [$inst findITerm clk]
+  set feed [$pin getNet]
+  set pin_box [$pin getBBox]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_pin_$delay_index]
+    set net [odb::dbNet_create $block clknet_pin_$delay_index]
+    incr delay_index
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    # Outside the partition's edge that carries the pin
+    lassign [inst_centre $inst] inst_x inst_y
+    if {[$pin_box yCenter] < $inst_y} {
+      set y [expr {[$pin_box yMin] - [to_dbu 2.0]}]
+    } else {
+      set y [expr {[$pin_box yMax] + [to_dbu 1.0]}]
+    }
+    $buffer setLocation [expr {[$pin_box xCenter] - [$buffer_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  $pin disconnect
+  $pin connect $feed
+}
+puts "kalisz_clock: clock pin delay buffers $pin_delays"
