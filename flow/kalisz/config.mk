@@ -66,7 +66,11 @@ export PINS_EAST          = l2req_* l2fill_*
 export PINS_WEST          = pclk presetn apb_* scan_*
 export PDN_M5_PITCH       = 5.4
 export PDN_M6_PITCH       = 5.4
-export PDN_M7_PITCH       = 10.8
+# M7 pairs every 5.4 um, the partitions' M6 pitch. At 10.8 um the stretch of
+# a partition's M6 pin between two M7 crossings carried up to 10 mV at an
+# SRAM's strap (run k21, make check-targets, ir_crossings), which neither
+# level's analysis counts, and took the drop from the M7 pins to 2.5%.
+export PDN_M7_PITCH       = 5.4
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
