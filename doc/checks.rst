@@ -39,18 +39,22 @@ that need it. It never turns into a pass or a skipped item.
 database, with two threads, and reads the sign-off reports directly. Its
 inputs are given below, with the defaults of ``scripts/checks.mk``.
 
-====================== ================================================ ==================
+====================== ================================================ ========================
 Input                  Default                                          Variable
-====================== ================================================ ==================
+====================== ================================================ ========================
 Routed database        ``build/flow/LEVEL/route/LEVEL.odb``             ``TARGETS_DB_LEVEL``
 Sign-off report        ``build/signoff/LEVEL/report.json``              ``TARGETS_REPORT_LEVEL``
 Bench figures          the top's sign-off report                        ``TARGETS_BENCH_REPORT``
 Quadrant target        52 (base revision), 56 for the final revision    ``TARGETS_QUADRANT_PCT``
-====================== ================================================ ==================
+Crossing database      ``build/flow/kalisz/clean/kalisz.odb``           ``TARGETS_CROSSINGS_DB``
+Crossing tables        ``build/checks/targets/crossings``               ``TARGETS_CROSSINGS``
+====================== ================================================ ========================
 
 ``TARGETS_STAGE`` moves every database to another flow stage, for example
 ``TARGETS_STAGE=place`` while the levels are not yet routed. A DEF is read
-in place of an odb when its LEF files are given with ``--lef``.
+in place of an odb when its LEF files are given with ``--lef``. The crossing
+database stays the one that the top's sign-off reads, so that the crossing
+tables match its IR tables (section 2.3).
 
 2.2 Items
 ---------
@@ -60,13 +64,15 @@ The items and their bounds are given below.
 ================================== ===================================== =============
 Item                               Figure                                Bound
 ================================== ===================================== =============
-``utilization/quadrant``           cells, taps and macros over the core  50% to 54%
-``utilization/l1_cache``           cells, taps and macros over the core  54% to 58%
+``utilization/quadrant``           cells, taps and macros over the core  51.5% to 52.5%
+``utilization/l1_cache``           cells, taps and macros over the core  55.5% to 56.5%
 ``channel/u_quadN-u_quadN+1``      gap between neighbouring quadrants    at most 12 um
 ``channel/spine``                  height of the spine above ``u_l1``    at most 12 um
 ``slvt/LEVEL``                     SLVT share of the standard cells      at most 32%
 ``ir/RAIL``                        top's drop plus the worst partition's at most 2%
 ``ir_top_cells/RAIL``              top's own cells plus worst partition  at most 2%
+``ir_crossings/RAIL``              worst pin node fed through the top's  at most 2%
+                                   cuts, plus its partition's own drop
 ``latency/issue_to_data_cycles``   bench figure ``issue_to_data_cycles`` at most 8
 ``latency/score_loop_cycles``      bench figure ``score_loop_cycles``    at most 8
 ================================== ===================================== =============
@@ -74,8 +80,10 @@ Item                               Figure                                Bound
 Utilization is counted as the signoff command counts its placement figure
 ``utilisation_pct``. Standard cells, taps and macros are summed over the core
 area, and fill and decap cells are left out. In ASAP7 both fill and decap
-cells are of LEF class CORE SPACER. The band of two points either way is
-printed with each figure.
+cells are of LEF class CORE SPACER. A level passes within half a point of
+its target, which is the step that the row and site grid leaves when an
+outline is sized to a target. The bad case holds the L1 at 55.1%, which
+fails against 56%.
 
 The channels are read from the top's database, from the boxes of the
 partition instances. Following the Kalisz-L1 floorplan, section 1, a
@@ -113,13 +121,132 @@ nodes left out, plus the worst partition's own drop. The supply comes from
 the report's item (drop in mV over drop in %), and a rail is taken as a
 supply rather than a ground when its median node voltage is above half the
 supply. A missing table, an unparsed row or a table without a top-level
-instance fails the item. The via drop into the partitions is not counted by
-these items.
+instance fails the item. The drop of the cuts from the top's straps into the
+partitions' pins is left to the items ``ir_crossings/RAIL`` (section 2.3).
 
 The two latencies come from the bench figures that the signoff command
 records in ``report.json`` as ``bench_NAME``, taken from the workload run.
 The figure fails when it is missing, and when the report's bench check did
 not pass.
+
+2.3 Partition crossings
+-----------------------
+
+The top's M7 straps feed each partition through the V6 arrays where they
+cross its M6 supply pins (Kalisz-L1 floorplan, section 5). Each level's
+analysis holds its own supply pins at the supply. The partitions' current
+tables show no current along their M6 pins, and the top's none along its
+M7 straps, which are its supply pins. Neither level therefore counts the
+arrays or the stretch of pin between two crossings, and the items
+``ir_crossings/RAIL`` add both for every partition instance and rail.
+
+``make check-targets`` first runs ``ir_crossings.tcl`` in OpenROAD on the
+crossing database and writes one table per rail, ``RAIL.csv``, into the
+crossing folder. Its columns are given below.
+
+========================================== ============================================
+Column                                     Content
+========================================== ============================================
+``instance``, ``master``, ``terminal``     partition instance, level and supply pin
+``pin``, ``pin_layer``, ``pin_xmin`` to    index of the pin shape, its layer and box in
+``pin_ymax``                               the partition's own coordinates
+``x``, ``y``, ``local_x``, ``local_y``     centre of the crossing, at the top and in the
+                                           partition
+``strap_layer``, ``strap_xmin`` to         the top's strap, its box at the top, and 1 if
+``strap_ymax``, ``strap_is_pin``           a supply pin of the top covers it
+``cut_layer``, ``cuts``                    cut layer, and the cuts inside the overlap of
+                                           strap and pin
+``cut_ohms``, ``pin_ohms_per_square``,     resistances of the database's layers
+``strap_ohms_per_square``
+========================================== ============================================
+
+A pin shape that no strap crosses gets one row with empty crossing and strap
+fields. The instance transform is checked against the instance box. A
+table is renamed into place only when it is complete, so a failed
+extraction leaves none, and the items then fail on the missing table and
+name the extraction's log.
+
+The load on each pin comes from the partition's own sign-off run. Its table
+``ir/TERMINAL.current.csv`` gives the current of every via that leaves the
+pin layer, which is the power of the region below that point at the supply.
+These currents must add up to the partition's ``power_mw`` over its supply
+within 1%, and a via that lies on no pin shape of the crossing table fails
+the item. The current is thus shared by region and never evenly.
+
+Each pin shape is solved as a resistive line along its length. The vias
+are its loads, and each crossing with cuts joins it to the strap through
+the cut resistance over the number of cuts. The pin's resistance per um is
+its sheet resistance over its width. The currents of the crossings follow
+from the solution, so the current of a crossing without cuts moves to its
+neighbours, and a pin that draws current but meets no crossing with cuts
+fails the item as having no path. The figure is the largest drop at a node
+of any pin, in % of the top's supply, plus the partition's own drop on that
+rail (item ``drop/RAIL`` of its report). The detail names the node, the
+crossing nearest to it and the three parts of its drop (top, cuts and pin),
+followed by one line per instance.
+
+The top's drop at a crossing is bounded by the sum of current times
+resistance over all segments of that strap in the top's table
+``ir/RAIL.current.csv``. A strap that is not one of the top's supply pins,
+or that has no segment in the table, fails the item.
+
+The numbers are read at every run. Their values on run k21 are given below.
+
+=================== ==================================== ==========================================
+Number              Value on run k21                     Source
+=================== ==================================== ==========================================
+V6 cut              8.2 Ohm per cut                      database's V6 layer, set by the ASAP7
+                                                         platform's RC settings (``set_layer_rc
+                                                         -via V6 -resistance 8.20E-03``, in kOhm)
+M6 pin              0.380 Ohm per square, 0.288 um       database's M6 layer (11.86 Ohm/um at the
+                    wide, so 1.32 Ohm/um                 0.032 um minimum width), pin shapes
+M7 strap            0.401 Ohm per square, 0.544 um wide  database's M7 layer, strap boxes
+Cuts per crossing   6                                    crossing table
+Supply              700 mV                               top's ``ir_drop_mv`` over ``ir_drop_pct``
+Partition current   109.0 mA (``l1_cache``), 18.37 mA    partition's current table, against its
+                    (``quadrant``)                       ``power_mw`` of 76.30 and 12.86 mW
+=================== ==================================== ==========================================
+
+The ASAP7 technology LEF gives no cut resistance, and the platform's
+extraction rules hold no via entries, so the RC settings are the kit's only
+value for V6.
+
+pdngen's default M6 to M7 array broke the V6 spacing rule, so the flow sets
+a cut pitch of 0.34 x 0.08 um. Each crossing then holds one array of 6 cuts
+of 0.032 um, 2 across the 0.544 um strap and 3 along the 0.288 um pin. On
+run k21 every one of the 906 crossings of each rail has its 6 cuts, except
+14 VSS crossings of ``u_quad3``. There the strap at x = 282.068 um overlaps
+the west ends of the quadrant's VSS pins by 0.012 um, which holds no cut,
+and their current is taken by the next crossing 10.8 um east. The busiest
+crossing carries 3.59 mA (``u_quad2``, VDD), so its cuts drop 4.9 mV
+(0.70% of the supply). That is within the top's 1% share, which runs from
+its M7 pins to the partitions' pins (Kalisz-L1 design specification,
+section 7), and with the partition's own drop it comes to 1.31% on VDD
+and 0.99% on VSS. Six cuts are thus enough for the arrays themselves.
+
+The pins between crossings are not. The results on run k21 are given below.
+
+====== ======== ==================================== ======== ======== ======== =========
+Rail   Figure   Worst node (partition coordinates)   Top      Cuts     Pin      Partition
+====== ======== ==================================== ======== ======== ======== =========
+VDD    2.479%   ``u_quad3`` pin 13 (71.061, 1.977)   0 mV     3.32 mV  9.80 mV  0.605%
+VSS    2.417%   ``u_l1`` pin 6 (123.000, 60.993)     0 mV     3.28 mV  10.00 mV 0.521%
+====== ======== ==================================== ======== ======== ======== =========
+
+The straps stand 10.8 um apart, and both nodes lie where an SRAM's M5
+straps meet the pin, 4.7 and 5.1 um from the nearer strap. On VDD every
+quadrant (2.19% to 2.48%) and the L1 (2.44%) fail, and on VSS the L1. More
+cuts would remove at most the 3.3 mV of the cuts.
+
+The items leave out the following:
+
+- the top's grid above its M7 straps, which its analysis and this check
+  both take as ideal supply pins,
+- current that flows between two pins through the partition's own M5
+  straps when a pin sags, because the partition's vias are fixed loads, so
+  the pin's drop is if anything overstated, and
+- the place of the partition's own worst drop, which is added to the worst
+  pin node wherever each of them lies.
 
 3 Flat timing check
 ===================
@@ -213,17 +340,24 @@ file, so a crash or a failure for another reason does not count.
 Case                                Input                                             Lines expected
 =================================== ================================================= ===================================
 ``targets_bad``, values             a DEF of each level and reports that miss the     FAIL on quadrant utilization
-                                    targets as listed on the right, while the L1      (0.53%), the channel between
-                                    and the top's SLVT meet theirs                    ``u_quad1`` and ``u_quad2`` (14 um),
+                                    targets as listed on the right, while the L1's    (0.53%) and L1 utilization (55.1%),
+                                    and the top's SLVT meet theirs                    the channel between
+                                                                                      ``u_quad1`` and ``u_quad2`` (14 um),
                                                                                       the spine (15 um), quadrant SLVT
                                                                                       (6 of 10), IR on VDD (2.1%, and
                                                                                       2.1% of the top's own cells with
                                                                                       a quadrant node of 100 mV left
-                                                                                      out), issue latency (9) and the
-                                                                                      missing score-loop figure, PASS
-                                                                                      on the rest
-``targets_bad``, inputs             a missing top database and L1 report, and a       FAIL with the reason on every item
-                                    bench report cut short                            that needs them
+                                                                                      out), issue latency (9), the
+                                                                                      missing score-loop figure and
+                                                                                      ``ir_crossings`` (no IR current
+                                                                                      tables), PASS on the rest
+``targets_bad``, inputs             a missing top database, L1 report and crossing    FAIL with the reason on every item
+                                    folder, and a bench report cut short              that needs them
+``targets_bad``, crossings          crossing tables of 4 straps over one pin shape    FAIL ``ir_crossings/VDD`` (2.962%,
+                                    a rail, with ``u_quad1``'s VDD array at local     13.141 mV on 10 um of pin) and
+                                    x = 15 um and all VSS arrays of ``u_l1``'s pin    ``ir_crossings/VSS`` (no path), and
+                                    1 removed, 2 mA at each crossing and 0.1 mA on    0.890% to 0.987% on the instances
+                                    one top strap                                     with every array
 ``flat_timing_bad``, values         two copies of a small partition, one with a       FAIL on setup, hold and both items
                                     6 kOhm clock wire and one with a short one,       of ``u_right``; PASS on ``u_left``
                                     and an 80 kOhm wire from ``u_left`` to the top

@@ -195,7 +195,8 @@ operation is eligible when all of these hold:
 - the warp's scoreboard has a free entry (four per warp);
 - its register is not reserved in the warp's scoreboard, by a load's
   destination or a store's source;
-- for a load, the warp is not throttled (Section 3.4).
+- for a load, the warp is not throttled (Section 3.4), or in the final
+  revision holds a token (Section 3.5).
 
 An issued load reserves its destination register until its line returns.
 An issued store reserves its source register until its L2 request is
@@ -268,12 +269,169 @@ bucket b for which the sum over buckets b to 15 is at most the programmed
 capacity, but never above the highest bucket with a nonzero sum. The cutoff
 is therefore 0 while every score is below 64. A warp
 whose bucket is below the cutoff is throttled and may not issue loads. The
-warp's stores are not throttled.
+warp's stores are not throttled. In the final revision a throttled warp
+still issues loads at the rate of Section 3.5.
 
 A probe hit changes the throttle mask that the select uses exactly six
 cycles after the hit is registered, which is eight edges after the probe's
 input register in the quadrant captures it, so the comparison of a
 warp's bucket with the cutoff always uses both from the same scores.
+
+3.5 Graded throttle (final revision)
+------------------------------------
+
+This section applies to the final revision only. In the base revision a
+throttled warp issues no loads.
+
+In the final revision a throttled warp issues a load only while it holds a
+token. The token is set by a count of the cycles since the warp's last
+throttled load, compared with the period N that the quadrant's
+``SLOT_PERIOD`` table holds for the warp's distance (Section 4.2). Each
+quadrant has its own table.
+
+The distance of a warp is the cutoff minus its bucket when the bucket is
+below the cutoff, and 0 otherwise. It is formed from the same delayed bucket
+and cutoff as the throttle mask (Section 3.4). The cutoff, like the bucket,
+is a bucket number from 0 to 15 (``CUTOFF`` bits 3:0, and the quadrant's
+``cutoff[3:0]`` input), so the distance runs from 0 to 15 and never wraps. A
+warp at distance 0 is not throttled, and a throttled warp is at a distance
+from 1 to 15. Distance 15 occurs only with cutoff 15 and bucket 0, and uses
+entry 15 like any other. The table is indexed by distance, and entry 0 has
+no register because the only warps that it would serve are never throttled.
+
+Each warp has a 6-bit token count. The rules below hold for every warp and
+every rising edge k of ``clk``.
+
+- d(k) is the distance that sets the throttle mask at edge k, and the mask
+  M(k) is 1 when d(k) is not 0. M(k) is the warp's ``THROTTLED`` bit after
+  edge k.
+- N(k) is entry d(k) of the table, as held in the cycle before edge k.
+- A throttled load is a load that the warp issues at edge k while M(k-1)
+  is 1, and the count C(k) after that edge is 1. Otherwise C(k) is
+  C(k-1) + 1, saturating at 63.
+- The warp holds a token after edge k, T(k) = 1, when N(k) is not 0 and
+  C(k) is at least N(k).
+- A load at the head of the warp is eligible in the cycle after edge k when
+  M(k) is 0 or T(k) is 1, and the other terms of Section 3.1 hold.
+
+A warp issues at edge k when its quadrant's ``iss_valid`` is high with its
+``iss_warp`` in the cycle after edge k. Stores are never throttled.
+Neither a store nor a load issued while M(k-1) is 0 resets the count, which
+advances as usual.
+
+A warp that issues a throttled load at edge e can issue its next load at
+edge e+N at the earliest, while M stays 1 and N is unchanged, because its
+count reaches N at edge e+N-1. An entry of 1 therefore gives a token at
+every edge, so the warp's loads issue as if it were not throttled. A warp
+holds at most one token, because the count saturates and every throttled
+load sets it back to 1, so a warp never bursts after an idle time. An entry
+of 0 blocks, as the base does. The slowest rate is one load in 63 cycles.
+
+The example below follows one warp at distance 2, with entry 2 (word 34)
+set to 3. A load reaches the head of the warp at edge 0 and another waits
+behind each, every other term of Section 3.1 holds, and the quadrant has a
+granted slot in every cycle. The warp's last throttled load is long past, so
+its count is 63 at edge 0.
+
+===== ===== ===== ===== ===== =====================================
+Edge  M     N     C     T     Load issued at this edge
+===== ===== ===== ===== ===== =====================================
+0     1     3     63    1     no, the load has just reached the head
+1     1     3     1     0     yes
+2     1     3     2     0     no
+3     1     3     3     1     no
+4     1     3     1     0     yes
+5     1     3     2     0     no
+6     1     3     3     1     no
+7     1     3     1     0     yes
+===== ===== ===== ===== ===== =====================================
+
+Loads issue at edges 1, 4 and 7, one every three cycles.
+
+The count is never reloaded by a change of cutoff, bucket or table, and the
+token is evaluated at every edge against the entry then in force. A lower N
+can therefore give a token at once, a higher N can withdraw one, and an
+entry written to 0 blocks. A warp at distance 0 keeps counting, and when it
+is throttled again it holds a token if its count has reached the new N. A
+load issued at the edge at which the mask rises was selected while M was 0,
+so it does not reset the count, and the load behind it can issue at the
+next edge if the count has reached N.
+
+A table write whose ``cfg_valid`` the quadrant captures at edge c changes the
+entry at edge c+1, with ``cfg_rvalid``. T uses the new entry from edge c+2,
+so the first issue that it governs is at edge c+3, and every issue after the
+APB write transfer ends is governed by it. A write changes nothing for loads
+already issued, whose scoreboard reservations, L1 requests and returns go
+on as before. A table write, a change of distance and a throttled load that
+meet at one edge all take effect as the rules above give, because each value
+after edge k is computed from values held before it.
+
+A core reset sets every entry to 0 and every count to 63, and empties the
+warp buffers (Section 5.1), so a load that waited at a head is gone and must
+be dispatched again. The reset takes priority over every rule above. The
+quadrant's ``rst_n`` port lands on a register, so its registers are in reset
+at edge j+1 when ``rst_n`` is low at edge j. At such an edge every entry
+becomes 0 and every count 63, whatever table write or load meets it, and
+``cfg_rvalid`` stays low. A write captured at edge c is therefore lost when
+edge c+1 is in reset, and a write applied at edge c+1 is cleared at the
+first edge in reset after it.
+
+At the top ports every entry reads 0 after a core reset, whatever the
+response of a table write that met the reset, until a write that starts
+after the reset changes it. A transfer that the reset leaves without a
+``cfg_rvalid`` ends with PSLVERR, because the bridge ends every transfer
+that is waiting when it sees the core reset. A table write whose transfer
+starts while ``rst_n`` is low ends with PSLVERR and no effect, and it is not
+held for after the reset. The window of three ``pclk`` periods in Section
+5.1 applies to transfers that start before ``rst_n`` falls or after it
+rises. One that starts after ``rst_n`` rises either ends with PSLVERR and no
+effect, or ends without it and takes effect by the rules above.
+
+After a core reset the quadrant behaves as the base until the table is
+written again, so software writes it after every core reset, as it does
+``SCORE_INC`` and ``DECAY_AMOUNT``. In the first cycle in which the ports
+are open after the reset, every count is 63, so a throttled warp holds a
+token as soon as its entry is not 0.
+
+An APB reset alone changes no entry and no count, and the throttle goes on.
+A table write abandoned by an APB reset takes effect whole or not at all,
+and which of the two is settled before the APB reset's minimum length of
+30 ns ends (Section 5.2). If it takes effect, its entry changes at a ``clk``
+edge less than 30 ns after ``presetn`` falls, and by then the bridge's core
+side has also dropped the write's acknowledge. The first transfer after the
+reset therefore takes its own response, never that of the abandoned write.
+A read of the entry in that transfer returns the settled value, 0 or the
+written data, and every later read returns the same value until the entry
+is written again. Every issue at a ``clk`` edge more than 30 ns after
+``presetn`` falls is governed by the settled entry. The minimum lengths of
+both resets are unchanged.
+
+In function mode, with every entry at its reset value of 0, T is 0 at every
+edge, so a load is eligible exactly when the base makes it eligible. Every
+port except ``scan_out``, and every register word, words 32 to 63 included,
+then behaves exactly as in the base revision, cycle for cycle. In function
+mode ``scan_out`` shows the last flop of each chain, which need not be the
+same flop in the two revisions, and has no function. Software written for
+the base, provided it writes no word from 33 to 47, therefore runs
+unchanged. Writing 0 to every entry returns the quadrant to the base's rule
+for every issue from edge c+3 of the last write.
+
+In scan shift mode the final revision differs from the base, because the
+table and the counters are scan flops on the quadrant's four chains. The
+chains of each quadrant are given below, with the block's chain indices.
+
+============= ============ ============ ======================
+Quadrant      Block        Flops        Data at ``scan_out``
+chain         chain        (base 749)
+============= ============ ============ ======================
+0, 1          4n, 4n+1     796          as shifted in
+2, 3          4n+2, 4n+3   795          inverted
+============= ============ ============ ======================
+
+The polarity is that of a chain with no inverter in its links. A bit
+reaches ``scan_out`` 47 shift cycles later than in the base on chains 0 and
+1, and 46 later on chains 2 and 3. The longest chain of the
+block holds 796 flops, so a flush takes 796 shift cycles instead of 749.
 
 4 Registers
 ===========
@@ -305,8 +463,28 @@ Word        Name         Access   Reset   Function
 2           VTA_DROPS    RC       0       Bits 15:0: victim-tag inserts dropped
 3           THROTTLED    RO       0       Bit w: warp w is throttled
 16 - 31     SCORE        RO       0       Bits 9:0: score of warp (word-16)
-32 - 63     (final)      -        -       Kept for the final revision
+32 - 63     (final)      -        -       Read 0 in the base revision, and are
+                                          used by the final revision as below
 =========== ============ ======== ======= ==========================================
+
+In the final revision only, words 32 to 63 are as below. Entry d of
+quadrant n is at byte address 0x100 x (n+1) + 0x80 + 4d.
+
+=========== ============ ======== ======= ==========================================
+Word        Name         Access   Reset   Function
+=========== ============ ======== ======= ==========================================
+32          (none)       -        0       Reads 0, and writes are ignored, as
+                                          distance 0 is never throttled
+33 - 47     SLOT_PERIOD  RW       0       Bits 5:0: cycles N between the load
+                                          slots of a warp at distance (word-32),
+                                          where 0 blocks
+48 - 63     (none)       -        0       Read 0, and writes are ignored
+=========== ============ ======== ======= ==========================================
+
+A ``SLOT_PERIOD`` write takes bits 5:0 of the data and ignores bits 31:6,
+and bits 31:6 read 0. A write of 0x3FF therefore reads back as 0x03F, and a
+write of 64 (0x40) sets the entry to 0, which blocks. Every access to words
+32 to 63 ends without PSLVERR.
 
 4.3 L1 partition (0x500)
 ------------------------

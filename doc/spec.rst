@@ -248,10 +248,13 @@ Throttle mask
    cutoff input register. The bucket is taken from a copy delayed by five
    registers after the score register, so that bucket and cutoff come from
    the same scores. Stores are never throttled.
+   In the final revision the mask bars a load only while the warp holds no
+   token (section 10).
 
 Register window
    The 64-word window on the ``cfg`` port. The base revision uses words 0 to
-   31, and words 32 to 63 read 0 and are kept for the final revision.
+   31, and words 32 to 63 read 0 and are kept for the final revision. The
+   final revision places its period table in words 33 to 47 (section 10.2).
 
 The four copies are identical and know no index. The top therefore raises
 ``decay_tick`` of one quadrant at a time, and decay visits one warp of the
@@ -695,19 +698,202 @@ hold at most 950 flops each.
 10 Final revision
 =================
 
-The final revision grades the throttle. A throttled warp earns one load slot
-every N cycles. N comes from a 16-entry table indexed by the distance of
-the warp's bucket below the cutoff, through per-warp 6-bit token counters
-and one more eligibility term in the select. It adds about 8% to each
-quadrant and is programmed through the quadrant's existing register window.
+The final revision grades the throttle. A throttled warp earns one load slot,
+a token, every N cycles. N is read from a 16-entry table by the distance of
+the warp's bucket below the cutoff, and each warp has a 6-bit token counter
+and one more term in its issue eligibility. The drop adds about 8% to each
+quadrant and is programmed through words 32 to 63 of the quadrant's register
+window. The rules seen at the ports, with an example, and the table's
+registers are given in Kalisz-L1 interface: ports, registers and ordering
+(sections 3.5 and 4.2).
 
-The base revision is built to take it without moving a pin, in these ways:
+This section applies to the final revision only. Sections 1 to 9 and the
+budgets of section 11 hold for both revisions, except that in the final
+revision the throttle mask bars a load only while the warp holds no token,
+and words 33 to 47 of the register window are in use.
+
+10.1 Provision in the base
+--------------------------
+
+The base revision is built to take the drop without moving a pin, in these
+ways:
 
 - The quadrant outline is sized at 52%, so 8% more cells land at about 56%.
 - The cutoff and the local scores already give the distance.
 - Words 32 to 63 of the register window are free for the table.
-- The select keeps 10% of the period as slack for the token term.
+- The select keeps at least 10% of the period as slack, a budget that the
+  final revision must also meet (section 10.3).
 - The scan chains leave room for the added flops.
+
+10.2 Units
+----------
+
+The final quadrant adds the units below to those of section 3.1.
+
+Distance
+   For each warp, the cutoff input register minus the delayed bucket when
+   the bucket is below the cutoff, and 0 otherwise. Both are 4-bit bucket
+   numbers from 0 to 15, so the distance runs from 0 to 15. It comes from
+   the same two registers as the throttle mask, so a warp is throttled
+   exactly when its distance is not 0. The distance selects the warp's table
+   entry, so every warp has its own 16-to-1 selection of 6 bits.
+
+Period table
+   Fifteen 6-bit registers, ``SLOT_PERIOD`` entries 1 to 15, one a word in
+   words 33 to 47. Entry 0 has no register, because it would serve only
+   distance 0, and a warp at distance 0 is never throttled. Word 32 reads 0
+   and ignores writes. An entry of 0 blocks.
+
+Token counters
+   One 6-bit counter a warp, which counts the cycles since the warp's last
+   throttled load, saturates at 63 and resets to 63. A throttled load is a
+   load issued while the warp's throttle mask register holds 1, and it sets
+   the count to 1.
+
+Token term
+   A throttled warp holds a token when its entry is not 0 and its count has
+   reached the entry. The term is prepared with the rest of the warp's
+   eligibility and registered with it (section 10.3).
+
+Each entry takes a word of its own, rather than five entries packed in one
+word, so that the window stays within write-data bits 9:0 and read-data bits
+15:0. Those are the only ``cfg`` data bits that the base quadrant connects.
+The quadrant's sign-off lists of unread and constant register pins, and the
+top's static crossings on read-data bits 16 to 31, therefore still hold, and
+the top is unchanged.
+
+The added registers are given below.
+
+================ ============ ======
+Registers        Size         Flops
+================ ============ ======
+Period table     15 x 6 bits  90
+Token counters   16 x 6 bits  96
+Total                         186
+================ ============ ======
+
+The sixteen entry selections and count compares bring the drop to an
+estimated 1,600 cells, 8% of the routed base quadrant's 19,454.
+
+The final quadrant has 2,996 + 186 = 3,182 scan flops on the same four
+chains. The stitching cuts the flops of a clock into wedges of equal count
+and gives the remainder to the first chains in pin order, which are chains 0
+to 3 from west to east (Kalisz-L1 scan chains, section 2.1). Chains 0 and 1
+therefore hold 796 flops and chains 2 and 3 hold 795, within the quadrant's
+950 (section 9).
+
+10.3 Select timing
+------------------
+
+The base prepares each warp's next eligibility for both outcomes of the
+select, the head staying or the head issued, and registers the one that the
+select picks (section 3.1). The final revision adds the token to both
+prepared values. If the head stays, the count advances by one. If the head
+issues, the count goes to 1 when the issued head was a load and the throttle
+mask register output was 1, and advances otherwise. The mask register
+output is the mask of the previous edge, M(k-1) in the notation of the
+interface document, and not the mask being captured with the count. In each
+outcome the token compares that count with the entry of the new distance,
+and a load head is eligible when the new mask is 0 or the warp holds the
+token.
+
+The select therefore still starts from one register a warp. Its path from
+the eligibility register through the age matrix and back to the eligibility
+register and ``iss_want`` gains no gate. The new logic runs from the cutoff
+input register, the delayed buckets, the table and the counters to the two
+prepared values, beside the select, and only the final choice between them
+waits for the issue vector, as in the base. The issue vector gains the
+counter's six loads a warp.
+
+The final quadrant is held to the select budget of section 11, at least
+125 ps of setup slack at SS, like the base. The base has 0.347 ns (sign-off
+run q16), which leaves 222 ps for the added loads on the issue vector. A
+final select slack of 0 to 125 ps still closes in one cycle but fails the
+budget.
+
+Edges in the throttle path are counted as in section 4.3, from the edge at
+which the quadrant's probe input register captures a probe. The token sits
+in that path as below.
+
+===== ============================================== ==================
+Edge  Captured by                                    Place
+===== ============================================== ==================
+0     probe input register                           quadrant
+2     hit, new score and message register            quadrant
+7     cutoff input register, delayed bucket          quadrant
+8     throttle mask register, eligibility register   quadrant
+      with the token term of the new distance
+9     token counters, first set to 1 by a load that  quadrant
+      issued under the new mask
+===== ============================================== ==================
+
+A probe hit therefore changes the mask and the token term together at edge
+8, six cycles after the hit is registered and within the 8-cycle limit, and
+the score loop keeps its six cycles. The counters capture at every edge,
+but a load issued at edge 8 was selected under the mask of edge 7, so the
+new mask first acts on the counters at edge 9.
+
+10.4 Reset values and resets
+----------------------------
+
+Every table entry resets to 0, and 0 blocks. In function mode, with every
+entry at 0, the token term is 0 at every edge, so a load head is eligible
+only when its warp is not throttled, which is the base's term. Each
+eligibility register then takes the base's value at every edge. The select,
+the issue register, ``iss_want``, the scoreboard and everything downstream
+follow from those registers, so they match the base cycle for cycle. The
+counters still count, but they drive nothing else and cannot be read. Words
+32 to 63 read 0, as in the base. Software written for the base, provided it
+writes no word from 33 to 47, therefore sees the base revision exactly.
+
+The scan ports are the exception, because the chains are longer (section
+10.2) and need not end on the same flops as in the base. The interface
+document gives what is seen there in each mode.
+
+The table and the counters take the partition's synchronous reset from its
+landing register, like every other register, so the reset lengths of
+section 2.6 still hold. The reset takes priority over a table write, a
+throttled load and a ``cfg`` answer at every edge at which the landing
+register holds 0. Every entry is 0, every count 63 and ``cfg_rvalid`` 0
+after such an edge, so a write captured at edge c is lost when edge c+1 is a
+reset edge.
+
+In the block that case does not arise, because the top's registers take the
+core reset two edges before the partitions' registers (section 2.3). The
+last write that the top can send before a core reset is captured at edge c,
+where edge c+2 is the quadrant's first reset edge. It is applied at edge c+1
+and cleared at edge c+2, and its ``cfg_rvalid`` reaches a top register that
+is already in reset, so the APB side ends the transfer with ``PSLVERR``
+(section 2.4). Every entry is therefore 0 after a core reset, whatever the
+response of a write that met it. A write whose transfer starts while
+``rst_n`` is low is not held for after the reset, because the core side
+serves no request that is already high when it leaves reset.
+
+An APB reset alone leaves the table and the counters unchanged. The core
+side completes a write whose request it has captured (section 2.5), and the
+latest edge at which that write can reach its entry is derived below from
+the fall of ``presetn``. The request synchronizer is allowed one extra
+``clk`` cycle for a metastable first stage.
+
+=============================================== ===========
+Step                                            Latest (ns)
+=============================================== ===========
+APB-side request register cleared               10.00
+Last launch on the core side, through the       13.75
+two-flop request synchronizer
+Partition input register captures ``cfg_valid`` 15.00
+Entry written, ``cfg_rvalid`` returned          16.25
+Core-side acknowledge raised                    17.50
+Core-side acknowledge dropped, request low      18.75
+=============================================== ===========
+
+Both the entry and the acknowledge are settled well within the APB reset's
+minimum length of 30 ns. The first transfer after the reset starts only
+when its synchronized acknowledge is low, so it launches an access of its
+own and takes its own answer.
+
+10.5 Delivery
+-------------
 
 The RTL and testbench changes are a patch in ``eco/``, which ``make`` applies
 to a copy. The final quadrant starts from the base quadrant's floorplan

@@ -23,14 +23,26 @@ TARGETS_BENCH_REPORT    ?= $(TARGETS_REPORT_kalisz)
 # 52 for the base quadrant, 56 for the final revision
 TARGETS_QUADRANT_PCT    ?= 52
 
+# The crossing tables come from the database that the top's sign-off reads,
+# whatever TARGETS_STAGE says, so that they match its IR tables.
+TARGETS_CROSSINGS_DB    ?= $(CHECKS_FLOW)/kalisz/clean/kalisz.odb
+TARGETS_CROSSINGS       ?= $(CHECKS_OUT)/targets/crossings
+
 TARGETS_RUN = python3 scripts/targets.py --threads $(CHECKS_THREADS)
 
+# A failed extraction leaves no table, and targets.py fails the items that
+# need one, so the other items are still judged.
 check-targets:
+	rm -rf $(TARGETS_CROSSINGS) && mkdir -p $(TARGETS_CROSSINGS)
+	CROSSINGS_DB=$(TARGETS_CROSSINGS_DB) CROSSINGS_OUT=$(TARGETS_CROSSINGS) \
+	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/ir_crossings.tcl \
+	  > $(TARGETS_CROSSINGS)/crossings.log 2>&1 || \
+	  echo "ir_crossings.tcl failed, see $(TARGETS_CROSSINGS)/crossings.log"
 	$(TARGETS_RUN) --out $(CHECKS_OUT)/targets \
 	  --quadrant-db $(TARGETS_DB_quadrant) --quadrant-report $(TARGETS_REPORT_quadrant) \
 	  --l1_cache-db $(TARGETS_DB_l1_cache) --l1_cache-report $(TARGETS_REPORT_l1_cache) \
 	  --kalisz-db $(TARGETS_DB_kalisz) --kalisz-report $(TARGETS_REPORT_kalisz) \
-	  --bench-report $(TARGETS_BENCH_REPORT) \
+	  --bench-report $(TARGETS_BENCH_REPORT) --crossings $(TARGETS_CROSSINGS) \
 	  --quadrant-utilization $(TARGETS_QUADRANT_PCT)
 
 # -----------------------------------------------------------------------------
@@ -114,13 +126,22 @@ test-targets:
 	    --quadrant-db $(TARGETS_BAD)/quadrant.def --quadrant-report $(TARGETS_BAD)/quadrant.json \
 	    --l1_cache-db $(TARGETS_BAD)/l1_cache.def --l1_cache-report $(TARGETS_BAD)/l1_cache.json \
 	    --kalisz-db $(TARGETS_BAD)/kalisz.def --kalisz-report $(TARGETS_BAD)/kalisz.json \
-	    --bench-report $(TARGETS_BAD)/bench.json)
+	    --bench-report $(TARGETS_BAD)/bench.json --crossings $(TARGETS_BAD)/crossings/tables)
 	$(call expect_failure,$(CHECKS_OUT)/bad/targets_inputs.log,$(TARGETS_BAD)/inputs.expect, \
 	  $(TARGETS_RUN) --out $(CHECKS_OUT)/bad/targets_inputs $(TARGETS_BAD_LEFS) \
 	    --quadrant-db $(TARGETS_BAD)/quadrant.def --quadrant-report $(TARGETS_BAD)/quadrant.json \
 	    --l1_cache-db $(TARGETS_BAD)/l1_cache.def --l1_cache-report $(TARGETS_BAD)/absent.json \
 	    --kalisz-db $(TARGETS_BAD)/absent.odb --kalisz-report $(TARGETS_BAD)/kalisz.json \
-	    --bench-report $(TARGETS_BAD)/broken.json)
+	    --bench-report $(TARGETS_BAD)/broken.json --crossings $(TARGETS_BAD)/absent)
+	$(call expect_failure,$(CHECKS_OUT)/bad/targets_crossings.log,$(TARGETS_BAD)/crossings.expect, \
+	  $(TARGETS_RUN) --out $(CHECKS_OUT)/bad/targets_crossings $(TARGETS_BAD_LEFS) \
+	    --quadrant-db $(TARGETS_BAD)/quadrant.def \
+	    --quadrant-report $(TARGETS_BAD)/crossings/quadrant/report.json \
+	    --l1_cache-db $(TARGETS_BAD)/l1_cache.def \
+	    --l1_cache-report $(TARGETS_BAD)/crossings/l1_cache/report.json \
+	    --kalisz-db $(TARGETS_BAD)/kalisz.def \
+	    --kalisz-report $(TARGETS_BAD)/crossings/kalisz/report.json \
+	    --bench-report $(TARGETS_BAD)/bench.json --crossings $(TARGETS_BAD)/crossings/tables)
 
 test-flat:
 	$(call expect_failure,$(CHECKS_OUT)/bad/flat_values.log,$(FLAT_BAD)/values.expect, \

@@ -17,7 +17,7 @@ LEVELS            = ("quadrant", "l1_cache", "kalisz")
 PARTITIONS        = ("quadrant", "l1_cache")
 TOP               = "kalisz"
 UTILIZATION_PCT   = {"quadrant": 52.0, "l1_cache": 56.0}
-UTILIZATION_BAND  = 2.0
+UTILIZATION_BAND  = 0.5
 CHANNEL_UM        = 12.0
 SLVT_PCT          = 32.0
 IR_DROP_PCT       = 2.0
@@ -90,7 +90,7 @@ def measure(level, database, arguments):
 
 def check_utilization(level, found, reason):
     target = UTILIZATION_PCT[level]
-    limit = f"{target - UTILIZATION_BAND:.0f}-{target + UTILIZATION_BAND:.0f}%"
+    limit = f"{target - UTILIZATION_BAND:.1f}-{target + UTILIZATION_BAND:.1f}%"
     if found is None:
         verdict(f"utilization/{level}", False, "none", limit, reason)
         return
@@ -322,6 +322,329 @@ def check_ir_top_cells(paths):
                 f"top's own cells {own:.3f}% plus {partition} {share[partition]:.3f}%")
 
 
+# -----------------------------------------------------------------------------
+# Partition crossings
+# -----------------------------------------------------------------------------
+# Each level's analysis holds its own supply pins at the supply, so neither
+# counts the cuts where the top's straps cross a partition's pins, nor the
+# pins between crossings. The items ir_crossings/RAIL solve each pin as a
+# resistive line, fed through the cuts that ir_crossings.tcl counts in the
+# top's database and loaded where the partition's own IR table draws current
+# from it.
+def table_number(row, name, path):
+    try:
+        return float(row[name])
+    except (KeyError, TypeError, ValueError):
+        raise ValueError(f"unparsed {name} in {path}: {row.get(name)!r}")
+
+
+def load_crossings(folder):
+    """Rows of each rail's crossing table, with numbers parsed."""
+    if not os.path.isdir(folder):
+        return None, f"no crossing tables in {folder}"
+    tables = {}
+    for name in sorted(os.listdir(folder)):
+        if not name.endswith(".csv"):
+            continue
+        path = os.path.join(folder, name)
+        rows = []
+        try:
+            with open(path) as stream:
+                for row in csv.DictReader(stream):
+                    for field in ("pin_xmin", "pin_ymin", "pin_xmax", "pin_ymax", "cuts",
+                                  "cut_ohms", "pin_ohms_per_square", "strap_ohms_per_square"):
+                        row[field] = table_number(row, field, path)
+                    if row.get("x"):
+                        for field in ("x", "y", "local_x", "local_y", "strap_xmin", "strap_ymin",
+                                      "strap_xmax", "strap_ymax", "strap_is_pin"):
+                            row[field] = table_number(row, field, path)
+                    else:
+                        row["x"] = None
+                    rows.append(row)
+        except (OSError, ValueError) as error:
+            return None, f"cannot read {path}: {error}"
+        if not rows:
+            return None, f"no rows in {path}"
+        tables[name[:-len(".csv")]] = rows
+    if not tables:
+        log = os.path.join(folder, "crossings.log")
+        return None, f"no crossing tables in {folder}" + (f", see {log}" if os.path.isfile(log) else "")
+    return tables, None
+
+
+def report_supply_mv(report, path):
+    drop_mv, drop_pct = report["figures"].get("ir_drop_mv"), report["figures"].get("ir_drop_pct")
+    if not number(drop_mv) or not number(drop_pct) or drop_pct <= 0:
+        raise ValueError(f"no ir_drop_mv and ir_drop_pct figures to give the supply in {path}")
+    return drop_mv / drop_pct * 100.0
+
+
+def segments(path, layers):
+    """(layer0, x0, y0, layer1, x1, y1, amperes) of an IR current table, for the given layers."""
+    found = []
+    try:
+        with open(path) as stream:
+            reader = csv.reader(stream)
+            next(reader, None)
+            for row in reader:
+                if row[0] not in layers and row[3] not in layers:
+                    continue
+                found.append((row[0], float(row[1]), float(row[2]),
+                              row[3], float(row[4]), float(row[5]), abs(float(row[6]))))
+    except (OSError, IndexError, ValueError) as error:
+        raise ValueError(f"cannot read {path}: {error}")
+    return found
+
+
+def strap_drops_mv(path, straps):
+    """Bound of the top's drop along each strap: every segment's current times its resistance."""
+    layers = {strap[0] for strap in straps}
+    drops = dict.fromkeys(straps, 0.0)
+    seen = set()
+    for layer0, x0, y0, layer1, x1, y1, amperes in segments(path, layers):
+        if layer0 != layer1:
+            continue
+        for strap in straps:
+            layer, sx0, sy0, sx1, sy1, sheet = strap
+            if layer0 == layer and sx0 <= min(x0, x1) and max(x0, x1) <= sx1 \
+                    and sy0 <= min(y0, y1) and max(y0, y1) <= sy1:
+                seen.add(strap)
+                width = min(sx1 - sx0, sy1 - sy0)
+                length = abs(x1 - x0) + abs(y1 - y0)
+                drops[strap] += amperes * sheet * length / width * 1000.0
+    unseen = sorted(set(straps) - seen)
+    if unseen:
+        layer, x0, y0, x1, y1, _ = unseen[0]
+        raise ValueError(f"{path} has no segment on the {layer} strap ({x0:g}, {y0:g}) "
+                         f"({x1:g}, {y1:g}), nor on {len(unseen) - 1} more")
+    return drops
+
+
+def pin_taps(path, layer):
+    """Points where current leaves the pin layer in a partition's own IR table, in amperes."""
+    taps = []
+    for layer0, x0, y0, layer1, x1, y1, amperes in segments(path, {layer}):
+        if layer0 == layer1:
+            continue
+        taps.append((x0, y0, amperes) if layer0 == layer else (x1, y1, amperes))
+    if not taps:
+        raise ValueError(f"no current leaves {layer} in {path}")
+    return taps
+
+
+def line_drops(nodes, ohms_per_um):
+    """Drop at each node of a pin, solved as a resistive line.
+
+    nodes are (position, sink amperes, siemens to the strap, strap drop in V),
+    sorted by position; the tridiagonal system is solved in one sweep.
+    """
+    count = len(nodes)
+    lower, diagonal, upper = [0.0] * count, [0.0] * count, [0.0] * count
+    right = [0.0] * count
+    for index, (position, sink, siemens, strap) in enumerate(nodes):
+        diagonal[index] += siemens
+        right[index] += sink + siemens * strap
+        if index + 1 < count:
+            link = 1.0 / ((nodes[index + 1][0] - position) * ohms_per_um)
+            diagonal[index] += link
+            diagonal[index + 1] += link
+            upper[index] -= link
+            lower[index + 1] -= link
+    for index in range(1, count):
+        weight = lower[index] / diagonal[index - 1]
+        diagonal[index] -= weight * upper[index - 1]
+        right[index] -= weight * right[index - 1]
+    drops = [0.0] * count
+    drops[-1] = right[-1] / diagonal[-1]
+    for index in range(count - 2, -1, -1):
+        drops[index] = (right[index] - upper[index] * drops[index + 1]) / diagonal[index]
+    return drops
+
+
+def pin_feeds(instance, rows, taps, strap_mv):
+    """Worst node and crossing currents of each pin of one partition instance and rail."""
+    pins = {}
+    for row in rows:
+        pins.setdefault(row["pin"], []).append(row)
+    shapes = {}
+    for index, crossings in pins.items():
+        first = crossings[0]
+        box = (first["pin_xmin"], first["pin_ymin"], first["pin_xmax"], first["pin_ymax"])
+        along = 0 if box[2] - box[0] >= box[3] - box[1] else 1
+        width = min(box[2] - box[0], box[3] - box[1])
+        fed = [row for row in crossings if row["x"] is not None and row["cuts"] > 0]
+        shapes[index] = (box, along, width, fed, [])
+
+    # Each point where current leaves the pin layer belongs to one pin shape
+    tolerance = 5e-4
+    for x, y, amperes in taps:
+        home = [index for index, (box, *_rest) in shapes.items()
+                if box[0] - tolerance <= x <= box[2] + tolerance
+                and box[1] - tolerance <= y <= box[3] + tolerance]
+        if not home:
+            raise ValueError(f"{amperes * 1000:.4f} mA leaves the pin layer of {instance} at "
+                             f"({x}, {y}), on no pin shape of the crossing table")
+        shapes[home[0]][4].append(((x, y)[shapes[home[0]][1]], amperes))
+
+    # Positions closer than 0.1 nm are one node
+    feeds = []
+    for index, (box, along, width, fed, sinks) in shapes.items():
+        if not sinks:
+            continue
+        if not fed:
+            raise ValueError(f"{instance} pin {index} at ({box[0]:g}, {box[1]:g}) draws "
+                             f"{sum(value for _, value in sinks) * 1000:.3f} mA and meets no "
+                             f"crossing with cuts, so it has no path from the top")
+        merged = {}
+        for position, amperes in sinks:
+            node = merged.setdefault(round(position, 4), [0.0, 0.0, 0.0, []])
+            node[0] += amperes
+        for row in fed:
+            node = merged.setdefault(round((row["local_x"], row["local_y"])[along], 4),
+                                     [0.0, 0.0, 0.0, []])
+            siemens = row["cuts"] / row["cut_ohms"]
+            strap = (row["strap_layer"], row["strap_xmin"], row["strap_ymin"], row["strap_xmax"],
+                     row["strap_ymax"], row["strap_ohms_per_square"])
+            node[1] += siemens
+            node[2] += siemens * strap_mv[strap] / 1000.0
+            node[3].append(row)
+        positions = sorted(merged)
+        nodes = [(position, merged[position][0], merged[position][1],
+                  merged[position][2] / merged[position][1] if merged[position][1] else 0.0)
+                 for position in positions]
+        drops = line_drops(nodes, fed[0]["pin_ohms_per_square"] / width)
+
+        crossings = []
+        for (position, _, siemens, strap), drop in zip(nodes, drops):
+            for row in merged[position][3]:
+                share = row["cuts"] / row["cut_ohms"] / siemens
+                crossings.append({"row": row, "position": position, "drop": drop,
+                                  "strap": strap, "amperes": (drop - strap) * siemens * share})
+        worst = max(range(len(nodes)), key=lambda node: drops[node])
+        feeding = min(crossings, key=lambda crossing: abs(crossing["position"] - nodes[worst][0]))
+        point = [box[0], box[1]]
+        point[along] = nodes[worst][0]
+        point[1 - along] = (box[1 - along] + box[3 - along]) / 2
+        feeds.append({"pin": index, "point": tuple(point), "drop": drops[worst] * 1000.0,
+                      "crossing": feeding, "crossings": crossings})
+    return feeds
+
+
+def check_ir_crossings(paths, folder):
+    limit = f"<={IR_DROP_PCT:g}%"
+    tables, reason = load_crossings(folder)
+    reports = {}
+    for level in LEVELS:
+        report, problem = load_report(paths[level])
+        if problem:
+            reason = reason or problem
+        reports[level] = report
+    partition_faults = []
+    partitions = levels_drops(paths, PARTITIONS, partition_faults)
+    if partition_faults:
+        reason = reason or "; ".join(partition_faults)
+    top_rails = sorted(item["name"][len("drop/"):]
+                       for item in ((reports[TOP] or {}).get("checks", {}).get("ir") or {})
+                       .get("items", []) if item.get("name", "").startswith("drop/"))
+    rails = sorted(set(top_rails) | set(tables or {}))
+    if reason:
+        for rail in rails or ["all"]:
+            verdict(f"ir_crossings/{rail}", False, "none", limit, reason)
+        return
+
+    try:
+        supply_mv = report_supply_mv(reports[TOP], paths[TOP])
+    except ValueError as error:
+        for rail in rails:
+            verdict(f"ir_crossings/{rail}", False, "none", limit, str(error))
+        return
+    top_folder = os.path.join(os.path.dirname(paths[TOP]), "ir")
+    cached_taps = {}
+
+    for rail in rails:
+        item = f"ir_crossings/{rail}"
+        rows = [row for row in (tables or {}).get(rail, []) if row["master"] in PARTITIONS]
+        if not rows:
+            verdict(item, False, "none", limit, f"no crossing table for {rail} in {folder}")
+            continue
+        instances = sorted({row["instance"] for row in rows})
+        missing = sorted((set(QUADRANTS) | {CACHE}) - set(instances))
+        if missing:
+            verdict(item, False, "none", limit,
+                    f"no crossing of {' '.join(missing)} in {folder}/{rail}.csv")
+            continue
+        unfed = [row for row in rows if row["x"] is not None and row["strap_is_pin"] != 1
+                 and row["cuts"] > 0]
+        if unfed:
+            row = unfed[0]
+            verdict(item, False, "none", limit,
+                    f"the strap at {row['instance']} ({row['x']:g}, {row['y']:g}) is not one of "
+                    f"the top's supply pins, so its drop there is not measured")
+            continue
+
+        try:
+            straps = {(row["strap_layer"], row["strap_xmin"], row["strap_ymin"], row["strap_xmax"],
+                       row["strap_ymax"], row["strap_ohms_per_square"])
+                      for row in rows if row["x"] is not None}
+            strap_mv = strap_drops_mv(os.path.join(top_folder, f"{rail}.current.csv"), straps)
+            worst, lines = None, []
+            for instance in instances:
+                own_rows = [row for row in rows if row["instance"] == instance]
+                level, terminal = own_rows[0]["master"], own_rows[0]["terminal"]
+                rails_of_level, figure = partitions[level]
+                own_pct = rails_of_level.get(terminal, figure)
+                table = os.path.join(os.path.dirname(paths[level]), "ir", f"{terminal}.current.csv")
+                key = (table, own_rows[0]["pin_layer"])
+                if key not in cached_taps:
+                    cached_taps[key] = pin_taps(*key)
+                taps = cached_taps[key]
+
+                # The table's current must be the partition's own power
+                level_supply = report_supply_mv(reports[level], paths[level])
+                power_mw = reports[level]["figures"].get("power_mw")
+                if not number(power_mw) or power_mw <= 0:
+                    raise ValueError(f"no power_mw figure in {paths[level]}")
+                total = sum(amperes for _, _, amperes in taps)
+                expected = power_mw / level_supply
+                if abs(total - expected) > 0.01 * expected:
+                    raise ValueError(f"{table} carries {total * 1000:.2f} mA out of its pins, not "
+                                     f"the {expected * 1000:.2f} mA of {power_mw:.2f} mW")
+
+                feeds = pin_feeds(instance, own_rows, taps, strap_mv)
+                local = max(feeds, key=lambda feed: feed["drop"])
+                local.update(instance=instance, level=level, own=own_pct,
+                             total=local["drop"] / supply_mv * 100.0 + own_pct)
+                if worst is None or local["total"] > worst["total"]:
+                    worst = local
+                crossings = [crossing for feed in feeds for crossing in feed["crossings"]]
+                busiest = max(crossings, key=lambda crossing: crossing["amperes"])
+                cuts = sorted({int(crossing["row"]["cuts"]) for crossing in crossings})
+                cutless = sum(1 for row in own_rows if row["x"] is None or row["cuts"] == 0)
+                lines.append(f"    {instance:<8} {total * 1000:7.2f} mA  pins {len(feeds):<3} "
+                             f"crossings {len(crossings)} of {'/'.join(map(str, cuts))} cuts, "
+                             f"{cutless} without  busiest {busiest['amperes'] * 1000:.3f} mA "
+                             f"at ({busiest['row']['x']:.3f}, {busiest['row']['y']:.3f})  "
+                             f"worst {local['total']:.3f}%")
+        except ValueError as error:
+            verdict(item, False, "none", limit, str(error))
+            continue
+
+        crossing = worst["crossing"]
+        row = crossing["row"]
+        top_mv = crossing["strap"] * 1000.0
+        via_mv = crossing["drop"] * 1000.0 - top_mv
+        pin_mv = worst["drop"] - crossing["drop"] * 1000.0
+        verdict(item, worst["total"] <= IR_DROP_PCT, f"{worst['total']:.3f}%", limit,
+                f"{worst['instance']} pin {worst['pin']} at ({worst['point'][0]:.3f}, "
+                f"{worst['point'][1]:.3f}) of its own, fed at ({row['x']:.3f}, {row['y']:.3f}) by "
+                f"{int(row['cuts'])} {row['cut_layer']} cuts of {row['cut_ohms']:g} ohm with "
+                f"{crossing['amperes'] * 1000:.3f} mA: top {top_mv:.3f} mV, via {via_mv:.3f} mV, "
+                f"pin {pin_mv:.3f} mV of {supply_mv:.1f} mV, plus {worst['level']} "
+                f"{worst['own']:.3f}%")
+        for line in lines:
+            print(line)
+
+
 def check_latency(path):
     limit = f"<={LATENCY_CYCLES}"
     report, reason = load_report(path)
@@ -354,6 +677,8 @@ def main():
         parser.add_argument(f"--{level}-db", required=True, help="routed database, .odb or .def")
         parser.add_argument(f"--{level}-report", required=True, help="sign-off report.json")
     parser.add_argument("--bench-report", required=True, help="report.json of a bench run")
+    parser.add_argument("--crossings", required=True,
+                        help="folder of ir_crossings.tcl's tables, one per rail")
     parser.add_argument("--lef", action="append", default=[], help="LEF for a .def database")
     parser.add_argument("--quadrant-utilization", type=float, default=UTILIZATION_PCT["quadrant"],
                         help="52 for the base revision, 56 for the final one")
@@ -375,6 +700,8 @@ def main():
         check_slvt(level, *measured[level])
     check_ir({level: getattr(arguments, f"{level}_report") for level in LEVELS})
     check_ir_top_cells({level: getattr(arguments, f"{level}_report") for level in LEVELS})
+    check_ir_crossings({level: getattr(arguments, f"{level}_report") for level in LEVELS},
+                       arguments.crossings)
     check_latency(arguments.bench_report)
 
     failed = results.count(False)
