@@ -18,83 +18,127 @@ and every fix below is part of the specification.
 
 Severity is serious where the case loses or corrupts data, hangs a warp or
 misses a target, and minor otherwise. Section numbers in the tables refer to
-the Kalisz-L1 design specification. Tests and runs are named as the testbench
-runs them (``+test=NAME``) and are planned coverage, not results.
+the Kalisz-L1 design specification.
+
+Each row names the test, model or run that covers its case, what it checks
+there and the result. Bench tests are named as the testbench runs them
+(``+test=NAME``). Their results are those of the twelve bench runs on the
+frozen RTL (commit fa1a60a) with the bench of commit e1bee71, each of which
+ended in BENCH PASS. The RTL assertions are compiled into the bench, so a run
+that trips one fails. The model results are those of ``make model``
+(Kalisz-L1 protocol models, section 3), and the four-state simulation is the
+RTL run of ``make fourstate``. Runs are named as in the table of runs and
+their records. Where no test reaches a case, the row says so.
 
 2 Findings of the plan review
 =============================
 
 The findings of the plan review are listed below.
 
-==== ======================================== ======== ====================================== ====================
-ID   Failing case                             Severity Fix, or reason for none                Planned test or run
-==== ======================================== ======== ====================================== ====================
-R1   rst_n falls just after an edge. The      serious  The top gates the port handshakes with core_reset
-     partitions' reset copies act one and two          core-active, which falls with rst_n
-     edges later, so a dispatch and a fill             and rises after the last partition has
-     beat are accepted and then lost, and              left reset (2.3).
-     ret_valid and l2req_valid still send.
+==== ======================================== ======== ====================================== ==============================================
+ID   Failing case                             Severity Fix, or reason for none                Test or run, and result
+==== ======================================== ======== ====================================== ==============================================
+R1   rst_n falls just after an edge. The      serious  The top gates the port handshakes with Bench test core_reset. Resets fall at every
+     partitions' reset copies act one and two          core-active, which falls with rst_n    phase of a dispatch, a fill and a return, and
+     edges later, so a dispatch and a fill             and rises after the last partition has in three bursts of traffic. While rst_n is low
+     beat are accepted and then lost, and              left reset (2.3).                      the monitor fails any high ready,
+     ret_valid and l2req_valid still send.                                                    l2fill_ready, ret_valid or l2req_valid, and
+                                                                                              after the release the ports must open
+                                                                                              together. Passed.
 
-R2   MSHR 0 holds a read of line A when the   serious  The fabric's request and fill channels core_reset
-     core is reset. MSHR 0 is then allocated           share the core reset, and beats whose
-     to line B, and the late beats of A are            id has no live entry are dropped (2.4,
-     installed as B.                                   3.3 rule 6).
+R2   MSHR 0 holds a read of line A when the   serious  The fabric's request and fill channels Bench test core_reset, in part. A reset at
+     core is reset. MSHR 0 is then allocated           share the core reset, and beats whose  nine points across a fill must leave the line
+     to line B, and the late beats of A are            id has no live entry are dropped (2.4, missing, with the version that L2 holds after
+     installed as B.                                   3.3 rule 6).                           the reset, and a stray fill of four beats for
+                                                                                              an id with no live entry must be dropped
+                                                                                              (FILL_DROPS reads 4). Passed. Late beats of a
+                                                                                              read from before the reset, arriving when
+                                                                                              their id is live again, are not covered,
+                                                                                              because the bench's L2 forgets its reads at
+                                                                                              the reset as the fix requires of the fabric.
 
-R3   One install cycle cannot write eight     serious  An install is two internal operations, l1_hazards and the
-     data macros, return the line and rewrite          each further merged load gets one      pipeline model
-     the owner word, because these                     return operation from staging, and
-     single-port macros are read and written           l2fill_ready stays low while staged
-     one and two edges apart. Merged loads             data are owed (3.3).
-     had no return slot, and the next fill
-     overwrote staging.
+R3   One install cycle cannot write eight     serious  An install is two internal operations, Bench test l1_hazards and the pipeline model.
+     data macros, return the line and rewrite          each further merged load gets one      Four merged loads of one line are followed at
+     the owner word, because these                     return operation from staging, and     once by a second fill, and every load must
+     single-port macros are read and written           l2fill_ready stays low while staged    return its own line after a single L2 read.
+     one and two edges apart. Merged loads             data are owed (3.3).                   The assertions owner_port_free, no_beat_lost
+     had no return slot, and the next fill                                                    and no_interleave hold throughout. Passed. The
+     overwrote staging.                                                                       pipeline model finds no error at either size
+                                                                                              (209,525 and 155,569 states).
 
-R4   l2req_ready falls after stores S2 and S3 serious  An L2 request queue of at least four   l2_backpressure
-     have left the input register, and they            entries, and the input queue head
-     have nowhere to wait.                             waits until free entries cover the
-                                                       requests in flight (3.3 rule 5).
+R4   l2req_ready falls after stores S2 and S3 serious  An L2 request queue of at least four   Bench test l2_backpressure. Store and miss
+     have left the input register, and they            entries, and the input queue head      streams run under bursts of l2req_ready low
+     have nowhere to wait.                             waits until free entries cover the     for 10 to 30 cycles, and six stores from
+                                                       requests in flight (3.3 rule 5).       quadrant 0 and four requests from the other
+                                                                                              quadrants wait while l2req_ready is held low
+                                                                                              for 70 cycles. A waiting request must not
+                                                                                              change or drop, every store must reach L2 once
+                                                                                              and in order, and the L2 queue's no_overflow
+                                                                                              assertion holds. Passed.
 
-R5   With one input register as the credit    serious  An input queue as deep as the credit   workload
-     pool, grant, arrival and credit return            loop, with eight entries and eight     (return_gbps)
-     take three edges, so requests arrive              credits (4.1).
+R5   With one input register as the credit    serious  An input queue as deep as the credit   Bench test workload. The line rate over 1,000
+     pool, grant, arrival and credit return            loop, with eight entries and eight     cycles of a four-quadrant hit stream must be
+     take three edges, so requests arrive              credits (4.1).                         at least 102.0 GB/s. Passed at 102.4 GB/s.
      once in three cycles (34 GB/s).
 
-R6   The hardened quadrant has no index pin,  serious  The top raises decay_tick of one       throttle
-     so all four decay their warp 0 in the             quadrant at a time (3.1, 3.2).
-     same cycle and the throttle takes one
-     message of the four.
+R6   The hardened quadrant has no index pin,  serious  The top raises decay_tick of one       Bench test throttle. Decay runs every three
+     so all four decay their warp 0 in the             quadrant at a time (3.1, 3.2).         cycles for 404 cycles, and the scores read
+     same cycle and the throttle takes one                                                    back must match one count of ticks given to
+     message of the four.                                                                     one quadrant at a time, with a bucket edge
+                                                                                              crossed in every quadrant. The assertion
+                                                                                              a_one_decay allows at most one decay message a
+                                                                                              cycle. Passed.
 
-R7   A bank's 256 return pins need 12.3 um of serious  Each bank's return pins spread on M5   floorplan check and
-     M5 at one pin a track and 24.6 um at              over the bank's whole width of 43.4 um placed route of
-     two, but the bank channel is 10 um wide.          (6.3).                                 l1_cache
+R7   A bank's 256 return pins need 12.3 um of serious  Each bank's return pins spread on M5   Run l19, routed with no router violation after
+     M5 at one pin a track and 24.6 um at              over the bank's whole width of 43.4 um the clean stage, and routing and DRC clean at
+     two, but the bank channel is 10 um wide.          (6.3).                                 sign-off (SIGNOFF PASS). The floorplan check
+                                                                                              passes on its database with ret_* on the south
+                                                                                              edge on M5. That check does not measure the
+                                                                                              spread. On the same database each bank's 256
+                                                                                              return pins span 43.25 um of M5, one pin every
+                                                                                              three tracks.
 
-R8   With two-entry issue queues and a        serious  The top grants issue slots, and a      workload
-     round-robin port, an issued load waits            quadrant issues only in a granted      (issue-to-data
-     up to four grants, and issue to line              slot, so the load path of 4.1 holds    latency)
-     data takes 12 cycles in a four-quadrant           under contention (3.1, 4.1).
-     stream.
+R8   With two-entry issue queues and a        serious  The top grants issue slots, and a      Bench test workload. Issue to line data must
+     round-robin port, an issued load waits            quadrant issues only in a granted      take at most 8 cycles in the four-quadrant
+     up to four grants, and issue to line              slot, so the load path of 4.1 holds    stream, and a quadrant's lone hits at most
+     data takes 12 cycles in a four-quadrant           under contention (3.1, 4.1).           three cycles more than with the block idle
+     stream.                                                                                  while the other three stream. Passed, with 6
+                                                                                              cycles over 1,000 loads, and 12 cycles against
+                                                                                              10 for the lone hits.
 
-R9   A decay that lowers the highest warp's   minor    The mask compares the cutoff with each throttle
-     bucket bars every warp for about five             bucket delayed to match it (3.1, 4.3).
-     cycles, because the mask uses the
-     current bucket while the cutoff lags.
+R9   A decay that lowers the highest warp's   minor    The mask compares the cutoff with each Bench test throttle. With a capacity of 1, the
+     bucket bars every warp for about five             bucket delayed to match it (3.1, 4.3). highest warp streams hits while nine decay
+     cycles, because the mask uses the                                                        rounds of 120 take its score to 0. Its largest
+     current bucket while the cutoff lags.                                                    gap between returns must not grow over the gap
+                                                                                              before the decay, and it must return more than
+                                                                                              64 lines meanwhile. Passed.
 
-R10  The outcome of an APB transfer next to a minor    A transfer that starts within three    both_resets
-     core-reset edge is undefined, because             pclk periods of either edge may end
-     the bridge sees the reset 20 to 30 ns             either way, but never with a partial
-     late.                                             effect (2.4).
+R10  The outcome of an APB transfer next to a minor    A transfer that starts within three    Bench test both_resets. Writes and reads of
+     core-reset edge is undefined, because             pclk periods of either edge may end    CAPACITY start in each pclk period from four
+     the bridge sees the reset 20 to 30 ns             either way, but never with a partial   before to four after the fall and the rise of
+     late.                                             effect (2.4).                          a core reset. Within three pclk periods of an
+                                                                                              edge either outcome is allowed, but a read
+                                                                                              must return a value that the register held or
+                                                                                              was written, and outside that window PSLVERR
+                                                                                              must follow the reset. Passed.
 
-R11  Cells locked at twice the estimate give  minor    Not changed. Synthesis settings alone  none (the run
-     the size check a ceiling of three times           move the count by half, so the locked  records compare
-     the estimate.                                     figure is loose on purpose (11).       counts with the
-                                                                                              estimate)
+R11  Cells locked at twice the estimate give  minor    Not changed. Synthesis settings alone  Not covered. No test checks the ceiling, since
+     the size check a ceiling of three times           move the count by half, so the locked  nothing was changed. The size check passed in
+     the estimate.                                     figure is loose on purpose (11).       runs q16, l19 and k21 at 17,803, 20,009 and
+                                                                                              13,766 cells (buffers and ties aside) against
+                                                                                              ceilings of 60,000, 57,000 and 36,000. The
+                                                                                              routed counts are 19,454, 26,708 and 17,753
+                                                                                              against estimates of 20,000, 19,000 and
+                                                                                              12,000.
 
-R12  A mid cut of the spine carries about 340 minor    Confirmed at the top's global route:   global route of the
-     long nets against about 410 horizontal            131,916 overflow with every partition  top, runs k6 to k8
-     tracks.                                           layer blocked. Quadrant signals stop
-                                                       at M5 and the top routes over the
-                                                       quadrants on M6, which leaves 60
-                                                       overflow at the west end of the spine.
-==== ======================================== ======== ====================================== ====================
+R12  A mid cut of the spine carries about 340 minor    Confirmed at the top's global route:   Run k21. Global route ended without overflow,
+     long nets against about 410 horizontal            131,916 overflow with every partition  and detailed route with the clean stage left
+     tracks.                                           layer blocked. Quadrant signals stop   no router violation. Routing and DRC pass at
+                                                       at M5 and the top routes over the      sign-off, and make check-targets measures the
+                                                       quadrants on M6, which left 60         spine at 11.976 um and the channels between
+                                                       overflow at the west end of the spine  quadrants at 11.994 um. Passed.
+                                                       in run k8.
+==== ======================================== ======== ====================================== ==============================================
 
 3 Findings of the second review
 ===============================
@@ -102,49 +146,64 @@ R12  A mid cut of the spine carries about 340 minor    Confirmed at the top's gl
 A second review of the revised plan found the five cases below. R13 to R17
 are its cases 1 to 5.
 
-==== ======================================== ======== ====================================== ====================
-ID   Failing case                             Severity Fix, or reason for none                Planned test or run
-==== ======================================== ======== ====================================== ====================
-R13  An MSHR for line A is live and its L2    serious  The MSHR search and the decision to    l1_hazards and the
-     read has been sent. A store to A and a            install a fill also see a stale mark   pipeline model
-     load from A of one warp leave the input           made by the request one stage ahead
-     queue in consecutive cycles. The store's          (3.3 rules 2 and 4).
-     stale mark is written at edge 5, when
-     the load's search is captured and still
-     sees a normal entry, so the load merges
-     and returns data from before the store.
+==== ======================================== ======== ====================================== ==============================================
+ID   Failing case                             Severity Fix, or reason for none                Test or run, and result
+==== ======================================== ======== ====================================== ==============================================
+R13  An MSHR for line A is live and its L2    serious  The MSHR search and the decision to    Bench test l1_hazards and the pipeline model.
+     read has been sent. A store to A and a            install a fill also see a stale mark   A store and a load of one warp are swept one
+     load from A of one warp leave the input           made by the request one stage ahead    cycle at a time against the release of a live
+     queue in consecutive cycles. The store's          (3.3 rules 2 and 4).                   MSHR's fill, from six cycles before it to nine
+     stale mark is written at edge 5, when                                                    after. The model fails any load that returns
+     the load's search is captured and still                                                  data from before its own warp's store. Passed.
+     sees a normal entry, so the load merges                                                  The pipeline model finds no error with the
+     and returns data from before the store.                                                  search bypass of rule 2.
 
-R14  Warp 5 stores r7 to line A and then      serious  The scoreboard keeps a store's source  l2_backpressure
-     loads r7 from line B, which hits. The             register reserved until its L2 request
-     store waits 20 cycles for l2req_ready             is accepted, and the compute unit
-     while the load returns and overwrites             reads the store data at that handshake
-     r7, so the compute unit reads B's data            (3.1, 4.2).
-     for the store to A.
+R14  Warp 5 stores r7 to line A and then      serious  The scoreboard keeps a store's source  Bench test l2_backpressure. Warp 5 stores r7
+     loads r7 from line B, which hits. The             register reserved until its L2 request to line A with l2req_ready low for 30 cycles
+     store waits 20 cycles for l2req_ready             is accepted, and the compute unit      and then loads r7 from line B, which hits. The
+     while the load returns and overwrites             reads the store data at that handshake load must return after the store's handshake,
+     r7, so the compute unit reads B's data            (3.1, 4.2).                            and the store must read r7 as written by the
+     for the store to A.                                                                      load before it. The same order is then checked
+                                                                                              for every warp in four rounds. Passed.
 
-R15  One MSHR is free and two loads that miss serious  The head leaves only when the free     l1_hazards,
-     leave the queue back to back. The second          MSHRs, free merge places and free L2   l2_backpressure and
-     reaches the tag stage before the first's          queue entries all exceed the requests  the pipeline model
-     allocation shows, finds no free entry             already past the queue (3.3 rule 5).
-     and never returns. Two merges into a
-     list with one free place, and three L2
-     requests against two free queue entries,
-     fail the same way.
+R15  One MSHR is free and two loads that miss serious  The head leaves only when the free     Bench test l1_hazards and the pipeline model.
+     leave the queue back to back. The second          MSHRs, free merge places and free L2   Seven MSHRs wait on L2 while one warp sends
+     reaches the tag stage before the first's          queue entries all exceed the requests  two misses back to back, three to five loads
+     allocation shows, finds no free entry             already past the queue (3.3 rule 5).   of one line enter a merge list back to back,
+     and never returns. Two merges into a                                                     two merges meet a list with one free place,
+     list with one free place, and three L2                                                   and three misses follow up to five stores held
+     requests against two free queue entries,                                                 by l2req_ready. Every load must return, with
+     fail the same way.                                                                       exactly eight reads live in the first case.
+                                                                                              The assertions no_miss_without_entry,
+                                                                                              no_list_overflow and the L2 queue's
+                                                                                              no_overflow hold. Passed. The pipeline model
+                                                                                              finds no error at either size.
 
-R16  The tag and victim-tag valid bits are    serious  After release every partition writes   core_reset
-     held in macros, which a reset does not            all of its tag, owner and victim-tag
-     clear. A line cached before a core reset          words invalid, and the ports open only
-     still hits after it, although L2 has              when all have finished (2.6).
-     changed the line meanwhile. At power-up
-     random valid bits give false hits and
-     duplicate tags.
+R16  The tag and victim-tag valid bits are    serious  After release every partition writes   Bench tests core_reset and throttle, and the
+     held in macros, which a reset does not            all of its tag, owner and victim-tag   four-state RTL simulation. Lines cached before
+     clear. A line cached before a core reset          words invalid, and the ports open only each core reset and written in L2 during it
+     still hits after it, although L2 has              when all have finished (2.6).          must miss after it. The eleven resets of the
+     changed the line meanwhile. At power-up                                                  throttle's score-loop sweep reuse the same
+     random valid bits give false hits and                                                    lines, and the last trial reads back exact
+     duplicate tags.                                                                          victim-tag scores. Passed. In the four-state
+                                                                                              RTL simulation the macros start unknown, and
+                                                                                              the ports and partition boundaries must stay
+                                                                                              known after the release through misses, a
+                                                                                              merge, a store and hits. Passed from both
+                                                                                              starts. The bench's macros start at zero, so
+                                                                                              random valid bits at power-up are checked only
+                                                                                              in the four-state simulation, as unknown
+                                                                                              values.
 
-R17  The front end holds disp0_valid high     serious  The top gates dispN_valid into the     core_reset
-     through the reset release. The quadrant           quadrants, and l2fill_valid into the
-     leaves reset before core-active rises             L1, with the same core-active signal
-     and captures the operation while the              that gates the matching ready (2.3).
-     gated ready is still low, so the front
-     end offers it again and it issues twice.
-==== ======================================== ======== ====================================== ====================
+R17  The front end holds disp0_valid high     serious  The top gates dispN_valid into the     Bench test core_reset. disp1_valid is held
+     through the reset release. The quadrant           quadrants, and l2fill_valid into the   high through the reset and the release at four
+     leaves reset before core-active rises             L1, with the same core-active signal   phases of a dispatch, and every quadrant's
+     and captures the operation while the              that gates the matching ready (2.3).   offer is held through three resets during
+     gated ready is still low, so the front                                                   traffic. Each held load must return exactly
+     end offers it again and it issues twice.                                                 once. Passed. An l2fill_valid held high
+                                                                                              through the release is not covered, because
+                                                                                              the bench's L2 offers no beat at the release.
+==== ======================================== ======== ====================================== ==============================================
 
 4 Suspected, not shown
 ======================
@@ -158,9 +217,115 @@ failing case. They are kept here with what answers each of them.
 - Victim-tag inserts could starve under a probe every cycle. MSHR
   back-pressure bounds the probe rate, dropped inserts are counted in
   ``VTA_DROPS``, and the vta_storm run reads the counter after a
-  one-quadrant miss storm.
+  one-quadrant miss storm. It reads 0 after 324 evictions.
 - The final revision's added flops could overflow frozen scan chains. The
   base quadrant's chains leave room for them (specification section 9).
 - A store one edge before an install might let a stale line be installed.
   This was left to the pipeline model, which showed it, and R13 makes the
   install decision see a stale mark made at the same edge (rule 4).
+- A core request that is already high when the core leaves reset should
+  not be served (the comment on the launch condition of ``top_cfg``). The
+  request synchronizer resets to 0, so the core side arms at its first edge
+  after the release and serves a request that rises through the
+  synchronizer two edges later. The APB side drops such a request when it
+  sees the core reset, three pclk periods within a reset of minimum length.
+  Worked by hand, a synchronizer that resolves one pclk period late at
+  minimum reset length would let a write take effect and still end with
+  PSLVERR. RTL simulation has no metastability and cannot show it, and no
+  test covers it. The RTL is unchanged.
+
+5 Findings of the final revision review
+=======================================
+
+A review of the final revision's graded throttle (section 10, and sections
+3.5 and 4.2 of the interface document) found the ten cases below. R18 to R27
+are its cases 1 to 10. The tests are cases of the final revision's
+testbench and of its scan shift simulation, and none has been run yet.
+
+==== ======================================== ======== ====================================== ==============================================
+ID   Failing case                             Severity Fix, or reason for none                Test or run, and result
+==== ======================================== ======== ====================================== ==============================================
+R18  Entry 2 is 0 and a warp at distance 2    serious  The reset takes priority at every edge Final bench: table write in the cycle before
+     waits with a load and count 63. A write           at which the quadrant is in reset      the quadrant's reset edge, and a table write
+     of 3 to word 34 is captured at edge c             (entry 0, count 63, no cfg_rvalid).    started in each pclk period of a
+     and the quadrant's registers take the             The top's core side takes the reset    minimum-length core reset. The entry must read
+     core reset at edge c+1, or the write              first and waits for no answer, and the 0 in the first transfer after the reset, every
+     starts during a core reset of minimum             APB side ends the transfer with        write started while rst_n is low must end with
+     length. Neither the entry, the APB                PSLVERR. A write that starts while     PSLVERR, and a warp throttled again after the
+     response nor the issue edge follows from          rst_n is low ends with PSLVERR, has no reset must issue no load until the table is
+     the rules.                                        effect and is not held. Every entry is written again. To be run.
+                                                       0 after the reset (10.4, interface
+                                                       3.5).
+
+R19  Entry 2 is 0 and the warp's load is      serious  The outcome is settled within the      Final bench: APB reset in each pclk period
+     blocked. An APB reset of minimum length           reset's 30 ns. An applied write        between the setup phase and PREADY of a table
+     abandons a write of 3 to word 34 between          reaches its entry by 16.25 ns after    write, with a read in the first transfer after
+     its setup phase and PREADY, and the               presetn falls and the core side drops  the reset. The read must return 0 or 3, later
+     first transfer after the release reads            its acknowledge by 18.75 ns, so the    reads the same value, and the load must issue
+     word 34. The read value, a later read,            first transfer after the reset takes   within 30 ns of presetn falling exactly when
+     the issue edge and the owner of a late            its own answer and reads the settled   the read returns 3. To be run.
+     cfg_rvalid are all open.                          value. Every issue more than 30 ns
+                                                       after presetn falls follows it (10.4,
+                                                       interface 3.5).
+
+R20  Every entry is 0 and a base pattern is   minor    The claim is limited to function mode, Final bench: an all-zero table against the
+     shifted through chain 0 in shift mode.            with scan_out excepted, because it     base model in function mode, every port but
+     Each bit leaves scan_out 47 shift cycles          shows the last flop of a chain. The    scan_out compared at every edge. Scan shift
+     late, against the claim that every port           chain lengths, polarities and the      simulation of the final quadrant and top
+     matches the base cycle for cycle.                 796-cycle flush of shift mode are      against the chain lengths and polarities of
+                                                       given (10.4, interface 3.5).           interface 3.5. To be run.
+
+R21  Four chains of (2,996 + 186) / 4 = 796   minor    Chains 0 and 1 hold 796 flops and      Scan shift simulation of the final quadrant,
+     flops hold 3,184 flops, two more than             chains 2 and 3 hold 795, because the   which must find 796, 796, 795 and 795 flops on
+     the final quadrant has.                           stitching gives the two remaining      chains 0 to 3. To be run.
+                                                       flops to the first chains in pin order
+                                                       (10.2).
+
+R22  Entry 2 is 3. A throttled load issues at minor    Neither a store nor a load issued      Final bench: a store between two throttled
+     edge e and a store at e+1, with a load            while M(k-1) is 0 resets the count,    loads with entry 2 at 3. The second load must
+     behind it. The count rule issues that             which advances as usual (interface     issue at e+3. To be run.
+     load at e+3, but reading "leave the               3.5).
+     count alone" as holding the count issues
+     it at e+4.
+
+R23  Entry 2 is 3 and the count is 63. The    minor    A throttled load is defined as one     Final bench: a load issued at the edge at
+     cutoff rises so that M(e-1) is 0 and              issued at edge k while M(k-1) is 1.    which the mask rises, whose follower must
+     M(e) is 1, and a load issues at e with            After one at edge e the next load can  issue at e+1, and entry 1 with loads that must
+     another behind it. The rules issue the            issue at e+N at the earliest, while M  issue at every granted edge. To be run.
+     second at e+1, the summary sentence at            stays 1 and N is unchanged. The
+     e+3. With N = 1 the token is back at              sentence on regaining the token N
+     edge e, not N cycles after the load.              cycles later is removed (interface
+                                                       3.5).
+
+R24  C(7) is 10, entry 2 is 3 and M(7) is 0.  minor    The count is set to 1 by the mask      Final bench: a probe hit that throttles a warp
+     A probe hit sets M(8) to 1 and a load             register's output, M(k-1). The edge    at the edge of one of its loads. The next load
+     issues at edge 8 with another behind it.          table shows the counters answering the must issue at edge 9. To be run.
+     The edge table puts the counters at edge          new mask at edge 9 (10.3).
+     8 with the mask, which reads as C(8) = 1
+     and a next issue at edge 11. The rule
+     gives C(8) = 11 and edge 9.
+
+R25  With cutoff 15 and warps in buckets 0 to minor    Indexing not changed: entry 0 would    Final bench: cutoff 15 with warps in buckets 0
+     14, the distances are 15 to 1 and no              serve only distance 0, which is never  to 14 and a different period in each entry.
+     warp uses entry 0, so the 16-entry table          throttled, so it has no register. The  Each warp must issue at the rate of its own
+     has 15 programmable entries. The                  cutoff is a bucket number from 0 to    entry. To be run.
+     cutoff's range is not stated, and a               15, so the distance runs from 0 to 15
+     cutoff of 16 would have no entry.                 (10.2, interface 3.5).
+
+R26  A write of 0x3FF to word 34 reads back   minor    Bits 31:6 read 0 and written bits 31:6 Final bench: table words written with 0x3FF
+     an unstated value, a write of 64 to word          are ignored, so 0x3FF reads back as    and 0x40, and writes and reads of words 32 and
+     40 blocks the warp without saying so,             0x03F and 64 writes 0, which blocks.   48 to 63. The reads must return 0x03F, 0 and
+     and writes to words 32 and 48 to 63 have          Writes to words 32 and 48 to 63 are    0, with no PSLVERR. To be run.
+     no stated effect.                                 ignored, and every access to words 32
+                                                       to 63 ends without PSLVERR (interface
+                                                       4.2).
+
+R27  A final select slack of 0.10 ns at SS    minor    The final select is held to at least   Sign-off timing of the final quadrant, select
+     closes in one cycle, but its pass or              125 ps of setup slack at SS, the       path at SS against 125 ps. Final bench: probe
+     fail rests on a budget outside section            budget of section 11 for both          hit to the first throttled issue, with the
+     10, and the edge table has no edge 0              revisions, so 0.10 ns fails. Edge 0 is mask and token changed at edge 8. To be run.
+     against which to check the 8-cycle                the capture of a probe by the
+     hit-to-mask limit.                                quadrant's probe input register, and
+                                                       the mask and token change at edge 8
+                                                       (10.3).
+==== ======================================== ======== ====================================== ==============================================

@@ -170,8 +170,18 @@ Layer  Width    Pitch (um)  Levels     Joins
 M1, M2 0.018    0.54        all        rails of every row
 M5     0.12     5.4         all        rails, SRAM M4 supply pins
 M6     0.288    5.4         all        M5; supply pins of a partition
-M7     0.544    10.8        kalisz     M6 of the top and partitions
+M7     0.544    5.4         kalisz     M6 of the top and partitions
 ====== ======== =========== ========== ===============================
 
 The M6 to M7 vias have a cut pitch of 0.34 x 0.08 um, because pdngen's
-default array breaks the V6 spacing rule.
+default array breaks the V6 spacing rule. Each crossing of an M7 strap with
+a partition's M6 pin then holds six cuts.
+
+The M7 pairs stood 10.8 um apart at first. Neither level's analysis counts
+the stretch of a partition's M6 pin between two M7 crossings, since each
+holds its own supply pins at the supply. With the partitions' own via
+currents on those pins, that stretch dropped up to 10 mV next to an SRAM's
+straps, and the drop from the M7 straps to the partitions' pins came to
+2.48% on VDD and 2.42% on VSS (run k21, ``make check-targets``, items
+``ir_crossings``). At 5.4 um, the partitions' own M6 pitch, the longest
+stretch is halved and so is the current of each via array.

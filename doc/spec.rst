@@ -26,21 +26,56 @@ module name and the name of the sign-off configuration and of its locked
 limits.
 
 ========== ==================== ================ ==============================
-Level      Instances            Estimated cells  Macros
+Level      Instances            Planned cells    Macros
 ========== ==================== ================ ==============================
-kalisz     top                  12,000 own       the partitions below
+kalisz     top                  18,000 own       the partitions below
 quadrant   u_quad0 to u_quad3   20,000 each      2 fakeram7_64x28
-l1_cache   u_l1                 19,000           8 fakeram_256x128,
+l1_cache   u_l1                 27,000           8 fakeram_256x128,
                                                  2 fakeregfile_64x64,
                                                  1 fakeram7_64x28
 ========== ==================== ================ ==============================
 
-The whole block is about 111,000 cells and 19 macros. The quadrant is
+The first plan gave 19,000 cells for the L1 and 12,000 for the top, and the
+whole block about 111,000 cells. Routed and repaired, the levels hold
+19,454 (run q16), 26,708 (run l19) and 17,753 cells (run k21), so the block
+holds about 122,000 cells and 19 macros, and the planned sizes above are
+those figures rounded. Section 1.1 gives where the cells go. The quadrant is
 hardened once and placed four times in orientation R0, so its pins sit at the
 same offsets in every copy. The number of warps per quadrant (``WARPS`` in
 ``kalisz_pkg``) moves the size most. It is 16, may lie between 12 and 16
 without losing the line rate, and is fixed after the first synthesis, after
 which it moves no pin.
+
+1.1 Cells by unit
+-----------------
+
+The flow synthesizes each level flat. The split by unit below comes from a
+hierarchical synthesis of the same RTL with the flow's options, mapped unit
+by unit, which gives 25% more cells than the flat run in the L1 (29,367
+against 23,421) and 1.3% more at the top, so the shares are approximate.
+The flop counts agree with the flat netlists to within six.
+
+====================== ======== ====== ====== ========================================
+Unit                   Cells    Share  Flops  Function
+====================== ======== ====== ====== ========================================
+L1 ``u_return``        7,829    26.7%  1,037  1,024-bit bank return registers
+L1 ``u_fill_buffer``   7,221    24.6%  1,301  four 256-bit staging beats
+L1 ``u_mshr``          4,544    15.5%  728    miss entries and merge lists
+L1 ``u_pipeline``      3,495    11.9%  257    tag compare, internal operations
+L1 ``u_input_queue``   2,449    8.3%   416    six request entries
+L1, the rest           3,829    13.0%  598    registers, L2 queue, replacement, tags
+top ``u_throttle``     12,942   83.1%  1,124  shadow scores, bucket and suffix sums
+top, the rest          2,629    16.9%  442    configuration, slots, APB, fan-out
+====================== ======== ====== ====== ========================================
+
+The L1's two 1,024-bit paths, the return registers and the staging beats,
+take about half of its synthesized cells, which the first plan did not
+count. The flow then adds 6,693 cells to reach 26,708 (run l19): 2,303 hold
+buffers, mostly at the SRAM inputs, 2,372 cells of placement repair, 1,545
+port buffers and 417 clock buffers. At the top the throttle's adder network
+alone exceeds the first plan's 12,000 cells for the whole top, and the flow
+adds 3,978 cells to reach 17,753 (run k21), mainly 1,794 port buffers, 1,213
+repair cells and 553 wire repeaters.
 
 2 Clocks, resets and modes
 ==========================
@@ -921,13 +956,13 @@ Issue to line data   6 cycles, limit 8, without bank contention
 Score loop           6 cycles, fixed, limit 8
 Line rate            102.4 GB/s (one line per cycle), reported as
                      ``FIGURE return_gbps``
-Cells                locked at twice the estimates of section 1
+Cells                locked at twice the first plan's estimates
 ==================== ======================================================
 
-The cell limits are locked at twice the estimates because synthesis settings
-alone move the count by half. The size check allows 1.5 times the locked
-figure, so the run records compare each count with the estimates of
-section 1 instead.
+The cell limits are locked at twice the first plan's estimates (20,000,
+19,000 and 12,000) because synthesis settings alone move the count by half.
+The size check allows 1.5 times the locked figure, so the run records
+compare each count with the planned cells of section 1 instead.
 
 12 RTL freeze
 =============
