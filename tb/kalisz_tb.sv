@@ -2023,10 +2023,12 @@ module kalisz_tb;
     random_traffic(700, lines, 0, 2 * WARPS, 3 * WARPS - 1);
     drain(8000);
 
+    // The busy quadrant must read 0 as well, because each insert arrives with
+    // two idle probe cycles that drain the insert queue.
     for (int quad = 0; quad < QUADS; quad++) begin
       apb_read(address_of(quad + 1, 2), drops[quad]);
-      if (quad != 2 && drops[quad] != 0)
-        fail($sformatf("VTA_DROPS of idle quadrant %0d is %0d", quad, drops[quad]));
+      if (drops[quad] != 0)
+        fail($sformatf("VTA_DROPS of quadrant %0d is %0d", quad, drops[quad]));
     end
     apb_read(address_of(WINDOW_L1, 4), evictions);
     foreach (model.fill_history[index]) begin
@@ -2038,8 +2040,6 @@ module kalisz_tb;
         bound += installs[set] - 4;
     if (evictions < bound)
       fail($sformatf("EVICTIONS %0d below the %0d that the installs force", evictions, bound));
-    if (drops[2] + 2 > evictions && drops[2] != 0)
-      fail($sformatf("VTA_DROPS %0d with only %0d evictions", drops[2], evictions));
     $display("FIGURE vta_drops %0d", drops[2]);
     $display("FIGURE evictions %0d", evictions);
     check_l1_counters();

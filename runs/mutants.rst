@@ -1,0 +1,209 @@
+.. =============================================================================
+.. mutants.rst  Surviving mutants of the function check
+.. =============================================================================
+
+Surviving mutants
+#################
+
+The mutants check was run at each level on the frozen RTL, with the default
+draw. Every level meets its bars. The l1_cache
+meets the bar over all modules by one mutant. The catch rates are given
+below.
+
+========= ======= ========= ===== ======================
+Level     Draw    Caught    Bar   Survivors
+========= ======= ========= ===== ======================
+kalisz    all     27 of 30  85%   15, 21, 22
+kalisz    control 18 of 20  70%   98, 101
+quadrant  all     30 of 30  85%   none
+quadrant  control 16 of 20  70%   92, 102, 105, 107
+l1_cache  all     26 of 30  85%   5, 9, 16, 25
+l1_cache  control 20 of 20  70%   none
+========= ======= ========= ===== ======================
+
+No new test catches any of the thirteen survivors. Three are equivalent,
+five act only on partition ports that the top never passes on, and five
+change behaviour that the specification leaves free. The outcome of each is
+given below, and the reasons follow in sections 1 to 3.
+
+======= ======== ============================================ ============= ====
+Mutant  Level    Change                                       Outcome       Test
+======= ======== ============================================ ============= ====
+22      kalisz   ``l1_tag_array.sv:56``, bit 5 of the next    equivalent    none
+                 ``sweep_set`` inverted
+21      kalisz   ``sync_bit.sv:16``, ``u_ack_sync.first`` of  equivalent    none
+                 ``u_apb`` not reset
+16      l1_cache ``l1_input_queue.sv:50``, ``entry_reg``      equivalent    none
+                 not reset
+92      quadrant ``quad_regs.sv:86``, ``VTA_DROPS`` never     not at the    none
+                 counts                                       block's ports
+102     quadrant ``quad_regs.sv:87``, bit 11 of the           not at the    none
+                 ``VTA_DROPS`` increment stuck at 1           block's ports
+105     quadrant ``quad_regs.sv:86``, ``VTA_DROPS`` does      not at the    none
+                 not saturate                                 block's ports
+107     quadrant ``quad_scores.sv:160``, ``score_decay_warp`` not at the    none
+                 loads only without a tick                    block's ports
+9       l1_cache ``l1_return.sv:48``, ``cpl_load_reg``        not at the    none
+                 resets to 1                                  block's ports
+15      kalisz   ``l1_replace.sv:29``, no replacement         left open     none
+                 pointer moves
+101     kalisz   ``l1_replace.sv:29``, a pointer moves on     left open     none
+                 every other set's install, not its own
+5       l1_cache ``l1_replace.sv:29``, set 11's pointer       left open     none
+                 moves on set 15's installs
+25      l1_cache ``l1_replace.sv:29``, set 60's pointer       left open     none
+                 moves on set 44's installs
+98      kalisz   ``top_slots.sv:66``, ``last_grant`` resets   left open     none
+                 to 1
+======= ======== ============================================ ============= ====
+
+1 Equivalent mutants
+====================
+
+Mutant 22 inverts bit 5 of every value loaded into ``sweep_set``, not only
+of its reset value, because it sits on the output of the reset multiplexer.
+The sweep then visits the sets in the order 32, 1, 34, 3 and so on to 30
+and 63. That order holds each of the 64 sets once and ends on set 63 at the
+same edge, so every tag and owner word is written invalid in the same 64
+cycles and ``cfg_ready`` rises at the same edge. ``sweep_set`` is read only
+while the sweep runs, and the sweep's writes made during the reset itself
+are written again after it.
+
+Mutant 21 leaves the first stage of the acknowledge synchronizer sampling
+``bridge_ack`` through an APB reset, so at release it holds the
+acknowledge of the last reset edge instead of 0. The request register
+clears at the first ``pclk`` edge of the reset, and the core side then
+finishes any access that it has launched and drops the acknowledge within a
+few core cycles. With ``presetn`` held for the minimum of 30 ns (Kalisz-L1
+interface: ports, registers and ordering, section 5.2), the acknowledge is
+therefore low at the last reset edge and the stage holds 0, as the reset
+would leave it. A bench build with a monitor on the bridge, not kept in
+the repository, measured this on the apb_reset, both_resets, random and
+registers runs:
+
+=============================================== =========
+Figure                                          Value
+=============================================== =========
+APB reset releases                              37
+Releases with a request high when presetn fell  15
+Latest reset edge with bridge_ack high          9.81 ns
+Releases with bridge_ack high at the last edge  0
+=============================================== =========
+
+The mutant is equivalent only for resets of the specified length.
+
+Mutant 16 removes the reset of the register field of the eight input queue
+entries. The entry at the write pointer is written in every cycle in which
+the queue is not full, and the pointer leaves it only with a push, so an
+entry that reaches the head holds the request that was pushed into it. The
+head's register field is loaded into the tag stage only when the head is
+popped. No value leaves the queue differently, even at the L1's own ports.
+
+2 Mutants not visible at the block's ports
+==========================================
+
+Mutants 92, 102 and 105 change ``VTA_DROPS`` only when a victim-tag insert
+is dropped. In the block every insert arrives with two idle probe cycles
+(Kalisz-L1 interface: ports, registers and ordering, section 3.2), so
+nothing is dropped. The coverage runs confirm that the insert queue never
+holds a second insert (``quad_vta.sv:190`` is never reached at either
+level). A quadrant driven on its own ports can drop inserts, so these
+mutants are not equivalent there.
+
+Mutant 107 loads ``score_decay_warp`` in cycles without a decay tick and
+holds it in tick cycles. The decay pointer moves only on a tick, so the
+held warp equals the pointer unless the quadrant also ticked in the cycle
+before. The top sends one tick a cycle to the quadrants in turn, so the
+ticks of one quadrant are at least four cycles apart, and the field is read
+only with ``score_decay_valid``.
+
+Mutant 9 makes the L1's ``cpl_load_reg`` port read 1 instead of 0 from a
+reset to the first load return, while ``cpl_load_valid`` is low. The top's
+fan-out passes the field on, and the quadrant's scoreboard uses it only
+with its valid. The specification gives no value for the field while its
+valid is low.
+
+The bench reaches the partitions only through the top, so it cannot catch
+these five. Catching them needs a bench on the quadrant's and the L1's own
+ports, as an extra bench in each level's sign-off configuration.
+
+3 Mutants left open by the specification
+========================================
+
+Mutants 15, 101, 5 and 25 change the way that an install takes when all
+four ways of its set are valid. With mutant 15 the install always evicts
+way 0. The interface document (section 3.2) requires only "the way that the
+set's replacement state names", and rule 6 of the Kalisz-L1 protocol models
+allows any way there. Each mutant still evicts a valid line and returns
+correct data, so a test that caught it would check the RTL's round robin
+rather than the specification.
+
+Mutant 98 resets ``last_grant`` to quadrant 1, so the first grant after a
+core reset goes to the first requesting quadrant from quadrant 2 on,
+instead of from quadrant 1. After that grant the two designs agree. The
+change can show at the ports as the order of the first two lines returned
+when two quadrants request the first slot together. The interface document
+(section 3.1) requires a round robin but names no starting quadrant.
+
+Tests for these five can be added to the existing runs once the
+specification fixes the replacement order and the first quadrant of the
+round robin after a core reset.
+
+4 Bench change
+==============
+
+After vta_storm's traffic in quadrant 2, the run now requires
+``VTA_DROPS`` to read 0 in every quadrant, as section 3.2 of the interface
+document states for the block. The change catches no survivor, but the
+bench now checks the fact that section 2 relies on. The checks before and
+after are given below.
+
+============= ============================= ==============
+Quadrant      Before                        After
+============= ============================= ==============
+0, 1 and 3    0                             0
+2             0, or at most EVICTIONS - 2   0
+============= ============================= ==============
+
+The run passes with ``FIGURE vta_drops 0``. The twelve runs take
+6.7 s of wall time together, against 40 s.
+
+5 Coverage
+==========
+
+The coverage check passed at every level. Its figures are given below.
+
+========= ===================== =====================
+Level     Lines                 Branches
+========= ===================== =====================
+kalisz    1124 of 1129, 99.56%  445 of 451, 98.67%
+quadrant  346 of 351, 98.58%    152 of 156, 97.44%
+l1_cache  435 of 435, 100%      185 of 185, 100%
+========= ===================== =====================
+
+In the quadrant the report names the drop path of section 2 as uncovered
+(``quad_regs.sv`` lines 86 and 87, ``quad_vta.sv`` lines 183 to 191), and
+one further line that it does not name. The top adds the scan-mode arm of
+``sync_reset.sv:21`` and the else arm of ``top_apb.sv:95``.
+
+6 Commands
+==========
+
+The commands below were run from the project's root, one at a time, on two
+threads. The first three give the survivors above. The next three repeat
+the mutants with the bench change and gave the same survivors at every
+level. The rest are the final bench and coverage runs.
+
+::
+
+   signoff run signoff/kalisz.toml --only bench,mutants -j 2 --out build/h_mut/kalisz
+   signoff run signoff/quadrant.toml --only bench,mutants -j 2 --out build/h_mut/quadrant
+   signoff run signoff/l1_cache.toml --only bench,mutants -j 2 --out build/h_mut/l1_cache
+   signoff run signoff/quadrant.toml --only bench,mutants -j 2 --out build/h_mut/quadrant_after
+   signoff run signoff/l1_cache.toml --only bench,mutants -j 2 --out build/h_mut/l1_cache_after
+   signoff run signoff/kalisz.toml --only bench,mutants -j 2 --out build/h_mut/kalisz_after
+   signoff run signoff/kalisz.toml --only bench -j 2 --out build/h_mut/bench_kalisz
+   signoff run signoff/l1_cache.toml --only bench -j 2 --out build/h_mut/bench_l1_cache
+   signoff run signoff/kalisz.toml --only coverage -j 2 --out build/h_mut/cov_kalisz
+   signoff run signoff/quadrant.toml --only coverage -j 2 --out build/h_mut/cov_quadrant
+   signoff run signoff/l1_cache.toml --only coverage -j 2 --out build/h_mut/cov_l1_cache
