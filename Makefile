@@ -13,6 +13,7 @@ all: test
 include flow/flow.mk
 include scripts/fourstate.mk
 include scripts/checks.mk
+include scripts/final.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -73,15 +74,20 @@ model:
 # level and the project's own checks. The partitions are signed off before
 # the top, whose levels check reads their verdicts. Run with make -k to reach
 # every level past a failing one.
-SIGNOFF_TARGETS := $(addprefix signoff-,$(LEVELS))
+SIGNOFF_TARGETS := $(addprefix signoff-,$(LEVELS) quadrant_final kalisz_final)
 .PHONY: signoff $(SIGNOFF_TARGETS)
 
 signoff: $(SIGNOFF_TARGETS)
-	$(MAKE) --no-print-directory -k $(SCAN_SHIFT_TARGETS) check-targets check-flat
+	$(MAKE) --no-print-directory -k $(SCAN_SHIFT_TARGETS) scan-shift-quadrant_final \
+	  check-targets check-flat
 
 signoff-quadrant: views-quadrant
 signoff-l1_cache: views-l1_cache
 signoff-kalisz: gds-kalisz signoff-quadrant signoff-l1_cache
+
+# The final revision: the quadrant again, and the base top repaired under it
+signoff-quadrant_final: views-quadrant_final
+signoff-kalisz_final: gds-kalisz_final signoff-quadrant_final signoff-l1_cache
 
 $(SIGNOFF_TARGETS): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
@@ -97,6 +103,12 @@ SCAN_SHIFT_TARGETS := $(addprefix scan-shift-,$(LEVELS))
 $(SCAN_SHIFT_TARGETS): scan-shift-%: clean-%
 	bash scripts/scan_shift.sh $* build/flow/$*/clean/$*.v \
 	  build/flow/$*/place/scan_chains.txt build/scan_shift/$*
+
+.PHONY: scan-shift-quadrant_final
+
+scan-shift-quadrant_final: views-quadrant_final
+	bash scripts/scan_shift.sh quadrant build/final/flow/quadrant/clean/quadrant.v \
+	  build/final/flow/quadrant/place/scan_chains.txt build/scan_shift/quadrant_final
 
 ci-scan-shift: place-l1_cache
 	bash scripts/scan_shift.sh l1_cache build/flow/l1_cache/place/l1_cache.v \

@@ -4,6 +4,13 @@
 FLOW_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
 FLOW_DIR     := $(patsubst %/,%,$(dir $(FLOW_MK)))
 PROJECT_DIR  := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+# The final revision is built from the patched copy of the sources, in a
+# folder of its own.
+REVISION     ?= base
+export REVISION
+ifeq ($(REVISION),final)
+FLOW_OUT     ?= $(PROJECT_DIR)/build/final/flow
+endif
 FLOW_OUT     ?= $(PROJECT_DIR)/build/flow
 FLOW_LEVELS  := quadrant l1_cache kalisz
 THREADS      ?= 4
@@ -77,6 +84,29 @@ $(RUN_TARGETS): run-%:
 floorplan-kalisz: views-quadrant views-l1_cache
 
 # -----------------------------------------------------------------------------
+# Final revision
+# -----------------------------------------------------------------------------
+# The final quadrant is built from the patched sources on the base
+# quadrant's floorplan. The final top repairs the base top's routed database
+# under the final quadrant's views, beside the base L1's.
+FINAL_FLOW = $(PROJECT_DIR)/build/final/flow
+FINAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_MK) REVISION=final THREADS=$(THREADS) \
+             DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: views-quadrant_final gds-kalisz_final
+
+views-quadrant_final: final-src floorplan-quadrant
+	$(FINAL_MAKE) views-quadrant
+
+gds-kalisz_final: views-quadrant_final clean-kalisz views-l1_cache
+	mkdir -p $(FINAL_FLOW)
+	ln -sfn ../../flow/l1_cache $(FINAL_FLOW)/l1_cache
+	$(FINAL_MAKE) LEVEL=kalisz stage-swap
+	$(FINAL_MAKE) LEVEL=kalisz stage-eco
+	$(FINAL_MAKE) LEVEL=kalisz stage-clean
+	$(FINAL_MAKE) LEVEL=kalisz stage-gds
+
+# -----------------------------------------------------------------------------
 # Continuous integration: the main partition through placement
 # -----------------------------------------------------------------------------
 ci-flow: check-floorplan-l1_cache
@@ -101,6 +131,24 @@ LEVEL_CONFIG := $(FLOW_DIR)/$(LEVEL)/config.mk
 include $(LEVEL_CONFIG)
 LIB_MODEL     = NLDM
 include $(PLATFORM_DIR)/config.mk
+
+# Final revision
+# The quadrant takes the patched sources and the base's outline, pins and
+# macros, at 56% in that outline. The top starts from the base top's routed
+# database. These settings stay out of the level's own file, whose content
+# every stage of the base revision depends on.
+ifeq ($(REVISION),final)
+ifeq ($(LEVEL),quadrant)
+FINAL_RTL             = $(PROJECT_DIR)/build/final/src/rtl
+export VERILOG_FILES  = $(FINAL_RTL)/kalisz_pkg.sv $(FINAL_RTL)/sram_64x28.sv \
+                        $(sort $(wildcard $(FINAL_RTL)/quad_*.sv)) $(FINAL_RTL)/quadrant.sv
+export UTILIZATION    = 56
+export FLOORPLAN_BASE = $(PROJECT_DIR)/build/flow/quadrant/floorplan/quadrant.odb
+endif
+ifeq ($(LEVEL),kalisz)
+export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb
+endif
+endif
 
 LEVEL_OUT     = $(FLOW_OUT)/$(LEVEL)
 SCRIPTS       = $(FLOW_DIR)/scripts
@@ -184,7 +232,8 @@ PARTITION_VIEWS  = $(foreach name,$(PARTITIONS),$(addprefix $(FLOW_OUT)/$(name)/
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LEVEL_CONFIG) \
                    $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl \
                    $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/$(LEVEL)_plan.tcl \
-                   $(SCRIPTS)/pdn.tcl $(PARTITION_VIEWS)
+                   $(SCRIPTS)/pdn.tcl $(PARTITION_VIEWS) \
+                   $(if $(FLOORPLAN_BASE),$(FLOORPLAN_BASE) $(SCRIPTS)/base_plan.tcl)
 
 stage-floorplan:
 	$(call run_stage,floorplan,$(LEVEL).odb,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
@@ -229,6 +278,17 @@ ROUTE_INPUTS = $(LEVEL_OUT)/cts/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
 stage-route:
 	$(call run_stage,route,$(LEVEL).odb,$(ROUTE_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/route/route.log $(SCRIPTS)/route.tcl)
+
+# A later revision of the top takes the base top's routed database as its
+# route stage, with the later revision's partition views.
+SWAP_INPUTS = $(ECO_BASE) $(SDC_FILE) $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl \
+              $(SCRIPTS)/swap.tcl $(PARTITION_VIEWS)
+
+.PHONY: stage-swap
+
+stage-swap:
+	$(call run_stage,route,$(LEVEL).odb,$(SWAP_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
+	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/route/swap.log $(SCRIPTS)/swap.tcl)
 
 # -----------------------------------------------------------------------------
 # Repair against extracted wires

@@ -19,7 +19,12 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Outline, macros and pins
-source $::env(FLOW_SCRIPTS)/$::env(DESIGN_NAME)_plan.tcl
+# A later revision takes them from the base revision's floorplan.
+if {[info exists ::env(FLOORPLAN_BASE)]} {
+  source $::env(FLOW_SCRIPTS)/base_plan.tcl
+} else {
+  source $::env(FLOW_SCRIPTS)/$::env(DESIGN_NAME)_plan.tcl
+}
 
 # Taps
 tapcell -distance 25 \

@@ -1,0 +1,21 @@
+# =============================================================================
+# final.mk  Sources of the final revision
+# =============================================================================
+FINAL_SRC     ?= build/final/src
+FINAL_PATCHES := $(sort $(wildcard eco/final_*.patch))
+
+.PHONY: final-src
+
+# -----------------------------------------------------------------------------
+# Patched copy of the RTL, bench and designs
+# -----------------------------------------------------------------------------
+# The patches apply in name order to a fresh copy. A rejected hunk, or one
+# that looks reversed or already applied, stops the build.
+final-src:
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	cp -r rtl tb designs $(FINAL_SRC)/
+	for patch_file in $(FINAL_PATCHES); do \
+	  echo "final-src: applying $$patch_file"; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(FINAL_SRC) -i $(CURDIR)/$$patch_file || exit 1; \
+	done
