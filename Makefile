@@ -93,6 +93,37 @@ $(SIGNOFF_TARGETS): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
 
 # -----------------------------------------------------------------------------
+# Hand-off views of both revisions
+# -----------------------------------------------------------------------------
+# One folder a revision and level: GDS, abstract LEF, Liberty at the slow,
+# typical and fast corners, netlist, SPEF and the SDC of each mode. The final
+# revision shares the base L1.
+HANDOFF := build/handoff
+.PHONY: handoff handoff-base handoff-final views-kalisz_final
+
+define collect_views
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/$(2)/views/$(2).gds $(3)/$(2)/views/$(2).lef $(3)/$(2)/views/$(2).v \
+	   $(3)/$(2)/views/$(2).spef $(3)/$(2)/views/$(2)_*.lib \
+	   constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
+endef
+
+handoff: handoff-base handoff-final
+
+handoff-base: views-quadrant views-l1_cache views-kalisz
+	$(call collect_views,base,quadrant,build/flow)
+	$(call collect_views,base,l1_cache,build/flow)
+	$(call collect_views,base,kalisz,build/flow)
+
+views-kalisz_final: gds-kalisz_final
+	$(FINAL_MAKE) LEVEL=kalisz stage-views
+
+handoff-final: views-quadrant_final views-l1_cache views-kalisz_final
+	$(call collect_views,final,quadrant,build/final/flow)
+	$(call collect_views,final,l1_cache,build/flow)
+	$(call collect_views,final,kalisz,build/final/flow)
+
+# -----------------------------------------------------------------------------
 # Scan shift simulation
 # -----------------------------------------------------------------------------
 # Every chain of a level is flushed on its final netlist. CI runs the placed

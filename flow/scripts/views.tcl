@@ -8,6 +8,9 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 set ::view_corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 read_stage_db clean
+foreach lib [partition_views lib $::view_corner] {
+  read_liberty $lib
+}
 read_sdc $::env(SDC_FILE)
 read_spef $::env(LEVEL_OUT)/clean/$::env(DESIGN_NAME).spef
 set_propagated_clock [all_clocks]
@@ -29,7 +32,8 @@ if {$::view_corner eq "slow"} {
   set channel [open $lef_file]
   set lef [read $channel]
   close $channel
-  foreach layer $::env(ABSTRACT_OPEN_LAYERS) {
+  set open_layers [expr {[info exists ::env(ABSTRACT_OPEN_LAYERS)] ? $::env(ABSTRACT_OPEN_LAYERS) : {}}]
+  foreach layer $open_layers {
     set opened [regsub -all "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $lef "\n" lef]
     if {$opened != 1} {
       error "views: expected one blockage on $layer in the abstract, found $opened"
