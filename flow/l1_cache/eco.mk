@@ -13,3 +13,10 @@ export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
 export ECO_REROUTE     = incremental
 export ECO_ROUNDS      = 2
+
+# The sign-off counts the output budget of cfg_ready from a register of the
+# tree's mean arrival that the flow's SDC does not pick exactly, so a path
+# that the repair left at 0 ps missed by 2.6 ps at SS (run l20, signoff
+# slack output_setup/func/SS, u_tag_array.sweep_done to cfg_ready). The
+# repair keeps 10 ps of setup margin.
+export ECO_SETUP_MARGIN = 10

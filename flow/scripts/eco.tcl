@@ -6,6 +6,7 @@
 # eco.mk may set:
 #   ECO_SLEW_MARGIN  percent under the slew limit that the repair aims at (0)
 #   ECO_HOLD_MARGIN  hold margin in ps (HOLD_MARGIN)
+#   ECO_SETUP_MARGIN setup margin in ps (SETUP_MARGIN)
 #   ECO_REROUTE      full: every signal and clock wire is routed afresh
 #                    incremental: only the nets that the repair touched
 #                    (full)
@@ -36,6 +37,7 @@ set block [ord::get_db_block]
 
 set slew_margin [setting ECO_SLEW_MARGIN 0]
 set hold_margin [setting ECO_HOLD_MARGIN $::env(HOLD_MARGIN)]
+set ::setup_margin [setting ECO_SETUP_MARGIN $::env(SETUP_MARGIN)]
 set reroute [setting ECO_REROUTE full]
 set rounds [setting ECO_ROUNDS 1]
 if {$reroute ni {full incremental}} {
@@ -73,9 +75,9 @@ proc repair {slew_margin hold_margin} {
   } else {
     repair_design
   }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_MARGIN) \
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_margin \
     -max_buffer_percent 40
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
 }
 
 proc set_layers {} {
