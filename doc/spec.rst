@@ -735,12 +735,13 @@ hold at most 950 flops each.
 
 The final revision grades the throttle. A throttled warp earns one load slot,
 a token, every N cycles. N is read from a 16-entry table by the distance of
-the warp's bucket below the cutoff, and each warp has a 6-bit token counter
-and one more term in its issue eligibility. The drop adds about 8% to each
-quadrant and is programmed through words 32 to 63 of the quadrant's register
-window. The rules seen at the ports, with an example, and the table's
-registers are given in Kalisz-L1 interface: ports, registers and ordering
-(sections 3.5 and 4.2).
+the warp's bucket below the cutoff, and each warp has a 6-bit wait counter
+and one more term in its issue eligibility. The drop is planned at about 8%
+more cells in each quadrant (section 10.2 gives the synthesized figure) and
+is programmed through words 32 to 63 of the quadrant's register window. The
+rules seen at the ports, with an example, and the table's registers are
+given in Kalisz-L1 interface: ports, registers and ordering (sections 3.5
+and 4.2).
 
 This section applies to the final revision only. Sections 1 to 9 and the
 budgets of section 11 hold for both revisions, except that in the final
@@ -770,8 +771,9 @@ Distance
    the bucket is below the cutoff, and 0 otherwise. Both are 4-bit bucket
    numbers from 0 to 15, so the distance runs from 0 to 15. It comes from
    the same two registers as the throttle mask, so a warp is throttled
-   exactly when its distance is not 0. The distance selects the warp's table
-   entry, so every warp has its own 16-to-1 selection of 6 bits.
+   exactly when its distance is not 0. Only the count lookup forms a
+   distance, for the warp in the issue register. The other units work by
+   bucket.
 
 Period table
    Fifteen 6-bit registers, ``SLOT_PERIOD`` entries 1 to 15, one a word in
@@ -779,15 +781,30 @@ Period table
    distance 0, and a warp at distance 0 is never throttled. Word 32 reads 0
    and ignores writes. An entry of 0 blocks.
 
-Token counters
-   One 6-bit counter a warp, which counts the cycles since the warp's last
-   throttled load, saturates at 63 and resets to 63. A throttled load is a
-   load issued while the warp's throttle mask register holds 1, and it sets
-   the count to 1.
+Entry classes
+   Two bits for each entry, not 0 and equal to 1, shifted by the cutoff into
+   bucket order, so that bucket b holds the classes of entry cutoff - b and
+   the buckets at and above the cutoff hold 0. Each warp selects its two
+   bits by its delayed bucket, a 16-to-1 selection of 2 bits.
+
+Count lookup
+   One for the quadrant. In the cycle after an issue edge the issue register
+   names the warp. When it issued a load and its throttle mask register
+   holds 1, which makes it a throttled load, the lookup selects the warp's
+   delayed bucket, forms its distance and selects entry N. It offers N - 2,
+   floored at 0, to that warp's counter. The lookup starts from registers
+   and stays off the issue vector.
+
+Wait counters
+   One 6-bit counter a warp. It loads the lookup's value at the edge after a
+   throttled load, and otherwise counts down to 0 and holds there. The reset
+   loads 0 through the same path, which saves a reset gate on every bit.
 
 Token term
-   A throttled warp holds a token when its entry is not 0 and its count has
-   reached the entry. The term is prepared with the rest of the warp's
+   If the head stays, the warp holds a token when its entry is not 0 and
+   its count after the edge is 0. If the head issues as a load, the token
+   is kept only when the entry is 1, and an issued store leaves the token of
+   the head staying. The term is prepared with the rest of the warp's
    eligibility and registered with it (section 10.3).
 
 Each entry takes a word of its own, rather than five entries packed in one
@@ -803,12 +820,31 @@ The added registers are given below.
 Registers        Size         Flops
 ================ ============ ======
 Period table     15 x 6 bits  90
-Token counters   16 x 6 bits  96
+Wait counters    16 x 6 bits  96
 Total                         186
 ================ ============ ======
 
-The sixteen entry selections and count compares bring the drop to an
-estimated 1,600 cells, 8% of the routed base quadrant's 19,454.
+With the flow's synthesis settings the final quadrant has 23,464 cells and
+3,043.0 um\ :sup:`2` of cell area, against 21,437 cells and
+2,803.7 um\ :sup:`2` for the base. The drop therefore adds 2,027 cells
+(9.5%) and 239 um\ :sup:`2` (8.5%) of cell area, 1.5 points above the
+planned 8% in cells. Added to the routed base's 51.7% of its
+5,757 um\ :sup:`2` core, that area gives an estimated 55.9% in the base
+outline, within half a point of the 56% target. The split below was
+measured by removing each part in turn from the flat synthesis, so it is
+approximate.
+
+================================== ======= ======
+Part                               Cells   Flops
+================================== ======= ======
+Period table, writes and read port 474     90
+Wait counters and count lookup     1,162   96
+Entry classes and token terms      391     0
+Total                              2,027   186
+================================== ======= ======
+
+Equivalent codings of the same logic synthesized to up to 310 cells more
+in the same flow, which is the noise on these figures.
 
 The final quadrant has 2,996 + 186 = 3,182 scan flops on the same four
 chains. The stitching cuts the flops of a clock into wedges of equal count
@@ -822,29 +858,23 @@ therefore hold 796 flops and chains 2 and 3 hold 795, within the quadrant's
 
 The base prepares each warp's next eligibility for both outcomes of the
 select, the head staying or the head issued, and registers the one that the
-select picks (section 3.1). The final revision adds the token to both
-prepared values. If the head stays, the count advances by one. If the head
-issues, the count goes to 1 when the issued head was a load and the throttle
-mask register output was 1, and advances otherwise. The mask register
-output is the mask of the previous edge, M(k-1) in the notation of the
-interface document, and not the mask being captured with the count. In each
-outcome the token compares that count with the entry of the new distance,
-and a load head is eligible when the new mask is 0 or the warp holds the
-token.
+select picks (section 3.1). The final revision adds the token term of
+section 10.2 to both prepared values, and a load head is eligible when the
+new mask is 0 or the warp holds the token.
 
 The select therefore still starts from one register a warp. Its path from
 the eligibility register through the age matrix and back to the eligibility
 register and ``iss_want`` gains no gate. The new logic runs from the cutoff
-input register, the delayed buckets, the table and the counters to the two
-prepared values, beside the select, and only the final choice between them
-waits for the issue vector, as in the base. The issue vector gains the
-counter's six loads a warp.
+input register, the delayed buckets, the table, the counters and the issue
+register to the two prepared values, beside the select, and only the final
+choice between them waits for the issue vector, as in the base. The issue
+vector gains no load, because the counters are loaded from the issue
+register one edge after the issue.
 
 The final quadrant is held to the select budget of section 11, at least
 125 ps of setup slack at SS, like the base. The base has 0.347 ns (sign-off
-run q16), which leaves 222 ps for the added loads on the issue vector. A
-final select slack of 0 to 125 ps still closes in one cycle but fails the
-budget.
+run q16), and the final revision adds no load to the issue vector. A final
+select slack of 0 to 125 ps still closes in one cycle but fails the budget.
 
 Edges in the throttle path are counted as in section 4.3, from the edge at
 which the quadrant's probe input register captures a probe. The token sits
@@ -858,15 +888,15 @@ Edge  Captured by                                    Place
 7     cutoff input register, delayed bucket          quadrant
 8     throttle mask register, eligibility register   quadrant
       with the token term of the new distance
-9     token counters, first set to 1 by a load that  quadrant
-      issued under the new mask
+9     wait counters, first loaded for a load issued  quadrant
+      at edge 8 under the new mask
 ===== ============================================== ==================
 
 A probe hit therefore changes the mask and the token term together at edge
 8, six cycles after the hit is registered and within the 8-cycle limit, and
-the score loop keeps its six cycles. The counters capture at every edge,
-but a load issued at edge 8 was selected under the mask of edge 7, so the
-new mask first acts on the counters at edge 9.
+the score loop keeps its six cycles. A load issued at edge 8 is a throttled
+load under the new mask, although it was selected under the mask of edge 7,
+and its count is loaded at edge 9 from the issue register.
 
 10.4 Reset values and resets
 ----------------------------
@@ -889,7 +919,7 @@ The table and the counters take the partition's synchronous reset from its
 landing register, like every other register, so the reset lengths of
 section 2.6 still hold. The reset takes priority over a table write, a
 throttled load and a ``cfg`` answer at every edge at which the landing
-register holds 0. Every entry is 0, every count 63 and ``cfg_rvalid`` 0
+register holds 0. Every entry is 0, every count 0 and ``cfg_rvalid`` 0
 after such an edge, so a write captured at edge c is lost when edge c+1 is a
 reset edge.
 

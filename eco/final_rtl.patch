@@ -88,34 +88,44 @@ diff -ruN a/rtl/quad_regs.sv b/rtl/quad_regs.sv
 diff -ruN a/rtl/quad_scores.sv b/rtl/quad_scores.sv
 --- a/rtl/quad_scores.sv
 +++ b/rtl/quad_scores.sv
-@@ -26,10 +26,11 @@
+@@ -26,10 +26,12 @@
    input  logic                             decay_tick,
    input  logic [BUCKET_W-1:0]              cutoff,
  
 -  // Scores and throttle mask
-+  // Scores, throttle mask and distance
++  // Scores, throttle mask and the operands of its compare
    output logic [WARPS-1:0][SCORE_W-1:0]    score,
    output logic [WARPS-1:0]                 throttled,
 -  output logic [WARPS-1:0]                 throttled_next
 +  output logic [WARPS-1:0]                 throttled_next,
-+  output logic [WARPS-1:0][BUCKET_W-1:0]   distance
++  output logic [BUCKET_W-1:0]              mask_cutoff,
++  output logic [WARPS-1:0][BUCKET_W-1:0]   mask_bucket
  );
  
    // Registers from the score array to the mask compare. With the message
-@@ -197,6 +198,7 @@
+@@ -185,6 +187,8 @@
+   // ---------------------------------------------------------------------------
+   // Throttle mask
+   // ---------------------------------------------------------------------------
++  assign mask_cutoff = cutoff_q;
++
+   for (genvar w = 0; w < WARPS; w++) begin : g_mask
+ 
+     logic [BUCKET_DELAY-1:0][BUCKET_W-1:0] bucket;
+@@ -197,6 +201,7 @@
      end
  
      assign throttled_next[w] = bucket[BUCKET_DELAY-1] < cutoff_q;
-+    assign distance[w]       = throttled_next[w] ? cutoff_q - bucket[BUCKET_DELAY-1] : '0;
++    assign mask_bucket[w]    = bucket[BUCKET_DELAY-1];
  
      always_ff @(posedge clk) begin
        if (!rst_n)
 diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 --- a/rtl/quad_tokens.sv
 +++ b/rtl/quad_tokens.sv
-@@ -0,0 +1,67 @@
+@@ -0,0 +1,115 @@
 +// =============================================================================
-+// quad_tokens.sv  Token counters of the graded throttle
++// quad_tokens.sv  Wait counters and tokens of the graded throttle
 +// =============================================================================
 +module quad_tokens
 +  import kalisz_pkg::*;
@@ -126,57 +136,105 @@ diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 +  input  logic                                clk,
 +  input  logic                                rst_n,
 +
-+  // Distance and mask of the throttle
-+  input  logic [WARPS-1:0][BUCKET_W-1:0]      distance,
++  // Operands and register of the throttle mask
++  input  logic [BUCKET_W-1:0]                 cutoff,
++  input  logic [WARPS-1:0][BUCKET_W-1:0]      bucket,
 +  input  logic [WARPS-1:0]                    throttled,
 +
 +  // Period table, entries 1 to 15
 +  input  logic [BUCKETS-1:1][PERIOD_W-1:0]    slot_period,
 +
-+  // Issued head
-+  input  logic [WARPS-1:0]                    issue,
++  // Heads and issue register
 +  input  logic [WARPS-1:0]                    head_store,
++  input  logic                                iss_valid,
++  input  logic                                iss_store,
++  input  logic [LWARP_W-1:0]                  iss_warp,
 +
 +  // Token after this edge, for both outcomes of the select
 +  output logic [WARPS-1:0]                    token_stay,
 +  output logic [WARPS-1:0]                    token_move
 +);
 +
-+  localparam logic [PERIOD_W-1:0] COUNT_RESET = '1;
++  logic [BUCKETS-1:0]        entry_nonzero;
++  logic [BUCKETS-1:0]        entry_one;
++  logic [BUCKETS-1:0]        nonzero_reversed;
++  logic [BUCKETS-1:0]        one_reversed;
++  logic [BUCKETS-1:0]        bucket_nonzero;
++  logic [BUCKETS-1:0]        bucket_one;
 +
++  logic                      reload;
++  logic [BUCKET_W-1:0]       reload_bucket;
++  logic [BUCKET_W:0]         reload_difference;
++  logic [BUCKET_W-1:0]       reload_distance;
++  logic [PERIOD_W-1:0]       reload_period;
++  logic [PERIOD_W-1:0]       reload_count;
++
++  // ---------------------------------------------------------------------------
++  // Entry classes by bucket
++  // ---------------------------------------------------------------------------
++  assign entry_nonzero[0] = 1'b0;
++  assign entry_one[0]     = 1'b0;
++
++  for (genvar d = 1; d < BUCKETS; d++) begin : g_entry
++    assign entry_nonzero[d] = slot_period[d] != '0;
++    assign entry_one[d]     = slot_period[d] == PERIOD_W'(1);
++  end
++
++  // Bucket b lies at distance cutoff - b. Reversed, the entry vector needs
++  // only a right shift by 15 - cutoff, which also clears the buckets at and
++  // above the cutoff.
++  for (genvar d = 0; d < BUCKETS; d++) begin : g_reverse
++    assign nonzero_reversed[d] = entry_nonzero[BUCKETS-1-d];
++    assign one_reversed[d]     = entry_one[BUCKETS-1-d];
++  end
++
++  assign bucket_nonzero = nonzero_reversed >> ~cutoff;
++  assign bucket_one     = one_reversed >> ~cutoff;
++
++  // ---------------------------------------------------------------------------
++  // Shared count lookup
++  // ---------------------------------------------------------------------------
++  // The count of a throttled load is loaded one edge after the issue, from
++  // the issue register, so that the lookup stays off the issue vector. The
++  // load value is N - 2 to make up for that edge.
++  assign reload            = iss_valid && !iss_store && throttled[iss_warp];
++  assign reload_bucket     = bucket[iss_warp];
++  assign reload_difference = {1'b0, cutoff} - {1'b0, reload_bucket};
++  assign reload_distance   = reload_difference[BUCKET_W] ? '0 : reload_difference[BUCKET_W-1:0];
++
++  always_comb begin
++    reload_period = '0;
++    for (int d = 1; d < BUCKETS; d++) begin
++      if (reload_distance == BUCKET_W'(d))
++        reload_period = slot_period[d];
++    end
++  end
++
++  assign reload_count = (!rst_n || (reload_period <= PERIOD_W'(2))) ? '0 : reload_period - PERIOD_W'(2);
++
++  // ---------------------------------------------------------------------------
++  // Wait counters
++  // ---------------------------------------------------------------------------
 +  for (genvar w = 0; w < WARPS; w++) begin : g_warp
 +
++    logic                load_due;
 +    logic [PERIOD_W-1:0] count;
-+    logic [PERIOD_W-1:0] count_stay;
-+    logic [PERIOD_W-1:0] period;
-+    logic                throttled_load;
-+    logic                restart;
++    logic [PERIOD_W-1:0] count_next;
 +
-+    // Entry of the distance that sets the mask at this edge
-+    assign period = (distance[w] == '0) ? '0 : slot_period[distance[w]];
-+
-+    // Count after this edge
-+    // The load test uses the mask held before the edge, which is the one
-+    // that made the head eligible. Only the restart waits for the issue
-+    // vector, which keeps one load a warp on it.
-+    assign throttled_load = throttled[w] && !head_store[w];
-+    assign restart        = issue[w] && throttled_load;
-+    assign count_stay     = (count == '1) ? count : count + 1'b1;
++    // The reset loads 0 through the load path instead of gating every bit.
++    assign load_due   = !rst_n || (reload && (iss_warp == LWARP_W'(w)));
++    assign count_next = load_due ? reload_count
++                      : (count == '0) ? '0
++                      : count - 1'b1;
 +
 +    always_ff @(posedge clk) begin
-+      if (!rst_n)
-+        count <= COUNT_RESET;
-+      else if (restart)
-+        count <= PERIOD_W'(1);
-+      else
-+        count <= count_stay;
++      count <= count_next;
 +    end
 +
-+    // Token terms
-+    // An entry of 0 blocks. After a throttled load the count is 1, so only
-+    // an entry of 1 gives the token back at once.
-+    assign token_stay[w] = (period != '0) && (count_stay >= period);
-+    assign token_move[w] = throttled_load ? (period == PERIOD_W'(1)) : token_stay[w];
++    // A throttled load spends the token, and only an entry of 1 gives it
++    // back at the same edge. A store leaves the token as it stands.
++    assign token_stay[w] = bucket_nonzero[bucket[w]] && (count_next == '0);
++    assign token_move[w] = head_store[w] ? token_stay[w] : bucket_one[bucket[w]];
 +
 +  end
 +
@@ -193,11 +251,12 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
    logic                             reset_n;
  
    logic [WARPS-1:0]                 issue;
-@@ -94,6 +96,11 @@
+@@ -94,6 +96,12 @@
    logic [WARPS-1:0][SCORE_W-1:0]    score;
    logic [WARPS-1:0]                 throttled;
    logic [WARPS-1:0]                 throttled_next;
-+  logic [WARPS-1:0][BUCKET_W-1:0]   distance;
++  logic [BUCKET_W-1:0]              mask_cutoff;
++  logic [WARPS-1:0][BUCKET_W-1:0]   mask_bucket;
 +
 +  logic [BUCKETS-1:1][PERIOD_W-1:0] slot_period;
 +  logic [WARPS-1:0]                 token_stay;
@@ -205,7 +264,7 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
  
    // ---------------------------------------------------------------------------
    // Reset
-@@ -174,6 +181,8 @@
+@@ -174,6 +182,8 @@
      .clear_stay     (clear_stay),
      .clear_move     (clear_move),
      .throttled_next (throttled_next),
@@ -214,28 +273,32 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
      .issue          (issue)
    );
  
-@@ -217,13 +226,33 @@
+@@ -217,13 +227,37 @@
      .cutoff            (cutoff),
      .score             (score),
      .throttled         (throttled),
 -    .throttled_next    (throttled_next)
 +    .throttled_next    (throttled_next),
-+    .distance          (distance)
++    .mask_cutoff       (mask_cutoff),
++    .mask_bucket       (mask_bucket)
 +  );
 +
 +  // ---------------------------------------------------------------------------
-+  // Token counters
++  // Wait counters and tokens
 +  // ---------------------------------------------------------------------------
 +  quad_tokens #(
 +    .PERIOD_W (PERIOD_W)
 +  ) u_tokens (
 +    .clk         (clk),
 +    .rst_n       (reset_n),
-+    .distance    (distance),
++    .cutoff      (mask_cutoff),
++    .bucket      (mask_bucket),
 +    .throttled   (throttled),
 +    .slot_period (slot_period),
-+    .issue       (issue),
 +    .head_store  (head_store),
++    .iss_valid   (iss_valid),
++    .iss_store   (iss_store),
++    .iss_warp    (iss_warp),
 +    .token_stay  (token_stay),
 +    .token_move  (token_move)
    );
@@ -250,7 +313,7 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
      .clk          (clk),
      .rst_n        (reset_n),
      .cfg_valid    (cfg_valid),
-@@ -234,6 +263,7 @@
+@@ -234,6 +268,7 @@
      .cfg_rdata    (cfg_rdata),
      .score_inc    (score_inc),
      .decay_amount (decay_amount),
