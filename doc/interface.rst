@@ -208,6 +208,12 @@ quadrants that want one, and only while it holds a credit for the L1's
 input queue. Two quadrants therefore never issue in the same cycle. A slot
 that its quadrant leaves unused returns its credit.
 
+Each grant goes to the first quadrant that wants a slot, counting up from
+the quadrant after the one granted last and wrapping from 3 to 0. A core
+reset leaves quadrant 0 as the one granted last. When every quadrant wants
+a slot after a core reset, the first four grants therefore go to quadrants
+1, 2, 3 and 0 in that order.
+
 3.2 Loads and stores in the L1
 ------------------------------
 
@@ -218,9 +224,17 @@ misses allocates a miss entry, or joins the live entry of its line, and
 queues an L2 read. Every load miss probes its warp's victim tags. When the
 four fill beats have arrived, the line is installed in the lowest invalid
 way of its set, or where every way is valid in the way that the set's
-replacement state names, every load waiting on it returns in the
+replacement pointer names, every load waiting on it returns in the
 order in which it joined, and the evicted line's tag is sent to the victim
 tags of its owner warp.
+
+Each set has a 2-bit replacement pointer, which a core reset sets to
+way 0. Every install in the set, into an invalid way or a valid one, sets
+the pointer to the way after the one just filled, and way 3 is followed by
+way 0. Hits, stores, stale fills and installs in other sets leave it
+unchanged. For example, after a core reset four lines installed in one set
+take ways 0 to 3 and leave the pointer at way 0, so a fifth line evicts the
+first and a sixth evicts the second.
 
 A store writes through to L2 and invalidates the line if it is present. A
 store to a line with a live miss entry marks that entry stale. The stale
@@ -284,10 +298,10 @@ This section applies to the final revision only. In the base revision a
 throttled warp issues no loads.
 
 In the final revision a throttled warp issues a load only while it holds a
-token. The token is set by a count of the cycles since the warp's last
-throttled load, compared with the period N that the quadrant's
-``SLOT_PERIOD`` table holds for the warp's distance (Section 4.2). Each
-quadrant has its own table.
+token. Each throttled load loads a wait count from the entry N that the
+quadrant's ``SLOT_PERIOD`` table holds for the warp's distance (Section
+4.2), and the count then runs down to 0, at which the warp holds a token
+again. Each quadrant has its own table.
 
 The distance of a warp is the cutoff minus its bucket when the bucket is
 below the cutoff, and 0 otherwise. It is formed from the same delayed bucket
@@ -299,79 +313,85 @@ from 1 to 15. Distance 15 occurs only with cutoff 15 and bucket 0, and uses
 entry 15 like any other. The table is indexed by distance, and entry 0 has
 no register because the only warps that it would serve are never throttled.
 
-Each warp has a 6-bit token count. The rules below hold for every warp and
-every rising edge k of ``clk``.
+Each warp has a 6-bit wait count W. The rules below hold for every warp
+and every rising edge k of ``clk``.
 
 - d(k) is the distance that sets the throttle mask at edge k, and the mask
   M(k) is 1 when d(k) is not 0. M(k) is the warp's ``THROTTLED`` bit after
   edge k.
-- N(k) is entry d(k) of the table, as held in the cycle before edge k.
-- A throttled load is a load that the warp issues at edge k while M(k-1)
-  is 1, and the count C(k) after that edge is 1. Otherwise C(k) is
-  C(k-1) + 1, saturating at 63.
-- The warp holds a token after edge k, T(k) = 1, when N(k) is not 0 and
-  C(k) is at least N(k).
+- N(k) is entry d(k) of the table, as held in the cycle before edge k, and
+  0 when d(k) is 0.
+- A throttled load is a load that the warp issues at edge k while M(k) is 1.
+- W(k) is N(k) - 2, floored at 0, when the warp issued a throttled load at
+  edge k-1. Otherwise W(k) is W(k-1) - 1, floored at 0.
+- At an edge k at which the warp issues a throttled load, it holds a token
+  after the edge, T(k) = 1, only when N(k) is 1. At every other edge T(k)
+  is 1 when N(k) is not 0 and W(k) is 0.
 - A load at the head of the warp is eligible in the cycle after edge k when
   M(k) is 0 or T(k) is 1, and the other terms of Section 3.1 hold.
 
 A warp issues at edge k when its quadrant's ``iss_valid`` is high with its
-``iss_warp`` in the cycle after edge k. Stores are never throttled.
-Neither a store nor a load issued while M(k-1) is 0 resets the count, which
-advances as usual.
+``iss_warp`` in the cycle after edge k. Stores are never throttled. Neither
+a store nor a load issued while M(k) is 0 loads the count, which runs down
+as usual.
 
-A warp that issues a throttled load at edge e can issue its next load at
-edge e+N at the earliest, while M stays 1 and N is unchanged, because its
-count reaches N at edge e+N-1. An entry of 1 therefore gives a token at
-every edge, so the warp's loads issue as if it were not throttled. A warp
-holds at most one token, because the count saturates and every throttled
-load sets it back to 1, so a warp never bursts after an idle time. An entry
-of 0 blocks, as the base does. The slowest rate is one load in 63 cycles.
+The count is loaded one edge after the load, from the quadrant's issue
+register, and the load value N - 2 makes up for that edge. A warp that
+issues a throttled load at edge e can therefore issue its next load at edge
+e+N at the earliest, while M stays 1 and N is unchanged, because W reaches
+0 at edge e+N-1. An entry of 2 gives the token back one edge after the
+load, and an entry of 1 gives it back at the edge of the load itself, so
+the warp's loads issue as if it were not throttled. A warp holds at most one
+token, because the count holds at 0 and every throttled load spends the
+token, so a warp never bursts after an idle time. An entry of 0 blocks, as
+the base does. The slowest rate is one load in 63 cycles.
 
 The example below follows one warp at distance 2, with entry 2 (word 34)
 set to 3. A load reaches the head of the warp at edge 0 and another waits
 behind each, every other term of Section 3.1 holds, and the quadrant has a
 granted slot in every cycle. The warp's last throttled load is long past, so
-its count is 63 at edge 0.
+its count is 0 at edge 0.
 
 ===== ===== ===== ===== ===== =====================================
-Edge  M     N     C     T     Load issued at this edge
+Edge  M     N     W     T     Load issued at this edge
 ===== ===== ===== ===== ===== =====================================
-0     1     3     63    1     no, the load has just reached the head
-1     1     3     1     0     yes
-2     1     3     2     0     no
-3     1     3     3     1     no
-4     1     3     1     0     yes
-5     1     3     2     0     no
-6     1     3     3     1     no
-7     1     3     1     0     yes
+0     1     3     0     1     no, the load has just reached the head
+1     1     3     0     0     yes
+2     1     3     1     0     no
+3     1     3     0     1     no
+4     1     3     0     0     yes
+5     1     3     1     0     no
+6     1     3     0     1     no
+7     1     3     0     0     yes
 ===== ===== ===== ===== ===== =====================================
 
 Loads issue at edges 1, 4 and 7, one every three cycles.
 
-The count is never reloaded by a change of cutoff, bucket or table, and the
-token is evaluated at every edge against the entry then in force. A lower N
-can therefore give a token at once, a higher N can withdraw one, and an
-entry written to 0 blocks. A warp at distance 0 keeps counting, and when it
-is throttled again it holds a token if its count has reached the new N. A
-load issued at the edge at which the mask rises was selected while M was 0,
-so it does not reset the count, and the load behind it can issue at the
-next edge if the count has reached N.
+A change of cutoff, bucket or table takes effect at the warp's next
+throttled load, which reads the entry then in force, and does not shorten
+or lengthen a count that is already running. The exception is an entry of
+0, which blocks at once, because T(k) needs N(k) not to be 0 at every edge.
+A warp whose entry is written from 0 back to another value holds a token as
+soon as its count is 0. A warp at distance 0 keeps counting down, and when
+it is throttled again it holds a token once its count is 0. A load issued at
+the edge at which the mask rises counts as throttled, although it was
+selected while M was 0, so it loads the count.
 
 A table write whose ``cfg_valid`` the quadrant captures at edge c changes the
-entry at edge c+1, with ``cfg_rvalid``. T uses the new entry from edge c+2,
-so the first issue that it governs is at edge c+3, and every issue after the
-APB write transfer ends is governed by it. A write changes nothing for loads
-already issued, whose scoreboard reservations, L1 requests and returns go
-on as before. A table write, a change of distance and a throttled load that
+entry at edge c+1, with ``cfg_rvalid``. T and a count loaded at edge c+2 or
+later use the new entry, so the first issue that it governs is at edge c+3,
+and every issue after the APB write transfer ends is governed by it. A
+write changes nothing for loads already issued, whose scoreboard
+reservations, L1 requests and returns go on as before. A table write, a change of distance and a throttled load that
 meet at one edge all take effect as the rules above give, because each value
 after edge k is computed from values held before it.
 
-A core reset sets every entry to 0 and every count to 63, and empties the
+A core reset sets every entry to 0 and every count to 0, and empties the
 warp buffers (Section 5.1), so a load that waited at a head is gone and must
 be dispatched again. The reset takes priority over every rule above. The
 quadrant's ``rst_n`` port lands on a register, so its registers are in reset
 at edge j+1 when ``rst_n`` is low at edge j. At such an edge every entry
-becomes 0 and every count 63, whatever table write or load meets it, and
+becomes 0 and every count 0, whatever table write or load meets it, and
 ``cfg_rvalid`` stays low. A write captured at edge c is therefore lost when
 edge c+1 is in reset, and a write applied at edge c+1 is cleared at the
 first edge in reset after it.
@@ -390,7 +410,7 @@ effect, or ends without it and takes effect by the rules above.
 After a core reset the quadrant behaves as the base until the table is
 written again, so software writes it after every core reset, as it does
 ``SCORE_INC`` and ``DECAY_AMOUNT``. In the first cycle in which the ports
-are open after the reset, every count is 63, so a throttled warp holds a
+are open after the reset, every count is 0, so a throttled warp holds a
 token as soon as its entry is not 0.
 
 An APB reset alone changes no entry and no count, and the throttle goes on.
@@ -475,9 +495,9 @@ Word        Name         Access   Reset   Function
 =========== ============ ======== ======= ==========================================
 32          (none)       -        0       Reads 0, and writes are ignored, as
                                           distance 0 is never throttled
-33 - 47     SLOT_PERIOD  RW       0       Bits 5:0: cycles N between the load
-                                          slots of a warp at distance (word-32),
-                                          where 0 blocks
+33 - 47     SLOT_PERIOD  RW       0       Bits 5:0: cycles N from a throttled
+                                          load of a warp at distance (word-32)
+                                          to its next, where 0 blocks
 48 - 63     (none)       -        0       Read 0, and writes are ignored
 =========== ============ ======== ======= ==========================================
 
@@ -592,18 +612,18 @@ scan_out[3:0]               out    Scan
 6.2 L1 partition
 ----------------
 
-=========================== ====== =============================================
-Port                        Dir    Function
-=========================== ====== =============================================
-req_valid, req_store,       in     A request from the top's request register
+============================= ====== =============================================
+Port                          Dir    Function
+============================= ====== =============================================
+req_valid, req_store,         in     A request from the top's request register
 req_warp[5:0], req_reg[5:0],
 req_line[36:0]
-req_credit                  out    One input-queue entry freed (8 credits)
-ret_*                       out    Line return, as at the top
-cpl_load_*, cpl_store_*     out    Completions with block-wide warps
-vta_probe_*, vta_ins_*      out    Probes and inserts with block-wide warps
-l2req_*, l2fill_*           both   As at the top
-cfg_*                       both   As for the quadrant
-scan_en, scan_in[5:0]       in     Scan
-scan_out[5:0]               out    Scan
-=========================== ====== =============================================
+req_credit                    out    One input-queue entry freed (8 credits)
+ret_*                         out    Line return, as at the top
+cpl_load_*, cpl_store_*       out    Completions with block-wide warps
+vta_probe_*, vta_ins_*        out    Probes and inserts with block-wide warps
+l2req_*, l2fill_*             both   As at the top
+cfg_*                         both   As for the quadrant
+scan_en, scan_in[5:0]         in     Scan
+scan_out[5:0]                 out    Scan
+============================= ====== =============================================

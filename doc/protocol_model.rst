@@ -316,7 +316,8 @@ part of the specification of the L1 partition.
     the install writes that warp into the owner field.
 6.  An install takes the lowest-numbered invalid way. When every way is
     valid it takes the way that the replacement state names. The models
-    allow any way there.
+    allow any way there, and the design's own order is given in the
+    interface document, section 3.2.
 7.  A fill's internal operations begin at the edge after its last beat
     and follow each other without a gap, so no request enters the tag
     stage between them. A fill that installs takes an install read, then

@@ -6,29 +6,31 @@ Surviving mutants
 #################
 
 The mutants check was run at each level on the frozen RTL, with the default
-draw. Every level meets its bars. The l1_cache
-meets the bar over all modules by one mutant. The catch rates are given
-below.
+draw. Every level meets its bars. With the replacement and slot grant
+checks of section 3, the l1_cache meets the bar over all modules by three
+mutants, where it met it by one before. The catch rates are given below.
 
 ========= ======= ========= ===== ======================
 Level     Draw    Caught    Bar   Survivors
 ========= ======= ========= ===== ======================
-kalisz    all     27 of 30  85%   15, 21, 22
-kalisz    control 18 of 20  70%   98, 101
+kalisz    all     28 of 30  85%   21, 22
+kalisz    control 20 of 20  70%   none
 quadrant  all     30 of 30  85%   none
 quadrant  control 16 of 20  70%   92, 102, 105, 107
-l1_cache  all     26 of 30  85%   5, 9, 16, 25
+l1_cache  all     28 of 30  85%   9, 16
 l1_cache  control 20 of 20  70%   none
 ========= ======= ========= ===== ======================
 
-No new test catches any of the thirteen survivors. Three are equivalent,
-five act only on partition ports that the top never passes on, and five
-change behaviour that the specification leaves free. The outcome of each is
-given below, and the reasons follow in sections 1 to 3.
+The first run left thirteen survivors. Three are equivalent and five act
+only on partition ports that the top never passes on, and no test catches
+them. The other five changed behaviour that the specification left free.
+The interface document now specifies it, and the l1_hazards and core_reset
+runs catch all five. The outcome of each is given below, and the reasons
+follow in sections 1 to 3.
 
-======= ======== ============================================ ============= ====
+======= ======== ============================================ ============= ==========
 Mutant  Level    Change                                       Outcome       Test
-======= ======== ============================================ ============= ====
+======= ======== ============================================ ============= ==========
 22      kalisz   ``l1_tag_array.sv:56``, bit 5 of the next    equivalent    none
                  ``sweep_set`` inverted
 21      kalisz   ``sync_bit.sv:16``, ``u_ack_sync.first`` of  equivalent    none
@@ -45,17 +47,18 @@ Mutant  Level    Change                                       Outcome       Test
                  loads only without a tick                    block's ports
 9       l1_cache ``l1_return.sv:48``, ``cpl_load_reg``        not at the    none
                  resets to 1                                  block's ports
-15      kalisz   ``l1_replace.sv:29``, no replacement         left open     none
-                 pointer moves
-101     kalisz   ``l1_replace.sv:29``, a pointer moves on     left open     none
-                 every other set's install, not its own
-5       l1_cache ``l1_replace.sv:29``, set 11's pointer       left open     none
+15      kalisz   ``l1_replace.sv:29``, set 34's pointer       caught        l1_hazards
+                 never moves
+101     kalisz   ``l1_replace.sv:29``, set 23's pointer       caught        l1_hazards
+                 moves on every other set's install, not
+                 its own
+5       l1_cache ``l1_replace.sv:29``, set 11's pointer       caught        l1_hazards
                  moves on set 15's installs
-25      l1_cache ``l1_replace.sv:29``, set 60's pointer       left open     none
+25      l1_cache ``l1_replace.sv:29``, set 60's pointer       caught        l1_hazards
                  moves on set 44's installs
-98      kalisz   ``top_slots.sv:66``, ``last_grant`` resets   left open     none
+98      kalisz   ``top_slots.sv:66``, ``last_grant`` resets   caught        core_reset
                  to 1
-======= ======== ============================================ ============= ====
+======= ======== ============================================ ============= ==========
 
 1 Equivalent mutants
 ====================
@@ -127,27 +130,62 @@ The bench reaches the partitions only through the top, so it cannot catch
 these five. Catching them needs a bench on the quadrant's and the L1's own
 ports, as an extra bench in each level's sign-off configuration.
 
-3 Mutants left open by the specification
-========================================
+3 Replacement and slot grant order
+==================================
 
 Mutants 15, 101, 5 and 25 change the way that an install takes when all
-four ways of its set are valid. With mutant 15 the install always evicts
-way 0. The interface document (section 3.2) requires only "the way that the
-set's replacement state names", and rule 6 of the Kalisz-L1 protocol models
-allows any way there. Each mutant still evicts a valid line and returns
-correct data, so a test that caught it would check the RTL's round robin
-rather than the specification.
+four ways of its set are valid, each in one set. The mutant netlist shows
+the comparator of set 34 stuck at 0 for mutant 15 and that of set 23
+inverted for mutant 101. Set 34 therefore always evicts way 0, and set 23's
+pointer follows the installs of the other sets. Mutant 98 resets
+``last_grant`` to quadrant 1, so the first grant after a core reset goes to
+the first requesting quadrant from quadrant 2 on. The interface document
+required only "the way that the set's replacement state names" and a
+round robin with no starting quadrant, and rule 6 of the Kalisz-L1
+protocol models allows any way, so all five were left open.
 
-Mutant 98 resets ``last_grant`` to quadrant 1, so the first grant after a
-core reset goes to the first requesting quadrant from quadrant 2 on,
-instead of from quadrant 1. After that grant the two designs agree. The
-change can show at the ports as the order of the first two lines returned
-when two quadrants request the first slot together. The interface document
-(section 3.1) requires a round robin but names no starting quadrant.
+Sections 3.1 and 3.2 of the interface document now give both orders as the
+frozen RTL implements them. Each set has a 2-bit replacement pointer, reset
+to way 0, that every install in the set moves to the way after the one
+filled. Each slot grant searches up from the quadrant after the one granted
+last, and a core reset leaves quadrant 0 as the last. The bench model holds
+a tag model and a slot grant model written from these two rules.
 
-Tests for these five can be added to the existing runs once the
-specification fixes the replacement order and the first quadrant of the
-round robin after a core reset.
+The l1_hazards run now starts on the clean cache with four lines in every
+set. Then one warp loads two more lines in every set, set by set, and L2
+returns them in order, so no other set installs between a set's fifth and
+sixth line. Lines 3 to 6 of every set must then hit and lines 1 and 2 must
+miss. A load that the tag model predicts to hit must return with no L2 read
+of its line, and any other with exactly one. A pointer that stays still or
+follows another set leaves a different line evicted in its set. The
+core_reset run ends with a further core reset, during which a store waits
+in every quadrant. The four stores must reach L2 in the model's grant
+order, quadrants 1, 2, 3 and 0. The first failures of the five mutant runs
+were as follows::
+
+   15   line 063f2a60e2 of set 34: 1 L2 reads, where the replacement order gives a hit
+   101  line 095e6da1d7 of set 23: 1 L2 reads, where the replacement order gives a hit
+   5    line 063f2a60cb of set 11: 1 L2 reads, where the replacement order gives a hit
+   25   line 095e6da1fc of set 60: 1 L2 reads, where the replacement order gives a hit
+   98   store of quadrant 2 reached L2 at edge 4384, not after quadrant 1's at edge 4387
+
+The runs before and after the change are compared below.
+
+==================== ============ ============
+Figure               Before       After
+==================== ============ ============
+kalisz, all          27 of 30     28 of 30
+kalisz, control      18 of 20     20 of 20
+l1_cache, all        26 of 30     28 of 30
+l1_hazards cycles    2910         7318
+core_reset cycles    4620         4725
+==================== ============ ============
+
+Every run passes at all three levels. The twelve runs of the final kalisz
+bench took 5.4 s of wall time together, against 40 s, of which l1_hazards
+took 0.26 s. The quadrant level was run again with the same bench and kept
+its catches (table above). The coverage check was not run again, so the
+figures of section 5 are from before the change.
 
 4 Bench change
 ==============
@@ -190,9 +228,10 @@ one further line that it does not name. The top adds the scan-mode arm of
 ==========
 
 The commands below were run from the project's root, one at a time, on two
-threads. The first three give the survivors above. The next three repeat
-the mutants with the bench change and gave the same survivors at every
-level. The rest are the final bench and coverage runs.
+threads. The first three give the survivors of the first run. The next
+three repeat the mutants with the bench change of section 4 and gave the
+same survivors at every level. The rest are the bench and coverage runs
+of that change.
 
 ::
 
@@ -207,3 +246,12 @@ level. The rest are the final bench and coverage runs.
    signoff run signoff/kalisz.toml --only coverage -j 2 --out build/h_mut/cov_kalisz
    signoff run signoff/quadrant.toml --only coverage -j 2 --out build/h_mut/cov_quadrant
    signoff run signoff/l1_cache.toml --only coverage -j 2 --out build/h_mut/cov_l1_cache
+
+The replacement and slot grant checks of section 3 were run with the
+commands below.
+
+::
+
+   signoff run signoff/kalisz.toml --only bench,mutants -j 2 --out build/h_mut2/kalisz
+   signoff run signoff/l1_cache.toml --only bench,mutants -j 2 --out build/h_mut2/l1_cache
+   signoff run signoff/quadrant.toml --only bench,mutants -j 2 --out build/h_mut2/quadrant

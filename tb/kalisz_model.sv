@@ -469,6 +469,68 @@ package kalisz_model;
   endclass
 
   // ===========================================================================
+  // L1 tags and replacement pointers
+  // ===========================================================================
+  localparam int SETS = 64;
+  localparam int WAYS = 4;
+
+  class TagModel;
+    bit    valid   [SETS][WAYS];
+    line_t held    [SETS][WAYS];
+    int    pointer [SETS];
+
+    // State after a core reset
+    function new();
+      for (int set = 0; set < SETS; set++) begin
+        pointer[set] = 0;
+        for (int way = 0; way < WAYS; way++)
+          valid[set][way] = 1'b0;
+      end
+    endfunction
+
+    function bit present(line_t line);
+      int set = int'(line[5:0]);
+      for (int way = 0; way < WAYS; way++)
+        if (valid[set][way] && held[set][way] == line)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void install(line_t line);
+      int set = int'(line[5:0]);
+      int way = pointer[set];
+      for (int free_way = 0; free_way < WAYS; free_way++) begin
+        if (!valid[set][free_way]) begin
+          way = free_way;
+          break;
+        end
+      end
+      valid[set][way] = 1'b1;
+      held[set][way]  = line;
+      pointer[set]    = (way + 1) % WAYS;
+    endfunction
+  endclass
+
+  // ===========================================================================
+  // Issue slot grant
+  // ===========================================================================
+  class SlotModel;
+    // State after a core reset
+    int search_from = 1;
+
+    function int grant(logic [QUADS-1:0] wanting);
+      for (int step = 0; step < QUADS; step++) begin
+        int quad = (search_from + step) % QUADS;
+        if (wanting[quad]) begin
+          search_from = (quad + 1) % QUADS;
+          return quad;
+        end
+      end
+      return -1;
+    endfunction
+  endclass
+
+  // ===========================================================================
   // Scores, bucket sums and cutoff
   // ===========================================================================
   class ThrottleModel;

@@ -1168,14 +1168,71 @@ module kalisz_tb;
   // ===========================================================================
   // Run: l1_hazards
   // ===========================================================================
+  // Every line of a batch is predicted from the tags as they stand before
+  // it, so no install in a batch may evict another line of the same batch.
+  // The tag model holds only while every fill installs, which needs a clean
+  // cache after a core reset and no stores.
+  task automatic expect_lookups(TagModel tags, line_t lines[$], bit one_warp);
+    bit predicted_hit[$];
+    int reads_before[$];
+    int tickets[$];
+    int next_register[BLOCK_WARPS];
+    int fills = model.fill_history.size();
+
+    foreach (next_register[warp])
+      next_register[warp] = 0;
+    foreach (lines[index]) begin
+      int warp = one_warp ? 0 : int'(lines[index][5:0]);
+      predicted_hit.push_back(tags.present(lines[index]));
+      reads_before.push_back(reads_of(lines[index]));
+      tickets.push_back(push(warp, 1'b0, lines[index], next_register[warp]));
+      next_register[warp] = (next_register[warp] + 1) % 8;
+    end
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
+
+    for (int index = fills; index < model.fill_history.size(); index++)
+      tags.install(model.fill_history[index].line);
+    foreach (lines[index]) begin
+      int reads = reads_of(lines[index]) - reads_before[index];
+      if (reads != (predicted_hit[index] ? 0 : 1))
+        fail($sformatf("line %h of set %0d: %0d L2 reads, where the replacement order gives %0s",
+                       lines[index], lines[index][5:0], reads, predicted_hit[index] ? "a hit" : "a miss"));
+    end
+  endtask
+
   task automatic run_l1_hazards();
-    line_t line_a, line_b;
-    int    tickets[$];
-    int    ticket;
+    line_t   line_a, line_b;
+    line_t   first_four[$];
+    line_t   next_two[$];
+    line_t   last_four[$];
+    line_t   first_two[$];
+    TagModel tags = new();
+    int      tickets[$];
+    int      ticket;
 
     fill_delay_min = 0;
     fill_delay_max = 0;
     fill_in_order  = 1'b1;
+
+    // Replacement order. Every set takes four lines, then two more set by
+    // set, so that no other set installs between a set's fifth and sixth
+    // line. Each set then holds lines 3 to 6, and lines 1 and 2 miss again.
+    for (int set = 0; set < 64; set++) begin
+      for (int index = 0; index < 4; index++)
+        first_four.push_back(make_line(set, 300 + index));
+      for (int index = 4; index < 6; index++)
+        next_two.push_back(make_line(set, 300 + index));
+      for (int index = 2; index < 6; index++)
+        last_four.push_back(make_line(set, 300 + index));
+      for (int index = 0; index < 2; index++)
+        first_two.push_back(make_line(set, 300 + index));
+    end
+    expect_lookups(tags, first_four, 1'b0);
+    expect_lookups(tags, next_two, 1'b1);
+    expect_lookups(tags, last_four, 1'b0);
+    expect_lookups(tags, first_two, 1'b0);
+    drain();
 
     // Merged loads on a fill, followed at once by a second fill
     fill_hold_new = 1'b1;
@@ -2237,10 +2294,13 @@ module kalisz_tb;
   endtask
 
   task automatic run_core_reset();
-    int    ticket;
-    int    idle_latency;
-    line_t line;
-    line_t lines[$];
+    int       ticket;
+    int       tickets[$];
+    int       idle_latency;
+    int       previous;
+    line_t    line;
+    line_t    lines[$];
+    SlotModel slots;
 
     fill_delay_min = 0;
     fill_delay_max = 3;
@@ -2331,6 +2391,30 @@ module kalisz_tb;
       drain(6000);
       check_fill_drops();
     end
+
+    // First slot grants after a core reset. A store waits in every quadrant
+    // when the ports open, and the stores reach L2 in grant order.
+    at_cycle_point(0.5);
+    core_reset_assert();
+    for (int quad = 0; quad < QUADS; quad++)
+      tickets.push_back(push(quad * WARPS + 6, 1'b1, make_line(39, 60 + quad), 12));
+    #(30.0);
+    core_reset_release();
+    wait_ports_open();
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
+    slots    = new();
+    previous = slots.grant('1);
+    for (int grant = 1; grant < QUADS; grant++) begin
+      int quad = slots.grant('1);
+      if (model.ticket_done_edge[tickets[quad]] <= model.ticket_done_edge[tickets[previous]])
+        fail($sformatf("store of quadrant %0d reached L2 at edge %0d, not after quadrant %0d's at edge %0d",
+                       quad, model.ticket_done_edge[tickets[quad]], previous,
+                       model.ticket_done_edge[tickets[previous]]));
+      previous = quad;
+    end
+    tickets.delete();
+    drain();
     check_l1_counters();
   endtask
 
