@@ -47,7 +47,7 @@ l1_cache,power_mw,76.2969
 l1_cache,setup_slack_ns,0.007318
 l1_cache,synth_cells,23421
 l1_cache,timed_endpoints,22676
-l1_cache,wire_length_um,315192
+l1_cache,wire_length_um,326200
 quadrant,bench_cycles,4291
 quadrant,bench_evictions,324
 quadrant,bench_hit_latency_idle_cycles,10
