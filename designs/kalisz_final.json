@@ -15,17 +15,18 @@
             "inc": [], "data": [],
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload",
-                         "+test=loads +seed=1",
-                         "+test=l1_hazards",
-                         "+test=l2_backpressure",
+                         "+test=loads +seed=1 +graded=entries",
+                         "+test=l1_hazards +graded=saturation",
+                         "+test=l2_backpressure +graded=changes",
                          "+test=throttle",
-                         "+test=vta_storm",
+                         "+test=vta_storm +graded=scoreboard",
                          "+test=scoreboard",
-                         "+test=core_reset",
-                         "+test=apb_reset",
-                         "+test=both_resets",
-                         "+test=registers",
-                         "+test=random +seed=2"]},
+                         "+test=core_reset +graded=resets",
+                         "+test=apb_reset +graded=inflight",
+                         "+test=both_resets +graded=sustained",
+                         "+test=registers +graded=registers",
+                         "+test=random +seed=2 +graded=random"],
+            "defines": ["KALISZ_FINAL"]},
   "spec": "doc/interface.rst",
   "model": "build/final/src/tb/kalisz_model.sv",
   "macros": ["fakeram7_64x28", "fakeram_256x128", "fakeregfile_64x64", "quadrant", "l1_cache"],
