@@ -72,3 +72,40 @@ quadrant,setup_slack_ns,0.018836
 quadrant,synth_cells,21435
 quadrant,timed_endpoints,12364
 quadrant,wire_length_um,105778
+quadrant_final,bench_cycles,4291
+quadrant_final,bench_evictions,324
+quadrant_final,bench_graded_rate_n1,0.6
+quadrant_final,bench_graded_rate_n12,0.0833
+quadrant_final,bench_graded_rate_n16,0.0625
+quadrant_final,bench_graded_rate_n2,0.5
+quadrant_final,bench_graded_rate_n24,0.0417
+quadrant_final,bench_graded_rate_n3,0.3333
+quadrant_final,bench_graded_rate_n32,0.0312
+quadrant_final,bench_graded_rate_n4,0.25
+quadrant_final,bench_graded_rate_n48,0.0208
+quadrant_final,bench_graded_rate_n5,0.2
+quadrant_final,bench_graded_rate_n6,0.1667
+quadrant_final,bench_graded_rate_n63,0.0159
+quadrant_final,bench_graded_rate_n8,0.125
+quadrant_final,bench_hit_latency_idle_cycles,10
+quadrant_final,bench_hit_latency_loaded_cycles,12
+quadrant_final,bench_issue_samples,1000
+quadrant_final,bench_issue_to_data_cycles,6
+quadrant_final,bench_issue_to_data_mean_cycles,6
+quadrant_final,bench_load_latency_mean_cycles,132.78
+quadrant_final,bench_return_gbps,102.4
+quadrant_final,bench_score_loop_cycles,6
+quadrant_final,bench_score_loop_issue_cycles,14
+quadrant_final,bench_vta_drops,0
+quadrant_final,cell_area_um2,3032.99
+quadrant_final,core_area_um2,5756.87
+quadrant_final,die_area_um2,6089.53
+quadrant_final,excepted_endpoints,0
+quadrant_final,exceptions,2
+quadrant_final,hold_slack_ns,0.003642
+quadrant_final,period_ns,1.25
+quadrant_final,power_mw,13.029
+quadrant_final,setup_slack_ns,0.004411
+quadrant_final,synth_cells,23462
+quadrant_final,timed_endpoints,13108
+quadrant_final,wire_length_um,116911
