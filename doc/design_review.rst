@@ -240,7 +240,13 @@ failing case. They are kept here with what answers each of them.
 A review of the final revision's graded throttle (section 10, and sections
 3.5 and 4.2 of the interface document) found the ten cases below. R18 to R27
 are its cases 1 to 10. The tests are cases of the final revision's
-testbench and of its scan shift simulation, and none has been run yet.
+testbench and of its scan shift simulation. The final bench (the patch in
+``eco/``) passes every run on the final RTL, and the scan shift simulation
+flushes the final quadrant's chains, but the rows below have not yet been
+checked one by one against what those runs exercise, so each still reads
+"To be run". The rules of R18 to R27 were written for a count that ran up;
+the final RTL counts down (section 10), and the fixes stand as rewritten
+there.
 
 ==== ======================================== ======== ====================================== ==============================================
 ID   Failing case                             Severity Fix, or reason for none                Test or run, and result

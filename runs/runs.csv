@@ -54,3 +54,10 @@ k18,kalisz,eco and gds,0.000,0.000,0.010,,0,,17847,8b5df93,top_route.rst
 k19,kalisz,route (stopped: clock tree rebuilt),0.000,0.000,-0.006,0,0,,17655,cfa2246+,top_signoff.rst
 k20,kalisz,clean and gds,0.000,0.000,0.004,0,0,,17752,3f61f24,top_signoff.rst
 k21,kalisz,clean and gds,0.000,0.000,0.010,0,0,,17753,899309a,top_signoff.rst
+l20,l1_cache,clean (sign-off FAIL: output setup -0.0026 ns),0.000,0.000,0.007,0,0,,27568,37b3305,closure.rst
+q17,quadrant,eco (sign-off; databases of q16 again),0.000,0.000,0.003,0,0,,19454,37b3305,closure.rst
+k22,kalisz,route_grt (stopped: L1 of l20 failed),-0.110,-0.110,0.000,0,,,17534,37b3305,closure.rst
+l21,l1_cache,clean (sign-off),0.000,0.000,0.006,0,0,,27570,600878c,closure.rst
+k23,kalisz,clean and gds (sign-off),0.000,0.000,0.010,0,0,,17808,600878c,closure.rst
+f1,quadrant_final,eco (sign-off),0.000,0.000,0.004,0,0,,21343,94d3e40,closure.rst
+f2,kalisz_final,swap and eco of k23,0.000,0.000,0.010,0,0,,17809,8691dcc,closure.rst

@@ -15,86 +15,92 @@ with 19 SRAM macros in all.
 ## Targets and results
 
 The table gives each target of the Kalisz-L1 block implementation
-specification against the figure measured so far, with the run that gave
-it (runs/runs.csv). The quadrant's figures come from run q16 (RTL of
-commit fa1a60a, flow of commit ce0a93a, whose placed and repaired databases
-the current flow rebuilds byte for byte), the L1's from run l19 (flow of
-commit 8b5df93), the top's from run k21 (flow of commit 899309a), and the
-bench figures from the bench of commit e1bee71, as recorded in
-`runs/signoff.csv` by the sign-off runs.
+specification against the figure measured, with the run that gave it
+(runs/runs.csv, runs/closure.rst). The base revision's figures come from
+runs q17, l21 and k23 of one build from a clean checkout with an empty
+`build/` (commits 37b3305 and 600878c, flow and RTL of commit 600878c;
+runs/closure.rst, section 1), the final revision's from runs f1 and f2
+(commit 8691dcc), and the bench figures from the sign-off runs of those
+builds, as recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | quadrant: SIGNOFF PASS; l1_cache: SIGNOFF PASS; kalisz: SIGNOFF OPEN, every check passed but `ir` (listed in `signoff/pending`) | q16, l19, k21 |
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level in both modes (sign-off slack); flat over the hierarchy +17.4 ps | q16, l19, k21, `make check-flat` |
-| Hold at FF, 10 ps uncertainty | 0 ns | met at every level (sign-off); +3.4 ps flat over the hierarchy | q16, l19, k21 |
-| Issue select in one cycle, room for the final revision's term | 10% of the period | 0.347 ns of slack (28%) at SS on the routed quadrant | q16 |
+| Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS, kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q17, l21, k23 |
+| Sign-off verdict, final | SIGNOFF PASS at every level | quadrant_final SIGNOFF PASS; kalisz_final not signed off (see Status) | f1, f2 |
+| Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865.4, 70,040.3 um2 | q17, l21, k23 |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level in both modes: +18.8 ps, +6.9 ps, +23.6 ps; flat over the hierarchy -14.2 ps (open, see below) | q17, l21, k23, `make check-flat` |
+| Hold at FF, 10 ps uncertainty | 0 ns | +3.5 ps, +6.1 ps, +6.8 ps; +3.4 ps flat | q17, l21, k23 |
+| Issue select in one cycle, 10% of the period as slack | 125 ps | base 347.4 ps, final 241.6 ps at SS on the routed quadrant | q17, f1 |
 | Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload |
 | Load issue to line data, no bank contention | at most 8 cycles | 6 cycles over 1,000 loads | bench run workload |
-| Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles (14 from the probing load's issue to the mask edge, measured at the ports) | bench run throttle |
-| Utilization, quadrant base revision | 52% | 51.7% routed | q16, `make check-targets` |
-| Utilization, l1_cache | 56% | 55.0% routed | l19, `make check-targets` |
-| Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k21, `make check-targets` |
-| SLVT share | at most 32% a level | quadrant 16.3%, l1_cache 3.0%, kalisz 11.0% | q16, l19, k21 |
-| Static IR drop | 2% a rail, shared between levels | partitions within their 1% share; top's own cells 0.25% VDD, 0.18% VSS; the sign-off's figure at `u_l1` 2.14% VDD, 1.53% VSS (pending, see below) | q16, l19, k21 |
-| Clock skew at the port registers | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level; flat boundary skew see below | q16, l19, k21 |
-| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level | q16, l19, k21 |
-| Scan | chains flushed | every chain of every level flushes on the final netlists | `make scan-shift-LEVEL` |
-| Top routing | no overflow, no router violation | 0 overflow, 0 router violations after the repair's clean-up | k21, runs/top_signoff.rst |
-| Cells (estimate in the specification) | quadrant 20,000, l1_cache 19,000, top 12,000 | 19,454, 26,708, 17,753 routed and repaired | q16, l19, k21 |
+| Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles | bench run throttle |
+| Utilization | quadrant 52% (base), 56% (final), l1_cache 56% | 51.7%, 56.2%, 56.0% (`make check-targets`; sign-off's placement 56.2%) | q17, f1, l21 |
+| Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k23 |
+| SLVT share | at most 32% a level | quadrant 16.3%, l1_cache 3.1%, kalisz 11.0% | q17, l21, k23 |
+| Static IR drop | 2% a rail, 1% a level | quadrant 0.60%, l1_cache 0.65%; top's own cells 0.23% VDD, 0.20% VSS; through the partitions' pins 1.46% VDD, 1.39% VSS (own check); the sign-off's figure at `u_l1` 1.91% VDD, 2.05% VSS (open, 'tool:') | q17, l21, k23 |
+| Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level; flat at most 62.0 ps (slow), 49.1 ps (fast) | k23, `make check-flat` |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level of both revisions | q17, l21, k23, f1 |
+| Scan | chains flushed, at most 1,000 flops a chain | every chain of every level flushes on the final netlists | `make scan-shift-LEVEL` |
+| Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,454, 27,570, 17,808; final quadrant 21,343 | q17, l21, k23, f1 |
 
-Flat timing (`make check-flat`, run k21 with the partitions' sign-off
-outputs of q16 and l19, one session a corner) gives setup +26.8 ps at the
-slow corner and hold +3.4 ps at the fast corner over the whole hierarchy.
-The boundary skew between the registers on the two sides of a partition's
-port misses its 62.5 ps bound at the slow corner at `u_l1` (80.6 ps) and
-`u_quad2` (63.9 ps); every register's arrival is within 62.5 ps of the
-flat mean, and the fast corner passes.
+Flat timing (`make check-flat`, run k23 with the partitions' sign-off
+outputs of q17 and l21, one session a corner) meets hold (+3.4 ps, fast),
+the boundary skew bound and the arrival bound at both corners, and misses
+setup at the slow corner by 14.2 ps on ten input paths from `l2req_ready`
+into the L1's L2 request queue (listed in `signoff/pending`).
 
 ## Status
 
 RTL freeze is declared at commit fa1a60a (see the design specification,
 section 12). From there on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit, and CI also runs coverage.
+The final revision's RTL and bench changes are patches in `eco/`, applied
+to a copy by `make final-src`.
 
 Closed:
 
-- Specification, interface, integration notes, review table, floorplan,
-  flow, scan and own-check documents (`doc/`).
+- Specification, interface, integration notes, review table with each
+  row's test and result, floorplan, flow, scan and own-check documents
+  (`doc/`); the planned cells by unit (specification, section 1.1).
 - Two Murphi models of the L1 protocol (`make model`).
-- RTL of every level at full size (WARPS = 16), frozen.
-- Self-checking testbench, twelve runs: coverage of lines and branches
-  kalisz 99.6/98.7%, quadrant 98.5/97.4%, l1_cache 100/100%; mutants caught
-  kalisz 27/30 and 17/20, quadrant 30/30 and 16/20, l1_cache 26/30 and
-  20/20. The score-loop latency is measured at the ports.
-- Scan: chains stitched by location at every level, and a shift
-  simulation that flushes every chain of every level's final netlist
-  (`make scan-shift-LEVEL`).
-- Both partitions taken through clock tree, routing, extracted-wire repair,
-  clean-up of router violations, GDS and hand-off views by
-  `make views-LEVEL`, and signed off: quadrant (q16, SIGNOFF PASS, run
-  again with the current configuration) and l1_cache (l19, SIGNOFF PASS).
-- The top taken from the partitions' views to GDS by `make gds-kalisz`
-  (k21): the throttle in the corner beside the L1, a clock trunk down the
-  centre channel with the register tree cleaned up after the builder
-  (doc/flow.rst, section 6), no overflow, no router violation, and a full
-  sign-off run in both modes in which every check but `ir` passed
-  (runs/top_signoff.rst).
+- RTL of every level at full size (WARPS = 16), frozen; the final
+  revision's graded throttle specified (specification, section 10;
+  interface, sections 3.5 and 4.2), reviewed, and implemented as
+  `eco/final_rtl.patch` (+9.5% cells on the quadrant).
+- Self-checking testbench, twelve runs. Coverage of lines and branches
+  kalisz 99.6/98.7%, quadrant 98.6/97.4%, l1_cache 100/100%. Mutants
+  caught kalisz 28/30 and 20/20, quadrant 30/30 and 16/20, l1_cache 28/30
+  and 20/20; each survivor is shown equivalent or unreachable at the
+  block's ports in runs/mutants.rst. The final revision's bench
+  (`eco/final_bench.patch`) runs every base test and nine graded-throttle
+  runs; sustained rates are exactly 1/N for N from 3 to 63.
+- Scan: chains stitched by location at every level, flushed on every
+  final netlist (`make scan-shift-LEVEL`, `make scan-shift-quadrant_final`).
+- Base revision from a clean checkout: quadrant and l1_cache SIGNOFF PASS
+  in their outline goals, the top to GDS with no overflow and no router
+  violation and every sign-off check passed but `ir`.
+- Final quadrant (f1): built from the patch on the base quadrant's
+  floorplan database, 56.2% in the base outline with the base's pins
+  (`[frozen]` passes), SIGNOFF PASS.
+- Hand-off views of every level of both revisions (`make handoff`).
 
 Open, each listed in `signoff/pending`:
 
 - Static IR drop at the top (`kalisz:ir`, reason 'tool:'). The sign-off's
   analysis feeds each partition's whole current in at the middle of its
-  supply pins, so its 2.14% on VDD and 1.53% on VSS at `u_l1` (run k21) are
-  the drop of the few vias next to that point. The own items
-  `ir_top_cells/RAIL` of `make check-targets` stand in: the top's own cells
-  see 0.245% and 0.177%, 0.850% and 0.698% with the worst partition's own
-  drop, against 2%. They do not count the vias into the partitions. The
-  targets' items `ir/RAIL` on the sign-off's figures fail (`targets`).
-- Flat timing (`flat_timing`): boundary skew at `u_l1` and `u_quad2` at the
-  slow corner, as above.
-- The top's verdict is therefore SIGNOFF OPEN, not SIGNOFF PASS
-  (runs/top_signoff.rst).
+  supply pins, so its 1.91% on VDD and 2.05% on VSS at `u_l1` (run k23) are
+  the drop of the vias next to that point. The own items `ir_top_cells` and
+  `ir_crossings` of `make check-targets` stand in: the latter spreads each
+  partition's current over its pins by its own via currents, through the
+  V6 arrays that the top draws, and reads 1.461% and 1.390% against 2%.
+  The targets' items `ir/RAIL` on the sign-off's figures fail (`targets`).
+- Flat setup at the slow corner, -14.2 ps (`flat_timing`), as above.
+- The final top (f2), the base top's routed database repaired under the
+  final quadrant's views, passes timing, routing, LVS and `[frozen]`, but
+  fails the sign-off's `macros` check: the database still holds the base
+  quadrant's abstract, whose obstructions differ from the final one's.
+  The swap stage must rebuild the database with the final abstract.
+- Release 1.0 is not made: it needs both revisions signed off.
 
 ## Building and testing
 
@@ -109,7 +115,9 @@ models only, Debian's `rumur`.
 | `make test` | The test command of CI: lock, design, bench, mutants and coverage at every level, early constraint checks at every level, l1_cache through placement with its floorplan check, the four-state simulation, the scan shift simulation of the placed L1, and the failing cases of the floorplan check, the four-state simulation, the scan shift simulation and the own target checks |
 | `make views-LEVEL` | A partition (`quadrant`, `l1_cache`) from synthesis to its hand-off views |
 | `make gds-kalisz` | The top from synthesis to GDS, on the partitions' views |
-| `make signoff` | Every level from a clean checkout to GDS, the signoff command on each level, then the scan shift simulations, the target checks and flat timing (outside CI) |
+| `make views-quadrant_final`, `make gds-kalisz_final` | The final revision: the patched quadrant on the base floorplan, and the base top repaired under it |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode of every level of both revisions, in `build/handoff/base` and `build/handoff/final` |
+| `make signoff` | Every level of both revisions from a clean checkout to GDS, the signoff command on each, then the scan shift simulations, the target checks and flat timing (outside CI) |
 | `make model` | The two Murphi models of the L1 protocol (outside CI) |
 
 The partitions run on `THREADS` threads (default 4) and the top on eight;
