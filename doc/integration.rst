@@ -9,8 +9,8 @@ Kalisz-L1 integration notes
 =======
 
 Kalisz-L1 is delivered as one hardened block, ``kalisz``, which contains four
-copies of the hardened ``quadrant`` and one ``l1_cache``. The first estimate
-of its outline is 328 x 172 um (Kalisz-L1 design specification, section 6).
+copies of the hardened ``quadrant`` and one ``l1_cache``. Its outline is
+365.364 x 191.70 um (Kalisz-L1 floorplan, section 1).
 The block routes signals up to M7, so the chip may route over it on M8 and
 above. Dispatch enters on the north edge, the line return leaves on the south
 edge towards the load writeback, L2 is on the east edge, and APB and scan are
@@ -18,7 +18,11 @@ on the west edge.
 
 Two revisions are delivered. The final revision keeps the base revision's
 outline, pins and pin placement, so its views replace the base views without
-any change to the chip's floorplan.
+any change to the chip's floorplan. What changes for the chip is software
+only: words 33 to 47 of each quadrant's register window hold the graded
+throttle's period table (Kalisz-L1 interface, section 4.2). At their reset
+values the final revision throttles exactly as the base does, so software
+written for the base runs unchanged.
 
 Ports, registers and ordering are specified in Kalisz-L1 interface: ports,
 registers and ordering. This note adds what the chip must provide and what
@@ -134,8 +138,23 @@ counted from its M7 pins, so the chip grid's drop up to those pins is the
 chip's own budget.
 
 The SRAM macros draw 43 mW in all, 35 mW of it in the L1 along the south
-half of the block. The block's total power is measured by the sign-off power
-check on the workload run.
+half of the block. The power measured by the sign-off's power check on the
+workload run is given below (runs q17, l21 and k23; the final quadrant's of
+run f1 is in its sign-off report).
+
+=============== =========== =================================================
+Level           Power (mW)  Static drop, own grid
+=============== =========== =================================================
+``quadrant``    12.9        0.60% (VDD)
+``l1_cache``    76.4        0.65%
+``kalisz``      132.0       own cells 0.23% VDD, 0.20% VSS; through the
+                            partitions' pins at most 1.46% with the
+                            partition's own
+=============== =========== =================================================
+
+The sign-off's own figure at the top is 1.91% on VDD and 2.05% on VSS at
+the L1, because its analysis feeds each partition's whole current in at one
+point (open, see the README).
 
 7 Scan
 ======
@@ -154,7 +173,10 @@ Chains       Registers                Clock
 24           top, APB side            ``pclk``
 ============ ======================== ============
 
-A chain holds at most 1,000 flops and is shifted at 100 MHz. The scan flops
+A chain holds at most 1,000 flops and is shifted at 100 MHz. The final
+revision keeps the chain count and the scan pins. Its quadrant chains hold
+796, 796, 795 and 795 flops against 749 each in the base, so a flush of a
+quadrant chain takes 47 more shift cycles. The scan flops
 (``SDFHx1``) have only an inverted output, so data inverts at each flop
 along a chain, and the pattern expected at ``scan_out`` depends on whether
 the chain's length is odd or even.
@@ -163,22 +185,21 @@ the chain's length is odd or even.
 ================
 
 Each level is delivered as the views below. ``make signoff`` builds and signs
-off all levels, and ``make views`` then collects the views of level LEVEL
-in ``build/views/LEVEL/``. The levels are ``kalisz``, ``quadrant`` and
-``l1_cache``, and the final revision adds ``kalisz_final`` and
-``quadrant_final``. The views are built from the checkout and are never
-committed.
+off all levels of both revisions, and ``make handoff`` collects the views
+of each level in ``build/handoff/base/LEVEL/`` and
+``build/handoff/final/LEVEL/``. The final revision shares the base L1. The
+views are built from the checkout and are never committed.
 
 ========== ================================= ===================================
 View       File                              Contents
 ========== ================================= ===================================
 GDS        LEVEL.gds                         final layout
 LEF        LEVEL.lef                         abstract with pins and blockages
-Liberty    LEVEL_SS.lib, LEVEL_TT.lib,       timing model at each corner
-           LEVEL_FF.lib
+Liberty    LEVEL_slow.lib,                   timing model at each corner
+           LEVEL_typical.lib,
+           LEVEL_fast.lib
 Netlist    LEVEL.v                           final netlist with scan
-SPEF       LEVEL_SS.spef, LEVEL_TT.spef,     extracted parasitics at each corner
-           LEVEL_FF.spef
+SPEF       LEVEL.spef                        extracted parasitics
 SDC        LEVEL_func.sdc, LEVEL_shift.sdc   constraints of each mode
 ========== ================================= ===================================
 
