@@ -187,8 +187,12 @@ Flat setup at the slow corner fell from +26.8 ps to -14.2 ps::
 The input's budget counts from the flat mean arrival, late at 378.4 ps,
 and the L1's register captures early at 341.3 ps. The path crosses the
 top's core-active gate and a hold buffer at the L1's input. The top's own
-sign-off, which times the L1 by its Liberty view, passes it. Ten endpoints
-miss, and the item stays open (``signoff/pending``).
+timing of the same path, by the L1's Liberty view, gives +78.2 ps, with a
+setup arc of 96.7 ps at ``u_l1/l2req_ready``, while the flat path from that
+pin to the register's setup takes about 190 ps after the L1's clock pin.
+The view and the flat netlist thus disagree by 92 ps on this pin, and the
+cause is not yet found. Ten endpoints miss, and the item stays open
+(``signoff/pending``).
 
 6 Final revision
 ================

@@ -94,7 +94,10 @@ Open, each listed in `signoff/pending`:
   partition's current over its pins by its own via currents, through the
   V6 arrays that the top draws, and reads 1.461% and 1.390% against 2%.
   The targets' items `ir/RAIL` on the sign-off's figures fail (`targets`).
-- Flat setup at the slow corner, -14.2 ps (`flat_timing`), as above.
+- Flat setup at the slow corner, -14.2 ps (`flat_timing`), as above. The
+  top's own timing of those paths by the L1's Liberty view gives +78.2 ps,
+  so the view is 92 ps more lenient than the flat netlist at
+  `u_l1/l2req_ready`; the cause is not yet found.
 - The final top (f2), the base top's routed database repaired under the
   final quadrant's views, passes timing, routing, LVS and `[frozen]`, but
   fails the sign-off's `macros` check: the database still holds the base
