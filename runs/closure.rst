@@ -190,8 +190,12 @@ top's core-active gate and a hold buffer at the L1's input. The top's own
 timing of the same path, by the L1's Liberty view, gives +78.2 ps, with a
 setup arc of 96.7 ps at ``u_l1/l2req_ready``, while the flat path from that
 pin to the register's setup takes about 190 ps after the L1's clock pin.
-The view and the flat netlist thus disagree by 92 ps on this pin, and the
-cause is not yet found. Ten endpoints miss, and the item stays open
+The view and the flat netlist thus disagree by 92 ps on this pin. The
+views are written with ideal drivers on every input (``views.tcl``), and
+the view's arcs are scalars, so they leave out the slow edge that the
+top's long wire from the east edge gives the pin and the L1's input buffers.
+That is the likely cause, not yet tested: the next step is to write the
+views with ideal drivers on ``clk`` only and compare the arc again. Ten endpoints miss, and the item stays open
 (``signoff/pending``).
 
 6 Final revision
