@@ -190,12 +190,17 @@ top's core-active gate and a hold buffer at the L1's input. The top's own
 timing of the same path, by the L1's Liberty view, gives +78.2 ps, with a
 setup arc of 96.7 ps at ``u_l1/l2req_ready``, while the flat path from that
 pin to the register's setup takes about 190 ps after the L1's clock pin.
-The view and the flat netlist thus disagree by 92 ps on this pin. The
-views are written with ideal drivers on every input (``views.tcl``), and
-the view's arcs are scalars, so they leave out the slow edge that the
-top's long wire from the east edge gives the pin and the L1's input buffers.
-That is the likely cause, not yet tested: the next step is to write the
-views with ideal drivers on ``clk`` only and compare the arc again. Ten endpoints miss, and the item stays open
+The view and the flat netlist thus disagree by 92 ps on this pin. Timed
+alone with its own SDC, the L1 needs 125 ps of setup at that pin after its
+clock pin (data 354 ps from the pin, early clock 258.8 ps, setup 29.6 ps),
+28 ps more than its view's arc. In the flat netlist the L1's first buffer
+(``hold8972``) takes 62.7 ps instead of 24.8 ps, because the top's AND gate
+drives the pin over a long wire from the east edge, and the flat reference
+adds the late derate on the top's clock path. Writing the view with the
+SDC's driving cell on the data inputs, in place of ideal drivers, gave the
+same 96.7 ps arc, so the arc's optimism is not the driver model. The fix is
+left open: a repeater near the pin, or a larger setup margin at the top
+for the L1's inputs. Ten endpoints miss, and the item stays open
 (``signoff/pending``).
 
 6 Final revision

@@ -97,9 +97,9 @@ Open, each listed in `signoff/pending`:
 - Flat setup at the slow corner, -14.2 ps (`flat_timing`), as above. The
   top's own timing of those paths by the L1's Liberty view gives +78.2 ps,
   so the view is 92 ps more lenient than the flat netlist at
-  `u_l1/l2req_ready`. The views are written with ideal drivers on every
-  input, which leaves the slow edge of the top's long wire out of their
-  arcs; that likely cause is not yet tested.
+  `u_l1/l2req_ready`: 28 ps of it is the view's arc against the L1 timed
+  alone, and 38 ps the slow edge that the top's long wire gives the L1's
+  first buffer (runs/closure.rst, section 5).
 - The final top (f2), the base top's routed database repaired under the
   final quadrant's views, passes timing, routing, LVS and `[frozen]`, but
   fails the sign-off's `macros` check: the database still holds the base
