@@ -231,5 +231,8 @@ The final top (run f2) is the base top's routed database under the final
 quadrant's views: the swap stage and one round of repair changed one
 cell, with setup and hold met (+9 ps at FF). Its first sign-off failed the
 ``macros`` check, since the database kept the base quadrant's abstract
-(11 differences in the Vt-layer obstructions), so the swap stage now reads
-the base top's DEF under the final abstracts, and that run was stopped.
+(11 differences in the Vt-layer obstructions), and that sign-off run was
+stopped. The swap stage now reads the base top's DEF under the final
+abstracts (run f3). Its timing at the swap equals f2's, but the repair's
+detailed routing of the database read from DEF was still at 235 router
+violations after 27 iterations when these records were written.

@@ -104,7 +104,9 @@ Open, each listed in `signoff/pending`:
   final quadrant's views, passes timing, routing, LVS and `[frozen]`, but
   fails the sign-off's `macros` check: the database still holds the base
   quadrant's abstract, whose obstructions differ from the final one's.
-  The swap stage must rebuild the database with the final abstract.
+  The swap stage now builds the database from the base top's DEF under the
+  final abstract (run f3); that run had not reached sign-off when these
+  records were written.
 - Release 1.0 is not made: it needs both revisions signed off.
 
 ## Building and testing
