@@ -24,10 +24,13 @@ test: function early ci-flow test-flow fourstate-all test-fourstate test-checks 
 # -----------------------------------------------------------------------------
 # Function checks: lock, design, bench, mutants and coverage of each level
 # -----------------------------------------------------------------------------
-FUNCTION_TARGETS := $(addprefix function-,$(LEVELS))
+FUNCTION_TARGETS := $(addprefix function-,$(LEVELS) quadrant_final kalisz_final)
 .PHONY: $(FUNCTION_TARGETS)
 
 function: $(FUNCTION_TARGETS)
+
+# The final revision's checks run on the patched copy of the sources.
+function-quadrant_final function-kalisz_final: final-src
 
 $(FUNCTION_TARGETS): function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage \

@@ -119,7 +119,7 @@ models only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI: lock, design, bench, mutants and coverage at every level, early constraint checks at every level, l1_cache through placement with its floorplan check, the four-state simulation, the scan shift simulation of the placed L1, and the failing cases of the floorplan check, the four-state simulation, the scan shift simulation and the own target checks |
+| `make test` | The test command of CI: lock, design, bench, mutants and coverage at every level of both revisions (the final one on the patched copy of `make final-src`), early constraint checks at every level, l1_cache through placement with its floorplan check, the four-state simulation, the scan shift simulation of the placed L1, and the failing cases of the floorplan check, the four-state simulation, the scan shift simulation and the own target checks |
 | `make views-LEVEL` | A partition (`quadrant`, `l1_cache`) from synthesis to its hand-off views |
 | `make gds-kalisz` | The top from synthesis to GDS, on the partitions' views |
 | `make views-quadrant_final`, `make gds-kalisz_final` | The final revision: the patched quadrant on the base floorplan, and the base top repaired under it |
