@@ -234,5 +234,9 @@ cell, with setup and hold met (+9 ps at FF). Its first sign-off failed the
 (11 differences in the Vt-layer obstructions), and that sign-off run was
 stopped. The swap stage now reads the base top's DEF under the final
 abstracts (run f3). Its timing at the swap equals f2's, but the repair's
-detailed routing of the database read from DEF was still at 235 router
-violations after 27 iterations when these records were written.
+detailed routing of the database read from DEF ended with 313 router
+violations, and the clean-up stage went from 16 to 46 to 64, so f3 was
+stopped. A database read from DEF carries no routing guides, and the
+incremental repair then routes far more than the nets it touched. The next
+attempt keeps the routed database and replaces only the quadrant's
+abstract in it.

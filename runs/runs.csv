@@ -61,4 +61,4 @@ l21,l1_cache,clean (sign-off),0.000,0.000,0.006,0,0,,27570,600878c,closure.rst
 k23,kalisz,clean and gds (sign-off),0.000,0.000,0.010,0,0,,17808,600878c,closure.rst
 f1,quadrant_final,eco (sign-off),0.000,0.000,0.004,0,0,,21343,94d3e40,closure.rst
 f2,kalisz_final,swap and eco of k23,0.000,0.000,0.010,0,0,,17809,8691dcc,closure.rst
-f3,kalisz_final,swap from DEF and eco (in progress),0.000,0.000,0.009,0,,,17808,55e5387,closure.rst
+f3,kalisz_final,clean (stopped: router violations 16 to 64),0.000,0.000,0.010,0,313,,17810,55e5387,closure.rst

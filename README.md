@@ -105,8 +105,10 @@ Open, each listed in `signoff/pending`:
   fails the sign-off's `macros` check: the database still holds the base
   quadrant's abstract, whose obstructions differ from the final one's.
   The swap stage now builds the database from the base top's DEF under the
-  final abstract (run f3); that run had not reached sign-off when these
-  records were written.
+  final abstract (run f3). The repair of that database did not converge
+  (313 router violations after the eco stage, and the clean-up rose from 16
+  to 64), so f3 was stopped. Keeping the routed database and replacing only
+  the quadrant's abstract in it is the next attempt.
 - Release 1.0 is not made: it needs both revisions signed off.
 
 ## Building and testing
