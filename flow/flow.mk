@@ -146,7 +146,7 @@ export UTILIZATION    = 56
 export FLOORPLAN_BASE = $(PROJECT_DIR)/build/flow/quadrant/floorplan/quadrant.odb
 endif
 ifeq ($(LEVEL),kalisz)
-export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.def
+export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb
 endif
 endif
 

@@ -12,6 +12,8 @@
 #                    (full)
 #   ECO_ROUNDS       rounds of repair and routing, ended early once nothing
 #                    is left to repair (1)
+#   ECO_INPUT_MARGIN pairs of input port and margin in ps: the repair times
+#                    the port as arriving that much later than its budget
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 proc setting {name default} {
@@ -34,6 +36,23 @@ foreach corner $::timing_corners {
 }
 set out $::env(LEVEL_OUT)/eco
 set block [ord::get_db_block]
+
+# Input margins
+# The repair alone times these ports later than the SDC's budget. Sign-off
+# reads the budget itself. The budget is taken from the SDC's own line for
+# the port, against the same reference register.
+foreach {port margin} [setting ECO_INPUT_MARGIN {}] {
+  set channel [open $::env(SDC_FILE)]
+  set sdc [read $channel]
+  close $channel
+  set lines [regexp -all -inline -line "^set_input_delay +\\{\\*\\}\\\$(\\w+) +-max +(\\d+) +\\\[get_ports $port\\\]\$" $sdc]
+  if {[llength $lines] != 3} {
+    error "eco: expected one -max input budget of $port in the SDC, found [expr {[llength $lines] / 3}]"
+  }
+  lassign $lines line edge budget
+  set_input_delay {*}[set ::$edge] -max [expr {$budget + $margin}] [get_ports $port]
+  puts "eco: $port timed at [expr {$budget + $margin}] ps in the repair, budget $budget ps"
+}
 
 set slew_margin [setting ECO_SLEW_MARGIN 0]
 set hold_margin [setting ECO_HOLD_MARGIN $::env(HOLD_MARGIN)]

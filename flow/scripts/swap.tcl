@@ -3,16 +3,83 @@
 # =============================================================================
 # The final revision's top is the base top with the final quadrant's views.
 # Outline and pins of the quadrant are unchanged, so the base top's routed
-# layout stands as this revision's route stage, timed with the new
-# Liberty, and the repair stages that follow fix what moved. The layout is
-# read from the base's DEF under the final abstracts, because a database
-# keeps the abstract that it was built with.
+# database stands as this revision's route stage, timed with the new
+# Liberty, and the repair stages that follow fix what moved.
+#
+# A database keeps the abstract that it was built with. Each partition's
+# abstract is therefore read again as a library of its own, every instance
+# of the partition takes the new master, and the old master goes. The
+# wires, their guides and the instances' places stay as routed (run f3 read
+# the layout from DEF instead, which has no guides, and its repair did not
+# converge).
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 set ::timing_corners {slow fast}
 set ::clock_tree_built 1
-read_libraries
-read_def $::env(ECO_BASE)
+read_db $::env(ECO_BASE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach lef [partition_views lef] {
+  set name [file rootname [file tail $lef]]
+  set old_libs [$db getLibs]
+  # The reader names a library after its file and skips a name that the
+  # database holds, so the abstract is read from a copy named by revision.
+  set copy $::env(LEVEL_OUT)/route/${name}_$::env(REVISION).lef
+  file copy -force $lef $copy
+  read_lef $copy
+  set new_lib [lindex [lsearch -all -inline -not -exact [$db getLibs] {*}$old_libs] 0]
+  foreach lib $old_libs {
+    if {[$lib findMaster $name] ne "NULL"} {
+      set old [$lib findMaster $name]
+    }
+  }
+  if {$new_lib eq "" || ![info exists old]} {
+    error "swap: no new library or no old master for $name"
+  }
+  set new [$new_lib findMaster $name]
+  # The pins must agree in name and shape, or the routed wires no longer
+  # meet them.
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      error "swap: pin [$mterm getName] of $name is missing from $lef"
+    }
+    set old_boxes {}
+    set new_boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend old_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend new_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $old_boxes] ne [lsort $new_boxes]} {
+      error "swap: pin [$mterm getName] of $name moved in $lef"
+    }
+  }
+  if {[llength [$old getMTerms]] != [llength [$new getMTerms]] ||
+      [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "swap: $name changed its pin count or size in $lef"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $old} {
+      if {![$inst swapMaster $new]} {
+        error "swap: [$inst getName] did not take the new $name"
+      }
+      incr swapped
+    }
+  }
+  odb::dbMaster_destroy $old
+  unset old
+  puts "swap: $swapped instances of $name take the abstract of $lef"
+}
+
+read_timing_libraries
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_routed route
