@@ -123,6 +123,23 @@ On the L1, a full route after the repair moved the clock arrivals at the
 SRAMs and lengthened some nets by more than any margin covered (run
 records of l15 and l16).
 
+The repair of the top times ``l2req_ready`` 100 ps later than its budget
+(``ECO_INPUT_MARGIN``). A partition's timing view gives each input one setup
+value, taken with an ideal edge at the pin. At ``u_l1/l2req_ready`` that
+value is 96.7 ps, while the L1 timed alone needs 125 ps and the top's long
+wire adds 38 ps at the L1's first buffer, so flat timing of run k23 missed
+by 14.2 ps where the top's own timing gave +78.2 ps. The margin makes the
+repair speed up the top's part of that path. Sign-off times the budget
+itself.
+
+The final revision's top starts from the base top's routed database. Its
+swap stage reads each partition's abstract again as a library of its own,
+checks that the pins and the size are unchanged, gives every instance the
+new master and removes the old one, so that the wires and their routing
+guides stay. A database keeps the abstract that it was built with, and one
+read from DEF has no guides, so its repair routed far more than it touched
+(run f3).
+
 5 Top placement
 ===============
 
