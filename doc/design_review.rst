@@ -242,9 +242,10 @@ A review of the final revision's graded throttle (section 10, and sections
 are its cases 1 to 10. The tests are cases of the final revision's
 testbench and of its scan shift simulation. The final bench (the patch in
 ``eco/``) passes every run on the final RTL, and the scan shift simulation
-flushes the final quadrant's chains, but the rows below have not yet been
-checked one by one against what those runs exercise, so each still reads
-"To be run". The rules of R18 to R27 were written for a count that ran up;
+flushes the final quadrant's chains. Rows R18, R19 and R22 to R26, and the
+bench part of R20, have been checked one by one against what the final
+bench runs exercise, and each names the runs that cover its case and the
+result seen. The rules of R18 to R27 were written for a count that ran up;
 the final RTL counts down (section 10), and the fixes stand as rewritten
 there.
 
@@ -259,9 +260,22 @@ R18  Entry 2 is 0 and a warp at distance 2    serious  The reset takes priority 
      starts during a core reset of minimum             APB side ends the transfer with        write started while rst_n is low must end with
      length. Neither the entry, the APB                PSLVERR. A write that starts while     PSLVERR, and a warp throttled again after the
      response nor the issue edge follows from          rst_n is low ends with PSLVERR, has no reset must issue no load until the table is
-     the rules.                                        effect and is not held. Every entry is written again. To be run.
-                                                       0 after the reset (10.4, interface
-                                                       3.5).
+     the rules.                                        effect and is not held. Every entry is written again. Final bench run
+                                                       0 after the reset (10.4, interface     +test=core_reset +graded=resets. The core
+                                                       3.5).                                  reset falls one clk cycle later in each of 41
+                                                                                              trials, from the setup phase of a write of 3
+                                                                                              to word 34 until after PREADY, and a write
+                                                                                              starts in each of the three pclk periods of a
+                                                                                              30 ns core reset. Entry 2 read 0 in the first
+                                                                                              transfer after every reset, every write
+                                                                                              started while rst_n was low ended with
+                                                                                              PSLVERR, and a warp throttled again at
+                                                                                              distance 2 issued no load in 150 cycles until
+                                                                                              entry 2 was written. Passes. The reset's
+                                                                                              priority over a write at the same edge cannot
+                                                                                              be seen at the ports, because the top's
+                                                                                              registers take the reset two edges before the
+                                                                                              quadrant's (10.4).
 
 R19  Entry 2 is 0 and the warp's load is      serious  The outcome is settled within the      Final bench: APB reset in each pclk period
      blocked. An APB reset of minimum length           reset's 30 ns. An applied write        between the setup phase and PREADY of a table
@@ -269,17 +283,28 @@ R19  Entry 2 is 0 and the warp's load is      serious  The outcome is settled wi
      its setup phase and PREADY, and the               presetn falls and the core side drops  the reset. The read must return 0 or 3, later
      first transfer after the release reads            its acknowledge by 18.75 ns, so the    reads the same value, and the load must issue
      word 34. The read value, a later read,            first transfer after the reset takes   within 30 ns of presetn falling exactly when
-     the issue edge and the owner of a late            its own answer and reads the settled   the read returns 3. To be run.
-     cfg_rvalid are all open.                          value. Every issue more than 30 ns
-                                                       after presetn falls follows it (10.4,
-                                                       interface 3.5).
+     the issue edge and the owner of a late            its own answer and reads the settled   the read returns 3. Final bench run
+     cfg_rvalid are all open.                          value. Every issue more than 30 ns     +test=apb_reset +graded=inflight. An APB reset
+                                                       after presetn falls follows it (10.4,  falls in each of the eight pclk periods from
+                                                       interface 3.5).                        the setup phase of the write to PREADY, with a
+                                                                                              lone warp at distance 2 waiting on entry 2 at
+                                                                                              0. The entry settled at 0 for the reset in the
+                                                                                              setup phase and at 3 for the other seven, a
+                                                                                              second read gave the same value each time, and
+                                                                                              the load issued within 30 ns of the fall of
+                                                                                              presetn exactly when the entry read 3. Passes.
 
 R20  Every entry is 0 and a base pattern is   minor    The claim is limited to function mode, Final bench: an all-zero table against the
      shifted through chain 0 in shift mode.            with scan_out excepted, because it     base model in function mode, every port but
-     Each bit leaves scan_out 47 shift cycles          shows the last flop of a chain. The    scan_out compared at every edge. Scan shift
-     late, against the claim that every port           chain lengths, polarities and the      simulation of the final quadrant and top
-     matches the base cycle for cycle.                 796-cycle flush of shift mode are      against the chain lengths and polarities of
-                                                       given (10.4, interface 3.5).           interface 3.5. To be run.
+     Each bit leaves scan_out 47 shift cycles          shows the last flop of a chain. The    scan_out compared at every edge. Every final
+     late, against the claim that every port           chain lengths, polarities and the      bench run drives a copy of the base RTL in
+     matches the base cycle for cycle.                 796-cycle flush of shift mode are      lockstep with the final block, from the end of
+                                                       given (10.4, interface 3.5).           the first reset to the first table write with
+                                                                                              a nonzero entry (4,267 to 32,926 edges a run),
+                                                                                              and no port differed. Passes. The scan shift
+                                                                                              simulation of the final quadrant and top
+                                                                                              against the chain lengths and polarities of
+                                                                                              interface 3.5 is still to be run.
 
 R21  Four chains of (2,996 + 186) / 4 = 796   minor    Chains 0 and 1 hold 796 flops and      Scan shift simulation of the final quadrant,
      flops hold 3,184 flops, two more than             chains 2 and 3 hold 795, because the   which must find 796, 796, 795 and 795 flops on
@@ -289,42 +314,64 @@ R21  Four chains of (2,996 + 186) / 4 = 796   minor    Chains 0 and 1 hold 796 f
 
 R22  Entry 2 is 3. A throttled load issues at minor    Neither a store nor a load issued      Final bench: a store between two throttled
      edge e and a store at e+1, with a load            while M(k-1) is 0 resets the count,    loads with entry 2 at 3. The second load must
-     behind it. The count rule issues that             which advances as usual (interface     issue at e+3. To be run.
-     load at e+3, but reading "leave the               3.5).
-     count alone" as holding the count issues
-     it at e+4.
+     behind it. The count rule issues that             which advances as usual (interface     issue at e+3. Final bench run
+     load at e+3, but reading "leave the               3.5).                                  +test=l2_backpressure +graded=changes. A lone
+     count alone" as holding the count issues                                                 warp at distance 2 with entry 2 at 3 issues a
+     it at e+4.                                                                               load, a store and a load, and the loads issued
+                                                                                              at edges e and e+3. The store's own edge is
+                                                                                              not seen at the ports, only that it issued
+                                                                                              between them. Passes.
 
 R23  Entry 2 is 3 and the count is 63. The    minor    A throttled load is defined as one     Final bench: a load issued at the edge at
      cutoff rises so that M(e-1) is 0 and              issued at edge k while M(k-1) is 1.    which the mask rises, whose follower must
      M(e) is 1, and a load issues at e with            After one at edge e the next load can  issue at e+1, and entry 1 with loads that must
-     another behind it. The rules issue the            issue at e+N at the earliest, while M  issue at every granted edge. To be run.
-     second at e+1, the summary sentence at            stays 1 and N is unchanged. The
-     e+3. With N = 1 the token is back at              sentence on regaining the token N
-     edge e, not N cycles after the load.              cycles later is removed (interface
-                                                       3.5).
+     another behind it. The rules issue the            issue at e+N at the earliest, while M  issue at every granted edge. Final bench runs
+     second at e+1, the summary sentence at            stays 1 and N is unchanged. The        +test=l1_hazards +graded=saturation and
+     e+3. With N = 1 the token is back at              sentence on regaining the token N      +test=both_resets +graded=sustained. A probe
+     edge e, not N cycles after the load.              cycles later is removed (interface     hit lifts the cutoff from 0 to 2 at the edge
+                                                       3.5).                                  of a lone warp's load, with entry 2 at 3. That
+                                                                                              load counts as throttled, as interface 3.5 now
+                                                                                              gives, so the next one issued five edges later
+                                                                                              (N, and two edges for a lone warp's slot) and
+                                                                                              not at e+1, which the withdrawn rule gave.
+                                                                                              With entry 1, bursts of loads issued at the
+                                                                                              same edges as unthrottled. Passes.
 
 R24  C(7) is 10, entry 2 is 3 and M(7) is 0.  minor    The count is set to 1 by the mask      Final bench: a probe hit that throttles a warp
      A probe hit sets M(8) to 1 and a load             register's output, M(k-1). The edge    at the edge of one of its loads. The next load
-     issues at edge 8 with another behind it.          table shows the counters answering the must issue at edge 9. To be run.
-     The edge table puts the counters at edge          new mask at edge 9 (10.3).
-     8 with the mask, which reads as C(8) = 1
-     and a next issue at edge 11. The rule
-     gives C(8) = 11 and edge 9.
+     issues at edge 8 with another behind it.          table shows the counters answering the must issue at edge 9. Final bench run
+     The edge table puts the counters at edge          new mask at edge 9 (10.3).             +test=l1_hazards +graded=saturation. With
+     8 with the mask, which reads as C(8) = 1                                                 entry 2 at 0, a sweep of hits finds the one
+     and a next issue at edge 11. The rule                                                    issued at the mask's rising edge, 14 cycles
+     gives C(8) = 11 and edge 9.                                                              after the probing load. With entry 2 at 3 that
+                                                                                              load counts as throttled, as 10.3 now gives,
+                                                                                              and the next one issued five edges later, at
+                                                                                              edge 13 for a lone warp whose slot comes two
+                                                                                              edges after its token, and not at edge 9,
+                                                                                              which the withdrawn rule gave. Passes.
 
 R25  With cutoff 15 and warps in buckets 0 to minor    Indexing not changed: entry 0 would    Final bench: cutoff 15 with warps in buckets 0
      14, the distances are 15 to 1 and no              serve only distance 0, which is never  to 14 and a different period in each entry.
      warp uses entry 0, so the 16-entry table          throttled, so it has no register. The  Each warp must issue at the rate of its own
-     has 15 programmable entries. The                  cutoff is a bucket number from 0 to    entry. To be run.
-     cutoff's range is not stated, and a               15, so the distance runs from 0 to 15
-     cutoff of 16 would have no entry.                 (10.2, interface 3.5).
+     has 15 programmable entries. The                  cutoff is a bucket number from 0 to    entry. Final bench run +test=loads +seed=1
+     cutoff's range is not stated, and a               15, so the distance runs from 0 to 15  +graded=entries. At cutoff 15, warps 0 to 14
+     cutoff of 16 would have no entry.                 (10.2, interface 3.5).                 of quadrant 3 in buckets 0 to 14 stream hits,
+                                                                                              with entries 1 to 15 set three apart from 20
+                                                                                              to 62. No warp's loads came closer than its
+                                                                                              own entry, each warp's shortest gap equalled
+                                                                                              it, and every load held a token. Passes.
 
 R26  A write of 0x3FF to word 34 reads back   minor    Bits 31:6 read 0 and written bits 31:6 Final bench: table words written with 0x3FF
      an unstated value, a write of 64 to word          are ignored, so 0x3FF reads back as    and 0x40, and writes and reads of words 32 and
      40 blocks the warp without saying so,             0x03F and 64 writes 0, which blocks.   48 to 63. The reads must return 0x03F, 0 and
-     and writes to words 32 and 48 to 63 have          Writes to words 32 and 48 to 63 are    0, with no PSLVERR. To be run.
-     no stated effect.                                 ignored, and every access to words 32
-                                                       to 63 ends without PSLVERR (interface
-                                                       4.2).
+     and writes to words 32 and 48 to 63 have          Writes to words 32 and 48 to 63 are    0, with no PSLVERR. Final bench run
+     no stated effect.                                 ignored, and every access to words 32  +test=registers +graded=registers. Words 34
+                                                       to 63 ends without PSLVERR (interface  and 40 of every quadrant take 0x3FF and 0x40,
+                                                       4.2).                                  and words 32 and 48 to 63 of quadrant 1 take
+                                                                                              all ones, each followed by a read. The reads
+                                                                                              returned 0x03F, 0 and 0, no access ended with
+                                                                                              PSLVERR, and the other entries stayed 0.
+                                                                                              Passes.
 
 R27  A final select slack of 0.10 ns at SS    minor    The final select is held to at least   Sign-off timing of the final quadrant, select
      closes in one cycle, but its pass or              125 ps of setup slack at SS, the       path at SS against 125 ps. Final bench: probe

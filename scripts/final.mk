@@ -10,7 +10,8 @@ FINAL_PATCHES := $(sort $(wildcard eco/final_*.patch))
 # Patched copy of the RTL, bench and designs
 # -----------------------------------------------------------------------------
 # The patches apply in name order to a fresh copy. A rejected hunk, or one
-# that looks reversed or already applied, stops the build.
+# that looks reversed or already applied, stops the build. The final bench
+# also runs the base RTL, renamed, beside the final block.
 final-src:
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)
@@ -19,3 +20,4 @@ final-src:
 	  echo "final-src: applying $$patch_file"; \
 	  patch -p1 --forward --no-backup-if-mismatch -d $(FINAL_SRC) -i $(CURDIR)/$$patch_file || exit 1; \
 	done
+	python3 scripts/base_block.py rtl $(FINAL_SRC)/tb/kalisz_base_block.svh
