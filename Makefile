@@ -82,7 +82,7 @@ SIGNOFF_TARGETS := $(addprefix signoff-,$(LEVELS) quadrant_final kalisz_final)
 
 signoff: $(SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory -k $(SCAN_SHIFT_TARGETS) scan-shift-quadrant_final \
-	  check-targets check-flat
+	  scan-shift-kalisz_final check-targets check-flat
 
 signoff-quadrant: views-quadrant
 signoff-l1_cache: views-l1_cache
@@ -138,11 +138,16 @@ $(SCAN_SHIFT_TARGETS): scan-shift-%: clean-%
 	bash scripts/scan_shift.sh $* build/flow/$*/clean/$*.v \
 	  build/flow/$*/place/scan_chains.txt build/scan_shift/$*
 
-.PHONY: scan-shift-quadrant_final
+.PHONY: scan-shift-quadrant_final scan-shift-kalisz_final
 
 scan-shift-quadrant_final: views-quadrant_final
 	bash scripts/scan_shift.sh quadrant build/final/flow/quadrant/clean/quadrant.v \
 	  build/final/flow/quadrant/place/scan_chains.txt build/scan_shift/quadrant_final
+
+# The final top keeps the base top's chains.
+scan-shift-kalisz_final: gds-kalisz_final
+	bash scripts/scan_shift.sh kalisz build/final/flow/kalisz/clean/kalisz.v \
+	  build/flow/kalisz/place/scan_chains.txt build/scan_shift/kalisz_final
 
 ci-scan-shift: place-l1_cache
 	bash scripts/scan_shift.sh l1_cache build/flow/l1_cache/place/l1_cache.v \
