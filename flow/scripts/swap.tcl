@@ -28,7 +28,12 @@ foreach lef [partition_views lef] {
   set copy $::env(LEVEL_OUT)/route/${name}_$::env(REVISION).lef
   file copy -force $lef $copy
   read_lef $copy
-  set new_lib [lindex [lsearch -all -inline -not -exact [$db getLibs] {*}$old_libs] 0]
+  set new_lib ""
+  foreach lib [$db getLibs] {
+    if {$lib ni $old_libs} {
+      set new_lib $lib
+    }
+  }
   foreach lib $old_libs {
     if {[$lib findMaster $name] ne "NULL"} {
       set old [$lib findMaster $name]
