@@ -82,7 +82,7 @@ SIGNOFF_TARGETS := $(addprefix signoff-,$(LEVELS) quadrant_final kalisz_final)
 
 signoff: $(SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory -k $(SCAN_SHIFT_TARGETS) scan-shift-quadrant_final \
-	  scan-shift-kalisz_final check-targets check-flat
+	  scan-shift-kalisz_final check-targets check-flat check-select
 
 signoff-quadrant: views-quadrant
 signoff-l1_cache: views-l1_cache

@@ -12,7 +12,7 @@ Kalisz-L1 is signed off level by level. The signoff command judges
 ``quadrant``, ``l1_cache`` and ``kalisz`` each on its own layout, and times
 the top with the partitions as their Liberty views. The targets of the
 Kalisz-L1 block implementation specification (section Targets) that span
-levels, or that the command does not measure, are held by the two checks
+levels, or that the command does not measure, are held by the checks
 below.
 
 ============================ ============================= =====================
@@ -22,9 +22,11 @@ Check                        Targets                       Command
                              shared IR drop, latency
 ``scripts/flat_timing.sh``   flat slack, clock arrival at  ``make check-flat``
                              the partition boundaries
+``scripts/select_slack.tcl`` issue select slack of both    ``make check-select``
+                             quadrant revisions
 ============================ ============================= =====================
 
-Both print one line per item in the form ``PASS|FAIL item figure limit``,
+Each prints one line per item in the form ``PASS|FAIL item figure limit``,
 followed by the detail of the measurement, and exit with 1 if any item
 fails. An input that is missing or cannot be read or parsed fails the items
 that need it. It never turns into a pass or a skipped item.
@@ -329,7 +331,21 @@ insertion delay is measured. Note that the SDC's driving cell on ``clk``
 then drives the whole unbuffered clock net, which puts every register many
 ns late by the same amount. That offset cancels in every difference.
 
-4 Bad cases
+4 Issue select check
+====================
+
+``select_slack.tcl`` times the select of the Kalisz-L1 design specification
+(section 10.3) on the sign-off database of ``quadrant`` and of
+``quadrant_final``, with the SS parasitics of that run, the SS Liberty of
+the platform and the function-mode SDC read as in a sign-off session. The
+select runs from the eligibility and age registers (``u_arbiter.eligible*``,
+``u_arbiter.age*``) to any register of the arbiter, and its worst setup
+slack must be at least 10% of the period (125 ps). A missing file, or a
+database without those registers, fails the item. The check was seen to
+fail once with a bound of 400 ps (241.6 ps on ``quadrant_final``), with a
+missing SPEF, and on the L1's database, which has no arbiter.
+
+5 Bad cases
 ===========
 
 ``make test-checks`` runs each check on the cases below. A case passes only

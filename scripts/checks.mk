@@ -7,7 +7,7 @@ CHECKS_SIGNOFF ?= build/signoff
 CHECKS_FLOW    ?= build/flow
 CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 
-.PHONY: check-targets check-flat test-checks test-targets test-flat
+.PHONY: check-targets check-flat check-select test-checks test-targets test-flat
 
 # -----------------------------------------------------------------------------
 # Utilization, channels, SLVT, shared IR drop and latency
@@ -71,6 +71,26 @@ endif
 FLAT_NETLIST_quadrant ?= $(call flat_netlist,quadrant)
 FLAT_NETLIST_l1_cache ?= $(call flat_netlist,l1_cache)
 FLAT_NETLIST_kalisz   ?= $(call flat_netlist,kalisz)
+
+# -----------------------------------------------------------------------------
+# Issue select slack of both quadrant revisions
+# -----------------------------------------------------------------------------
+# At least 10% of the period at SS, on each sign-off's database and SPEF.
+SELECT_MIN_PS ?= 125
+SELECT_RUN = SELECT_LIBS=$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM \
+             SELECT_MIN_PS=$(SELECT_MIN_PS) SELECT_SDC=constraints/quadrant_func.sdc \
+             openroad -no_init -no_splash -exit -threads 1 scripts/select_slack.tcl
+
+check-select:
+	mkdir -p $(CHECKS_OUT)/select
+	status=0; \
+	for level in quadrant quadrant_final; do \
+	  SELECT_ODB=$(CHECKS_SIGNOFF)/$$level/layout/final.odb \
+	  SELECT_SPEF=$(CHECKS_SIGNOFF)/$$level/parasitics/SS.spef \
+	  $(SELECT_RUN) > $(CHECKS_OUT)/select/$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -n 1 $(CHECKS_OUT)/select/$$level.log)"; \
+	done; \
+	exit $$status
 
 check-flat:
 	bash scripts/flat_timing.sh --out $(CHECKS_OUT)/flat --threads $(CHECKS_THREADS) \
