@@ -245,7 +245,8 @@ testbench and of its scan shift simulation. The final bench (the patch in
 flushes the final quadrant's chains. Rows R18, R19 and R22 to R26, and the
 bench part of R20, have been checked one by one against what the final
 bench runs exercise, and each names the runs that cover its case and the
-result seen. The rules of R18 to R27 were written for a count that ran up;
+result seen. R20's scan part, R21 and R27 name the scan shift simulations
+and the select check of the rebuilt final revision (runs f4 and f5). The rules of R18 to R27 were written for a count that ran up;
 the final RTL counts down (section 10), and the fixes stand as rewritten
 there.
 
@@ -301,16 +302,20 @@ R20  Every entry is 0 and a base pattern is   minor    The claim is limited to f
      matches the base cycle for cycle.                 796-cycle flush of shift mode are      lockstep with the final block, from the end of
                                                        given (10.4, interface 3.5).           the first reset to the first table write with
                                                                                               a nonzero entry (4,267 to 32,926 edges a run),
-                                                                                              and no port differed. Passes. The scan shift
-                                                                                              simulation of the final quadrant and top
-                                                                                              against the chain lengths and polarities of
-                                                                                              interface 3.5 is still to be run.
+                                                                                              and no port differed. Passes. Scan shift
+                                                                                              simulation of the final quadrant and top (make
+                                                                                              scan-shift-quadrant_final and
+                                                                                              scan-shift-kalisz_final, runs f4 and f5):
+                                                                                              chains 0 and 1 of 796 flops as shifted in, 2
+                                                                                              and 3 of 795 inverted, and the top's chains 22
+                                                                                              to 24 of 740, 740 and 82 as in the base.
+                                                                                              Passes.
 
 R21  Four chains of (2,996 + 186) / 4 = 796   minor    Chains 0 and 1 hold 796 flops and      Scan shift simulation of the final quadrant,
      flops hold 3,184 flops, two more than             chains 2 and 3 hold 795, because the   which must find 796, 796, 795 and 795 flops on
-     the final quadrant has.                           stitching gives the two remaining      chains 0 to 3. To be run.
-                                                       flops to the first chains in pin order
-                                                       (10.2).
+     the final quadrant has.                           stitching gives the two remaining      chains 0 to 3 (make scan-shift-quadrant_final,
+                                                       flops to the first chains in pin order run f4). It found exactly those, and every
+                                                       (10.2).                                chain flushed. Passes.
 
 R22  Entry 2 is 3. A throttled load issues at minor    Neither a store nor a load issued      Final bench: a store between two throttled
      edge e and a store at e+1, with a load            while M(k-1) is 0 resets the count,    loads with entry 2 at 3. The second load must
@@ -374,11 +379,11 @@ R26  A write of 0x3FF to word 34 reads back   minor    Bits 31:6 read 0 and writ
                                                                                               Passes.
 
 R27  A final select slack of 0.10 ns at SS    minor    The final select is held to at least   Sign-off timing of the final quadrant, select
-     closes in one cycle, but its pass or              125 ps of setup slack at SS, the       path at SS against 125 ps. Final bench: probe
-     fail rests on a budget outside section            budget of section 11 for both          hit to the first throttled issue, with the
-     10, and the edge table has no edge 0              revisions, so 0.10 ns fails. Edge 0 is mask and token changed at edge 8. To be run.
-     against which to check the 8-cycle                the capture of a probe by the
-     hit-to-mask limit.                                quadrant's probe input register, and
-                                                       the mask and token change at edge 8
-                                                       (10.3).
+     closes in one cycle, but its pass or              125 ps of setup slack at SS, the       path at SS against 125 ps (make check-select
+     fail rests on a budget outside section            budget of section 11 for both          on run f4): 241.6 ps, against 347.4 ps in the
+     10, and the edge table has no edge 0              revisions, so 0.10 ns fails. Edge 0 is base. Passes. Final bench: probe hit to the
+     against which to check the 8-cycle                the capture of a probe by the          first throttled issue, with the mask and token
+     hit-to-mask limit.                                quadrant's probe input register, and   changed at edge 8: the final bench measures 6
+                                                       the mask and token change at edge 8    cycles from the hit to the mask (figure
+                                                       (10.3).                                bench_score_loop_cycles). Passes.
 ==== ======================================== ======== ====================================== ==============================================
