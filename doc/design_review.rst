@@ -239,16 +239,16 @@ failing case. They are kept here with what answers each of them.
 
 A review of the final revision's graded throttle (section 10, and sections
 3.5 and 4.2 of the interface document) found the ten cases below. R18 to R27
-are its cases 1 to 10. The tests are cases of the final revision's
-testbench and of its scan shift simulation. The final bench (the patch in
-``eco/``) passes every run on the final RTL, and the scan shift simulation
-flushes the final quadrant's chains. Rows R18, R19 and R22 to R26, and the
-bench part of R20, have been checked one by one against what the final
-bench runs exercise, and each names the runs that cover its case and the
-result seen. R20's scan part, R21 and R27 name the scan shift simulations
-and the select check of the rebuilt final revision (runs f4 and f5). The rules of R18 to R27 were written for a count that ran up;
-the final RTL counts down (section 10), and the fixes stand as rewritten
-there.
+are its cases 1 to 10. The tests are cases of the final revision's testbench
+and of its scan shift simulation. The final bench (the patch in ``eco/``)
+passes every run on the final RTL, and the scan shift simulation flushes the
+final quadrant's chains. Rows R18, R19 and R22 to R26, and the bench part of
+R20, have been checked one by one against what the final bench runs
+exercise, and each names the runs that cover its case and the result seen.
+R20's scan part, R21 and R27 name the scan shift simulations and the select
+check of the rebuilt final revision (runs f4 and f5). The rules of R18 to
+R27 were written for a count that ran up; the final RTL counts down (section
+10), and the fixes stand as rewritten there.
 
 ==== ======================================== ======== ====================================== ==============================================
 ID   Failing case                             Severity Fix, or reason for none                Test or run, and result
