@@ -139,13 +139,14 @@ chip's own budget.
 
 The SRAM macros draw 43 mW in all, 35 mW of it in the L1 along the south
 half of the block. The power measured by the sign-off's power check on the
-workload run is given below (runs q17, l21 and k23; the final quadrant's of
-run f1 is in its sign-off report).
+workload run is given below (runs q18, l22 and k24 of release 1.0, the
+final quadrant's from run f4).
 
 =============== =========== =================================================
 Level           Power (mW)  Static drop, own grid
 =============== =========== =================================================
 ``quadrant``    12.9        0.60% (VDD)
+final quadrant  13.0        0.60% (VDD)
 ``l1_cache``    76.4        0.65%
 ``kalisz``      132.0       own cells 0.23% VDD, 0.20% VSS; through the
                             partitions' pins at most 1.46% with the

@@ -224,7 +224,51 @@ In the quadrant the report names the drop path of section 2 as uncovered
 one further line that it does not name. The top adds the scan-mode arm of
 ``sync_reset.sv:21`` and the else arm of ``top_apb.sv:95``.
 
-6 Commands
+6 Final revision
+================
+
+The sign-off runs of release 1.0 (runs f4 and f5) drew the mutants of the
+final sources. Their results are given below.
+
+=============== ======= ========== ======================================
+Level           Draw    Caught     Survivors
+=============== ======= ========== ======================================
+quadrant_final  all     30 of 30   none
+quadrant_final  control 16 of 20   91, 95, 106, 109
+kalisz_final    all     28 of 30   22, 23 (18 set aside)
+kalisz_final    control 17 of 20   94, 102, 104
+=============== ======= ========== ======================================
+
+Mutants 95, 106 and 109 of ``quadrant_final`` change ``VTA_DROPS`` when an
+insert is dropped, as 92, 102 and 105 of the base quadrant do (section 2).
+Mutants 22 and 23 of ``kalisz_final`` are the base top's survivors 21 and
+22, on the same lines.
+
+Mutant 91 leaves warp 14's wait counter uncleared by the core reset, so it
+counts down from its old value. The counter holds at most 61 (entry 63
+less 2). A bench with a probe of the counters measured the block's ports
+opening 65 edges after the quadrant's reset landing register released,
+and 93 to 109 edges after ``rst_n`` fell, over 62 core resets of the
+``core_reset`` run. Every counter is therefore 0 before any dispatch, APB
+access or issue can reach it, and no test at the block's ports can show
+the mutant. It was run on a copy of the final RTL with the same fault on
+the run's throttled warp, whose counter went from 37 to 0 within the reset,
+and the run passed.
+
+Mutants 102 and 104 are not caught, and no test for them exists yet. Both
+touch one warp's counter in one quadrant: 102 inverts bit 5 of warp 12's
+count in ``u_quad1``, and 104 reloads warp 12's count in ``u_quad3`` on
+every throttled issue of the quadrant. The graded runs throttle warps of
+quadrant 3 and single warps of quadrant 0, so a warp-12 counter in
+quadrant 1 is never used, and the entries run's gap check on quadrant 3
+does not separate a reload by another warp from the warp's own. A run that
+throttles every warp of every quadrant alone, with its own entry, and
+checks each warp's gaps would be needed. Mutant 94 holds the L1 pipeline's
+install-read condition at 1. It lies in base logic that the base draw did
+not hit, and it is not caught either.
+
+
+7 Commands
 ==========
 
 The commands below were run from the project's root, one at a time, on two

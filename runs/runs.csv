@@ -62,3 +62,8 @@ k23,kalisz,clean and gds (sign-off),0.000,0.000,0.010,0,0,,17808,600878c,closure
 f1,quadrant_final,eco (sign-off),0.000,0.000,0.004,0,0,,21343,94d3e40,closure.rst
 f2,kalisz_final,swap and eco of k23,0.000,0.000,0.010,0,0,,17809,8691dcc,closure.rst
 f3,kalisz_final,clean (stopped: router violations 16 to 64),0.000,0.000,0.010,0,313,,17810,55e5387,closure.rst
+q18,quadrant,eco (sign-off; rebuild from a clean checkout),0.000,0.000,0.003,0,0,,19454,7ecdd15,release.rst
+l22,l1_cache,eco (sign-off; rebuild from a clean checkout),0.000,0.000,0.006,0,0,,27570,7ecdd15,release.rst
+f4,quadrant_final,eco (sign-off; rebuild from a clean checkout),0.000,0.000,0.004,0,0,,21343,7ecdd15,release.rst
+k24,kalisz,clean and gds (sign-off; rebuild from a clean checkout; input margin at l2req_ready),0.000,0.000,0.007,0,0,,17808,3d5a2fd,release.rst
+f5,kalisz_final,swap of the quadrant abstract on k24's routed database; eco; clean; gds (sign-off),0.000,0.000,0.007,0,0,,17809,994bbd7,release.rst

@@ -24,6 +24,44 @@ kalisz,setup_slack_ns,0.041034
 kalisz,synth_cells,15372
 kalisz,timed_endpoints,10702
 kalisz,wire_length_um,302461
+kalisz_final,bench_cycles,4291
+kalisz_final,bench_evictions,324
+kalisz_final,bench_graded_rate_n1,0.6
+kalisz_final,bench_graded_rate_n12,0.0833
+kalisz_final,bench_graded_rate_n16,0.0625
+kalisz_final,bench_graded_rate_n2,0.5
+kalisz_final,bench_graded_rate_n24,0.0417
+kalisz_final,bench_graded_rate_n3,0.3333
+kalisz_final,bench_graded_rate_n32,0.0312
+kalisz_final,bench_graded_rate_n4,0.25
+kalisz_final,bench_graded_rate_n48,0.0208
+kalisz_final,bench_graded_rate_n5,0.2
+kalisz_final,bench_graded_rate_n6,0.1667
+kalisz_final,bench_graded_rate_n63,0.0159
+kalisz_final,bench_graded_rate_n8,0.125
+kalisz_final,bench_hit_latency_idle_cycles,10
+kalisz_final,bench_hit_latency_loaded_cycles,12
+kalisz_final,bench_issue_samples,1000
+kalisz_final,bench_issue_to_data_cycles,6
+kalisz_final,bench_issue_to_data_mean_cycles,6
+kalisz_final,bench_load_latency_mean_cycles,132.78
+kalisz_final,bench_return_gbps,102.4
+kalisz_final,bench_score_loop_cycles,6
+kalisz_final,bench_score_loop_issue_cycles,14
+kalisz_final,bench_vta_drops,0
+kalisz_final,cell_area_um2,2307.34
+kalisz_final,core_area_um2,69439.8
+kalisz_final,die_area_um2,70040.3
+kalisz_final,excepted_endpoints,3570
+kalisz_final,exceptions,30
+kalisz_final,hold_slack_ns,0.006644
+kalisz_final,max_delays_ns,11.25
+kalisz_final,period_ns,1.25
+kalisz_final,power_mw,132.672
+kalisz_final,setup_slack_ns,0.021274
+kalisz_final,synth_cells,15372
+kalisz_final,timed_endpoints,10702
+kalisz_final,wire_length_um,305125
 l1_cache,bench_cycles,4291
 l1_cache,bench_evictions,324
 l1_cache,bench_hit_latency_idle_cycles,10
