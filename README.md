@@ -53,8 +53,10 @@ to a copy by `make final-src`.
 
 Signed off (SIGNOFF PASS): `quadrant`, `l1_cache` and `quadrant_final`,
 each also with `signoff run --release` (runs/release.rst, section 6).
-Not signed off: `kalisz` (SIGNOFF OPEN) and `kalisz_final`, whose only
-failing check is the static IR analysis below.
+Not signed off: `kalisz` (SIGNOFF OPEN) and `kalisz_final` (SIGNOFF FAIL).
+Their only failing design check is the static IR analysis below. The final
+top's runs also failed `record` because its figures had not been recorded
+yet. They are recorded now, but no run has compared them since.
 
 Closed:
 
