@@ -74,26 +74,33 @@ model:
 # Full sign-off, outside CI
 # -----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, then the signoff command on each
-# level and the project's own checks. The partitions are signed off before
-# the top, whose levels check reads their verdicts. Run with make -k to reach
-# every level past a failing one.
+# level and the project's own checks, scheduled on SIGNOFF_CORES cores by
+# scripts/signoff_all.py. A failed step stops only the steps that need its
+# result. The partitions are signed off before the top, whose levels check
+# reads their verdicts. Steps, times and verdicts go to build/signoff_all.
+SIGNOFF_CORES   ?= $(shell nproc)
 SIGNOFF_TARGETS := $(addprefix signoff-,$(LEVELS) quadrant_final kalisz_final)
 .PHONY: signoff $(SIGNOFF_TARGETS)
 
-signoff: $(SIGNOFF_TARGETS)
-	$(MAKE) --no-print-directory -k $(SCAN_SHIFT_TARGETS) scan-shift-quadrant_final \
-	  scan-shift-kalisz_final check-targets check-flat check-select
+signoff:
+	python3 scripts/signoff_all.py --cores $(SIGNOFF_CORES) --out build/signoff_all
 
+# One level at a time. A top needs its partitions' sign-off reports, and
+# makes them only when they are missing.
 signoff-quadrant: views-quadrant
 signoff-l1_cache: views-l1_cache
-signoff-kalisz: gds-kalisz signoff-quadrant signoff-l1_cache
+signoff-kalisz: gds-kalisz build/signoff/quadrant/report.json build/signoff/l1_cache/report.json
 
 # The final revision: the quadrant again, and the base top repaired under it
 signoff-quadrant_final: views-quadrant_final
-signoff-kalisz_final: gds-kalisz_final signoff-quadrant_final signoff-l1_cache
+signoff-kalisz_final: gds-kalisz_final build/signoff/quadrant_final/report.json \
+                      build/signoff/l1_cache/report.json
 
 $(SIGNOFF_TARGETS): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
+
+build/signoff/%/report.json:
+	$(MAKE) --no-print-directory signoff-$*
 
 # -----------------------------------------------------------------------------
 # Hand-off views of both revisions

@@ -8,6 +8,7 @@ CHECKS_FLOW    ?= build/flow
 CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 
 .PHONY: check-targets check-flat check-select test-checks test-targets test-flat
+.PHONY: check-targets-final check-flat-final
 
 # -----------------------------------------------------------------------------
 # Utilization, channels, SLVT, shared IR drop and latency
@@ -45,6 +46,16 @@ check-targets:
 	  --bench-report $(TARGETS_BENCH_REPORT) --crossings $(TARGETS_CROSSINGS) \
 	  --quadrant-utilization $(TARGETS_QUADRANT_PCT)
 
+# The final revision: its quadrant and top, beside the base L1
+check-targets-final:
+	$(MAKE) --no-print-directory check-targets CHECKS_OUT=$(CHECKS_OUT)/final \
+	  TARGETS_QUADRANT_PCT=56 \
+	  TARGETS_DB_quadrant=build/final/flow/quadrant/$(TARGETS_STAGE)/quadrant.odb \
+	  TARGETS_REPORT_quadrant=$(CHECKS_SIGNOFF)/quadrant_final/report.json \
+	  TARGETS_DB_kalisz=build/final/flow/kalisz/$(TARGETS_STAGE)/kalisz.odb \
+	  TARGETS_REPORT_kalisz=$(CHECKS_SIGNOFF)/kalisz_final/report.json \
+	  TARGETS_CROSSINGS_DB=build/final/flow/kalisz/clean/kalisz.odb
+
 # -----------------------------------------------------------------------------
 # Flat timing and boundary clock skew
 # -----------------------------------------------------------------------------
@@ -56,11 +67,16 @@ FLAT_SLOW_SPEF ?= SS
 FLAT_FAST_SPEF ?= FF
 FLAT_QUADRANTS := u_quad0 u_quad1 u_quad2 u_quad3
 
+# Sign-off folders of the top and the quadrant: kalisz_final and
+# quadrant_final for the final revision
+FLAT_TOP_RUN      ?= kalisz
+FLAT_QUADRANT_RUN ?= quadrant
+
 ifeq ($(FLAT_STAGE),signoff)
 flat_netlist = $(CHECKS_SIGNOFF)/$(1)/layout/final.v
-flat_spefs   = --top-spef $(1) $(CHECKS_SIGNOFF)/kalisz/parasitics/$(2).spef \
+flat_spefs   = --top-spef $(1) $(CHECKS_SIGNOFF)/$(FLAT_TOP_RUN)/parasitics/$(2).spef \
                $(foreach instance,$(FLAT_QUADRANTS), \
-                 --block-spef $(1) $(instance) $(CHECKS_SIGNOFF)/quadrant/parasitics/$(2).spef) \
+                 --block-spef $(1) $(instance) $(CHECKS_SIGNOFF)/$(FLAT_QUADRANT_RUN)/parasitics/$(2).spef) \
                --block-spef $(1) u_l1 $(CHECKS_SIGNOFF)/l1_cache/parasitics/$(2).spef
 FLAT_PARASITICS ?= $(call flat_spefs,slow,$(FLAT_SLOW_SPEF)) $(call flat_spefs,fast,$(FLAT_FAST_SPEF))
 else
@@ -68,9 +84,9 @@ flat_netlist = $(CHECKS_FLOW)/$(1)/$(FLAT_STAGE)/$(1).v
 FLAT_PARASITICS ?=
 endif
 
-FLAT_NETLIST_quadrant ?= $(call flat_netlist,quadrant)
+FLAT_NETLIST_quadrant ?= $(call flat_netlist,$(if $(filter signoff,$(FLAT_STAGE)),$(FLAT_QUADRANT_RUN),quadrant))
 FLAT_NETLIST_l1_cache ?= $(call flat_netlist,l1_cache)
-FLAT_NETLIST_kalisz   ?= $(call flat_netlist,kalisz)
+FLAT_NETLIST_kalisz   ?= $(call flat_netlist,$(if $(filter signoff,$(FLAT_STAGE)),$(FLAT_TOP_RUN),kalisz))
 
 # -----------------------------------------------------------------------------
 # Issue select slack of both quadrant revisions
@@ -91,6 +107,10 @@ check-select:
 	  echo "$$level: $$(tail -n 1 $(CHECKS_OUT)/select/$$level.log)"; \
 	done; \
 	exit $$status
+
+check-flat-final:
+	$(MAKE) --no-print-directory check-flat CHECKS_OUT=$(CHECKS_OUT)/final \
+	  FLAT_TOP_RUN=kalisz_final FLAT_QUADRANT_RUN=quadrant_final
 
 check-flat:
 	bash scripts/flat_timing.sh --out $(CHECKS_OUT)/flat --threads $(CHECKS_THREADS) \
