@@ -52,6 +52,11 @@ Crossing database      ``build/flow/kalisz/clean/kalisz.odb``           ``TARGET
 Crossing tables        ``build/checks/targets/crossings``               ``TARGETS_CROSSINGS``
 ====================== ================================================ ========================
 
+``make check-targets-final`` runs the same items on the final revision:
+the final quadrant's and the final top's databases and sign-off reports,
+the final top's routed database for the crossing tables, the base L1, and a
+quadrant target of 56%. Its results go to ``build/checks/final``.
+
 ``TARGETS_STAGE`` moves every database to another flow stage, for example
 ``TARGETS_STAGE=place`` while the levels are not yet routed. A DEF is read
 in place of an odb when its LEF files are given with ``--lef``. The crossing

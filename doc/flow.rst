@@ -15,38 +15,69 @@ settings, the thread count included) differs from that of its last
 successful run, so a change restarts the flow at the first stage that reads
 it. The stages are given below.
 
-========== ==================== ============================================
-Stage      Script               Work
-========== ==================== ============================================
-synth      ORFS                 Yosys at the slow corner, partitions as
-                                black boxes at the top
-floorplan  ``floorplan.tcl``    tie cells, scan flops, outline, macros,
-                                pins, taps, power grid
-place      ``place.tcl``        port buffers, global placement, the
-                                top's throttle moved to its corner
-                                (``kalisz_place.tcl``), scan stitching,
-                                repair, detailed placement
-cts        ``cts.tcl``          clock tree (with the top's trunk and
-                                clean-up, section 6), repair
-                                of setup and hold at the slow and fast
-                                corners
-route      ``route.tcl``        global route, repair, detailed route, fill
-eco        ``eco.tcl``          repair against the extracted wires, then a
-                                route of the change, in one or more
-                                rounds (section 4)
-clean      ``clean.tcl``        the nets named in router violations that
-                                the repair left, routed again in a
-                                session of their own
-gds        ``def2stream.py``    GDS merged with the cell and partition
-                                layouts
-views      ``views.tcl``        LEF, Liberty at each corner, GDS, netlist,
-                                SPEF and SDC of a partition
-========== ==================== ============================================
+========== ====================== ============================================
+Stage      Script                 Work
+========== ====================== ============================================
+synth      ORFS                   Yosys at the slow corner, partitions as
+                                  black boxes at the top
+floorplan  ``floorplan.tcl``      tie cells, scan flops, outline, macros,
+                                  pins, taps, power grid
+place      ``place.tcl``          port buffers, global placement, the
+                                  top's throttle moved to its corner
+                                  (``kalisz_place.tcl``), scan stitching,
+                                  repair, detailed placement
+cts        ``cts.tcl``            clock tree (with the top's trunk and
+                                  clean-up, section 6), repair
+                                  of setup and hold at the slow and fast
+                                  corners
+route      ``route.tcl``          global route, repair, detailed route, fill
+eco        ``eco.tcl``            repair against the extracted wires, then a
+                                  route of the change, in one or more
+                                  rounds (section 4)
+clean      ``clean.tcl``          the nets named in router violations that
+                                  the repair left, routed again in a
+                                  session of their own
+gds        ``def2stream.py``      GDS merged with the cell and partition
+                                  layouts
+views      ``views.tcl``          LEF, Liberty at each corner, GDS, netlist,
+                                  SPEF and SDC of a partition
+handoff    ``handoff_views.tcl``  Liberty at each corner for the chip,
+                                  without input drivers
+========== ====================== ============================================
 
 ``make views-LEVEL`` builds a partition to its hand-off views, and
 ``make gds-kalisz`` builds the top on the partitions' views.
-``make signoff`` builds every level and runs the sign-off command and the
-project's own checks on each.
+``make signoff`` builds every level of both revisions and runs the
+sign-off command and the project's own checks on each, as the steps below.
+``scripts/signoff_all.py`` starts each step when the steps whose results it
+reads have ended and its cores are free, out of ``SIGNOFF_CORES`` (the
+machine's count by default). Where several steps are ready, the one on the
+longest chain starts first: the L1, the top, the final top and the final
+top's sign-off, which together take most of the run. A flow step takes the
+thread count that its level pins, so its results do not depend on the
+schedule. Each step's start, end, exit status and verdict go to
+``build/signoff_all/steps.csv``, and its log to ``build/signoff_all/logs``.
+
+=========================== ===== ============================================
+Step                        Cores Starts after
+=========================== ===== ============================================
+``views-l1_cache``          8     start
+``views-quadrant``          4     start
+``gds-kalisz``              8     both partitions' views
+``views-quadrant_final``    4     the base quadrant's views
+``gds-kalisz_final``        8     the top's GDS and the final quadrant's views
+sign-off of a partition     3, 4  its views (4 for the final quadrant)
+sign-off of a top           7     its GDS and its partitions' sign-off runs
+scan shift of a level       1     its netlist
+``check-select``            1     both quadrants' sign-off runs
+``check-flat``,             2     the sign-off runs of the revision's levels
+``check-targets`` and their
+``-final`` variants
+=========================== ===== ============================================
+
+A step that fails stops only the steps that need its result. A sign-off
+run that ends SIGNOFF FAIL still lets the tops and the own checks that read
+it run.
 
 2 Settings
 ==========
@@ -88,8 +119,15 @@ Top throttle              south-east        its adder network spread along
 
 A partition's timing view is written by ``write_timing_model`` in a session
 of its own for each corner (slow, typical and fast), from the extracted
-wires, with ideal drivers on the inputs. With several corners loaded, the
-fast view would take the slow corner's clock-to-output delays. The abstract
+wires. With several corners loaded, the fast view would take the slow
+corner's clock-to-output delays. The views stage reads the level's SDC,
+whose ``BUFx2`` driving cell on every input stays in the model: OpenSTA
+keeps a driving cell over a later ``set_drive 0``. The top was built and
+signed off with these views. The ``handoff`` stage (``handoff_views.tcl``,
+``make handoff-views-LEVEL``) writes the views that the chip receives from
+a copy of the SDC without the driving cell, each top's on its partitions'
+hand-off views. The two sets are compared in the Kalisz-L1 integration
+notes, section 9. The abstract
 LEF blocks every layer that the partition uses for signals. On the quadrant
 it leaves M6 open, where only the supply straps lie, and those stay in the
 LEF as supply pins.

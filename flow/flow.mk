@@ -83,6 +83,15 @@ $(RUN_TARGETS): run-%:
 # The top floorplan places the partitions from their hand-off views.
 floorplan-kalisz: views-quadrant views-l1_cache
 
+# Timing views for the chip, a top's on its partitions' own
+HANDOFF_TARGETS := $(addprefix handoff-views-,$(FLOW_LEVELS))
+.PHONY: $(HANDOFF_TARGETS)
+
+$(HANDOFF_TARGETS): handoff-views-%: clean-%
+	$(STAGE_MAKE) LEVEL=$* stage-handoff
+
+handoff-views-kalisz: handoff-views-quadrant handoff-views-l1_cache
+
 # -----------------------------------------------------------------------------
 # Final revision
 # -----------------------------------------------------------------------------
@@ -97,6 +106,14 @@ FINAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_MK) REVISION=final THREADS=$
 
 views-quadrant_final: final-src floorplan-quadrant
 	$(FINAL_MAKE) views-quadrant
+
+.PHONY: handoff-views-quadrant_final handoff-views-kalisz_final
+
+handoff-views-quadrant_final: views-quadrant_final
+	$(FINAL_MAKE) LEVEL=quadrant stage-handoff
+
+handoff-views-kalisz_final: gds-kalisz_final handoff-views-quadrant_final handoff-views-l1_cache
+	$(FINAL_MAKE) LEVEL=kalisz stage-handoff
 
 gds-kalisz_final: views-quadrant_final clean-kalisz views-l1_cache
 	mkdir -p $(FINAL_FLOW)
@@ -365,5 +382,23 @@ stage-views:
 	  done && \
 	  cp $(LEVEL_OUT)/gds/$(LEVEL).gds $(LEVEL_OUT)/clean/$(LEVEL).v \
 	     $(LEVEL_OUT)/clean/$(LEVEL).spef $(SDC_FILE) $(LEVEL_OUT)/views/)
+
+# -----------------------------------------------------------------------------
+# Hand-off timing views, without the SDC's input drivers
+# -----------------------------------------------------------------------------
+# The views stage's Liberty is what the top was built and signed off with.
+# These are the views that the chip receives.
+HANDOFF_VIEWS  = $(foreach name,$(PARTITIONS),$(addprefix $(FLOW_OUT)/$(name)/handoff/$(name),_slow.lib _typical.lib _fast.lib))
+HANDOFF_INPUTS = $(LEVEL_OUT)/clean/$(LEVEL).odb $(LEVEL_OUT)/clean/$(LEVEL).spef $(SDC_FILE) \
+                 $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/handoff_views.tcl $(HANDOFF_VIEWS)
+
+.PHONY: stage-handoff
+
+stage-handoff:
+	$(call run_stage,handoff,$(LEVEL)_fast.lib,$(HANDOFF_INPUTS),$(LEVEL_THREADS), \
+	  for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(LEVEL_OUT)/handoff/handoff_$$corner.log \
+	      $(SCRIPTS)/handoff_views.tcl || exit 1; \
+	  done)
 
 endif

@@ -12,6 +12,7 @@ clock=core_clk
 mode=func
 level=kalisz
 threads=2
+extra=
 time_limit=3600
 netlists=()
 partitions=()
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --mode)       mode=$2; shift 2 ;;
     --level)      level=$2; shift 2 ;;
     --threads)    threads=$2; shift 2 ;;
+    --extra)      extra=$2; shift 2 ;;
     --netlist)    netlists+=("$2"); shift 2 ;;
     --partition)  partitions+=("$2"); shift 2 ;;
     --top-spef)   top_spef[$2]=$3; shift 3 ;;
@@ -58,7 +60,7 @@ for corner in slow fast; do
   FLAT_CORNER=$corner FLAT_TOP=$top FLAT_CLOCK=$clock FLAT_OUT=$out \
   FLAT_MODE=$mode FLAT_KIT_CORNER=${kit_corner[$corner]} \
   FLAT_PARTITIONS="${partitions[*]}" FLAT_NETLISTS="${netlists[*]}" \
-  FLAT_SDC=$sdc FLAT_LIBERTY="$liberty" \
+  FLAT_SDC=$sdc FLAT_LIBERTY="$liberty" FLAT_EXTRA="$extra" \
   FLAT_TOP_SPEF="${top_spef[$corner]:-}" FLAT_BLOCK_SPEFS="${block_spefs[$corner]:-}" \
     timeout "$time_limit" sta -no_init -no_splash -threads "$threads" -exit \
       scripts/flat_timing.tcl > "$log" 2>&1

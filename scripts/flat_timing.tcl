@@ -335,8 +335,15 @@ foreach instance $partitions {
 }
 close $table
 
-} message]
+# -----------------------------------------------------------------------------
+# Further measurements
+# -----------------------------------------------------------------------------
+# A script run last in the same session, once every item is judged
+if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
+  source $::env(FLAT_EXTRA)
+}
 
+} message]
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------

@@ -16,9 +16,9 @@ read_spef $::env(LEVEL_OUT)/clean/$::env(DESIGN_NAME).spef
 set_propagated_clock [all_clocks]
 set out $::env(LEVEL_OUT)/views
 
-# The model is written with ideal input drivers, because it would otherwise
-# count the SDC's driving cell into every arc, the clock's included.
-set_drive 0 [all_inputs]
+# The SDC's driving cell stays in the model's arcs, the clock's included,
+# and the top is built and signed off with these views. The chip receives
+# the views of handoff_views.tcl, which leave the drivers out.
 write_timing_model -library_name $::env(DESIGN_NAME)_$::view_corner \
   $out/$::env(DESIGN_NAME)_$::view_corner.lib
 
