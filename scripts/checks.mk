@@ -8,7 +8,7 @@ CHECKS_FLOW    ?= build/flow
 CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 
 .PHONY: check-targets check-flat check-select test-checks test-targets test-flat
-.PHONY: check-targets-final check-flat-final
+.PHONY: check-targets-final check-flat-final measure-inputs
 
 # -----------------------------------------------------------------------------
 # Utilization, channels, SLVT, shared IR drop and latency
@@ -111,6 +111,33 @@ check-select:
 check-flat-final:
 	$(MAKE) --no-print-directory check-flat CHECKS_OUT=$(CHECKS_OUT)/final \
 	  FLAT_TOP_RUN=kalisz_final FLAT_QUADRANT_RUN=quadrant_final
+
+# Slack at the top's inputs by input transition, a measurement for the
+# integration notes. The flat items of this session are not the check's,
+# since its SDC has no driving cell, so only the tables count.
+# The second session times the top on its partitions' hand-off views, as
+# the top's own view is written, so that the two tables give the view's
+# error at each input.
+FLAT_INPUTS_OUT   = $(CHECKS_OUT)/inputs
+FLAT_VIEW_LIBERTY = $(foreach corner,slow fast,$(foreach name,quadrant l1_cache, \
+                      --liberty $(corner) $(CHECKS_FLOW)/$(name)/handoff/$(name)_$(corner).lib))
+
+measure-inputs:
+	mkdir -p $(FLAT_INPUTS_OUT)
+	sed '/^set_driving_cell /d' constraints/kalisz_func.sdc > $(FLAT_INPUTS_OUT)/kalisz_func.sdc
+	-bash scripts/flat_timing.sh --out $(FLAT_INPUTS_OUT) --threads $(CHECKS_THREADS) \
+	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc --extra scripts/input_transition.tcl \
+	  --netlist $(FLAT_NETLIST_kalisz) --netlist $(FLAT_NETLIST_quadrant) \
+	  --netlist $(FLAT_NETLIST_l1_cache) \
+	  $(addprefix --partition ,$(FLAT_QUADRANTS) u_l1) $(FLAT_PARASITICS) > $(FLAT_INPUTS_OUT)/flat.log
+	-bash scripts/flat_timing.sh --out $(FLAT_INPUTS_OUT)/views --threads $(CHECKS_THREADS) \
+	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc --extra scripts/input_transition.tcl \
+	  --netlist $(FLAT_NETLIST_kalisz) $(FLAT_VIEW_LIBERTY) \
+	  --top-spef slow $(CHECKS_SIGNOFF)/$(FLAT_TOP_RUN)/parasitics/$(FLAT_SLOW_SPEF).spef \
+	  --top-spef fast $(CHECKS_SIGNOFF)/$(FLAT_TOP_RUN)/parasitics/$(FLAT_FAST_SPEF).spef \
+	  > $(FLAT_INPUTS_OUT)/views.log
+	cat $(FLAT_INPUTS_OUT)/input_transition_slow.rpt $(FLAT_INPUTS_OUT)/input_transition_fast.rpt
+	cat $(FLAT_INPUTS_OUT)/views/input_transition_slow.rpt $(FLAT_INPUTS_OUT)/views/input_transition_fast.rpt
 
 check-flat:
 	bash scripts/flat_timing.sh --out $(CHECKS_OUT)/flat --threads $(CHECKS_THREADS) \

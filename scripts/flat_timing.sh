@@ -18,6 +18,7 @@ netlists=()
 partitions=()
 declare -A top_spef=()
 declare -A block_spefs=()
+declare -A extra_liberty=()
 while [ $# -gt 0 ]; do
   case $1 in
     --out)        out=$2; shift 2 ;;
@@ -28,6 +29,7 @@ while [ $# -gt 0 ]; do
     --level)      level=$2; shift 2 ;;
     --threads)    threads=$2; shift 2 ;;
     --extra)      extra=$2; shift 2 ;;
+    --liberty)    extra_liberty[$2]+="$3 "; shift 3 ;;
     --netlist)    netlists+=("$2"); shift 2 ;;
     --partition)  partitions+=("$2"); shift 2 ;;
     --top-spef)   top_spef[$2]=$3; shift 3 ;;
@@ -51,7 +53,8 @@ for corner in slow fast; do
   liberty=$(make -s --no-print-directory -f flow/flow.mk LEVEL="$level" \
               CORNER="${flow_corner[$corner]}" \
               --eval 'print-liberty: ; @echo $(LIB_FILES)' print-liberty 2>"$out/liberty_$corner.err")
-  if [ -z "$liberty" ]; then
+  liberty="$liberty ${extra_liberty[$corner]:-}"
+  if [ -z "${liberty// /}" ]; then
     echo "FAIL flat/$corner none - no Liberty list from the $level platform settings" | tee "$log"
     status=1
     continue
