@@ -236,7 +236,7 @@ Level           Draw    Caught     Survivors
 quadrant_final  all     30 of 30   none
 quadrant_final  control 16 of 20   91, 95, 106, 109
 kalisz_final    all     28 of 30   22, 23 (18 set aside)
-kalisz_final    control 17 of 20   94, 102, 104
+kalisz_final    control 19 of 20   94 (102 and 104 caught since)
 =============== ======= ========== ======================================
 
 Mutants 95, 106 and 109 of ``quadrant_final`` change ``VTA_DROPS`` when an
@@ -255,18 +255,117 @@ the mutant. It was run on a copy of the final RTL with the same fault on
 the run's throttled warp, whose counter went from 37 to 0 within the reset,
 and the run passed.
 
-Mutants 102 and 104 are not caught, and no test for them exists yet. Both
-touch one warp's counter in one quadrant: 102 inverts bit 5 of warp 12's
-count in ``u_quad1``, and 104 reloads warp 12's count in ``u_quad3`` on
-every throttled issue of the quadrant. The graded runs throttle warps of
-quadrant 3 and single warps of quadrant 0, so a warp-12 counter in
-quadrant 1 is never used, and the entries run's gap check on quadrant 3
-does not separate a reload by another warp from the warp's own. A run that
-throttles every warp of every quadrant alone, with its own entry, and
-checks each warp's gaps would be needed. Mutant 94 holds the L1 pipeline's
-install-read condition at 1. It lies in base logic that the base draw did
-not hit, and it is not caught either.
+Mutant 102 inverts bit 5 of warp 12's count register in ``u_quad1`` at its
+output. Mutant 104 holds ``reload`` at 1 in the load condition of warp 12's
+count in ``u_quad3``, so the count is loaded whenever the quadrant's issue
+register names warp 12, after a store as after a throttled load. The graded
+runs throttled warps of quadrant 3 and single warps of quadrant 0, so no
+run used warp 12 of quadrant 1. In the entries run warp 12 of quadrant 3
+streamed beside fourteen other warps, whose issues moved the issue register
+on, and its gaps were checked only for their shortest.
 
+The entries run now ends with a pass over every warp of the block, each
+throttled alone. After a core reset, warp 5 scores 64 and warp 39 scores 32,
+and cutoff 1 throttles every other warp at distance 1. Each warp in turn
+issues hot loads as a lone warp, with entry 1 of its quadrant set to
+40 + w for local warp w, so no two warps of a quadrant share a value. A
+turn is two loads, a store, a third load and, once the next warp's value
+has been written, a fourth load, which loads that value into the count.
+The next warp starts as soon as the fourth load returns, and the bench
+requires its first load to issue less than 42 edges after the fourth, so
+that a count loaded into it by the fourth load would hold it back. The
+first warp of each quadrant takes a second turn after the last. Warp 57
+then scores 128, and cutoff 2 throttles warp 5 at distance 1, behind a
+turn of warp 6 at distance 2. There are 69 turns. Every turn is checked by
+the token model as a lone warp, and the checks below are made as well.
+
+=============================== =================================================
+Check                           Required
+=============================== =================================================
+First load                      3 edges after it is first eligible as a fresh
+                                head, so a count loaded by another warp's load
+                                shows as a late issue
+Second and third loads          N + 2 edges apart from the load before, so the
+                                store ahead of the third spends no token and
+                                loads no count
+Fourth load                     3 edges after its token or after it is first
+                                eligible, whichever is later
+=============================== =================================================
+
+The base revision has no table and no counters, and its throttled warps
+issue no loads at all (Kalisz-L1 interface: ports, registers and ordering,
+section 3.5), so the pass is in the final bench only. Both mutants are
+now caught by the run ``+test=loads +seed=1 +graded=entries``. Their first
+failures were as follows::
+
+   102  lone warp 28 did not issue at edge 16374, eligible after edges 16371 and 16373 (distance 1, count 0, entry 52)
+   104  warp 60 alone, entry 1 at 52: loads at edges 22387 and 22442, 55 apart, 54 expected
+
+Mutant 94 holds the L1 pipeline's install-read condition at 1, so
+``fill_way``, ``fill_evict``, ``fill_evict_tag`` and ``fill_owner_word``
+are loaded at every edge instead of only at an install read. They are read
+only while the tag stage holds an install write, by the data address, the
+owner word write, the victim-tag insert and the eviction count. An install
+write always enters the tag stage at the edge after its install read,
+because ``fill_draining`` stays low after an install read, and
+``line_ready`` and ``line_id`` hold from the last fill beat until the
+release that follows the line's last return. The value loaded at the
+install read's edge is therefore the one read, in both designs, and no
+port changes. ``scripts/install_monitor.sh`` builds the base bench with the
+monitor ``tb/monitors/install_monitor.sv`` bound into ``l1_pipeline`` and
+counts the tag stage's install writes over the twelve base runs. Its figures
+at commit 9754553 are given below. The script is a measurement and judges
+nothing.
+
+=============================================== =========
+Figure                                          Value
+=============================================== =========
+Install writes                                  4380
+Install writes without the install read before  0
+=============================================== =========
+
+The mutant also passes the new pass of the entries run. No test at the
+block's ports can show it, and no test was added for it. The sign-off
+still reports it as a survivor.
+
+The results of the final top's control draw before and after the change
+are given below.
+
+=============== ========== ========== ==================
+Draw            Before     After      Survivors after
+=============== ========== ========== ==================
+control         17 of 20   19 of 20   94
+all             28 of 30   28 of 30   22, 23 (18 set aside)
+=============== ========== ========== ==================
+
+An earlier form of the pass, without the store, let mutant 104 pass on a
+bench build, because the slot grant that follows a lone warp's issue
+captures the issue register again and moves it off warp 12 at the next
+edge. The store was added for that reason. A copy of the final RTL in
+which warp 12's count of every quadrant is also loaded by every throttled
+load of its quadrant, which is the fault that this section first
+described, failed the new pass at warp 12's first load after warp 11's
+turn. That copy was not kept.
+
+The bench times below are the sums of the Verilator wall times of the
+twelve runs of each level, against 40 s. The machine carried other flow
+jobs throughout, and some of the runs below ran two at a time, so the
+figures vary by several seconds from run to run. The entries run of the
+final top took 3.46 s, against 2.00 s before the pass was added.
+
+============== ============== ============== ===================
+Level          Runs           Bench time     Verdict
+============== ============== ============== ===================
+kalisz_final   12, before     28.98 s        PASS
+kalisz_final   12, after      26.22 s        PASS
+quadrant_final 12, after      25.63 s        PASS
+kalisz         12             6.97 s         PASS
+l1_cache       12             5.98 s         PASS
+quadrant       12             7.90 s         PASS
+============== ============== ============== ===================
+
+The base bench is unchanged, so the mutants of the kalisz and l1_cache
+levels were not run again.
 
 7 Commands
 ==========
@@ -299,3 +398,20 @@ commands below.
    signoff run signoff/kalisz.toml --only bench,mutants -j 2 --out build/h_mut2/kalisz
    signoff run signoff/l1_cache.toml --only bench,mutants -j 2 --out build/h_mut2/l1_cache
    signoff run signoff/quadrant.toml --only bench,mutants -j 2 --out build/h_mut2/quadrant
+
+The record of section 6 on the final top's mutants was run with the
+commands below, some of them two at a time. The first gives the draw
+before the change, the second rebuilds the final sources from the patches,
+and the third repeats the draw with the new pass. The bench runs of the
+four other levels follow.
+
+::
+
+   signoff run signoff/kalisz_final.toml --only bench,mutants -j 2 --out build/h_mut3/kalisz_final_before
+   make final-src
+   signoff run signoff/kalisz_final.toml --only bench,mutants -j 2 --out build/h_mut3/kalisz_final
+   signoff run signoff/kalisz.toml --only bench -j 2 --out build/h_mut3/bench_kalisz
+   signoff run signoff/l1_cache.toml --only bench -j 2 --out build/h_mut3/bench_l1_cache
+   signoff run signoff/quadrant.toml --only bench -j 2 --out build/h_mut3/bench_quadrant
+   signoff run signoff/quadrant_final.toml --only bench -j 2 --out build/h_mut3/bench_quadrant_final
+   bash scripts/install_monitor.sh build/install_monitor
