@@ -5,13 +5,15 @@
 # judged, in a session whose SDC has no set_driving_cell, because OpenSTA
 # keeps a driving cell over any later set_drive or set_input_transition.
 # The hand-off views hold scalar setup and hold constraints at their inputs,
-# so this table gives what an input's transition costs inside the block,
-# flat through the partitions.
+# so this table gives what an input's transition costs inside the block.
+# Each input is timed from the clock edge at its clock port, with no input
+# delay, so that the slack is the latest arrival that the block allows and
+# the tables of a flat and a view-based session compare directly.
 set input_groups {
-  dispatch     {disp*_valid disp*_warp* disp*_op*}
-  l2req_ready  {l2req_ready}
-  l2fill       {l2fill_valid l2fill_id* l2fill_data*}
-  apb          {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+  dispatch     core_clk {disp*_valid disp*_warp* disp*_op*}
+  l2req_ready  core_clk {l2req_ready}
+  l2fill       core_clk {l2fill_valid l2fill_id* l2fill_data*}
+  apb          apb_clk  {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
 }
 set transitions_ps {0 50 100 200}
 set driver_cell    BUFx2_ASAP7_75t_R
@@ -25,13 +27,14 @@ proc worst_slack {ports delay_type} {
 }
 
 set report [open $out/input_transition_$corner.rpt w]
-puts $report "Worst slack (ps) from each input group at the $corner corner"
+puts $report "Worst slack (ps) from each input group at the $corner corner, input delay 0"
 puts $report [format "%-12s %-6s %18s %s" group check "$driver_cell" \
                 [join [lmap transition $transitions_ps {format "%8s" "${transition}ps"}] " "]]
 
 # Each transition at an ideal driver, then the SDC's driving cell
-foreach {group patterns} $input_groups {
+foreach {group clock_name patterns} $input_groups {
   set ports [get_ports $patterns]
+  set_input_delay 0 -clock [get_clocks $clock_name] $ports
   set row [dict create]
   foreach transition $transitions_ps {
     set_input_transition $transition $ports
