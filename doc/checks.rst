@@ -18,15 +18,22 @@ below.
 ============================ ============================= =====================
 Check                        Targets                       Command
 ============================ ============================= =====================
-``scripts/targets.py``       utilization, channels, SLVT,  ``make check-targets``
-                             shared IR drop, latency
-``scripts/flat_timing.sh``   flat slack, clock arrival at  ``make check-flat``
-                             the partition boundaries
+``scripts/targets.py``       utilization, channels, SLVT,  ``make check-targets``,
+                             shared IR drop, latency       ``-final``
+``scripts/flat_timing.sh``   flat slack, clock arrival at  ``make check-flat``,
+                             the partition boundaries      ``-final``
 ``scripts/select_slack.tcl`` issue select slack of both    ``make check-select``
                              quadrant revisions
 ============================ ============================= =====================
 
-Each prints one line per item in the form ``PASS|FAIL item figure limit``,
+The ``-final`` targets run each check on the final revision. Three
+measurements support the documents and judge nothing:
+``scripts/input_transition.tcl`` (``make measure-inputs``, section 3),
+``scripts/compare_views.py`` and ``scripts/view_derates.tcl``, which compare
+timing views arc type by arc type, and ``scripts/install_monitor.sh``, which
+counts the L1's install writes over the base bench's runs.
+
+Each check prints one line per item in the form ``PASS|FAIL item figure limit``,
 followed by the detail of the measurement, and exit with 1 if any item
 fails. An input that is missing or cannot be read or parsed fails the items
 that need it. It never turns into a pass or a skipped item.
@@ -284,6 +291,20 @@ joined to the top's at the hierarchical pins that the top's SPEF names.
 ``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` set as in a sign-off session, and
 with ``clock_tree_built`` set, so that its port budgets count from the
 register nearest the mean arrival. Clocks are propagated.
+
+``make check-flat-final`` runs the same session on the final revision: the
+final top's and the final quadrant's sign-off netlists and SPEF, with the
+base L1's.
+
+``make measure-inputs`` runs two more sessions, which judge nothing, with a
+copy of the SDC without its driving cell and ``input_transition.tcl``
+sourced last (``flat_timing.sh --extra``). One is flat, and the other reads
+the top's netlist alone with the partitions' hand-off views (``--liberty``),
+as the top's own view is written. Each writes ``input_transition_CORNER.rpt``,
+the worst setup and hold slack of each input group timed from its clock
+edge with no input delay, at an ideal edge of 0 to 200 ps and with the
+SDC's ``BUFx2``. The Kalisz-L1 integration notes, section 9.2, give the
+tables.
 
 3.2 Items
 ---------

@@ -139,8 +139,8 @@ chip's own budget.
 
 The SRAM macros draw 43 mW in all, 35 mW of it in the L1 along the south
 half of the block. The power measured by the sign-off's power check on the
-workload run is given below (runs q18, l22 and k24 of release 1.0, the
-final quadrant's from run f4).
+workload run is given below (runs q19, l23 and k25 of release 1.0.1, the
+final quadrant's from run f6).
 
 =============== =========== =================================================
 Level           Power (mW)  Static drop, own grid
@@ -205,8 +205,144 @@ SDC        LEVEL_func.sdc, LEVEL_shift.sdc   constraints of each mode
 ========== ================================= ===================================
 
 Each Liberty view is written in a session with only that corner loaded.
-The views are written from an SDC without a driving cell on ``clk``, so their
-arcs start at the clock pin and the chip's timing adds the clock driver.
 The corners are SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V). The SRAM
 macros have a typical view only, and any figure that rests on them is an
-estimate.
+estimate. Section 9 gives what the Liberty views leave out.
+
+9 Timing views
+==============
+
+The Liberty views are timing models written by OpenSTA's
+``write_timing_model`` from each level's routed netlist and extracted
+wires. The chip's timing of the block rests on them, so the properties
+below must be allowed for.
+
+9.1 Contents
+------------
+
+The contents of every level's views are given below.
+
+============================== ================================================
+Property                       In the views
+============================== ================================================
+Setup and hold at inputs       one scalar value a pin and edge, with no
+                               input-transition index
+Clock to output                indexed by output load only (1.44 to 92.16 fF),
+                               not by the clock pin's transition
+Clock insertion                scalar clock tree path arcs of ``clk``,
+                               which do not match the registers' arrivals
+                               (section 9.2)
+Resets                         no arcs on ``rst_n`` and ``presetn``, which
+                               are synchronized inside (section 2)
+Input drivers                  none: every input, ``clk`` included, takes an
+                               ideal edge
+OCV derate                     none (a view written with the SDC's 5% derate
+                               set to 1.0 is identical)
+Mode                           function mode (``scan_mode`` at 0)
+Power                          none, see section 6
+Area                           a figure well below the outline (2,925.6 um2
+                               for the quadrant, whose outline is 6,089.5
+                               um2); the LEF gives the outline
+Slew and load limits           none on any pin
+============================== ================================================
+
+The chip must therefore apply its own OCV derate to the block's arcs, as
+to any cell, and keep the loads on the block's outputs within the tables.
+The block was signed off with 5 fF on every output.
+
+9.2 Inputs
+----------
+
+A scalar constraint is taken with an ideal edge at the pin, so the chip's
+timing does not see the delay that a slow edge adds in the block's first
+stage. The top's own view is also written on its partitions' views, whose
+constraints are scalar too, so it does not see the slow edges that the top's
+long wires give the partitions' first cells. ``make measure-inputs`` times
+each group of the top's inputs from the clock edge at its clock pin, with
+no input delay, once flat through the partitions and once on the
+partitions' hand-off views as the top's view is written. The worst slack
+at SS of release 1.0.1's build is given below. A setup slack is the latest
+arrival after the clock edge that the block allows, and a negative hold
+slack is the earliest arrival that it needs.
+
+============ ====== ========= ========= ========= ========= ========= ==========
+Group        Check  Flat,     Flat,     Flat,     Flat,     Flat,     Views,
+                    0 ps      50 ps     100 ps    200 ps    ``BUFx2`` 0 ps
+============ ====== ========= ========= ========= ========= ========= ==========
+``disp*``    setup  1129.3    1116.5    1109.7    1101.0    1123.4    1140.0
+``disp*``    hold   -321.5    -308.6    -300.2    -288.3    -317.2    -280.0
+l2req_ready  setup  1072.3    1059.9    1053.3    1043.8    1066.5    1123.5
+l2req_ready  hold   -173.7    -160.9    -152.5    -143.1    -169.6    -170.6
+``l2fill*``  setup  1221.8    1207.7    1197.8    1183.3    1216.5    1272.8
+``l2fill*``  hold   -228.2    -216.5    -210.2    -201.8    -223.9    -226.9
+``apb_*``    setup  9487.5    9475.1    9468.5    9460.1    9481.6    9487.5
+``apb_*``    hold   -29.6     -16.6     -8.1      3.9       -25.5     -29.6
+============ ====== ========= ========= ========= ========= ========= ==========
+
+Against flat timing at an ideal edge, the view-based timing allows
+51 ps more setup at ``l2req_ready`` and ``l2fill*`` and 11 ps more at
+``disp*``, and 42 ps less hold at ``disp*``. At FF the setup differences
+are 28 ps (``l2req_ready``), 11 ps (``l2fill*``) and 12 ps (``disp*``), and
+the hold difference at ``disp*`` is 23 ps. The ``apb_*`` inputs reach only
+the top's own registers, and both sessions agree there. A transition of
+100 ps at the pin costs 19 to 24 ps of setup at SS and gives 18 to 21 ps
+of hold.
+
+The same cause was seen inside the block. In run k23 the top's timing
+through the L1's view gave +78.2 ps of setup at SS on the paths from
+``l2req_ready`` into the L1's L2 request queue, where flat timing gave
+-14.2 ps, a gap of 92.4 ps from the slow edge of the top's long wire at the
+L1's first buffer. The top's repair now times ``l2req_ready`` 100 ps later
+than its budget, and flat setup there is +17.0 ps.
+
+The chip should therefore keep the margins below at the block's inputs when
+it times them with the ``kalisz`` views, for transitions of up to 100 ps at
+the pins. Slower transitions need 10 ps more setup margin for each further
+50 ps.
+
+============================ =================== ==================
+Inputs                       Setup margin (SS)   Hold margin
+============================ =================== ==================
+``l2req_ready``, ``l2fill*`` 75 ps               5 ps
+``disp*``                    35 ps               42 ps (SS), 23 ps
+                                                 (FF)
+``apb_*``                    25 ps               none
+============================ =================== ==================
+
+The clock tree path arcs of ``clk`` in the top's view (114 to 373 ps at SS,
+71 to 73 ps at FF) do not match the registers' arrivals in flat timing
+(a mean of 344.0 ps at SS and 217.8 ps at FF, ``make measure-inputs``).
+The chip's clock tree should be balanced to the flat figures.
+
+9.3 Views of the build
+----------------------
+
+The top was built and signed off with views that a session with the SDC's
+``BUFx2`` driving cell wrote. OpenSTA keeps that driver in the model, the
+clock's included, so those views differ from the hand-off views as below.
+Release 1.0 delivered views of that kind. The figures are the views' arcs
+less the hand-off views' arcs (``scripts/compare_views.py`` on the build of
+release 1.0.1).
+
+=========== ====== ================ ================== ==================
+Level       Corner Clock to output  Setup constraints  Hold constraints
+=========== ====== ================ ================== ==================
+quadrant    SS     +26.4 ps         -19.7 to -5.3 ps   +7.6 to +21.8 ps
+quadrant    FF     +10.5 ps         -7.5 to -2.2 ps    +3.0 to +8.3 ps
+l1_cache    SS     +40.8 ps         -34.3 to -21.4 ps  +24.4 to +36.1 ps
+l1_cache    FF     +14.6 ps         -11.9 to -6.6 ps   +7.6 to +12.4 ps
+kalisz      SS     +10.9 to +51.4   -37.9 to -3.3 ps   +5.4 to +42.1 ps
+kalisz      FF     +4.9 to +19.4    -13.5 to -1.8 ps   +2.4 to +15.0 ps
+final quad. SS     +29.6 ps         -23.2 to -10.1 ps  +12.2 to +25.1 ps
+final quad. FF     +11.7 ps         -8.7 to -3.9 ps    +4.6 to +9.5 ps
+=========== ====== ================ ================== ==================
+
+The final top's views differ from its hand-off views as the base top's do,
+within 0.6 ps.
+
+In the top's timing, the partitions' outputs therefore arrive later than
+they do, which makes hold at the top's registers look better, and the
+partitions' setup constraints look smaller. Flat timing reads no view, and
+it passes setup and hold at both corners over the whole hierarchy
+(``make check-flat``). Only the hand-off views go to the chip.
+

@@ -338,6 +338,11 @@ control         17 of 20   19 of 20   94
 all             28 of 30   28 of 30   22, 23 (18 set aside)
 =============== ========== ========== ==================
 
+The sign-off runs of release 1.0.1 gave the same draws: 17 of 20 in the
+run of ``make signoff`` at commit 8cc486a, before the change, and 19 of 20
+in the function checks at commit 12646b3 (runs/release_1_0_1.rst,
+section 4).
+
 An earlier form of the pass, without the store, let mutant 104 pass on a
 bench build, because the slot grant that follows a lone warp's issue
 captures the issue register again and moves it off warp 12 at the next

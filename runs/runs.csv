@@ -67,3 +67,8 @@ l22,l1_cache,eco (sign-off; rebuild from a clean checkout),0.000,0.000,0.006,0,0
 f4,quadrant_final,eco (sign-off; rebuild from a clean checkout),0.000,0.000,0.004,0,0,,21343,7ecdd15,release.rst
 k24,kalisz,clean and gds (sign-off; rebuild from a clean checkout; input margin at l2req_ready),0.000,0.000,0.007,0,0,,17808,3d5a2fd,release.rst
 f5,kalisz_final,swap of the quadrant abstract on k24's routed database; eco; clean; gds (sign-off),0.000,0.000,0.007,0,0,,17809,994bbd7,release.rst
+q19,quadrant,eco (sign-off; one make signoff from a clean checkout),0.000,0.000,0.003,0,0,,19454,8cc486a,release_1_0_1.rst
+l23,l1_cache,eco (sign-off; one make signoff from a clean checkout),0.000,0.000,0.006,0,0,,27570,8cc486a,release_1_0_1.rst
+f6,quadrant_final,eco (sign-off; one make signoff from a clean checkout),0.000,0.000,0.004,0,0,,21343,8cc486a,release_1_0_1.rst
+k25,kalisz,clean and gds (sign-off; one make signoff from a clean checkout),0.000,0.000,0.007,0,0,,17808,8cc486a,release_1_0_1.rst
+f7,kalisz_final,swap of the quadrant abstract on k25's routed database; eco; clean; gds (sign-off; one make signoff),0.000,0.000,0.007,0,0,,17809,8cc486a,release_1_0_1.rst
