@@ -114,13 +114,14 @@ HANDOFF := build/handoff
 define collect_views
 	mkdir -p $(HANDOFF)/$(1)/$(2)
 	cp $(3)/$(2)/views/$(2).gds $(3)/$(2)/views/$(2).lef $(3)/$(2)/views/$(2).v \
-	   $(3)/$(2)/views/$(2).spef $(3)/$(2)/handoff/$(2)_*.lib \
+	   $(3)/$(2)/views/$(2).spef $(3)/$(2)/views/$(2)_slow.lib \
+	   $(3)/$(2)/views/$(2)_typical.lib $(3)/$(2)/views/$(2)_fast.lib \
 	   constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
 endef
 
 handoff: handoff-base handoff-final
 
-handoff-base: views-quadrant views-l1_cache views-kalisz handoff-views-kalisz
+handoff-base: views-quadrant views-l1_cache views-kalisz
 	$(call collect_views,base,quadrant,build/flow)
 	$(call collect_views,base,l1_cache,build/flow)
 	$(call collect_views,base,kalisz,build/flow)
@@ -128,7 +129,7 @@ handoff-base: views-quadrant views-l1_cache views-kalisz handoff-views-kalisz
 views-kalisz_final: gds-kalisz_final
 	$(FINAL_MAKE) LEVEL=kalisz stage-views
 
-handoff-final: views-quadrant_final views-l1_cache views-kalisz_final handoff-views-kalisz_final
+handoff-final: views-quadrant_final views-l1_cache views-kalisz_final
 	$(call collect_views,final,quadrant,build/final/flow)
 	$(call collect_views,final,l1_cache,build/flow)
 	$(call collect_views,final,kalisz,build/final/flow)

@@ -83,15 +83,6 @@ $(RUN_TARGETS): run-%:
 # The top floorplan places the partitions from their hand-off views.
 floorplan-kalisz: views-quadrant views-l1_cache
 
-# Timing views for the chip, a top's on its partitions' own
-HANDOFF_TARGETS := $(addprefix handoff-views-,$(FLOW_LEVELS))
-.PHONY: $(HANDOFF_TARGETS)
-
-$(HANDOFF_TARGETS): handoff-views-%: clean-%
-	$(STAGE_MAKE) LEVEL=$* stage-handoff
-
-handoff-views-kalisz: handoff-views-quadrant handoff-views-l1_cache
-
 # -----------------------------------------------------------------------------
 # Final revision
 # -----------------------------------------------------------------------------
@@ -106,14 +97,6 @@ FINAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_MK) REVISION=final THREADS=$
 
 views-quadrant_final: final-src floorplan-quadrant
 	$(FINAL_MAKE) views-quadrant
-
-.PHONY: handoff-views-quadrant_final handoff-views-kalisz_final
-
-handoff-views-quadrant_final: views-quadrant_final
-	$(FINAL_MAKE) LEVEL=quadrant stage-handoff
-
-handoff-views-kalisz_final: gds-kalisz_final handoff-views-quadrant_final handoff-views-l1_cache
-	$(FINAL_MAKE) LEVEL=kalisz stage-handoff
 
 gds-kalisz_final: views-quadrant_final clean-kalisz views-l1_cache
 	mkdir -p $(FINAL_FLOW)
@@ -164,6 +147,10 @@ export FLOORPLAN_BASE = $(PROJECT_DIR)/build/flow/quadrant/floorplan/quadrant.od
 endif
 ifeq ($(LEVEL),kalisz)
 export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb
+# Clock ECO of the final top, after the swap (clock_delays.tcl). The final
+# quadrant clocks its port registers about 10 ps later than the base
+# quadrant, against a top that is balanced for the base quadrant.
+export ECO_CLOCK_DELAYS =
 endif
 endif
 
@@ -299,12 +286,12 @@ stage-route:
 # A later revision of the top takes the base top's routed database as its
 # route stage, with the later revision's partition views.
 SWAP_INPUTS = $(ECO_BASE) $(SDC_FILE) $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl \
-              $(SCRIPTS)/swap.tcl $(PARTITION_VIEWS)
+              $(SCRIPTS)/swap.tcl $(SCRIPTS)/clock_delays.tcl $(PARTITION_VIEWS)
 
 .PHONY: stage-swap
 
 stage-swap:
-	$(call run_stage,route,$(LEVEL).odb,$(SWAP_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
+	$(call run_stage,route,$(LEVEL).odb,$(SWAP_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS) $(ECO_CLOCK_DELAYS), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/route/swap.log $(SCRIPTS)/swap.tcl)
 
 # -----------------------------------------------------------------------------
@@ -372,33 +359,28 @@ PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(FLOW_OUT)/$(name)/views/$(name).
 # Hand-off views of a partition: LEF, Liberty by corner, GDS, netlist, SPEF
 # -----------------------------------------------------------------------------
 VIEW_INPUTS = $(LEVEL_OUT)/clean/$(LEVEL).odb $(LEVEL_OUT)/gds/$(LEVEL).gds $(SDC_FILE) \
-              $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl
+              $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl \
+              $(SCRIPTS)/view_constraints.tcl $(PARTITION_VIEWS)
+
+# The three corners run side by side, each in a session of its own, on a
+# third of the level's threads: most of a session is the single-threaded
+# timing of the constraint tables.
+VIEW_THREADS = $(shell echo $$(( ($(LEVEL_THREADS) + 2) / 3 )))
 
 stage-views:
 	$(call run_stage,views,$(LEVEL)_fast.lib,$(VIEW_INPUTS),$(LEVEL_THREADS), \
 	  for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(LEVEL_OUT)/views/views_$$corner.log \
-	      $(SCRIPTS)/views.tcl || exit 1; \
-	  done && \
+	    VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(VIEW_THREADS) \
+	      -log $(LEVEL_OUT)/views/views_$$corner.log $(SCRIPTS)/views.tcl \
+	      > /dev/null 2>&1 & \
+	  done; \
+	  wait; status=0; \
+	  for corner in slow typical fast; do \
+	    grep -q '^view_constraints: ' $(LEVEL_OUT)/views/views_$$corner.log || \
+	      { echo "views: the $$corner session failed: $(LEVEL_OUT)/views/views_$$corner.log"; status=1; }; \
+	  done; \
+	  [ $$status -eq 0 ] && \
 	  cp $(LEVEL_OUT)/gds/$(LEVEL).gds $(LEVEL_OUT)/clean/$(LEVEL).v \
 	     $(LEVEL_OUT)/clean/$(LEVEL).spef $(SDC_FILE) $(LEVEL_OUT)/views/)
-
-# -----------------------------------------------------------------------------
-# Hand-off timing views, without the SDC's input drivers
-# -----------------------------------------------------------------------------
-# The views stage's Liberty is what the top was built and signed off with.
-# These are the views that the chip receives.
-HANDOFF_VIEWS  = $(foreach name,$(PARTITIONS),$(addprefix $(FLOW_OUT)/$(name)/handoff/$(name),_slow.lib _typical.lib _fast.lib))
-HANDOFF_INPUTS = $(LEVEL_OUT)/clean/$(LEVEL).odb $(LEVEL_OUT)/clean/$(LEVEL).spef $(SDC_FILE) \
-                 $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/handoff_views.tcl $(HANDOFF_VIEWS)
-
-.PHONY: stage-handoff
-
-stage-handoff:
-	$(call run_stage,handoff,$(LEVEL)_fast.lib,$(HANDOFF_INPUTS),$(LEVEL_THREADS), \
-	  for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(LEVEL_OUT)/handoff/handoff_$$corner.log \
-	      $(SCRIPTS)/handoff_views.tcl || exit 1; \
-	  done)
 
 endif

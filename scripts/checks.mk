@@ -8,7 +8,7 @@ CHECKS_FLOW    ?= build/flow
 CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 
 .PHONY: check-targets check-flat check-select test-checks test-targets test-flat
-.PHONY: check-targets-final check-flat-final measure-inputs
+.PHONY: check-targets-final check-flat-final measure-inputs test-inputs
 
 # -----------------------------------------------------------------------------
 # Utilization, channels, SLVT, shared IR drop and latency
@@ -112,32 +112,37 @@ check-flat-final:
 	$(MAKE) --no-print-directory check-flat CHECKS_OUT=$(CHECKS_OUT)/final \
 	  FLAT_TOP_RUN=kalisz_final FLAT_QUADRANT_RUN=quadrant_final
 
-# Slack at the top's inputs by input transition, a measurement for the
-# integration notes. The flat items of this session are not the check's,
-# since its SDC has no driving cell, so only the tables count.
-# The second session times the top on its partitions' hand-off views, as
-# the top's own view is written, so that the two tables give the view's
-# error at each input.
+# Slack at the top's inputs by input transition, and at the partitions'
+# input pins inside the top, for the integration notes. The flat items of
+# these sessions are not the check's, since its SDC has no driving cell, so
+# only the tables count. The second session times the top on its
+# partitions' views, as the top is built and its own view is written, so
+# that the two sessions give the views' error at each input; the target
+# fails where a view is more than 5 ps optimistic (compare_inputs.py).
 FLAT_INPUTS_OUT   = $(CHECKS_OUT)/inputs
 FLAT_VIEW_LIBERTY = $(foreach corner,slow fast,$(foreach name,quadrant l1_cache, \
-                      --liberty $(corner) $(CHECKS_FLOW)/$(name)/handoff/$(name)_$(corner).lib))
+                      --liberty $(corner) $(CHECKS_FLOW)/$(name)/views/$(name)_$(corner).lib))
 
 measure-inputs:
 	mkdir -p $(FLAT_INPUTS_OUT)
 	sed '/^set_driving_cell /d' constraints/kalisz_func.sdc > $(FLAT_INPUTS_OUT)/kalisz_func.sdc
 	-bash scripts/flat_timing.sh --out $(FLAT_INPUTS_OUT) --threads $(CHECKS_THREADS) \
-	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc --extra scripts/input_transition.tcl \
+	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc \
+	  --extra scripts/partition_pins.tcl --extra scripts/input_transition.tcl \
 	  --netlist $(FLAT_NETLIST_kalisz) --netlist $(FLAT_NETLIST_quadrant) \
 	  --netlist $(FLAT_NETLIST_l1_cache) \
 	  $(addprefix --partition ,$(FLAT_QUADRANTS) u_l1) $(FLAT_PARASITICS) > $(FLAT_INPUTS_OUT)/flat.log
 	-bash scripts/flat_timing.sh --out $(FLAT_INPUTS_OUT)/views --threads $(CHECKS_THREADS) \
-	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc --extra scripts/input_transition.tcl \
+	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc \
+	  --extra scripts/partition_pins.tcl --extra scripts/input_transition.tcl \
 	  --netlist $(FLAT_NETLIST_kalisz) $(FLAT_VIEW_LIBERTY) \
 	  --top-spef slow $(CHECKS_SIGNOFF)/$(FLAT_TOP_RUN)/parasitics/$(FLAT_SLOW_SPEF).spef \
 	  --top-spef fast $(CHECKS_SIGNOFF)/$(FLAT_TOP_RUN)/parasitics/$(FLAT_FAST_SPEF).spef \
 	  > $(FLAT_INPUTS_OUT)/views.log
 	cat $(FLAT_INPUTS_OUT)/input_transition_slow.rpt $(FLAT_INPUTS_OUT)/input_transition_fast.rpt
 	cat $(FLAT_INPUTS_OUT)/views/input_transition_slow.rpt $(FLAT_INPUTS_OUT)/views/input_transition_fast.rpt
+	python3 scripts/compare_inputs.py $(FLAT_INPUTS_OUT) $(FLAT_INPUTS_OUT)/views \
+	  | tee $(FLAT_INPUTS_OUT)/compare.txt; exit $${PIPESTATUS[0]}
 
 check-flat:
 	bash scripts/flat_timing.sh --out $(CHECKS_OUT)/flat --threads $(CHECKS_THREADS) \
@@ -173,6 +178,7 @@ TARGETS_BAD_LEFS = $(addprefix --lef ,$(addprefix $(CHECKS_LEF)/,asap7_tech_1x_2
                      asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x28.lef) \
                      $(TARGETS_BAD)/partitions.lef)
 
+INPUTS_BAD = tests/cases/compare_inputs_bad
 FLAT_BAD = tests/cases/flat_timing_bad
 FLAT_BAD_RUN = bash scripts/flat_timing.sh --threads $(CHECKS_THREADS) --top flat_top \
                --sdc $(FLAT_BAD)/flat_top.sdc --netlist $(FLAT_BAD)/flat_top.v \
@@ -185,7 +191,7 @@ FLAT_CUT_SPEFS = $(foreach corner,slow fast,--top-spef $(corner) $(FLAT_BAD)/fla
                    --block-spef $(corner) u_left $(FLAT_BAD)/flat_part_short.spef \
                    --block-spef $(corner) u_right $(FLAT_BAD)/flat_part_short.spef)
 
-test-checks: test-targets test-flat
+test-checks: test-targets test-flat test-inputs
 
 test-targets:
 	$(call expect_failure,$(CHECKS_OUT)/bad/targets_values.log,$(TARGETS_BAD)/values.expect, \
@@ -218,3 +224,9 @@ test-flat:
 	    --block-spef slow u_left $(FLAT_BAD)/absent.spef)
 	$(call expect_failure,$(CHECKS_OUT)/bad/flat_parasitics.log,$(FLAT_BAD)/parasitics.expect, \
 	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_parasitics $(FLAT_CUT_SPEFS))
+
+test-inputs:
+	$(call expect_failure,$(CHECKS_OUT)/bad/inputs_values.log,$(INPUTS_BAD)/values.expect, \
+	  python3 scripts/compare_inputs.py $(INPUTS_BAD)/flat $(INPUTS_BAD)/views)
+	$(call expect_failure,$(CHECKS_OUT)/bad/inputs_tables.log,$(INPUTS_BAD)/inputs.expect, \
+	  python3 scripts/compare_inputs.py $(INPUTS_BAD)/partial $(INPUTS_BAD)/views)

@@ -28,7 +28,7 @@ while [ $# -gt 0 ]; do
     --mode)       mode=$2; shift 2 ;;
     --level)      level=$2; shift 2 ;;
     --threads)    threads=$2; shift 2 ;;
-    --extra)      extra=$2; shift 2 ;;
+    --extra)      extra="$extra $2"; shift 2 ;;
     --liberty)    extra_liberty[$2]+="$3 "; shift 3 ;;
     --netlist)    netlists+=("$2"); shift 2 ;;
     --partition)  partitions+=("$2"); shift 2 ;;

@@ -339,8 +339,10 @@ close $table
 # Further measurements
 # -----------------------------------------------------------------------------
 # A script run last in the same session, once every item is judged
-if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
-  source $::env(FLAT_EXTRA)
+if {[info exists ::env(FLAT_EXTRA)]} {
+  foreach extra_script $::env(FLAT_EXTRA) {
+    source $extra_script
+  }
 }
 
 } message]

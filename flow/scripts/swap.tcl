@@ -11,7 +11,7 @@
 # of the partition takes the new master, and the old master goes. The
 # wires, their guides and the instances' places stay as routed (run f3 read
 # the layout from DEF instead, which has no guides, and its repair did not
-# converge).
+# converge). A clock ECO may follow (ECO_CLOCK_DELAYS).
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 set ::timing_corners {slow fast}
@@ -82,6 +82,61 @@ foreach lef [partition_views lef] {
   odb::dbMaster_destroy $old
   unset old
   puts "swap: $swapped instances of $name take the abstract of $lef"
+}
+
+# Clock ECO
+# Delay buffers ahead of chosen registers (clock_delays.tcl), placed with
+# every other cell locked, and the nets that they split routed again; the
+# repair stage that follows times and repairs what they moved.
+if {[info exists ::env(ECO_CLOCK_DELAYS)] && $::env(ECO_CLOCK_DELAYS) ne ""} {
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  set placements [dict create]
+  foreach inst [$block getInsts] {
+    dict set placements [$inst getName] [$inst getPlacementStatus]
+  }
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_ADJUSTMENT)
+  global_route -start_incremental
+  source $::env(FLOW_SCRIPTS)/clock_delays.tcl
+  foreach inst [$block getInsts] {
+    if {[dict exists $placements [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $placements {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $status
+    }
+  }
+  check_placement -verbose
+  set touched 0
+  foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    if {[dict exists $nets_before [$net getName]] && [dict get $nets_before [$net getName]] eq $pins} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "swap: clock ECO touched $touched nets"
+  global_route -end_incremental -congestion_report_file $::env(LEVEL_OUT)/route/clock_eco_congestion.rpt
+  detailed_route -output_drc $::env(LEVEL_OUT)/route/clock_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
 }
 
 read_timing_libraries
