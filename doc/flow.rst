@@ -39,10 +39,9 @@ clean      ``clean.tcl``          the nets named in router violations that
                                   session of their own
 gds        ``def2stream.py``      GDS merged with the cell and partition
                                   layouts
-views      ``views.tcl``          LEF, Liberty at each corner, GDS, netlist,
-                                  SPEF and SDC of a partition
-handoff    ``handoff_views.tcl``  Liberty at each corner for the chip,
-                                  without input drivers
+views      ``views.tcl``          LEF, Liberty at each corner with setup and
+                                  hold tables (section 3), GDS, netlist,
+                                  SPEF and SDC of a level
 ========== ====================== ============================================
 
 ``make views-LEVEL`` builds a partition to its hand-off views, and
@@ -114,23 +113,54 @@ Top throttle              south-east        its adder network spread along
                                             (section 5)
 ========================= ================= ===================================
 
-3 Partition views
-=================
+3 Timing views
+==============
 
-A partition's timing view is written by ``write_timing_model`` in a session
-of its own for each corner (slow, typical and fast), from the extracted
-wires. With several corners loaded, the fast view would take the slow
-corner's clock-to-output delays. The views stage reads the level's SDC,
-whose ``BUFx2`` driving cell on every input stays in the model: OpenSTA
-keeps a driving cell over a later ``set_drive 0``. The top was built and
-signed off with these views. The ``handoff`` stage (``handoff_views.tcl``,
-``make handoff-views-LEVEL``) writes the views that the chip receives from
-a copy of the SDC without the driving cell, each top's on its partitions'
-hand-off views. The two sets are compared in the Kalisz-L1 integration
-notes, section 9. The abstract
-LEF blocks every layer that the partition uses for signals. On the quadrant
-it leaves M6 open, where only the supply straps lie, and those stay in the
-LEF as supply pins.
+Each level's timing views are written by ``views.tcl`` in a session of its
+own for each corner (slow, typical and fast), from the extracted wires. With
+several corners loaded, the fast view would take the slow corner's
+clock-to-output delays. These are the only Liberty views: the top is built
+and signed off with its partitions' views, the top's own view is written on
+them, and the chip receives the same files (``make handoff``).
+
+The session reads a copy of the level's SDC without its ``set_driving_cell``
+lines, since OpenSTA keeps a driving cell over a later ``set_drive 0`` and
+``write_timing_model`` would count it into every arc, the clock's included
+(release 1.0.1's views carried 26.4 ps of ``BUFx2`` in the quadrant's clock
+to output at SS). The copy is read without its timing derates too, and
+``write_timing_model`` writes the clock-to-output arcs, the clock tree path
+arcs and one scalar setup and hold constraint a pin and edge, all at ideal
+edges. ``view_constraints.tcl`` then times every constraint of the model
+again with STA in the same session: the data delay from the input, taken at
+0 ps from its clock's edge, plus the register's setup time less the capture
+clock's insertion delay, and for hold the late insertion plus the hold time
+less the early data delay. At ideal edges without derates each figure must
+equal the model's within 0.5 ps, or the stage fails; on the partitions every
+figure equals the model's to 0.00 ps. The SDC's derates are then read, and
+each constraint is timed again at clock-pin transitions of 0, 40, 80 and
+160 ps (``related_pin_transition``) and input transitions of 0, 40, 80 and
+160 ps (``constrained_pin_transition``). The top's spine gives the
+quadrants' clock pins edges of about 120 ps at SS, so the clock index
+reaches 160 ps. These tables replace the scalar values,
+and each data input gets a ``max_transition`` of 160 ps, the edge up to
+which its table holds, which the top's repair keeps. A clock-to-output arc
+is derated at the top like any cell's arc, and needs no table.
+
+The tables move the constraints as below from the scalar values at the
+same ideal edges, which the top and the chip would otherwise have used
+(slow corner, clock at 0 ps, input at 0 and 80 ps, the ``*_constraints.rpt``
+files of the views stage).
+
+============ ================== ================
+Level        Setup              Hold
+============ ================== ================
+quadrant     +9.6 to +74.2 ps   -14.2 to +12.3 ps
+l1_cache     +12.6 to +76.5 ps  -11.4 to +22.8 ps
+============ ================== ================
+
+The abstract LEF blocks every layer that the partition uses for signals. On
+the quadrant it leaves M6 open, where only the supply straps lie, and those
+stay in the LEF as supply pins.
 
 4 Extracted-wire repair
 =======================

@@ -8,7 +8,7 @@ CHECKS_FLOW    ?= build/flow
 CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 
 .PHONY: check-targets check-flat check-select test-checks test-targets test-flat
-.PHONY: check-targets-final check-flat-final measure-inputs test-inputs
+.PHONY: check-targets-final check-flat-final measure-inputs measure-inputs-final test-inputs
 
 # -----------------------------------------------------------------------------
 # Utilization, channels, SLVT, shared IR drop and latency
@@ -112,6 +112,12 @@ check-flat-final:
 	$(MAKE) --no-print-directory check-flat CHECKS_OUT=$(CHECKS_OUT)/final \
 	  FLAT_TOP_RUN=kalisz_final FLAT_QUADRANT_RUN=quadrant_final
 
+# The final revision: its top and quadrant, on the final quadrant's views
+measure-inputs-final:
+	$(MAKE) --no-print-directory measure-inputs CHECKS_OUT=$(CHECKS_OUT)/final \
+	  FLAT_TOP_RUN=kalisz_final FLAT_QUADRANT_RUN=quadrant_final \
+	  FLAT_VIEW_QUADRANT=build/final/flow/quadrant/views/quadrant
+
 # Slack at the top's inputs by input transition, and at the partitions'
 # input pins inside the top, for the integration notes. The flat items of
 # these sessions are not the check's, since its SDC has no driving cell, so
@@ -120,27 +126,31 @@ check-flat-final:
 # that the two sessions give the views' error at each input; the target
 # fails where a view is more than 5 ps optimistic (compare_inputs.py).
 FLAT_INPUTS_OUT   = $(CHECKS_OUT)/inputs
-FLAT_VIEW_LIBERTY = $(foreach corner,slow fast,$(foreach name,quadrant l1_cache, \
-                      --liberty $(corner) $(CHECKS_FLOW)/$(name)/views/$(name)_$(corner).lib))
+FLAT_VIEW_QUADRANT ?= $(CHECKS_FLOW)/quadrant/views/quadrant
+FLAT_VIEW_LIBERTY = $(foreach corner,slow fast, \
+                      --liberty $(corner) $(FLAT_VIEW_QUADRANT)_$(corner).lib \
+                      --liberty $(corner) $(CHECKS_FLOW)/l1_cache/views/l1_cache_$(corner).lib)
 
 measure-inputs:
 	mkdir -p $(FLAT_INPUTS_OUT)
 	sed '/^set_driving_cell /d' constraints/kalisz_func.sdc > $(FLAT_INPUTS_OUT)/kalisz_func.sdc
 	-bash scripts/flat_timing.sh --out $(FLAT_INPUTS_OUT) --threads $(CHECKS_THREADS) \
 	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc \
-	  --extra scripts/partition_pins.tcl --extra scripts/input_transition.tcl \
+	  --extra scripts/input_transition.tcl --extra scripts/partition_pins.tcl \
+	  --extra scripts/port_clock.tcl \
 	  --netlist $(FLAT_NETLIST_kalisz) --netlist $(FLAT_NETLIST_quadrant) \
 	  --netlist $(FLAT_NETLIST_l1_cache) \
 	  $(addprefix --partition ,$(FLAT_QUADRANTS) u_l1) $(FLAT_PARASITICS) > $(FLAT_INPUTS_OUT)/flat.log
 	-bash scripts/flat_timing.sh --out $(FLAT_INPUTS_OUT)/views --threads $(CHECKS_THREADS) \
 	  --sdc $(FLAT_INPUTS_OUT)/kalisz_func.sdc \
-	  --extra scripts/partition_pins.tcl --extra scripts/input_transition.tcl \
+	  --extra scripts/input_transition.tcl --extra scripts/partition_pins.tcl \
 	  --netlist $(FLAT_NETLIST_kalisz) $(FLAT_VIEW_LIBERTY) \
 	  --top-spef slow $(CHECKS_SIGNOFF)/$(FLAT_TOP_RUN)/parasitics/$(FLAT_SLOW_SPEF).spef \
 	  --top-spef fast $(CHECKS_SIGNOFF)/$(FLAT_TOP_RUN)/parasitics/$(FLAT_FAST_SPEF).spef \
 	  > $(FLAT_INPUTS_OUT)/views.log
 	cat $(FLAT_INPUTS_OUT)/input_transition_slow.rpt $(FLAT_INPUTS_OUT)/input_transition_fast.rpt
 	cat $(FLAT_INPUTS_OUT)/views/input_transition_slow.rpt $(FLAT_INPUTS_OUT)/views/input_transition_fast.rpt
+	cat $(FLAT_INPUTS_OUT)/port_clock_slow.rpt $(FLAT_INPUTS_OUT)/port_clock_fast.rpt
 	python3 scripts/compare_inputs.py $(FLAT_INPUTS_OUT) $(FLAT_INPUTS_OUT)/views \
 	  | tee $(FLAT_INPUTS_OUT)/compare.txt; exit $${PIPESTATUS[0]}
 

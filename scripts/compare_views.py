@@ -38,11 +38,16 @@ def arcs(path):
     for kind, name, start, end in groups(text, library_start, library_end):
         if kind != "cell":
             continue
-        pins = [group for group in groups(text, start, end) if group[0] in ("pin", "bus")]
+        # Each pin of the cell, the pins of its buses included, with the
+        # timing groups directly inside it
+        pins = []
+        for group in groups(text, start, end):
+            if group[0] == "pin":
+                pins.append(group)
+            elif group[0] == "bus":
+                pins += [inner for inner in groups(text, group[2], group[3]) if inner[0] == "pin"]
         for _, pin, pin_start, pin_end in pins:
             inner = groups(text, pin_start, pin_end)
-            inner += [group for bus_pin in inner if bus_pin[0] == "pin"
-                      for group in groups(text, bus_pin[2], bus_pin[3])]
             for timing in (group for group in inner if group[0] == "timing"):
                 body = text[timing[2]:timing[3]]
                 # Clock tree path arcs of the clock pin have no related pin
@@ -66,11 +71,16 @@ if set(first) != set(second):
     sys.exit(f"compare_views: the views have different arcs ({len(first)} and {len(second)})")
 if not first:
     sys.exit("compare_views: no arcs read")
+# A scalar constraint against a table of the second view is compared with
+# the table's first entry (ideal edges) and, as a row of its own, with every
+# entry of the table.
 by_type = defaultdict(list)
 for key, values in first.items():
     differences = [later - earlier for earlier, later in zip(values, second[key])]
     by_type[(key[2], key[3])].extend(differences)
-print(f"{'timing type':24} {'table':16} {'values':>7} {'second - first (ps), min, max':>30}")
+    if len(values) == 1 and len(second[key]) > 1:
+        by_type[(key[2], key[3] + " (table)")].extend(later - values[0] for later in second[key])
+print(f"{'timing type':24} {'table':24} {'values':>7} {'second - first (ps), min, max':>30}")
 for (timing_type, table), differences in sorted(by_type.items()):
-    print(f"{timing_type:24} {table:16} {len(differences):7} "
+    print(f"{timing_type:24} {table:24} {len(differences):7} "
           f"{min(differences):13.2f} {max(differences):13.2f}")

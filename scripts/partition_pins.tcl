@@ -8,7 +8,11 @@
 # slack: at the view's pin in the second session, and at the first cells
 # inside the partition in the flat one. The top's wires give both sessions
 # the same edge at the pin, so the difference is the view's own error
-# there. scripts/compare_inputs.py compares the two tables.
+# there. scripts/compare_inputs.py compares the two tables. It is sourced
+# after input_transition.tcl, which leaves every input at 0 ps from its
+# clock's edge behind the SDC's BUFx2: a port budget counts from the register
+# nearest the mean clock arrival, which is not the same register in the two
+# sessions.
 set pin_table [open $out/partition_pins_$corner.tsv w]
 puts $pin_table [join {pin setup_ps hold_ps} "\t"]
 set counted 0
@@ -17,11 +21,12 @@ foreach instance $pin_partitions {
   set cell [get_cells $instance]
   set flat [get_property $cell is_hierarchical]
   foreach pin [get_pins $instance/*] {
-    if {[get_property $pin direction] ne "input"} continue
+    # The clock pin carries every path of the partition in the flat session
+    # and only its boundary arcs on the view, so it is left out.
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} continue
     set name [get_full_name $pin]
     if {$flat} {
-      set loads [get_pins -quiet -leaf -of_objects [get_nets -quiet $name] \
-                   -filter "direction == input"]
+      set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
     } else {
       set loads [list $pin]
     }

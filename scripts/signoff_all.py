@@ -17,6 +17,7 @@ import time
 # sign-off is the longest, so its steps come first. A flow step's cores are
 # the thread count that its level pins; a sign-off step's are its -j.
 SIGNOFF = "signoff run signoff/{0}.toml -j {1} --out build/signoff/{0}"
+RELEASE = "signoff run signoff/{0}.toml -j {1} --release --out build/signoff_release/{0}"
 MAKE = "make --no-print-directory {0}"
 
 
@@ -60,6 +61,15 @@ STEPS = [
          follows=["signoff-kalisz", "signoff-quadrant", "signoff-l1_cache"]),
     step("check-targets-final", 2, MAKE.format("check-targets-final"),
          follows=["signoff-kalisz_final", "signoff-quadrant_final", "signoff-l1_cache"]),
+    step("measure-inputs", 2, MAKE.format("measure-inputs"),
+         follows=["signoff-kalisz", "signoff-quadrant", "signoff-l1_cache"]),
+    step("measure-inputs-final", 2, MAKE.format("measure-inputs-final"),
+         follows=["signoff-kalisz_final", "signoff-quadrant_final", "signoff-l1_cache"]),
+    # The partitions under the release bars, once their own runs have ended
+    step("release-quadrant", 3, RELEASE.format("quadrant", 3), follows=["signoff-quadrant"]),
+    step("release-l1_cache", 3, RELEASE.format("l1_cache", 3), follows=["signoff-l1_cache"]),
+    step("release-quadrant_final", 4, RELEASE.format("quadrant_final", 4),
+         follows=["signoff-quadrant_final"]),
 ]
 
 

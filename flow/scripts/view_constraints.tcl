@@ -26,8 +26,8 @@
 # input transition as its max_transition, the edge up to which the table
 # holds.
 
-set view_clock_transitions {0 30 60}
-set view_data_transitions  {0 20 40 80 160}
+set view_clock_transitions {0 40 80 160}
+set view_data_transitions  {0 40 80 160}
 set view_check_tolerance   0.5
 set view_template          view_constraint
 
