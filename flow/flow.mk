@@ -149,8 +149,16 @@ ifeq ($(LEVEL),kalisz)
 export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb
 # Clock ECO of the final top, after the swap (clock_delays.tcl). The final
 # quadrant clocks its port registers about 10 ps later than the base
-# quadrant, against a top that is balanced for the base quadrant.
-export ECO_CLOCK_DELAYS =
+# quadrant, against a top that is balanced for the base quadrant. Flat
+# timing of run f8 (the final top without the ECO, on the flow's extracted
+# wires) put u_quad3's score registers at up to 387.6 ps at SS against the
+# top's throttle message registers that capture them at 323.5 to 327.3 ps
+# (u_throttle.hit_msg_warp[59] at 324.6 ps: 63.1 ps of boundary skew
+# against 62.5 ps), and u_quad3's probe register at 375.9 ps against
+# u_fanout.quad_probe_valid[3] at 318.7 ps (57.2 ps). One tree buffer goes
+# ahead of each of these register groups.
+export ECO_CLOCK_DELAYS = u_throttle.hit_msg_warp* 1 u_throttle.decay_msg_warp* 1 \
+                          u_fanout.quad_probe_valid* 1
 endif
 endif
 
@@ -265,7 +273,7 @@ stage-place:
 CTS_INPUTS = $(LEVEL_OUT)/place/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
              $(SCRIPTS)/common.tcl $(SCRIPTS)/cts.tcl $(PARTITION_VIEWS) \
              $(if $(CLOCK_TRUNK),$(SCRIPTS)/$(CLOCK_TRUNK)) \
-             $(if $(CTS_HOOK),$(SCRIPTS)/$(CTS_HOOK))
+             $(if $(CTS_HOOK),$(SCRIPTS)/$(CTS_HOOK) $(SCRIPTS)/clock_delays.tcl)
 
 .PHONY: stage-cts stage-route stage-eco stage-gds stage-views
 

@@ -38,23 +38,24 @@ def transition_table(path):
 
 
 def pin_table(path):
-    """{pin: (setup, hold)} of a partition_pins table."""
+    """{pin: (direction, setup, hold)} of a partition_pins table."""
     pins = {}
     with path.open() as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            pins[row["pin"]] = tuple(None if row[key] == "-" else float(row[key])
-                                     for key in ("setup_ps", "hold_ps"))
+            pins[row["pin"]] = (row["direction"],) + tuple(
+                None if row[key] == "-" else float(row[key]) for key in ("setup_ps", "hold_ps"))
     if not pins:
         raise ValueError(f"no pins in {path}")
     return pins
 
 
-def pin_group(pin):
-    """Partition kind and port name without bit index: u_quad2/disp_warp[1] -> quadrant/disp_warp."""
+def pin_group(pin, direction):
+    """Partition kind, direction and port name without bit index:
+    u_quad2/disp_warp[1] -> quadrant/in/disp_warp."""
     instance, port = pin.split("/", 1)
     kind = "l1_cache" if instance == "u_l1" else "quadrant"
     name = re.sub(r"\[\d+\]$", "", port)
-    return f"{kind}/{name}"
+    return f"{kind}/{'in' if direction == 'input' else 'out'}/{name}"
 
 
 def main():
@@ -100,14 +101,15 @@ def main():
         if missing:
             raise ValueError(f"pins timed on the views but not flat at {corner}: {missing[:5]}")
         groups = {}
-        for pin, view_slacks in view_pins.items():
+        for pin, (direction, *view_slacks) in view_pins.items():
             for index, check in enumerate(("setup", "hold")):
-                view_slack, flat_slack = view_slacks[index], flat_pins[pin][index]
+                view_slack, flat_slack = view_slacks[index], flat_pins[pin][index + 1]
                 if view_slack is None:
                     continue
                 if flat_slack is None:
                     raise ValueError(f"{pin} {check} at {corner}: constrained on the view only")
-                entry = groups.setdefault((pin_group(pin), check), [float("-inf"), 0.0, "", 0])
+                entry = groups.setdefault((pin_group(pin, direction), check),
+                                          [float("-inf"), 0.0, "", 0])
                 difference = view_slack - flat_slack
                 if difference > entry[0]:
                     entry[0], entry[2] = difference, pin

@@ -392,3 +392,18 @@ dict for {name count} $pin_delays {
   $pin connect $feed
 }
 puts "kalisz_clock: clock pin delay buffers $pin_delays"
+
+# -----------------------------------------------------------------------------
+# Early port registers
+# -----------------------------------------------------------------------------
+# The store-completion registers of the fan-out stage (quad_store_reg and
+# quad_store_warp; their valid bits are on other leaves) sit on an early
+# leaf of the tree. Flat timing of run k26 at the slow corner, on the flow's
+# extracted wires, put u_fanout.quad_store_* at 312.7 to 313.0 ps against a
+# mean of 351.1 ps, and u_quad3's store registers that they feed at 376.0
+# ps: 63.1 ps of boundary skew against the bound of 62.5 ps (run k25: 315.2
+# ps, 48.2 ps at the L1). The final quadrant clocks its port registers about
+# 10 ps later still. One tree buffer ahead of them brings them towards the
+# mean.
+source $::env(FLOW_SCRIPTS)/clock_delays.tcl
+clock_delays {u_fanout.quad_store_reg* 1 u_fanout.quad_store_warp* 1} late

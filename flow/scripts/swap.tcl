@@ -105,6 +105,7 @@ if {[info exists ::env(ECO_CLOCK_DELAYS)] && $::env(ECO_CLOCK_DELAYS) ne ""} {
     $::env(ROUTING_ADJUSTMENT)
   global_route -start_incremental
   source $::env(FLOW_SCRIPTS)/clock_delays.tcl
+  clock_delays $::env(ECO_CLOCK_DELAYS) eco
   foreach inst [$block getInsts] {
     if {[dict exists $placements [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
