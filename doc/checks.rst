@@ -297,31 +297,39 @@ final top's and the final quadrant's sign-off netlists and SPEF, with the
 base L1's.
 
 ``make measure-inputs`` runs two more sessions with a copy of the SDC
-without its driving cell, and with ``input_transition.tcl`` and then
-``partition_pins.tcl`` sourced once the items are judged
-(``flat_timing.sh --extra``). One is flat, and the other reads the top's
-netlist alone with the partitions' views (``--liberty``), as the top is
-built and its own view is written. ``partition_pins.tcl`` writes
-``partition_pins_CORNER.tsv``: the worst setup and hold slack at every
-partition input that the views constrain, at the view's pin in one session
-and at the first cells inside the partition in the other, so that both see
-the edge that the top's wires give the pin, with every top input at 0 ps
-from its clock's edge behind a ``BUFx2`` (as ``input_transition.tcl``
-leaves them), since a port budget counts from the register nearest the mean
-clock arrival, which is not the same register in the two sessions.
-``input_transition.tcl`` writes
-``input_transition_CORNER.rpt``: the worst setup and hold slack of each
-group of the top's inputs, timed from its clock edge with no input delay,
-at an ideal edge of 0 to 200 ps and with the SDC's ``BUFx2``.
+without its driving cell, and with ``input_transition.tcl``,
+``partition_pins.tcl`` and ``port_clock.tcl`` sourced in that order once
+the items are judged (``flat_timing.sh --extra``). One is flat, and the
+other reads the top's netlist alone with the partitions' views
+(``--liberty``), as the top is built and its own view is written.
+
+* ``input_transition.tcl`` writes ``input_transition_CORNER.rpt``: the
+  worst setup and hold slack of each group of the top's inputs, timed from
+  its clock edge with no input delay, at an ideal edge of 0 to 200 ps and
+  with the SDC's ``BUFx2``.
+* ``partition_pins.tcl`` first puts every other input and every output at
+  0 ps from its clock's edge, since a port budget counts from the register
+  nearest the mean clock arrival, which is not the same register in the
+  two sessions. It then writes ``partition_pins_CORNER.tsv``: the worst
+  setup and hold slack of the path ends through every partition pin but
+  the clock, inputs and outputs, so that both sessions see the edge that
+  the top's wires give the pin. A pin's own slack would leave out the clock
+  reconvergence pessimism removal, which a path end includes.
+* ``port_clock.tcl`` writes ``port_clock_CORNER.rpt``: the clock arrival,
+  mean and range, at the registers on the top's port paths, by clock and
+  side.
+
 ``compare_inputs.py`` then subtracts each flat slack from the view-based
 slack at the same edge and fails where a view is more than 5 ps optimistic,
-for any group and check at either corner; the largest pessimism is printed
-too. ``make measure-inputs-final`` does the same on the final revision.
-``make test-inputs`` runs ``compare_inputs.py`` on two bad cases in
-``tests/cases/compare_inputs_bad``, an optimistic view and a missing table,
-each of which must fail. The flat items of these sessions are not the
-check's, since their SDC has no driving cell. The Kalisz-L1 integration
-notes, section 9.2, give the tables.
+for any group, direction and check at either corner; the largest pessimism
+is printed too. ``make measure-inputs-final`` does the same on the final
+revision. ``make test-inputs`` runs ``compare_inputs.py`` on two bad cases
+in ``tests/cases/compare_inputs_bad``, an optimistic view and a missing
+table, each of which must fail. The flat items of these sessions are not
+the check's, since their SDC has no driving cell. The output delays that
+``partition_pins.tcl`` sets keep the SDC's reference register, so the
+outputs that reach the top's ports still carry its share. The Kalisz-L1
+integration notes, section 9.2, give the tables.
 
 3.2 Items
 ---------

@@ -70,8 +70,11 @@ sign-off of a top           7     its GDS and its partitions' sign-off runs
 scan shift of a level       1     its netlist
 ``check-select``            1     both quadrants' sign-off runs
 ``check-flat``,             2     the sign-off runs of the revision's levels
-``check-targets`` and their
+``check-targets``,
+``measure-inputs`` and their
 ``-final`` variants
+``--release`` run of a      3, 4  that partition's own sign-off run
+partition
 =========================== ===== ============================================
 
 A step that fails stops only the steps that need its result. A sign-off
@@ -143,7 +146,11 @@ each constraint is timed again at clock-pin transitions of 0, 40, 80 and
 quadrants' clock pins edges of about 120 ps at SS, so the clock index
 reaches 160 ps. These tables replace the scalar values,
 and each data input gets a ``max_transition`` of 160 ps, the edge up to
-which its table holds, which the top's repair keeps. A clock-to-output arc
+which its table holds, which the top's repair keeps. The top's reset inputs
+end at max-delay exceptions with their clock latency ignored, and its scan
+enable at multicycle paths of two clocks, which a register's margin and
+clock delay do not describe: ``VIEW_SCALAR_PINS`` keeps the model's scalar
+constraints on ``rst_n``, ``presetn`` and ``scan_en`` of the top's view. A clock-to-output arc
 is derated at the top like any cell's arc, and needs no table.
 
 The tables move the constraints as below from the scalar values at the
@@ -191,14 +198,11 @@ On the L1, a full route after the repair moved the clock arrivals at the
 SRAMs and lengthened some nets by more than any margin covered (run
 records of l15 and l16).
 
-The repair of the top times ``l2req_ready`` 100 ps later than its budget
-(``ECO_INPUT_MARGIN``). A partition's timing view gives each input one setup
-value, taken with an ideal edge at the pin. At ``u_l1/l2req_ready`` that
-value is 96.7 ps, while the L1 timed alone needs 125 ps and the top's long
-wire adds 38 ps at the L1's first buffer, so flat timing of run k23 missed
-by 14.2 ps where the top's own timing gave +78.2 ps. The margin makes the
-repair speed up the top's part of that path. Sign-off times the budget
-itself.
+Release 1.0.1's repair of the top timed ``l2req_ready`` 100 ps later than
+its budget, because that release's views gave the L1's input a setup value
+taken at an ideal edge and without derate, which flat timing of run k23
+missed by 14.2 ps. The views' constraint tables now carry both (section 3),
+and the margin is gone: the top is repaired on what flat timing sees.
 
 The final revision's top starts from the base top's routed database. Its
 swap stage reads each partition's abstract again as a library of its own,
@@ -206,7 +210,10 @@ checks that the pins and the size are unchanged, gives every instance the
 new master and removes the old one, so that the wires and their routing
 guides stay. A database keeps the abstract that it was built with, and one
 read from DEF has no guides, so its repair routed far more than it touched
-(run f3).
+(run f3). The swap stage can then run a clock ECO (``ECO_CLOCK_DELAYS``):
+delay buffers ahead of named registers (``clock_delays.tcl``), placed with
+every other cell locked, and an incremental route of the nets that they
+split, ahead of the eco stage's repair.
 
 5 Top placement
 ===============
@@ -245,7 +252,7 @@ cannot hold a wire and an instance of the same name, and the sign-off's
 netlist reader stops on such a pair. The tree builder grows the partitions'
 tree and the register tree from the trunk's end.
 
-``kalisz_clock.tcl`` then changes the tree in five ways before the
+``kalisz_clock.tcl`` then changes the tree in six ways before the
 repairs, each for a cause seen on a built tree:
 
 * A register that the builder left on an inner net of the tree, beside
@@ -283,6 +290,13 @@ repairs, each for a cause seen on a built tree:
   buffer adds 23 to 25 ps, and the shorter west branch takes 28 ps off the
   top's latest port registers, so every pair is expected within about
   55 ps.
+
+* One tree buffer goes ahead of the fan-out stage's store-completion
+  registers (``u_fanout.quad_store_reg*`` and ``quad_store_warp*``,
+  ``clock_delays.tcl``), which sit on an early leaf. Flat timing of run k26
+  at the slow corner, on the flow's extracted wires, put them at 312.7 to
+  313.0 ps against a mean of 351.1 ps, and u_quad3's store registers that
+  they feed at 376.0 ps: 63.1 ps of boundary skew, against 62.5 ps.
 
 With the register tree's three, the spread of the leaves' mean register
 arrivals at

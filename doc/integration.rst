@@ -212,10 +212,11 @@ estimate. Section 9 gives what the Liberty views leave out.
 9 Timing views
 ==============
 
-The Liberty views are timing models written by OpenSTA's
-``write_timing_model`` from each level's routed netlist and extracted
-wires. The chip's timing of the block rests on them, so the properties
-below must be allowed for.
+The Liberty views are timing models of each level's routed netlist and
+extracted wires, written by ``views.tcl`` (Kalisz-L1 implementation flow,
+section 3). The top is built and signed off with its partitions' views,
+and the chip receives the same files, so the properties below hold for
+both.
 
 9.1 Contents
 ------------
@@ -225,124 +226,153 @@ The contents of every level's views are given below.
 ============================== ================================================
 Property                       In the views
 ============================== ================================================
-Setup and hold at inputs       one scalar value a pin and edge, with no
-                               input-transition index
+Setup and hold at inputs       a table a pin and edge over the clock pin's
+                               transition (0, 40, 80 and 160 ps) and the
+                               input's transition (0, 40, 80 and 160 ps),
+                               with the SDC's derates (5%, 10% on SRAM arcs)
+Input transition               ``max_transition`` of 160 ps on every data
+                               input, the edge up to which its table holds
 Clock to output                indexed by output load only (1.44 to 92.16 fF),
-                               not by the clock pin's transition
-Clock insertion                scalar clock tree path arcs of ``clk``,
-                               which do not match the registers' arrivals
-                               (section 9.2)
+                               at an ideal clock edge and without derate:
+                               the chip derates it as a cell's arc
+Clock insertion                scalar clock tree path arcs of ``clk``: the
+                               earliest and latest arrival over all of the
+                               level's clock sinks (section 9.3)
 Resets                         no arcs on ``rst_n`` and ``presetn``, which
                                are synchronized inside (section 2)
-Input drivers                  none: every input, ``clk`` included, takes an
-                               ideal edge
-OCV derate                     none (a view written with the SDC's 5% derate
-                               set to 1.0 is identical)
-Mode                           function mode (``scan_mode`` at 0)
+Input drivers                  none: every input, ``clk`` included, is
+                               characterized from the edge at the pin
+Mode                           the flow's constraints: function mode with
+                               ``scan_en`` free, so the scan inputs carry
+                               constraints too
 Power                          none, see section 6
 Area                           a figure well below the outline (2,925.6 um2
                                for the quadrant, whose outline is 6,089.5
                                um2); the LEF gives the outline
-Slew and load limits           none on any pin
+Slew and load limits           ``max_transition`` on data inputs only; none
+                               on outputs or ``clk``
 ============================== ================================================
 
-The chip must therefore apply its own OCV derate to the block's arcs, as
-to any cell, and keep the loads on the block's outputs within the tables.
-The block was signed off with 5 fF on every output.
+The chip must therefore apply its own OCV derate to the clock-to-output
+arcs, as to any cell, and keep the loads on the block's outputs within the
+tables. The block was signed off with 5 fF on every output.
 
 9.2 Inputs
 ----------
 
-A scalar constraint is taken with an ideal edge at the pin, so the chip's
-timing does not see the delay that a slow edge adds in the block's first
-stage. The top's own view is also written on its partitions' views, whose
-constraints are scalar too, so it does not see the slow edges that the top's
-long wires give the partitions' first cells. ``make measure-inputs`` times
-each group of the top's inputs from the clock edge at its clock pin, with
-no input delay, once flat through the partitions and once on the
-partitions' hand-off views as the top's view is written. The worst slack
-at SS of release 1.0.1's build is given below. A setup slack is the latest
-arrival after the clock edge that the block allows, and a negative hold
-slack is the earliest arrival that it needs.
+``make measure-inputs`` times the top twice with a copy of its SDC without
+the driving cell: flat through the partitions' netlists and parasitics, and
+on the partitions' views as the top is built and its view is written. It
+compares the two at the top's inputs, each group timed from its clock edge
+with no input delay at edges of 0 to 200 ps, and at every partition input
+inside the top, where the top's wires give both sessions the same edge.
+A view more than 5 ps optimistic fails the target. The figures below are
+the largest optimism and pessimism of the views, by group, at SS and FF
+(run k26, the base top rebuilt on these views, in a development build;
+``make measure-inputs``; runs/timing_views.rst).
 
-============ ====== ========= ========= ========= ========= ========= ==========
-Group        Check  Flat,     Flat,     Flat,     Flat,     Flat,     Views,
-                    0 ps      50 ps     100 ps    200 ps    ``BUFx2`` 0 ps
-============ ====== ========= ========= ========= ========= ========= ==========
-``disp*``    setup  1129.3    1116.5    1109.7    1101.0    1123.4    1140.0
-``disp*``    hold   -321.5    -308.6    -300.2    -288.3    -317.2    -280.0
-l2req_ready  setup  1072.3    1059.9    1053.3    1043.8    1066.5    1123.5
-l2req_ready  hold   -173.7    -160.9    -152.5    -143.1    -169.6    -170.6
-``l2fill*``  setup  1221.8    1207.7    1197.8    1183.3    1216.5    1272.8
-``l2fill*``  hold   -228.2    -216.5    -210.2    -201.8    -223.9    -226.9
-``apb_*``    setup  9487.5    9475.1    9468.5    9460.1    9481.6    9487.5
-``apb_*``    hold   -29.6     -16.6     -8.1      3.9       -25.5     -29.6
-============ ====== ========= ========= ========= ========= ========= ==========
+====================== ====== ================ ================
+Group                  Check  SS: optimistic,  FF: optimistic,
+                              pessimistic      pessimistic
+====================== ====== ================ ================
+top ``disp*``          setup  1.1, 0.0 ps      0.6, 0.0 ps
+top ``disp*``          hold   0.5, 0.0 ps      0.2, 0.2 ps
+top ``l2req_ready``    setup  1.4, 0.0 ps      1.0, 0.0 ps
+top ``l2req_ready``    hold   -0.9, 0.9 ps     -0.7, 0.8 ps
+top ``l2fill*``        setup  1.4, 0.0 ps      0.7, 0.0 ps
+top ``l2fill*``        hold   -0.8, 0.8 ps     -0.9, 1.2 ps
+top ``apb_*``          both   0.0, 0.0 ps      0.0, 0.0 ps
+quadrant inputs        setup  1.6, 0.4 ps      1.5, 1.1 ps
+quadrant inputs        hold   2.3, 0.2 ps      1.7, 0.4 ps
+l1_cache inputs        setup  1.7, 0.0 ps      1.6, 0.0 ps
+l1_cache inputs        hold   0.7, 1.0 ps      -0.1, 1.1 ps
+quadrant outputs       setup  41.6, 0.0 ps     36.6, 0.0 ps
+quadrant outputs       hold   17.8, 24.2 ps    8.8, 23.0 ps
+l1_cache outputs       setup  17.8, 0.0 ps     17.3, 0.0 ps
+l1_cache outputs       hold   17.3, 0.0 ps     11.2, 3.3 ps
+====================== ====== ================ ================
 
-Against flat timing at an ideal edge, the view-based timing allows
-51 ps more setup at ``l2req_ready`` and ``l2fill*`` and 11 ps more at
-``disp*``, and 42 ps less hold at ``disp*``. At FF the setup differences
-are 28 ps (``l2req_ready``), 11 ps (``l2fill*``) and 12 ps (``disp*``), and
-the hold difference at ``disp*`` is 23 ps. The ``apb_*`` inputs reach only
-the top's own registers, and both sessions agree there. A transition of
-100 ps at the pin costs 19 to 24 ps of setup at SS and gives 18 to 21 ps
-of hold.
+Every input is within 2.3 ps of flat timing. The outputs are not. The
+clock-to-output arcs are taken at an ideal edge at ``clk``, where the
+top's tree gives the quadrants' clock pins edges of about 120 ps at SS, so
+the quadrants' outputs come out later in flat timing than on the views.
+At the L1, whose clock pin sees about 20 ps, the arcs are later than flat
+timing instead: on ``ret_data[14]`` at SS the arc is 344.2 ps (derated)
+where the flat path from the clock pin takes 330.5 ps, a path of one
+register, an inverter and a buffer. That cause is not found yet. The
+output items of the comparison also carry a share of the port budgets'
+reference register on the paths that end at the top's ports, which
+``partition_pins.tcl`` does not yet take out (11.2 ps on ``ret_data[14]``).
+A chip that times the block's outputs with these views must keep 45 ps of
+setup margin and 20 ps of hold margin at its registers fed by the block's
+outputs, or time them flat. This is open (README, "Open"); the top's own
+timing of paths from its partitions' outputs carries the same error, and
+flat timing stands behind it (``make check-flat``).
 
-The same cause was seen inside the block. In run k23 the top's timing
-through the L1's view gave +78.2 ps of setup at SS on the paths from
-``l2req_ready`` into the L1's L2 request queue, where flat timing gave
--14.2 ps, a gap of 92.4 ps from the slow edge of the top's long wire at the
-L1's first buffer. The top's repair now times ``l2req_ready`` 100 ps later
-than its budget, and flat setup there is +17.0 ps.
+Release 1.0.1's views, with scalar constraints at ideal edges and without
+derates, were up to 51 ps optimistic in setup at ``l2req_ready`` and
+``l2fill*`` and 42 ps in hold at ``disp*`` (SS); their error inside the
+top was larger still at the L1's request queue (92.4 ps of setup, run
+k23), which the top's repair covered with 100 ps of margin at
+``l2req_ready``. That margin is gone: the top is now built on the tables.
 
-The chip should therefore keep the margins below at the block's inputs when
-it times them with the ``kalisz`` views, for transitions of up to 100 ps at
-the pins. Slower transitions need 10 ps more setup margin for each further
-50 ps.
+A view's table holds for input edges up to 160 ps, and each data input
+carries a ``max_transition`` of 160 ps, so the chip's timing of the block's
+inputs needs no margin of its own for edges within it. Release 1.0.1's
+notes asked for 75 ps of setup margin at ``l2req_ready`` and ``l2fill*``
+and 42 ps of hold margin at ``disp*``; those margins are withdrawn. The
+margins at the outputs above remain.
 
-============================ =================== ==================
-Inputs                       Setup margin (SS)   Hold margin
-============================ =================== ==================
-``l2req_ready``, ``l2fill*`` 75 ps               5 ps
-``disp*``                    35 ps               42 ps (SS), 23 ps
-                                                 (FF)
-``apb_*``                    25 ps               none
-============================ =================== ==================
+9.3 Clock insertion
+-------------------
 
-The clock tree path arcs of ``clk`` in the top's view (114 to 373 ps at SS,
-71 to 73 ps at FF) do not match the registers' arrivals in flat timing
-(a mean of 344.0 ps at SS and 217.8 ps at FF, ``make measure-inputs``).
-The chip's clock tree should be balanced to the flat figures.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` are
+the earliest and latest clock arrival over all of a level's clock sinks,
+from an ideal edge at ``clk`` and without derate. At the top these sinks
+include the partitions' clock pins, whose own insertion the arcs do not
+add, and the registers that never meet a port, so the arcs bracket the
+tree and do not give the latency that the chip must balance to. The
+registers on the top's port paths are clocked as below in flat timing
+(``port_clock_CORNER.rpt`` of ``make measure-inputs``, run k26): the
+chip should balance its tree to the mean of the ``core_clk`` rows, and the
+block's port budgets count from that latency.
 
-9.3 Views of the build
-----------------------
+======== ========== ========= ========= ========= =========
+Corner   Clock      Side      Registers Mean      Range
+======== ========== ========= ========= ========= =========
+SS       core_clk   inputs    621       347.7 ps  320.8 to 370.1 ps
+SS       core_clk   outputs   1,179     340.5 ps  303.2 to 366.8 ps
+SS       apb_clk    inputs    80        59.7 ps   57.4 to 62.3 ps
+SS       apb_clk    outputs   35        59.0 ps   58.0 to 61.7 ps
+FF       core_clk   inputs    621       223.4 ps  197.6 to 243.6 ps
+FF       core_clk   outputs   1,179     216.3 ps  188.3 to 240.4 ps
+FF       apb_clk    inputs    80        37.5 ps   35.7 to 39.8 ps
+FF       apb_clk    outputs   35        36.9 ps   35.8 to 39.2 ps
+======== ========== ========= ========= ========= =========
 
-The top was built and signed off with views that a session with the SDC's
-``BUFx2`` driving cell wrote. OpenSTA keeps that driver in the model, the
-clock's included, so those views differ from the hand-off views as below.
-Release 1.0 delivered views of that kind. The figures are the views' arcs
-less the hand-off views' arcs (``scripts/compare_views.py`` on the build of
-release 1.0.1).
+9.4 Views of release 1.0.1
+--------------------------
 
-=========== ====== ================ ================== ==================
-Level       Corner Clock to output  Setup constraints  Hold constraints
-=========== ====== ================ ================== ==================
-quadrant    SS     +26.4 ps         -19.7 to -5.3 ps   +7.6 to +21.8 ps
-quadrant    FF     +10.5 ps         -7.5 to -2.2 ps    +3.0 to +8.3 ps
-l1_cache    SS     +40.8 ps         -34.3 to -21.4 ps  +24.4 to +36.1 ps
-l1_cache    FF     +14.6 ps         -11.9 to -6.6 ps   +7.6 to +12.4 ps
-kalisz      SS     +10.9 to +51.4   -37.9 to -3.3 ps   +5.4 to +42.1 ps
-kalisz      FF     +4.9 to +19.4    -13.5 to -1.8 ps   +2.4 to +15.0 ps
-final quad. SS     +29.6 ps         -23.2 to -10.1 ps  +12.2 to +25.1 ps
-final quad. FF     +11.7 ps         -8.7 to -3.9 ps    +4.6 to +9.5 ps
-=========== ====== ================ ================== ==================
+Release 1.0.1 built and signed off the top with views that a session with
+the SDC's ``BUFx2`` driving cell wrote, and delivered views without the
+driver but with scalar constraints. The first counted the driver in every
+arc, the clock's included; both left the derates and the input's edge out
+of the constraints. The change of each partition's arcs from the views that
+release 1.0.1's top was built with to this release's, over all pins
+(``scripts/compare_views.py``; a constraint is compared at ideal edges and
+over its whole table), is given below.
 
-The final top's views differ from its hand-off views as the base top's do,
-within 0.6 ps.
+=========== ====== =============== ================ ================ ================ ================
+Level       Corner Clock to output Setup, ideal     Setup, table     Hold, ideal      Hold, table
+=========== ====== =============== ================ ================ ================ ================
+quadrant    SS     -26.4 ps        +2.9 to +66.1    -26.6 to +109.2  -12.0 to +15.0   -50.5 to +47.4
+quadrant    FF     -10.5 ps        +3.6 to +36.5    -13.1 to +66.5   -2.5 to +7.5     -28.9 to +25.8
+l1_cache    SS     -40.8 ps        +29.4 to +69.6   +1.6 to +122.7   -21.2 to -0.1    -59.7 to +30.5
+l1_cache    FF     -14.6 ps        +13.3 to +35.3   -1.6 to +72.4    -3.4 to +5.8     -31.6 to +22.1
+final quad. SS     -29.6 ps        +7.9 to +64.1    -21.3 to +116.0  -14.7 to +10.2   -58.4 to +42.5
+final quad. FF     -11.7 ps        +5.4 to +34.3    -11.1 to +70.5   -3.5 to +5.8     -34.8 to +23.9
+=========== ====== =============== ================ ================ ================ ================
 
-In the top's timing, the partitions' outputs therefore arrive later than
-they do, which makes hold at the top's registers look better, and the
-partitions' setup constraints look smaller. Flat timing reads no view, and
-it passes setup and hold at both corners over the whole hierarchy
-(``make check-flat``). Only the hand-off views go to the chip.
-
+The clock tree path arcs moved with the clock to output: the quadrant's
+from 149.2 to 175.8 ps to 124.3 to 149.3 ps at SS, the L1's from 226.4 to
+292.9 ps to 186.8 to 252.1 ps.

@@ -375,12 +375,19 @@ VIEW_INPUTS = $(LEVEL_OUT)/clean/$(LEVEL).odb $(LEVEL_OUT)/gds/$(LEVEL).gds $(SD
 # timing of the constraint tables.
 VIEW_THREADS = $(shell echo $$(( ($(LEVEL_THREADS) + 2) / 3 )))
 
+# The top's reset inputs end at max-delay exceptions with their clock
+# latency ignored, and its scan enable at multicycle paths of two clocks,
+# so their view constraints stay the model's scalars (view_constraints.tcl).
+ifeq ($(LEVEL),kalisz)
+export VIEW_SCALAR_PINS = rst_n presetn scan_en
+endif
+
 stage-views:
-	$(call run_stage,views,$(LEVEL)_fast.lib,$(VIEW_INPUTS),$(LEVEL_THREADS), \
+	$(call run_stage,views,$(LEVEL)_fast.lib,$(VIEW_INPUTS),$(LEVEL_THREADS)$(if $(VIEW_SCALAR_PINS), $(VIEW_SCALAR_PINS)), \
 	  for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(VIEW_THREADS) \
 	      -log $(LEVEL_OUT)/views/views_$$corner.log $(SCRIPTS)/views.tcl \
-	      > /dev/null 2>&1 & \
+	      > $(LEVEL_OUT)/views/views_$$corner.out 2>&1 & \
 	  done; \
 	  wait; status=0; \
 	  for corner in slow typical fast; do \

@@ -72,3 +72,6 @@ l23,l1_cache,eco (sign-off; one make signoff from a clean checkout),0.000,0.000,
 f6,quadrant_final,eco (sign-off; one make signoff from a clean checkout),0.000,0.000,0.004,0,0,,21343,8cc486a,release_1_0_1.rst
 k25,kalisz,clean and gds (sign-off; one make signoff from a clean checkout),0.000,0.000,0.007,0,0,,17808,8cc486a,release_1_0_1.rst
 f7,kalisz_final,swap of the quadrant abstract on k25's routed database; eco; clean; gds (sign-off; one make signoff),0.000,0.000,0.007,0,0,,17809,8cc486a,release_1_0_1.rst
+k26,kalisz,eco (top rebuilt from its floorplan on the new views; sign-off OPEN on ir),0.000,0.000,0.010,0,0,,18372,5315455,timing_views.rst
+k27,kalisz,eco (k26 from its clock stage with one tree buffer ahead of the store-completion registers),0.000,0.000,0.009,0,0,,18353,42b4198,timing_views.rst
+f8,kalisz_final,swap of the final quadrant's abstract on k27's routed database with ECO_CLOCK_DELAYS empty; eco; clean; gds,0.000,0.000,0.010,0,0,,18361,42b4198,timing_views.rst

@@ -11,19 +11,19 @@ kalisz,bench_return_gbps,102.4
 kalisz,bench_score_loop_cycles,6
 kalisz,bench_score_loop_issue_cycles,14
 kalisz,bench_vta_drops,0
-kalisz,cell_area_um2,2305.29
+kalisz,cell_area_um2,2374.51
 kalisz,core_area_um2,69439.8
 kalisz,die_area_um2,70040.3
 kalisz,excepted_endpoints,3570
 kalisz,exceptions,30
-kalisz,hold_slack_ns,0.009926
+kalisz,hold_slack_ns,0.009135
 kalisz,max_delays_ns,11.25
 kalisz,period_ns,1.25
-kalisz,power_mw,131.853
-kalisz,setup_slack_ns,0.041034
+kalisz,power_mw,132.028
+kalisz,setup_slack_ns,0.039327
 kalisz,synth_cells,15372
 kalisz,timed_endpoints,10702
-kalisz,wire_length_um,302461
+kalisz,wire_length_um,308479
 kalisz_final,bench_cycles,4291
 kalisz_final,bench_evictions,324
 kalisz_final,bench_graded_rate_n1,0.6

@@ -55,9 +55,14 @@ proc view_model_constraints {lines} {
       if {$template ne "scalar"} {
         error "view_constraints: $pin has a $template constraint, expected scalar"
       }
+      set header $index
     } elseif {$edge ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\);} $line -> value]} {
       if {$check ni {setup hold}} {
         error "view_constraints: constraint of $pin under timing type $check"
+      }
+      # The values line must follow its header, which the tables rename.
+      if {$index != $header + 1} {
+        error "view_constraints: the values of a constraint of $pin do not follow its header"
       }
       lappend constraints [list $pin $related $check $edge $value $index]
       set edge ""
@@ -75,7 +80,9 @@ proc view_sta_constraint {pin check edge} {
     error "view_constraints: no $check path from the $edge edge of $pin"
   }
   set path [lindex $paths 0]
-  if {![$path is_check]} {
+  # A reset input of the top ends at a max-delay exception (presetn, with
+  # its clock latency ignored); the self-check below holds it to the model.
+  if {![$path is_check] && ![$path is_path_delay]} {
     error "view_constraints: the worst $check path from $pin ends at no register check"
   }
   set arrival [sta::time_sta_ui [$path data_arrival_time]]
@@ -109,6 +116,26 @@ proc view_constraint_tables {model_file lib_file derate_sdc report_file} {
   if {[llength $constraints] == 0} {
     error "view_constraints: no setup or hold constraint in $model_file"
   }
+  # Inputs whose paths end at timing exceptions keep the model's scalar
+  # constraints (VIEW_SCALAR_PINS, set by level in the flow's makefile):
+  # a check of the capture register's margin and clock delay does not give
+  # a multicycle or max-delay constraint.
+  set scalar_pins [expr {[info exists ::env(VIEW_SCALAR_PINS)] ? $::env(VIEW_SCALAR_PINS) : {}}]
+  set kept {}
+  set timed {}
+  foreach constraint $constraints {
+    if {[lindex $constraint 0] in $scalar_pins} {
+      lappend kept $constraint
+    } else {
+      lappend timed $constraint
+    }
+  }
+  foreach pin $scalar_pins {
+    if {[lsearch -index 0 $kept $pin] < 0} {
+      error "view_constraints: VIEW_SCALAR_PINS names $pin, which has no constraint in $model_file"
+    }
+  }
+  set constraints $timed
 
   # Inputs at 0 from their clock's edge, and the clock pins
   set data_pins {}
@@ -143,6 +170,10 @@ proc view_constraint_tables {model_file lib_file derate_sdc report_file} {
   }
   puts $report [format "# worst difference %.2f ps over %d constraints, tolerance %.1f ps" \
                   $worst [llength $constraints] $view_check_tolerance]
+  foreach constraint $kept {
+    lassign $constraint pin related check edge value
+    puts $report [format "# kept scalar: %-16s %-5s %-4s related %-5s %9.2f" $pin $check $edge $related $value]
+  }
   if {abs($worst) > $view_check_tolerance} {
     close $report
     error [format "view_constraints: STA differs from the model by %.2f ps, see %s" $worst $report_file]
@@ -191,7 +222,8 @@ proc view_constraint_tables {model_file lib_file derate_sdc report_file} {
         lappend values "\"[join [lmap figure $slice {format %.5f $figure}] {, }]\""
       }
       lappend output "${indent}values([join $values ", \\\n${indent}       "]);"
-    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest]} {
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest] &&
+              [dict exists $table [expr {$index + 1}]]} {
       lappend output "${indent}${edge}_constraint($view_template)$rest"
     } elseif {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{} $line -> indent pin] && $pin in $data_pins} {
       lappend output $line

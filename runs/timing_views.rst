@@ -1,0 +1,173 @@
+.. =============================================================================
+.. timing_views.rst  Tops built on the views they hand off; their clock
+.. =============================================================================
+
+Timing views and the tops built on them
+#######################################
+
+These runs follow release 1.0.1 (commit d1a94c8). They change how every
+level's timing view is written, rebuild the base top on the new views
+(runs k26 and k27) and derive the final top from it (run f8). The
+partitions' layouts are those of release 1.0.1 (runs q19, l23 and f6):
+only their views were written again. The builds ran in one build folder
+that started as a copy of release 1.0.1's, so a stage ran again only where
+its inputs changed. No ``make signoff`` of a clean checkout was made, and
+no sign-off run with ``--release``.
+
+1 The views
+===========
+
+``views.tcl`` now writes the only Liberty views, each corner in a session
+of its own, from the SDC without its driving cells, with setup and hold
+tables over the clock pin's and the input's transition that carry the
+SDC's derates (Kalisz-L1 implementation flow, section 3). Every scalar
+constraint of ``write_timing_model`` was first timed again by STA at ideal
+edges without derates, and equalled the model's to 0.00 ps on the quadrant
+(338 constraints a corner), the L1 (674) and the final quadrant (338).
+
+The change of each partition's arcs from the views that release 1.0.1's top
+was built with is given in the Kalisz-L1 integration notes, section 9.4
+(``scripts/compare_views.py``). The clock-to-output arcs lost the
+``BUFx2`` (26.4 ps on the quadrant, 40.8 ps on the L1 and 29.6 ps on the
+final quadrant at SS; 10.5, 14.6 and 11.7 ps at FF), and the setup
+constraints at ideal edges rose by up to 66.1 ps (quadrant) and 69.6 ps
+(L1) at SS, mostly from the derate.
+
+A first set had a clock index of 0 to 60 ps. The release 1.0.1 top timed on
+it showed the quadrants' clock pins at 118.7 ps at SS (u_quad3, fed from
+the spine's end), and data edges of up to 596 ps at some quadrant inputs,
+both beyond the tables. The clock index now reaches 160 ps, and each data
+input carries a ``max_transition`` of 160 ps, which the top's repair keeps.
+
+2 Release 1.0.1's top on the new views
+======================================
+
+Release 1.0.1's top (run k25) timed on the new partition views, with its
+own netlist and parasitics, before any rebuild (``make measure-inputs``
+sessions, every top input at 0 ps from its clock edge behind a ``BUFx2``):
+
+======== ======================= =======================
+Corner   Setup, worst            Hold, worst
+======== ======================= =======================
+SS       +21.4 ps                +32.3 ps
+FF       +225.5 ps               +1.3 ps
+======== ======================= =======================
+
+At the top's inputs the views now agree with flat timing within 1.4 ps
+(setup at ``l2req_ready`` and ``l2fill*``, SS), against 51 ps with the
+views of the build. With the SDC's own budgets, the top's hold at FF was
+-4.4 ps from ``scan_in[3]`` into ``u_quad0``, where the old views had shown
+it met.
+
+3 The base top rebuilt on the views (run k26)
+=============================================
+
+The top ran from its floorplan with the new views, and the repair's 100 ps
+margin at ``l2req_ready`` was taken out. Synthesis was kept.
+
+=============== ============ ============ ==========================
+Figure          Run k25      Run k26      Note
+=============== ============ ============ ==========================
+cells           17,808       18,372       sign-off's placed cells
+cell area       2,307.2 um2  2,376.7 um2
+setup, SS       +21.4 ps     +41.5 ps     sign-off, function mode
+hold, FF        +6.8 ps      +1.2 ps      sign-off, function mode
+power           131.99 mW    132.02 mW
+verdict         OPEN (ir)    OPEN (ir)    signoff 1.6d
+=============== ============ ============ ==========================
+
+The 564 more cells are hold and slew buffers at the partitions' pins, which
+the new views' hold constraints and 160 ps limits called for.
+
+``make measure-inputs`` on run k26 (development build, two sessions of
+two threads) compares the views with flat timing at the same edge: at the
+top's inputs, and at every partition pin inside the top (2,708 pins a
+corner), each as the worst slack of a path end through it. The largest
+optimism of the views, by group:
+
+==================== ======== ======== ======== ========
+Group                Setup SS Hold SS  Setup FF Hold FF
+==================== ======== ======== ======== ========
+top inputs           1.4 ps   0.5 ps   1.0 ps   0.2 ps
+quadrant inputs      1.6 ps   2.3 ps   1.5 ps   1.7 ps
+l1_cache inputs      1.7 ps   0.7 ps   1.6 ps   -0.1 ps
+quadrant outputs     41.6 ps  17.8 ps  36.6 ps  8.8 ps
+l1_cache outputs     17.8 ps  17.3 ps  17.3 ps  11.2 ps
+==================== ======== ======== ======== ========
+
+Every input passes the 5 ps bound; the outputs fail it, and the target
+fails (Kalisz-L1 integration notes, section 9.2, gives the causes seen so
+far). Three first versions of the pin comparison were wrong and were
+mended before these figures: a pin's slack property leaves out the clock
+reconvergence pessimism removal that a view's input, being a path end,
+gets (9.8 ps at ``u_l1/l2fill_valid``); the scan inputs kept their port
+budgets, which count from a register that differs between the two
+sessions (13.8 ps); and the views' clock index stopped at 60 ps. The
+outputs that reach the top's ports still carry a share of their budgets'
+reference register (11.2 ps on ``ret_data[14]``).
+
+4 The base top's clock (run k27)
+================================
+
+Run k26's tree put the fan-out stage's store-completion registers
+(``u_fanout.quad_store_reg*`` and ``quad_store_warp*``) on an early leaf:
+flat timing at SS, on the flow's extracted wires, put them at 312.7 to
+313.0 ps against a mean of 351.1 ps, and u_quad3's store registers that
+they feed at 376.0 ps, 63.1 ps of boundary skew against 62.5 ps. Run k27
+reran the top from its clock stage with one tree buffer ahead of them
+(``clock_delays.tcl``, called from ``kalisz_clock.tcl``): three buffers for
+ten registers on two leaves.
+
+The buffer was expected to add about 25 ps. The registers came out at up to
+392.2 ps instead: the leaf buffer that feeds them (``clkbuf_leaf_21``) took
+86.6 ps with its input wire at SS in run k27. They are now the top's latest
+port registers, 42.3 ps after the mean, within the bound of 62.5 ps.
+``make check-flat`` on run k27's sign-off netlist and parasitics (the
+partitions of release 1.0.1) passes every item:
+
+============================= ============ ============
+Item                          SS           FF
+============================= ============ ============
+setup                         +28.6 ps     +235.2 ps
+hold                          +20.9 ps     +3.4 ps
+mean register arrival         349.8 ps     218.8 ps
+worst skew, u_quad0           46.3 ps      35.0 ps
+worst skew, u_quad1           45.1 ps      40.8 ps
+worst skew, u_quad2           49.5 ps      42.8 ps
+worst skew, u_quad3           51.6 ps      44.6 ps
+worst skew, u_l1              45.7 ps      33.7 ps
+worst arrival from the mean   42.3 ps      33.3 ps
+============================= ============ ============
+
+The sign-off of run k27 (signoff 1.6d, seven cores, ``--record``) is
+SIGNOFF OPEN on ``ir`` alone, with the same worst node as k25 and k26
+(1.91% on VDD, 2.05% on VSS at ``u_l1``): setup +39.3 ps at SS, hold +9.1 ps
+at FF, 18,353 cells, 132.03 mW. runs/signoff.csv holds its figures.
+
+5 The final top (run f8)
+========================
+
+Run f8 swapped the final quadrant's abstract into run k27's routed
+database and repaired it (one incremental round, 15 nets), with no clock
+ECO. Flat timing on its flow netlist and extracted wires, with the final
+quadrant's and the L1's sign-off netlists and parasitics of release 1.0.1,
+passes setup (+25.1 ps at SS) and hold (+4.0 ps at FF) and every item but
+one: the boundary skew at SS on u_quad3, 63.1 ps against 62.5 ps. The final
+quadrant clocks its score registers at up to 387.6 ps, and the top's
+throttle message registers that capture them stand at 323.5 to 327.3 ps
+(``u_throttle.hit_msg_warp[59]`` at 324.6 ps). The next pairs were the
+decay messages (60.3 ps) and ``u_fanout.quad_probe_valid[3]`` at 318.7 ps
+against u_quad3's probe register (57.2 ps). Run f8 was not signed off.
+
+6 The final top's clock ECO (run f9)
+====================================
+
+The final top's swap stage now runs a clock ECO on the routed database
+(``ECO_CLOCK_DELAYS``): one tree buffer ahead of ``u_throttle.hit_msg_warp*``,
+``u_throttle.decay_msg_warp*`` and ``u_fanout.quad_probe_valid*``, on each
+leaf net that feeds them, placed at their centroid with every other cell
+locked; 29 buffers for 132 registers. The 53 nets that it split were routed
+again incrementally, and the eco stage then repaired the top.
+
+Run f9's repair and its flat timing had not ended when this record was
+written, and f9 was not signed off.

@@ -10,15 +10,23 @@ from issuing loads. The block is built in three levels: the top `kalisz`,
 the `quadrant` partition placed four times, and the `l1_cache` partition,
 with 19 SRAM macros in all.
 
-This is release 1.0.1. Its figures come from one `make signoff` of both
-revisions from a clean checkout of commit 8cc486a with an empty `build/`,
-which took 3 hours 34 minutes (runs q19, l23, f6, k25 and f7,
-runs/release_1_0_1.rst). The layouts are those of release 1.0. Later
-commits add the final bench's every-warp pass, the hand-off timing views
-and their measurements, and documents; their own runs are given in the
-same record, section 4.
+The latest release is 1.0.1. The table below comes from its one `make
+signoff` of both revisions from a clean checkout of commit 8cc486a with an
+empty `build/`, which took 3 hours 34 minutes (runs q19, l23, f6, k25 and
+f7, runs/release_1_0_1.rst).
 
-![Routed top, run k24, whose layout run k25 repeats](runs/img/kalisz_routed.png)
+Main has moved on since. The commits after d1a94c8 write every level's
+timing views anew, without the SDC's input drivers and with derated setup
+and hold tables by edge; rebuild the base top on them (runs k26 and k27);
+move the top's early store-completion registers later on its clock tree;
+and derive the final top from the new base (run f8). These runs were made
+in a development build that kept the partitions' layouts of release 1.0.1
+and reran only the stages whose inputs changed; runs/timing_views.rst
+records them, and the section "Since release 1.0.1" below gives their
+figures. Release 1.0.2, one `make signoff` of a clean checkout of the new
+main, has not been built.
+
+![Routed top, run k27, rebuilt on the new views](runs/img/kalisz_routed.png)
 
 ## Targets and results
 
@@ -46,6 +54,22 @@ sign-off runs of the same build.
 | DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level of both revisions | q19, l23, k25, f6, f7 |
 | Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest chain holds 796 flops (final quadrant) | `make signoff` |
 | Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,454, 27,570, 17,808; final quadrant 21,343 | q19, l23, k25, f6 |
+
+## Since release 1.0.1
+
+The runs below were made on the new main in a development build (the
+partitions' layouts of release 1.0.1, their views written anew; records in
+runs/timing_views.rst and runs/runs.csv). They are not a release.
+
+| Figure | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off verdict, base top | SIGNOFF PASS | kalisz SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' row) | k26, k27 |
+| Top setup at SS, hold at FF (sign-off, on the new views) | 0 ns | +39.3 ps, +9.1 ps (k26: +41.5 ps, +1.2 ps) | k27 |
+| Top cells, power | 18,000 planned | 18,353 cells, 132.03 mW | k27 |
+| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +28.6 ps (SS), hold +3.4 ps (FF), worst skew 51.6 ps (u_quad3), worst arrival 42.3 ps from the mean | k27, `make check-flat` |
+| Flat timing, final | as above | without the clock ECO: every item but the boundary skew at SS on u_quad3, 63.1 ps (u_quad3's score registers at 387.6 ps, the top's throttle message registers at 324.6 ps); setup +25.1 ps, hold +4.0 ps | f8 |
+| Views against flat timing, inputs | at most 5 ps optimistic | top inputs 1.4 ps, partition inputs 2.3 ps at most (SS and FF) | k26, `make measure-inputs` |
+| Views against flat timing, outputs | at most 5 ps optimistic | quadrants 41.6 ps setup, L1 17.8 ps (fails, open) | k26, `make measure-inputs` |
 
 ## Status
 
@@ -90,40 +114,70 @@ Closed:
   figures), `make check-flat` (every item), `make check-select` and the
   scan shift of every level. `make check-flat-final` passes setup and hold
   and fails one skew item (open, below).
-- Hand-off views of every level of both revisions (`make handoff`). The
-  Liberty views are now written without the SDC's input drivers, and the
-  integration notes, section 9, give what the views leave out: scalar
-  input constraints, no OCV, no power, no slew limits, and the input
-  transition cost measured flat (`make measure-inputs`).
+- Hand-off views of every level of both revisions (`make handoff`).
+- Timing views (main, not yet released): one generator (`views.tcl`)
+  writes the views that the tops are built and signed off with and that
+  the chip receives, without the SDC's input drivers, one corner a session.
+  Each setup and hold constraint is timed again by STA, checked against
+  `write_timing_model`'s own figure at ideal edges (equal to 0.00 ps on
+  every partition), and written as a table over the clock pin's and the
+  input's transition with the SDC's derates; each data input carries a
+  `max_transition` of 160 ps. The base top was rebuilt on them (runs k26,
+  k27) without the repair's 100 ps margin at `l2req_ready`, and signs off
+  OPEN on `ir` alone (k26 and k27). `make measure-inputs` now also times every
+  partition pin inside the top, flat and on the views: every input of the
+  top and of the partitions agrees with flat timing within 2.3 ps at SS and
+  FF (run k26), against up to 51 ps with release 1.0.1's views.
+- The top's early store-completion registers get one tree buffer in the
+  top's clock stage (run k27): flat timing of run k26 had put them 38 ps
+  before the mean and 63.1 ps from u_quad3's store registers.
 
 Open, each listed in `signoff/pending`:
 
 - Static IR drop at both tops (`kalisz:ir` and `kalisz_final:ir`, reason
   'tool:'). The sign-off's analysis feeds each partition's whole current in
   at the middle of its supply pins, so its 1.91% on VDD and 2.05% on VSS at
-  `u_l1` (runs k25 and f7 with signoff 1.6d, as in k23 and k24) are the
+  `u_l1` (runs k25, f7, k26 and k27 with signoff 1.6d, as in k23 and k24) are the
   drop of the vias next to that point. The own items `ir_top_cells` and
   `ir_crossings` stand in, each on its own revision's sign-off outputs:
   `ir_crossings` spreads each partition's current over its pins by its own
   via currents, through the V6 arrays that the top draws, and reads 1.461%
   and 1.390% against 2% on both revisions. The targets' items `ir/RAIL` on
   the sign-off's figures fail (`targets`).
-- Flat boundary skew of the final revision (`flat_final`): 72.3 ps at SS
-  between the final quadrant's `iss_want` register (390.0 ps, 10.2 ps later
-  than the base's) and the top's `iss_grant[2]` (317.7 ps), against
-  62.5 ps. Setup and hold pass on that pair. The fix needs new cells in
-  the final quadrant's tree or in the final top's clock to `iss_grant`.
+- Flat boundary skew of the final revision (`flat_final`). On the new
+  base top (k27) the final top without a clock ECO (f8) misses the bound at
+  SS on u_quad3 by 0.6 ps: the final quadrant clocks its score registers
+  at up to 387.6 ps against the top's throttle message registers at
+  324.6 ps. The final top's swap stage now runs a clock ECO on the routed
+  database: one tree buffer ahead of the throttle's hit and decay message
+  registers and the probe valid registers (run f9, 29 buffers for 132
+  registers). Its flat timing and sign-off are not in this record.
+- The views' clock-to-output arcs (`measure_inputs`): `make measure-inputs`
+  fails its output items. On run k26 the views are up to 41.6 ps
+  optimistic in setup at the quadrants' outputs and 17.8 ps at the L1's at
+  SS, and up to 17.8 ps in hold. The arcs are taken at an ideal edge at
+  `clk`, where the top's spine gives the quadrants' clock pins about
+  120 ps; the L1's error is not yet explained. Flat timing passes. The
+  chip must keep 45 ps of setup margin and 20 ps of hold margin at its
+  registers fed by the block's outputs (integration notes, section 9.2).
+- Release 1.0.2: no `make signoff` of a clean checkout of the new main, and
+  no `--release` run, has been made. The final top with its clock ECO (run
+  f9) has not been signed off.
 
 Weaknesses found and not yet mended:
 
-- The top was built and signed off with partition views that count the
-  SDC's `BUFx2` driver at every input, the clock included (clock to output
-  +26.4 ps on the quadrant and +40.8 ps on the L1 at SS). The top's timing
-  of partition boundaries is therefore off by that much, in both
-  directions. Flat timing reads no view and passes setup and hold on both
-  revisions. The hand-off views are written without the drivers.
-  Release 1.0's hand-off views had the same offsets (integration notes,
-  section 9.3).
+- Release 1.0.1's views, which its tops were built with and which it
+  delivered, carry the faults that the new views mend: the `BUFx2` driver
+  in every arc (built views) and scalar constraints at ideal edges without
+  derate (both); they are up to 51 ps optimistic in setup and 42 ps in
+  hold at the top's inputs (integration notes, section 9.4).
+- The comparison of outputs in `make measure-inputs` still carries a share
+  of the port budgets' reference register on the paths that end at the
+  top's ports (11.2 ps on `ret_data[14]`).
+- In run k27 the tree buffer ahead of the store-completion registers made
+  them 79 ps later instead of about 25 ps (their leaf buffer took 86.6 ps
+  with its input wire); they are now the top's latest port registers, 42.3
+  ps after the mean, within the 62.5 ps bound.
 - Mutant 94 of the final top (the L1's install-read condition) and mutant
   91 of the final quadrant change no port of the block; the sign-off still
   counts both as survivors.
@@ -142,12 +196,12 @@ models only, Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command of CI: lock, design, bench, mutants and coverage at every level of both revisions (the final one on the patched copy of `make final-src`), early constraint checks at every level, l1_cache through placement with its floorplan check, the four-state simulation, the scan shift simulation of the placed L1, and the failing cases of the floorplan check, the four-state simulation, the scan shift simulation and the own target checks |
-| `make views-LEVEL` | A partition (`quadrant`, `l1_cache`) from synthesis to its hand-off views |
+| `make views-LEVEL` | A partition (`quadrant`, `l1_cache`) from synthesis to its views: LEF, GDS, netlist, SPEF and Liberty at three corners with setup and hold tables |
 | `make gds-kalisz` | The top from synthesis to GDS, on the partitions' views |
 | `make views-quadrant_final`, `make gds-kalisz_final` | The final revision: the patched quadrant on the base floorplan, and the base top repaired under it |
-| `make handoff` | The hand-off views: GDS, LEF, Liberty at three corners (written without input drivers), netlist, SPEF and SDC by mode of every level of both revisions, in `build/handoff/base` and `build/handoff/final` |
-| `make signoff` | Every level of both revisions from a clean checkout to GDS, the signoff command on each, the scan shift simulations, the target checks, flat timing of both revisions and the select check, scheduled on the machine's cores (`SIGNOFF_CORES`); steps, times and verdicts in `build/signoff_all/steps.csv` (outside CI, about 3.5 hours on 15 cores) |
-| `make measure-inputs` | Slack at the top's inputs by input transition, flat and on the partitions' hand-off views, after `make signoff` and `make handoff` |
+| `make handoff` | The hand-off views: GDS, LEF, Liberty at three corners (the views that the tops are built with), netlist, SPEF and SDC by mode of every level of both revisions, in `build/handoff/base` and `build/handoff/final` |
+| `make signoff` | Every level of both revisions from a clean checkout to GDS, the signoff command on each, the scan shift simulations, the target checks, flat timing of both revisions, the view measurements, the select check and the partitions' `--release` runs, scheduled on the machine's cores (`SIGNOFF_CORES`); steps, times and verdicts in `build/signoff_all/steps.csv` (outside CI, about 3.5 hours on 15 cores) |
+| `make measure-inputs`, `make measure-inputs-final` | The views against flat timing: slack at the top's inputs by input transition and at every partition pin inside the top, flat and on the partitions' views; fails where a view is more than 5 ps optimistic; after the sign-off runs of the revision |
 | `make model` | The two Murphi models of the L1 protocol (outside CI) |
 
 The partitions run on `THREADS` threads (default 4) and the top on eight;
