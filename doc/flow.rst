@@ -40,8 +40,9 @@ clean      ``clean.tcl``          the nets named in router violations that
 gds        ``def2stream.py``      GDS merged with the cell and partition
                                   layouts
 views      ``views.tcl``          LEF, Liberty at each corner with setup and
-                                  hold tables (section 3), GDS, netlist,
-                                  SPEF and SDC of a level
+                                  hold tables and late and early
+                                  clock-to-output tables (section 3), GDS,
+                                  netlist, SPEF and SDC of a level
 ========== ====================== ============================================
 
 ``make views-LEVEL`` builds a partition to its hand-off views, and
@@ -150,8 +151,48 @@ which its table holds, which the top's repair keeps. The top's reset inputs
 end at max-delay exceptions with their clock latency ignored, and its scan
 enable at multicycle paths of two clocks, which a register's margin and
 clock delay do not describe: ``VIEW_SCALAR_PINS`` keeps the model's scalar
-constraints on ``rst_n``, ``presetn`` and ``scan_en`` of the top's view. A clock-to-output arc
-is derated at the top like any cell's arc, and needs no table.
+constraints on ``rst_n``, ``presetn`` and ``scan_en`` of the top's view.
+
+``write_timing_model`` gives each output one clock-to-output arc: the late
+arrival at the port over the net's total load, at an ideal clock edge and
+without derates, with the partition's own wire to the port as the pin's
+capacitance and the driving cell's transition. The top's spine gives the
+quadrants' clock pins about 120 ps at SS, and hold at the top's registers
+needs the early arrival, which the model does not give, so the top read
+the late arc at an ideal edge for both: ``make measure-inputs`` found the
+arcs up to 41.6 ps optimistic in setup and 17.8 ps in hold (run k26).
+``view_outputs.tcl`` therefore times every arc again in the same session,
+with no load on the port beyond the partition's own wire. At an ideal edge
+without derates the late arrival must equal the model's figure at the
+pin's capacitance within 0.5 ps, and the port's transition must not be
+faster than the model's, or the stage fails; the port's transition comes
+after the partition's wire and is up to 46 ps slower than the driving
+cell's at SS on the L1's longest output wires. With the SDC's derates the late
+and the early arrival and the port's transition are taken at clock-pin
+transitions of 0, 40, 80 and 160 ps (``input_net_transition`` of
+``clk``), and each figure's distance from the model at the pin's
+capacitance is added to the model's whole load table. Each output then has
+two arcs from ``clk``, the late one and the early one. OpenSTA keeps only
+the first of two timing groups with the same pins and type, so the two
+carry complementary conditions on the clock pin itself (``when : "clk"``
+and ``when : "!clk"``), which no case analysis makes constant; a timing
+analyser then keeps both as state-dependent arcs and takes the larger
+arrival for setup and the smaller for hold. A
+reader derates a partition's arcs as a cell's, so the derated arrivals,
+which carry every derate inside the partition (the SRAMs' 10% included),
+are divided by the SDC's global 5% cell derate, which the top's SDC applies
+again. ``make test-views`` shows both checks of the views stage refusing a
+model figure moved by 5 ps (``tests/cases/view_tables_bad``).
+
+What the tables still leave out is the partition's own output wire as a
+resistance: the view puts its capacitance on the pin, while in flat timing
+the partition's driver sees the top's load through that wire and the edge
+at the top's first cell is slower. On run k27 this left the views up to
+22.8 ps optimistic in setup at SS (27.0 ps at FF) on the quadrants'
+``score_decay_warp`` outputs, whose top nets are long and loaded, and up to
+8.2 ps in hold on the L1's ``cpl_load_reg`` (Kalisz-L1 integration notes,
+section 9.2); flat timing stands behind the top's paths from those
+outputs.
 
 The tables move the constraints as below from the scalar values at the
 same ideal edges, which the top and the chip would otherwise have used

@@ -368,7 +368,8 @@ PARTITION_LEFS = $(foreach name,$(PARTITIONS),$(FLOW_OUT)/$(name)/views/$(name).
 # -----------------------------------------------------------------------------
 VIEW_INPUTS = $(LEVEL_OUT)/clean/$(LEVEL).odb $(LEVEL_OUT)/gds/$(LEVEL).gds $(SDC_FILE) \
               $(LEVEL_CONFIG) $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl \
-              $(SCRIPTS)/view_constraints.tcl $(PARTITION_VIEWS)
+              $(SCRIPTS)/view_constraints.tcl $(SCRIPTS)/view_outputs.tcl \
+              $(PARTITION_VIEWS)
 
 # The three corners run side by side, each in a session of its own, on a
 # third of the level's threads: most of a session is the single-threaded
@@ -391,7 +392,7 @@ stage-views:
 	  done; \
 	  wait; status=0; \
 	  for corner in slow typical fast; do \
-	    grep -q '^view_constraints: ' $(LEVEL_OUT)/views/views_$$corner.log || \
+	    grep -q '^view_outputs: ' $(LEVEL_OUT)/views/views_$$corner.log || \
 	      { echo "views: the $$corner session failed: $(LEVEL_OUT)/views/views_$$corner.log"; status=1; }; \
 	  done; \
 	  [ $$status -eq 0 ] && \

@@ -169,5 +169,29 @@ leaf net that feeds them, placed at their centroid with every other cell
 locked; 29 buffers for 132 registers. The 53 nets that it split were routed
 again incrementally, and the eco stage then repaired the top.
 
-Run f9's repair and its flat timing had not ended when this record was
-written, and f9 was not signed off.
+The eco stage's metrics give 18,415 cells and hold at FF of +9 ps. Flat
+timing of run f9 on its flow netlist and extracted wires, with the final
+quadrant's and the L1's sign-off netlists and parasitics of release 1.0.1
+(``flat_timing.sh`` as ``make check-flat-final`` calls it), passes every
+item:
+
+============================= ============ ============
+Item                          SS           FF
+============================= ============ ============
+setup                         +25.2 ps     +237.9 ps
+hold                          +22.0 ps     +4.0 ps
+mean register arrival         353.9 ps     221.6 ps
+worst skew, u_quad0           43.0 ps      30.0 ps
+worst skew, u_quad1           38.6 ps      36.2 ps
+worst skew, u_quad2           51.6 ps      44.0 ps
+worst skew, u_quad3           56.7 ps      45.1 ps
+worst skew, u_l1              51.1 ps      36.9 ps
+worst arrival from the mean   39.1 ps      31.6 ps
+============================= ============ ============
+
+The worst pair of u_quad3 is now its store-valid register at 387.4 ps
+against the top's ``u_fanout.quad_store_valid[3]`` at 330.6 ps; the
+throttle message registers that failed in f8 left the list of worst
+pairs. Run f9 was not signed off: ``make check-flat-final`` on sign-off
+outputs, and the sign-off, are left to the release run, which builds the
+final top again on the views of section 7.

@@ -9,6 +9,7 @@ CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 
 .PHONY: check-targets check-flat check-select test-checks test-targets test-flat
 .PHONY: check-targets-final check-flat-final measure-inputs measure-inputs-final test-inputs
+.PHONY: test-views
 
 # -----------------------------------------------------------------------------
 # Utilization, channels, SLVT, shared IR drop and latency
@@ -189,6 +190,14 @@ TARGETS_BAD_LEFS = $(addprefix --lef ,$(addprefix $(CHECKS_LEF)/,asap7_tech_1x_2
                      $(TARGETS_BAD)/partitions.lef)
 
 INPUTS_BAD = tests/cases/compare_inputs_bad
+
+# The views' own checks (flow/scripts/view_constraints.tcl and
+# view_outputs.tcl) on a small netlist with the kit's slow Liberty files
+VIEWS_BAD = tests/cases/view_tables_bad
+VIEWS_BAD_LIBERTY = $(shell $(MAKE) -s --no-print-directory -f flow/flow.mk LEVEL=quadrant CORNER=WC \
+                      --eval 'print-liberty: ; @echo $$(LIB_FILES)' print-liberty)
+VIEWS_BAD_RUN = VIEW_BAD_LIBERTY="$(VIEWS_BAD_LIBERTY)" VIEW_BAD_OUT=$(CHECKS_OUT)/bad/views_$(1) \
+                VIEW_BAD_CASE=$(1) sta -no_init -no_splash -exit $(VIEWS_BAD)/view_tables.tcl
 FLAT_BAD = tests/cases/flat_timing_bad
 FLAT_BAD_RUN = bash scripts/flat_timing.sh --threads $(CHECKS_THREADS) --top flat_top \
                --sdc $(FLAT_BAD)/flat_top.sdc --netlist $(FLAT_BAD)/flat_top.v \
@@ -201,7 +210,7 @@ FLAT_CUT_SPEFS = $(foreach corner,slow fast,--top-spef $(corner) $(FLAT_BAD)/fla
                    --block-spef $(corner) u_left $(FLAT_BAD)/flat_part_short.spef \
                    --block-spef $(corner) u_right $(FLAT_BAD)/flat_part_short.spef)
 
-test-checks: test-targets test-flat test-inputs
+test-checks: test-targets test-flat test-inputs test-views
 
 test-targets:
 	$(call expect_failure,$(CHECKS_OUT)/bad/targets_values.log,$(TARGETS_BAD)/values.expect, \
@@ -234,6 +243,17 @@ test-flat:
 	    --block-spef slow u_left $(FLAT_BAD)/absent.spef)
 	$(call expect_failure,$(CHECKS_OUT)/bad/flat_parasitics.log,$(FLAT_BAD)/parasitics.expect, \
 	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_parasitics $(FLAT_CUT_SPEFS))
+
+test-views:
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(call VIEWS_BAD_RUN,good) > $(CHECKS_OUT)/bad/views_good.log 2>&1 && \
+	  grep -q '^view_tables: both checks passed on the good case' $(CHECKS_OUT)/bad/views_good.log || \
+	  { cat $(CHECKS_OUT)/bad/views_good.log; echo "test-views: the good case failed"; exit 1; }
+	@echo "test-views: both checks passed the good case"
+	$(call expect_failure,$(CHECKS_OUT)/bad/views_constraints.log,$(VIEWS_BAD)/constraints.expect, \
+	  $(call VIEWS_BAD_RUN,constraints))
+	$(call expect_failure,$(CHECKS_OUT)/bad/views_outputs.log,$(VIEWS_BAD)/outputs.expect, \
+	  $(call VIEWS_BAD_RUN,outputs))
 
 test-inputs:
 	$(call expect_failure,$(CHECKS_OUT)/bad/inputs_values.log,$(INPUTS_BAD)/values.expect, \

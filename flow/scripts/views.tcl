@@ -7,6 +7,7 @@
 # the ones that the chip receives.
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/view_constraints.tcl
+source $::env(FLOW_SCRIPTS)/view_outputs.tcl
 
 set ::view_corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
@@ -20,7 +21,8 @@ set name $::env(DESIGN_NAME)_$::view_corner
 # The SDC is read without its driving cells, since OpenSTA keeps a driving
 # cell over a later set_drive and the model would count it into every arc,
 # the clock's included. Its derates are read only for the constraint tables
-# (view_constraints.tcl): the model is written, and checked, without them.
+# and clock-to-output tables (view_constraints.tcl, view_outputs.tcl): the
+# model is written, and checked, without them.
 set channel [open $::env(SDC_FILE)]
 set sdc [read $channel]
 close $channel
@@ -43,6 +45,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name $name $out/${name}_model.lib
 view_constraint_tables $out/${name}_model.lib $out/$name.lib $out/${name}_derate.sdc \
   $out/${name}_constraints.rpt
+view_output_tables $out/$name.lib $out/${name}_derate.sdc $out/${name}_constraints.rpt
 file delete $out/${name}_model.lib $out/${name}_nominal.sdc $out/${name}_derate.sdc
 
 # Abstract, once
