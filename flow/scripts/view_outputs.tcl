@@ -39,12 +39,9 @@
 # of every cell and wire inside the partition (the SRAMs' larger ones
 # included), are divided by the SDC's global -late and -early cell derates:
 # at the top, whose SDC has the same global derates, the arc then equals the
-# partition's derated arrival. Each output also gets the load up to which
-# its tables hold as max_capacitance (view_output_limit below).
+# partition's derated arrival.
 
 set view_output_template   view_output
-set view_output_max_load   10
-set view_output_load_room  3
 
 # Clock-to-output arcs of the model: a list of
 # {pin clock_pin start end tables capacitance}, start and end the line
@@ -148,19 +145,6 @@ proc view_cell_derates {derate_sdc} {
   return $factors
 }
 
-# Load up to which an output's tables hold: the partition's own wire to the
-# port is a resistance that the view cannot give, and behind it the top's
-# load slows the edge at the top's first cell. On run k27 the tables were
-# within 3.9 ps of flat timing in setup wherever the net's total load was
-# below 10 fF, and up to 27 ps optimistic above it. Each output therefore
-# gets a max_capacitance of 10 fF, or its own pin capacitance (the
-# partition's wire) plus view_output_load_room where that is more, so that
-# the top buffers a heavily loaded net close to the pin.
-proc view_output_limit {capacitance} {
-  global view_output_max_load view_output_load_room
-  return [expr {max($view_output_max_load, $capacitance + $view_output_load_room)}]
-}
-
 # Linear interpolation in a table over load, as a timing analyser reads it,
 # and beyond its ends along the end segments
 proc view_interpolate {loads values load} {
@@ -175,7 +159,6 @@ proc view_interpolate {loads values load} {
 
 proc view_output_tables {lib_file derate_sdc report_file} {
   global view_clock_transitions view_check_tolerance view_output_template
-  global view_output_max_load view_output_load_room
   set channel [open $lib_file]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -299,9 +282,8 @@ proc view_output_tables {lib_file derate_sdc report_file} {
   set output {}
   set template_written 0
   set next 0
-  set limited {}
   foreach arc $arcs {
-    lassign $arc pin related start end tables capacitance
+    lassign $arc pin related start end tables
     foreach line [lrange $lines $next [expr {$start - 1}]] {
       if {!$template_written && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
         dict for {index name} $templates {
@@ -317,10 +299,6 @@ proc view_output_tables {lib_file derate_sdc report_file} {
       lappend output $line
     }
     regexp {^(\s*)} [lindex $lines $start] -> indent
-    if {$pin ni $limited} {
-      lappend output "${indent}max_capacitance : [format %.4f [view_output_limit $capacitance]];"
-      lappend limited $pin
-    }
     foreach delay {max min} condition [list $related "!$related"] {
       lappend output "${indent}timing() \{"
       lappend output "${indent}  related_pin : \"$related\";"
@@ -349,11 +327,6 @@ proc view_output_tables {lib_file derate_sdc report_file} {
   set channel [open $lib_file w]
   puts -nonewline $channel [join $output "\n"]
   close $channel
-
-  set raised [lmap arc $arcs {expr {[view_output_limit [lindex $arc 5]] > $view_output_max_load ? 1 : 0}}]
-  puts $report [format "# max_capacitance: %d outputs at %.1f fF, %d above it at their pin capacitance plus %.1f fF" \
-                  [llength [lsearch -all $raised 0]] $view_output_max_load \
-                  [llength [lsearch -all $raised 1]] $view_output_load_room]
 
   # For the record: the late arc's distance from the model at each clock
   # transition, and the early arc's distance below the late
