@@ -326,9 +326,7 @@ is printed too. ``make measure-inputs-final`` does the same on the final
 revision. ``make test-inputs`` runs ``compare_inputs.py`` on two bad cases
 in ``tests/cases/compare_inputs_bad``, an optimistic view and a missing
 table, each of which must fail. The flat items of these sessions are not
-the check's, since their SDC has no driving cell. The output delays that
-``partition_pins.tcl`` sets keep the SDC's reference register, so the
-outputs that reach the top's ports still carry its share. The Kalisz-L1
+the check's, since their SDC has no driving cell. The Kalisz-L1
 integration notes, section 9.2, give the tables.
 
 3.2 Items
@@ -433,4 +431,16 @@ Case                                Input                                       
 ``flat_timing_bad``, parasitics     the top's SPEF without the wire of one loaded     FAIL on ``parasitics`` at both
                                     output, both partitions with the short clock      corners (1), with the unloaded
                                     wire, and an input that drives nothing            input named and not counted
+``view_tables_bad``, constraints    the timing model of a small netlist (an input     ``view_constraints.tcl`` refuses the
+                                    register and an output register behind a clock    model: STA differs from it by
+                                    buffer) with its first setup constraint moved     -5.00 ps
+                                    by 5 ps
+``view_tables_bad``, outputs        the same model with its clock-to-output arc's     ``view_outputs.tcl`` refuses the
+                                    first delay row moved by 5 ps, after the          model: STA at the port departs
+                                    constraint tables have passed                     beyond the tolerance
 =================================== ================================================= ===================================
+
+``make test-views`` runs the two ``view_tables_bad`` cases, after the same
+netlist and model unchanged, which both checks of the views stage must
+pass (``tests/cases/view_tables_bad/view_tables.tcl`` with the kit's slow
+Liberty files).

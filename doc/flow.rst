@@ -192,7 +192,11 @@ at the top's first cell is slower. On run k27 this left the views up to
 ``score_decay_warp`` outputs, whose top nets are long and loaded, and up to
 8.2 ps in hold on the L1's ``cpl_load_reg`` (Kalisz-L1 integration notes,
 section 9.2); flat timing stands behind the top's paths from those
-outputs.
+outputs. A ``max_capacitance`` of 10 fF on every output brought the
+quadrants within 5.2 ps (run k28), but the flow's OpenSTA does not check a
+Liberty limit on the partitions' pins while the sign-off does, and k28
+failed it at 15 to 22 outputs; the limit waits for a repair step of the
+top's own at the partitions' outputs.
 
 The tables move the constraints as below from the scalar values at the
 same ideal edges, which the top and the chip would otherwise have used

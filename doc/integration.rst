@@ -232,9 +232,13 @@ Setup and hold at inputs       a table a pin and edge over the clock pin's
                                with the SDC's derates (5%, 10% on SRAM arcs)
 Input transition               ``max_transition`` of 160 ps on every data
                                input, the edge up to which its table holds
-Clock to output                indexed by output load only (1.44 to 92.16 fF),
-                               at an ideal clock edge and without derate:
-                               the chip derates it as a cell's arc
+Clock to output                two arcs an output, late and early, told
+                               apart by ``when : "clk"`` and
+                               ``when : "!clk"``; each a table over the clock
+                               pin's transition (0, 40, 80 and 160 ps) and
+                               the output load, with the level's derates
+                               inside divided by its 5% cell derate, which
+                               the chip applies again as to a cell's arc
 Clock insertion                scalar clock tree path arcs of ``clk``: the
                                earliest and latest arrival over all of the
                                level's clock sinks (section 9.3)
@@ -254,8 +258,16 @@ Slew and load limits           ``max_transition`` on data inputs only; none
 ============================== ================================================
 
 The chip must therefore apply its own OCV derate to the clock-to-output
-arcs, as to any cell, and keep the loads on the block's outputs within the
-tables. The block was signed off with 5 fF on every output.
+arcs, as to any cell, and keep the load on each of the block's outputs
+small, buffering close to the pin: the block's own output wire is in the
+view only as pin capacitance, and under a larger load the view's edge at
+the chip's first cell comes out faster than flat timing gives. Inside the
+top, the partitions' views were within 3.9 ps of flat timing in setup
+wherever the net's load stayed under 10 fF (section 9.2). The block was
+signed off with 5 fF on every output. A timing analyser that reads the
+``when`` of an edge arc as the clock's state, and not as a condition that
+case analysis can set, would see one of the two arcs only; OpenSTA, which
+built and signed off the block, keeps both.
 
 9.2 Inputs
 ----------
@@ -267,47 +279,49 @@ compares the two at the top's inputs, each group timed from its clock edge
 with no input delay at edges of 0 to 200 ps, and at every partition input
 inside the top, where the top's wires give both sessions the same edge.
 A view more than 5 ps optimistic fails the target. The figures below are
-the largest optimism and pessimism of the views, by group, at SS and FF
-(run k26, the base top rebuilt on these views, in a development build;
-``make measure-inputs``; runs/timing_views.rst).
+the largest optimism and pessimism of the views, by group, at SS and FF,
+on run k27's sign-off netlist and parasitics with the partitions' views
+of commit 4c40ce8 (development build; ``make measure-inputs`` sessions;
+runs/timing_views.rst, section 7).
 
 ====================== ====== ================ ================
 Group                  Check  SS: optimistic,  FF: optimistic,
                               pessimistic      pessimistic
 ====================== ====== ================ ================
 top ``disp*``          setup  1.1, 0.0 ps      0.6, 0.0 ps
-top ``disp*``          hold   0.5, 0.0 ps      0.2, 0.2 ps
-top ``l2req_ready``    setup  1.4, 0.0 ps      1.0, 0.0 ps
-top ``l2req_ready``    hold   -0.9, 0.9 ps     -0.7, 0.8 ps
-top ``l2fill*``        setup  1.4, 0.0 ps      0.7, 0.0 ps
-top ``l2fill*``        hold   -0.8, 0.8 ps     -0.9, 1.2 ps
+top ``disp*``          hold   0.7, 0.0 ps      0.3, 0.2 ps
+top ``l2req_ready``    setup  1.4, 0.0 ps      0.8, 0.0 ps
+top ``l2req_ready``    hold   -0.8, 0.8 ps     -0.5, 0.6 ps
+top ``l2fill*``        setup  1.4, 0.0 ps      0.6, 0.0 ps
+top ``l2fill*``        hold   -0.8, 0.9 ps     -1.0, 1.2 ps
 top ``apb_*``          both   0.0, 0.0 ps      0.0, 0.0 ps
-quadrant inputs        setup  1.6, 0.4 ps      1.5, 1.1 ps
-quadrant inputs        hold   2.3, 0.2 ps      1.7, 0.4 ps
-l1_cache inputs        setup  1.7, 0.0 ps      1.6, 0.0 ps
-l1_cache inputs        hold   0.7, 1.0 ps      -0.1, 1.1 ps
-quadrant outputs       setup  41.6, 0.0 ps     36.6, 0.0 ps
-quadrant outputs       hold   17.8, 24.2 ps    8.8, 23.0 ps
-l1_cache outputs       setup  17.8, 0.0 ps     17.3, 0.0 ps
-l1_cache outputs       hold   17.3, 0.0 ps     11.2, 3.3 ps
+quadrant inputs        setup  1.4, 0.6 ps      1.5, 1.1 ps
+quadrant inputs        hold   2.5, 0.3 ps      1.9, 0.5 ps
+l1_cache inputs        setup  1.8, 0.0 ps      1.6, 0.0 ps
+l1_cache inputs        hold   0.8, 1.1 ps      -0.1, 1.1 ps
+quadrant outputs       setup  22.8, 0.9 ps     27.0, 0.0 ps
+quadrant outputs       hold   1.2, 12.7 ps     0.6, 16.1 ps
+l1_cache outputs       setup  6.8, 7.8 ps      9.5, 6.0 ps
+l1_cache outputs       hold   8.2, 5.0 ps      5.7, 6.4 ps
 ====================== ====== ================ ================
 
-Every input is within 2.3 ps of flat timing. The outputs are not. The
-clock-to-output arcs are taken at an ideal edge at ``clk``, where the
-top's tree gives the quadrants' clock pins edges of about 120 ps at SS, so
-the quadrants' outputs come out later in flat timing than on the views.
-At the L1, whose clock pin sees about 20 ps, the arcs are later than flat
-timing instead: on ``ret_data[14]`` at SS the arc is 344.2 ps (derated)
-where the flat path from the clock pin takes 330.5 ps, a path of one
-register, an inverter and a buffer. That cause is not found yet. The
-output items of the comparison also carry a share of the port budgets'
-reference register on the paths that end at the top's ports, which
-``partition_pins.tcl`` does not yet take out (11.2 ps on ``ret_data[14]``).
-A chip that times the block's outputs with these views must keep 45 ps of
-setup margin and 20 ps of hold margin at its registers fed by the block's
-outputs, or time them flat. This is open (README, "Open"); the top's own
-timing of paths from its partitions' outputs carries the same error, and
-flat timing stands behind it (``make check-flat``).
+Every input is within 2.5 ps of flat timing. At the outputs the late and
+early tables (section 9.1) took the quadrants' error from 41.6 ps in setup
+and 17.8 ps in hold (run k26, former views) to the figures above; 17 output
+items stay over 5 ps. Their cause is the partition's own output wire, which
+a view gives as pin capacitance alone: where the top's net carries more
+than 10 fF, flat timing sees the top's load through that wire's resistance
+and a slower edge at the top's first cell. The worst are the quadrants'
+``score_decay_warp`` outputs (26.2 fF at ``u_quad2``), and the L1's
+``cpl_load_*`` outputs, whose wires inside the L1 are the longest (up to
+15.8 fF of pin capacitance). The L1's outputs that reach the top's ports
+(``ret_*``, ``l2req_*``) are within 2.3 ps. A top built on views that also
+limited each output's load to 10 fF (run k28) kept the quadrants within
+5.2 ps and the L1 within 10.7 ps, but its repair did not hold the limit
+(runs/timing_views.rst, section 8), and the limit was withdrawn. This is
+open (README, "Open"); the top's own timing of paths from its partitions'
+outputs carries these errors, and flat timing stands behind it
+(``make check-flat``).
 
 Release 1.0.1's views, with scalar constraints at ideal edges and without
 derates, were up to 51 ps optimistic in setup at ``l2req_ready`` and
@@ -321,7 +335,11 @@ carries a ``max_transition`` of 160 ps, so the chip's timing of the block's
 inputs needs no margin of its own for edges within it. Release 1.0.1's
 notes asked for 75 ps of setup margin at ``l2req_ready`` and ``l2fill*``
 and 42 ps of hold margin at ``disp*``; those margins are withdrawn. The
-margins at the outputs above remain.
+measurement does not compare the top's own outputs. Until it does, a chip
+that times the block's outputs with these views keeps 27 ps of setup
+margin and 8.2 ps of hold margin at its registers fed by them, the largest
+output errors above (was 45 and 20 ps), and keeps their loads small
+(section 9.1).
 
 9.3 Clock insertion
 -------------------

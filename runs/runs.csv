@@ -75,3 +75,6 @@ f7,kalisz_final,swap of the quadrant abstract on k25's routed database; eco; cle
 k26,kalisz,eco (top rebuilt from its floorplan on the new views; sign-off OPEN on ir),0.000,0.000,0.010,0,0,,18372,5315455,timing_views.rst
 k27,kalisz,eco (k26 from its clock stage with one tree buffer ahead of the store-completion registers),0.000,0.000,0.009,0,0,,18353,42b4198,timing_views.rst
 f8,kalisz_final,swap of the final quadrant's abstract on k27's routed database with ECO_CLOCK_DELAYS empty; eco; clean; gds,0.000,0.000,0.010,0,0,,18361,42b4198,timing_views.rst
+f9,kalisz_final,swap on k27's routed database with the clock ECO (29 tree buffers ahead of 132 registers); eco; clean; gds (flow metrics),0.000,0.000,0.009,0,0,,18415,42b4198,timing_views.rst
+k28,kalisz,eco (top rebuilt from its floorplan on views with output tables and load limits; sign-off FAIL on electrical; limits withdrawn in 76abbab),0.000,0.000,0.010,0,0,2411.1,18885,6da6b4a,timing_views.rst
+f10,kalisz_final,swap on k28's routed database with the clock ECO (34 tree buffers ahead of 132 registers); eco; clean; gds (sign-off FAIL on electrical as k28; check-flat-final passes),0.000,0.000,0.010,0,0,,18952,6da6b4a,timing_views.rst

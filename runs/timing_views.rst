@@ -7,7 +7,8 @@ Timing views and the tops built on them
 
 These runs follow release 1.0.1 (commit d1a94c8). They change how every
 level's timing view is written, rebuild the base top on the new views
-(runs k26 and k27) and derive the final top from it (run f8). The
+(runs k26, k27 and k28) and derive the final top from it (runs f8, f9 and
+f10). The
 partitions' layouts are those of release 1.0.1 (runs q19, l23 and f6):
 only their views were written again. The builds ran in one build folder
 that started as a copy of release 1.0.1's, so a stage ran again only where
@@ -195,3 +196,125 @@ throttle message registers that failed in f8 left the list of worst
 pairs. Run f9 was not signed off: ``make check-flat-final`` on sign-off
 outputs, and the sign-off, are left to the release run, which builds the
 final top again on the views of section 7.
+
+7 Clock-to-output tables
+========================
+
+``make measure-inputs`` on run k26 found the views' clock-to-output arcs
+up to 41.6 ps optimistic in setup and 17.8 ps in hold at SS against flat
+timing (section 3). ``view_outputs.tcl`` now times each arc again in the
+views session (Kalisz-L1 implementation flow, section 3): a late and an
+early arc an output, over the clock pin's transition and the load, with the
+derates inside the partition. At an ideal edge without derates the late
+arrival at every output equalled the model's to 0.00 ps on the quadrant
+(118 arcs), the L1 (1,228) and the top (1,212). The port's transition came
+out up to 46.4 ps slower than the model's on the L1 at SS
+(``cpl_load_warp[5]``), the partition's own output wire, and the tables
+take it. The early arc lies up to 23.9 ps below the late one on the
+quadrant and 21.9 ps on the L1 at SS.
+
+The first version wrote the two arcs as two plain timing groups. OpenSTA
+kept only the first of them (a top with one such view cell showed the
+late delays on both of its graph edges), so the top read the late arc for
+hold as before, and the views' hold optimism at the partitions' outputs
+grew to 23.0 ps at SS. The arcs now carry complementary conditions on the
+clock pin, with which OpenSTA keeps both and takes the early one for hold.
+
+On run k27's sign-off netlist and parasitics, with the partitions' views
+written this way (development build; the quadrant's conditions added to
+the same tables by a script, the L1's from the generator), the views'
+largest optimism against flat timing, by group, was:
+
+==================== ======== ======== ======== ========
+Group                Setup SS Hold SS  Setup FF Hold FF
+==================== ======== ======== ======== ========
+top inputs           1.4 ps   0.7 ps   0.8 ps   0.3 ps
+quadrant inputs      1.4 ps   2.5 ps   1.5 ps   1.9 ps
+l1_cache inputs      1.8 ps   0.8 ps   1.6 ps   -0.1 ps
+quadrant outputs     22.8 ps  1.2 ps   27.0 ps  0.6 ps
+l1_cache outputs     6.8 ps   8.2 ps   9.5 ps   5.7 ps
+==================== ======== ======== ======== ========
+
+17 items stayed over 5 ps. By the load of the top's net at each partition
+output (SS), the setup optimism was at most 1.0 ps below 5 fF (1,371
+pins), 3.6 ps from 5 to 10 fF (87), and 8.1, 10.3, 9.0, 22.8 and 19.0 ps
+in the bands of 10 to 35 fF (242 pins in all); the worst are the
+quadrants' ``score_decay_warp`` outputs, whose nets run to the top's
+throttle. The view gives the partition's wire to the port as pin
+capacitance, where flat timing sees the top's load through that wire's
+resistance: at ``u_quad2/score_decay_warp[2]`` the edge at the top's first
+cell was 201.1 ps flat and 156.2 ps on the view, and the paths through it
+differed by 22.8 ps. The hold items over 5 ps are the L1's
+``cpl_load_reg`` outputs (8.2 ps at SS), whose own wires inside the L1 are
+the longest (pin capacitance up to 15.8 fF).
+
+8 A load limit at the outputs (runs k28 and f10)
+================================================
+
+Commit 6da6b4a gave each output of a view a ``max_capacitance`` of 10 fF,
+or its pin capacitance plus 3 fF where that is more (1,216 of the L1's
+outputs at 10 fF and 12 above it; every output of the quadrant at 10 fF),
+and the base top was rebuilt from its floorplan on those views (run k28,
+development build, eight threads), then the final top from it (run f10).
+
+=============== ============ ============ ==========================
+Figure          Run k27      Run k28      Note
+=============== ============ ============ ==========================
+cells           18,353       18,885       sign-off's placed cells
+cell area       2,374.5 um2  2,411.1 um2
+setup, SS       +39.3 ps     +50.7 ps     sign-off, function mode
+hold, FF        +9.1 ps      +10.0 ps     sign-off, function mode
+power           132.03 mW    132.10 mW
+verdict         OPEN (ir)    FAIL         electrical; ir open
+=============== ============ ============ ==========================
+
+The sign-off's ``electrical`` check failed on the new limit: 15 partition
+outputs over it at SS, 18 at TT and 22 at FF, the worst
+``u_quad0/score_decay_warp[3]`` at 13.47 fF and ``u_l1/cfg_rvalid`` at
+13.40 fF (FF), against 10 fF. The flow's own timing of the same database
+and parasitics reports no violation of a view pin's ``max_capacitance``,
+not even on ``quad_cfg_ready[2]``, whose net it gives 10.96 to 11.25 fF:
+OpenSTA in the flow does not check the limit on the partitions' pins, so
+the top's repair never aimed at it, and the nets under it came from
+repairs for other reasons. The sign-off's figure for
+``u_quad0/score_decay_warp[3]`` (13.24 fF at SS) is the flow's net
+capacitance (9.24 fF) plus the pin's own capacitance in the view (about
+4 fF, the quadrant's wire to the port). The limit was withdrawn at commit
+76abbab; a top that holds it needs a repair step of its own at the
+partitions' outputs.
+
+Where the limit was met, it did what it was for. ``make measure-inputs`` on
+run k28's sign-off outputs gave, as largest optimism of the views:
+
+==================== ======== ======== ======== ========
+Group                Setup SS Hold SS  Setup FF Hold FF
+==================== ======== ======== ======== ========
+top inputs           1.4 ps   0.9 ps   1.1 ps   0.3 ps
+quadrant inputs      1.4 ps   2.5 ps   1.8 ps   1.5 ps
+l1_cache inputs      1.7 ps   1.0 ps   1.6 ps   -0.1 ps
+quadrant outputs     4.8 ps   1.2 ps   5.2 ps   0.8 ps
+l1_cache outputs     7.9 ps   7.5 ps   10.7 ps  5.0 ps
+==================== ======== ======== ======== ========
+
+Six items stayed over 5 ps: the L1's ``cpl_load_valid``, ``cpl_load_warp``
+(setup) and ``cpl_load_reg`` (hold, SS), whose wires inside the L1 are
+the longest, and the quadrants' ``score_decay_warp`` at FF (5.2 ps).
+``make check-flat`` on run k28 passed every item: setup +42.0 ps at SS,
+hold +3.4 ps at FF, worst skew 48.7 ps (``u_l1``, SS), worst arrival
+33.9 ps from the mean of 344.9 ps. The sign-off's IR figures were those of
+runs k25 to k27 (1.91% on VDD and 2.05% on VSS at ``u_l1``, signoff 1.6d).
+
+Run f10 swapped the final quadrant's abstract into run k28's routed
+database and ran the clock ECO of section 6 (34 buffers ahead of the same
+132 registers on k28's tree); one incremental round repaired it (18,952
+cells in the eco stage's metrics). Its sign-off failed ``electrical`` as
+k28's did and left ``ir`` open with the same figures; that run was stopped
+during its DRC and mutant checks, which did not end; the 24 others that
+ended passed. ``make
+check-flat-final`` on f10's sign-off netlist and parasitics, with the
+final quadrant's and the L1's of release 1.0.1, passed every item: setup
++35.8 ps at SS, hold +4.0 ps at FF, worst skew 50.4 ps (``u_l1``, SS),
+worst arrival 40.3 ps from the mean of 349.7 ps. The final top's boundary
+skew item, which release 1.0.1's f7 failed at 72.3 ps, passed at 35.2 ps
+on u_quad0 and 40.5 ps on u_quad3. runs/signoff.csv was not renewed from
+k28 or f10, whose views are not main's.

@@ -16,15 +16,20 @@ empty `build/`, which took 3 hours 34 minutes (runs q19, l23, f6, k25 and
 f7, runs/release_1_0_1.rst).
 
 Main has moved on since. The commits after d1a94c8 write every level's
-timing views anew, without the SDC's input drivers and with derated setup
-and hold tables by edge; rebuild the base top on them (runs k26 and k27);
-move the top's early store-completion registers later on its clock tree;
-and derive the final top from the new base (run f8). These runs were made
-in a development build that kept the partitions' layouts of release 1.0.1
-and reran only the stages whose inputs changed; runs/timing_views.rst
-records them, and the section "Since release 1.0.1" below gives their
-figures. Release 1.0.2, one `make signoff` of a clean checkout of the new
-main, has not been built.
+timing views anew: without the SDC's input drivers, with derated setup and
+hold tables by edge, and with late and early clock-to-output tables by
+clock edge (commit 4c40ce8). The base top was rebuilt on the first of
+these views (runs k26 and k27), its early store-completion registers were
+moved later on its clock tree, and the final top was derived from it with
+a clock ECO on the routed database (runs f8 and f9). A top built on views
+that also limited each output's load (run k28, commit 6da6b4a) failed the
+sign-off's electrical check, and that limit was withdrawn (commit 76abbab).
+These runs were made in a development build that kept the partitions'
+layouts of release 1.0.1 and reran only the stages whose inputs changed;
+runs/timing_views.rst records them, and the section "Since release 1.0.1"
+below gives their figures. No top has been built at main's own views yet,
+and release 1.0.2, one `make signoff` of a clean checkout of the new main,
+has not been built.
 
 ![Routed top, run k27, rebuilt on the new views](runs/img/kalisz_routed.png)
 
@@ -63,13 +68,13 @@ runs/timing_views.rst and runs/runs.csv). They are not a release.
 
 | Figure | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, base top | SIGNOFF PASS | kalisz SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' row) | k26, k27 |
-| Top setup at SS, hold at FF (sign-off, on the new views) | 0 ns | +39.3 ps, +9.1 ps (k26: +41.5 ps, +1.2 ps) | k27 |
-| Top cells, power | 18,000 planned | 18,353 cells, 132.03 mW | k27 |
-| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +28.6 ps (SS), hold +3.4 ps (FF), worst skew 51.6 ps (u_quad3), worst arrival 42.3 ps from the mean | k27, `make check-flat` |
-| Flat timing, final | as above | without the clock ECO: every item but the boundary skew at SS on u_quad3, 63.1 ps (u_quad3's score registers at 387.6 ps, the top's throttle message registers at 324.6 ps); setup +25.1 ps, hold +4.0 ps | f8 |
-| Views against flat timing, inputs | at most 5 ps optimistic | top inputs 1.4 ps, partition inputs 2.3 ps at most (SS and FF) | k26, `make measure-inputs` |
-| Views against flat timing, outputs | at most 5 ps optimistic | quadrants 41.6 ps setup, L1 17.8 ps (fails, open) | k26, `make measure-inputs` |
+| Sign-off verdict, base top | SIGNOFF PASS | kalisz SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' row); k28, on views with a load limit at the outputs, SIGNOFF FAIL on `electrical` (15 to 22 partition outputs over 10 fF) | k26, k27, k28 |
+| Top setup at SS, hold at FF (sign-off, on the new views) | 0 ns | +39.3 ps, +9.1 ps (k26: +41.5 ps, +1.2 ps; k28: +50.7 ps, +10.0 ps) | k27 |
+| Top cells, power | 18,000 planned | 18,353 cells, 132.03 mW (k28: 18,885, 132.10 mW) | k27 |
+| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +28.6 ps (SS), hold +3.4 ps (FF), worst skew 51.6 ps (u_quad3), worst arrival 42.3 ps from the mean (k28: every item, worst skew 48.7 ps) | k27, k28, `make check-flat` |
+| Flat timing, final | as above | with the final top's clock ECO, every item passes on sign-off outputs: setup +35.8 ps (SS), hold +4.0 ps (FF), worst skew 50.4 ps (u_l1), worst arrival 40.3 ps (f10, on k28); on the flow's outputs of f9 (on k27) too, worst skew 56.7 ps; without the ECO (f8) the skew at SS on u_quad3 is 63.1 ps | f10, f9, f8, `make check-flat-final` |
+| Views against flat timing, inputs | at most 5 ps optimistic | top inputs 1.4 ps, partition inputs 2.5 ps at most (SS and FF) | k26, k27, `make measure-inputs` |
+| Views against flat timing, outputs | at most 5 ps optimistic | with the late and early tables: quadrants 22.8 ps setup at SS (27.0 ps at FF), L1 9.5 ps setup and 8.2 ps hold, 17 items over (fails, open); was 41.6 ps and 17.8 ps (k26); with a 10 fF load limit 10.7 ps, 6 items over (k28) | k27, k28, `make measure-inputs` |
 
 ## Status
 
@@ -122,12 +127,17 @@ Closed:
   `write_timing_model`'s own figure at ideal edges (equal to 0.00 ps on
   every partition), and written as a table over the clock pin's and the
   input's transition with the SDC's derates; each data input carries a
-  `max_transition` of 160 ps. The base top was rebuilt on them (runs k26,
-  k27) without the repair's 100 ps margin at `l2req_ready`, and signs off
-  OPEN on `ir` alone (k26 and k27). `make measure-inputs` now also times every
-  partition pin inside the top, flat and on the views: every input of the
-  top and of the partitions agrees with flat timing within 2.3 ps at SS and
-  FF (run k26), against up to 51 ps with release 1.0.1's views.
+  `max_transition` of 160 ps. Each clock-to-output arc is timed again the
+  same way (equal to the model's to 0.00 ps at every output of every
+  level) and written as a late and an early table over the clock pin's
+  transition and the load (`view_outputs.tcl`); `make test-views` shows
+  both checks refusing a model figure moved by 5 ps. The base top was
+  rebuilt on the constraint tables (runs k26, k27) without the repair's
+  100 ps margin at `l2req_ready`, and signs off OPEN on `ir` alone (k26
+  and k27). `make measure-inputs` times every partition pin inside the
+  top, flat and on the views: every input of the top and of the partitions
+  agrees with flat timing within 2.5 ps at SS and FF (runs k26 and k27),
+  against up to 51 ps with release 1.0.1's views.
 - The top's early store-completion registers get one tree buffer in the
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
@@ -144,25 +154,36 @@ Open, each listed in `signoff/pending`:
   via currents, through the V6 arrays that the top draws, and reads 1.461%
   and 1.390% against 2% on both revisions. The targets' items `ir/RAIL` on
   the sign-off's figures fail (`targets`).
-- Flat boundary skew of the final revision (`flat_final`). On the new
-  base top (k27) the final top without a clock ECO (f8) misses the bound at
-  SS on u_quad3 by 0.6 ps: the final quadrant clocks its score registers
-  at up to 387.6 ps against the top's throttle message registers at
-  324.6 ps. The final top's swap stage now runs a clock ECO on the routed
-  database: one tree buffer ahead of the throttle's hit and decay message
-  registers and the probe valid registers (run f9, 29 buffers for 132
-  registers). Its flat timing and sign-off are not in this record.
-- The views' clock-to-output arcs (`measure_inputs`): `make measure-inputs`
-  fails its output items. On run k26 the views are up to 41.6 ps
-  optimistic in setup at the quadrants' outputs and 17.8 ps at the L1's at
-  SS, and up to 17.8 ps in hold. The arcs are taken at an ideal edge at
-  `clk`, where the top's spine gives the quadrants' clock pins about
-  120 ps; the L1's error is not yet explained. Flat timing passes. The
-  chip must keep 45 ps of setup margin and 20 ps of hold margin at its
-  registers fed by the block's outputs (integration notes, section 9.2).
+- Flat boundary skew of the final revision (`flat_final`). Release
+  1.0.1's final top (f7) fails the bound at SS on u_quad0 (72.3 ps). The
+  final top's swap stage now runs a clock ECO on the routed database: one
+  tree buffer ahead of the throttle's hit and decay message registers and
+  the probe valid registers. On development runs every item of `make
+  check-flat-final` passes: f9 (29 buffers, on k27, flow outputs) and f10
+  (34 buffers, on k28, sign-off outputs: worst skew 50.4 ps). The row
+  stays until a release run passes it on main's own build.
+- The views' clock-to-output tables (`measure_inputs`): `make
+  measure-inputs` fails 17 output items on run k27 with main's views: up to
+  22.8 ps optimistic in setup at the quadrants' `score_decay_warp` outputs
+  at SS (27.0 ps at FF) and 8.2 ps in hold at the L1's `cpl_load_reg`.
+  The partition's own output wire is in a view only as pin capacitance,
+  and the heavily loaded top nets see it as a resistance in flat timing. A
+  load limit of 10 fF at the outputs (run k28) brought the quadrants to
+  5.2 ps, but the flow's OpenSTA does not check a Liberty
+  `max_capacitance` on the partitions' pins, the sign-off does (counting
+  the pin's own capacitance), and k28 failed it at 15 to 22 outputs, so the
+  limit was withdrawn; a repair step of the top's own at the partitions'
+  outputs is the next change. Flat timing passes. A chip that times the
+  block's outputs with these views keeps 27 ps of setup margin and 8.2 ps
+  of hold margin at its registers fed by them (integration notes, section
+  9.2).
+- No top has been built at main's own views (commit 76abbab): k27 was
+  built before the output tables, k28 with the withdrawn load limit.
+  runs/signoff.csv keeps k27's figures for `kalisz` and release 1.0.1's
+  (f7) for `kalisz_final`, so the final top's `record` check will need a
+  new record before a release run.
 - Release 1.0.2: no `make signoff` of a clean checkout of the new main, and
-  no `--release` run, has been made. The final top with its clock ECO (run
-  f9) has not been signed off.
+  no `--release` run, has been made.
 
 Weaknesses found and not yet mended:
 
@@ -171,9 +192,12 @@ Weaknesses found and not yet mended:
   in every arc (built views) and scalar constraints at ideal edges without
   derate (both); they are up to 51 ps optimistic in setup and 42 ps in
   hold at the top's inputs (integration notes, section 9.4).
-- The comparison of outputs in `make measure-inputs` still carries a share
-  of the port budgets' reference register on the paths that end at the
-  top's ports (11.2 ps on `ret_data[14]`).
+- The views' late and early arcs are told apart by `when : "clk"` and
+  `when : "!clk"`, since OpenSTA keeps only the first of two like timing
+  groups. A timing analyser that reads an edge arc's `when` as the clock's
+  state would see only one of them (integration notes, section 9.1).
+- `make measure-inputs` compares the partitions' pins and the top's
+  inputs, not the top's own outputs against flat timing.
 - In run k27 the tree buffer ahead of the store-completion registers made
   them 79 ps later instead of about 25 ps (their leaf buffer took 86.6 ps
   with its input wire); they are now the top's latest port registers, 42.3
@@ -195,8 +219,8 @@ models only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI: lock, design, bench, mutants and coverage at every level of both revisions (the final one on the patched copy of `make final-src`), early constraint checks at every level, l1_cache through placement with its floorplan check, the four-state simulation, the scan shift simulation of the placed L1, and the failing cases of the floorplan check, the four-state simulation, the scan shift simulation and the own target checks |
-| `make views-LEVEL` | A partition (`quadrant`, `l1_cache`) from synthesis to its views: LEF, GDS, netlist, SPEF and Liberty at three corners with setup and hold tables |
+| `make test` | The test command of CI: lock, design, bench, mutants and coverage at every level of both revisions (the final one on the patched copy of `make final-src`), early constraint checks at every level, l1_cache through placement with its floorplan check, the four-state simulation, the scan shift simulation of the placed L1, and the failing cases of the floorplan check, the four-state simulation, the scan shift simulation, the own target, flat timing and view comparison checks and the views stage's own checks (`make test-views`) |
+| `make views-LEVEL` | A partition (`quadrant`, `l1_cache`) from synthesis to its views: LEF, GDS, netlist, SPEF and Liberty at three corners with setup and hold tables and late and early clock-to-output tables |
 | `make gds-kalisz` | The top from synthesis to GDS, on the partitions' views |
 | `make views-quadrant_final`, `make gds-kalisz_final` | The final revision: the patched quadrant on the base floorplan, and the base top repaired under it |
 | `make handoff` | The hand-off views: GDS, LEF, Liberty at three corners (the views that the tops are built with), netlist, SPEF and SDC by mode of every level of both revisions, in `build/handoff/base` and `build/handoff/final` |
