@@ -143,9 +143,10 @@ equal the model's within 0.5 ps, or the stage fails; on the partitions every
 figure equals the model's to 0.00 ps. The SDC's derates are then read, and
 each constraint is timed again at clock-pin transitions of 0, 40, 80 and
 160 ps (``related_pin_transition``) and input transitions of 0, 40, 80 and
-160 ps (``constrained_pin_transition``). The top's spine gives the
-quadrants' clock pins edges of about 120 ps at SS, so the clock index
-reaches 160 ps. These tables replace the scalar values,
+160 ps (``constrained_pin_transition``). Release 1.0.1's top gave the
+quadrants' clock pins edges of about 120 ps at SS from its spine (run k27,
+with a buffer at each partition's clock pin, gave 15 to 18 ps),
+so the clock index reaches 160 ps. These tables replace the scalar values,
 and each data input gets a ``max_transition`` of 160 ps, the edge up to
 which its table holds, which the top's repair keeps. The top's reset inputs
 end at max-delay exceptions with their clock latency ignored, and its scan
@@ -156,9 +157,10 @@ constraints on ``rst_n``, ``presetn`` and ``scan_en`` of the top's view.
 ``write_timing_model`` gives each output one clock-to-output arc: the late
 arrival at the port over the net's total load, at an ideal clock edge and
 without derates, with the partition's own wire to the port as the pin's
-capacitance and the driving cell's transition. The top's spine gives the
-quadrants' clock pins about 120 ps at SS, and hold at the top's registers
-needs the early arrival, which the model does not give, so the top read
+capacitance and the driving cell's transition. A partition's clock pin
+inside the top sees an edge that is not ideal (up to about 120 ps at SS
+in release 1.0.1's top), and hold at the top's registers needs the early
+arrival, which the model does not give, so the top read
 the late arc at an ideal edge for both: ``make measure-inputs`` found the
 arcs up to 41.6 ps optimistic in setup and 17.8 ps in hold (run k26).
 ``view_outputs.tcl`` therefore times every arc again in the same session,

@@ -7,9 +7,9 @@
 # taken at an ideal edge on the clock pin and without derates; the
 # partition's own wire to the port becomes the pin's capacitance, and the
 # transition is the driving cell's. Inside the top, the partitions' clock
-# pins see the slow edge of the top's spine (about 120 ps at SS), and the
-# early arrival, which hold at the top's registers needs, is not in the
-# model: the top read the late arc for both. Measured against flat timing
+# pins see an edge that is not ideal (up to about 120 ps at SS in release
+# 1.0.1's top), and the early arrival, which hold at the top's registers
+# needs, is not in the model: the top read the late arc for both. Measured against flat timing
 # (make measure-inputs), the arcs were up to 41.6 ps optimistic in setup and
 # 17.8 ps in hold.
 #
