@@ -145,7 +145,7 @@ each constraint is timed again at clock-pin transitions of 0, 40, 80 and
 160 ps (``related_pin_transition``) and input transitions of 0, 40, 80 and
 160 ps (``constrained_pin_transition``). Release 1.0.1's top gave the
 quadrants' clock pins edges of about 120 ps at SS from its spine (run k27,
-with a buffer at each partition's clock pin, gave 15 to 18 ps),
+with a buffer at each partition's clock pin, gave 15.1 ps at u_quad2 and 18.0 ps at u_l1),
 so the clock index reaches 160 ps. These tables replace the scalar values,
 and each data input gets a ``max_transition`` of 160 ps, the edge up to
 which its table holds, which the top's repair keeps. The top's reset inputs
