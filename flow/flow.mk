@@ -260,7 +260,8 @@ PLACE_INPUTS = $(LEVEL_OUT)/floorplan/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
                $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
                $(SCRIPTS)/abstract.tcl $(PARTITION_VIEWS) \
                $(if $(PLACE_HOOK),$(SCRIPTS)/$(PLACE_HOOK)) \
-               $(if $(REPAIR_HOOK),$(SCRIPTS)/$(REPAIR_HOOK))
+               $(if $(REPAIR_HOOK),$(SCRIPTS)/$(REPAIR_HOOK)) \
+               $(if $(PARTITION_OUTPUT_WIRE),$(SCRIPTS)/partition_outputs.tcl)
 
 stage-place:
 	$(call run_stage,place,$(LEVEL).odb,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \

@@ -243,6 +243,9 @@ test-flat:
 	    --block-spef slow u_left $(FLAT_BAD)/absent.spef)
 	$(call expect_failure,$(CHECKS_OUT)/bad/flat_parasitics.log,$(FLAT_BAD)/parasitics.expect, \
 	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_parasitics $(FLAT_CUT_SPEFS))
+	$(call expect_failure,$(CHECKS_OUT)/bad/flat_coupling.log,$(FLAT_BAD)/coupling.expect, \
+	  $(FLAT_BAD_RUN) --out $(CHECKS_OUT)/bad/flat_coupling $(FLAT_BAD_SPEFS) \
+	    --block-spef slow u_left $(FLAT_BAD)/flat_part_coupling.spef)
 
 test-views:
 	@mkdir -p $(CHECKS_OUT)/bad

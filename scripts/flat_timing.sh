@@ -39,6 +39,36 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$out"
 
+# Under read_spef -path, OpenSTA drops every coupling line of a partition's
+# SPEF with a node named by a partition port, which left some partition
+# output wires a quarter short of their capacitance. Each partition SPEF is
+# read as a copy with its coupling capacitances grounded at their own net's
+# node, as OpenSTA grounds the rest (scripts/ground_couplings.py).
+declare -A grounded=()
+for corner in "${!block_spefs[@]}"; do
+  list=""
+  for entry in ${block_spefs[$corner]}; do
+    instance=${entry%%=*}
+    file=${entry#*=}
+    # A SPEF that cannot be read is left to the timing session, which fails
+    # on it at its corner
+    if [ ! -r "$file" ]; then
+      grounded[$file]=$file
+    elif [ -z "${grounded[$file]:-}" ]; then
+      mkdir -p "$out/spef"
+      target=$out/spef/$(echo "$file" | sha256sum | cut -c1-16).spef
+      if ! python3 scripts/ground_couplings.py "$file" "$target" > "$target.log" 2>&1; then
+        echo "FAIL flat/spef none - ground_couplings.py failed on $file, see $target.log"
+        echo "flat_timing: failed, logs in $out"
+        exit 1
+      fi
+      grounded[$file]=$target
+    fi
+    list+="$instance=${grounded[$file]} "
+  done
+  block_spefs[$corner]=$list
+done
+
 # =============================================================================
 # Corners
 # =============================================================================
@@ -80,6 +110,7 @@ for corner in slow fast; do
   fi
 done
 
+rm -rf "$out/spef"
 if [ $status -ne 0 ]; then
   echo "flat_timing: failed, logs in $out"
   exit 1

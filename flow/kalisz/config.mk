@@ -84,6 +84,12 @@ export PLACE_HOOK         = kalisz_place.tcl
 export THROTTLE_DENSITY   = 0.45
 # Repair buffers that land over the L1 go up to the spine.
 export REPAIR_HOOK        = kalisz_repair.tcl
+# A partition output whose top net carries more than 5 fF of wire gets a
+# buffer just outside the partition, level with its pin: a view's output
+# tables hold for a short stub, not for a long top wire
+# (partition_outputs.tcl).
+export PARTITION_OUTPUT_WIRE   = 5
+export PARTITION_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_L
 export SETUP_MARGIN       = 0
 
 # -----------------------------------------------------------------------------

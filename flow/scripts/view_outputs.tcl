@@ -21,21 +21,28 @@
 #   arrival at the port must equal the model's figure at C, and the port's
 #   transition must not be faster than the model's (the model gives the
 #   driving cell's transition, STA the port's, after the partition's wire,
-#   up to 46 ps slower at SS on the L1's longest output wires);
-# - then with the SDC's derates, late and early, for each clock-pin
-#   transition (index_1 of the new tables, input_net_transition of the
-#   related pin).
+#   up to 51 ps slower at SS on the L1's longest output wires);
+# - then at each load of the model's table, written as a capacitance at the
+#   port's node into a copy of the SPEF (view_output_set_loads): once more
+#   at the ideal edge, against the model, for the record, and with the
+#   SDC's derates, late and early, for each clock-pin transition (index_1
+#   of the new tables, input_net_transition of the related pin).
 #
-# Each figure's distance from the model at C is added to the model's whole
-# load table (index_2), so that the new table equals STA at C and keeps the
-# driving cell's load dependence above it. Each arc becomes two timing
-# groups on the same clock pin, the late one and the early one. OpenSTA
-# keeps only the first of two groups that share their pins and type, so the
-# two carry complementary conditions on the clock pin itself (when "clk" and
-# when "!clk"), which no case analysis can make constant: a timing analyser
-# then keeps both as state-dependent arcs and takes the larger arrival for
-# setup and the smaller for hold. A reader derates a partition's arcs as cell delays with its own
-# -late and -early factors, so the arrivals, which carry the SDC's derates
+# The model takes the load on the driving cell, ahead of the partition's
+# wire; STA takes it at the port, behind the wire's resistance, which the
+# top's load sees (up to 3 kOhm on the L1's longest outputs, where the model
+# was 330 ps short at its largest load). The new tables are STA's figures,
+# and a load of the table below C, which no top can give, takes the figure
+# at C moved by the model's difference between the two loads.
+#
+# Each arc becomes two timing groups on the same clock pin, the late one and
+# the early one. OpenSTA keeps only the first of two groups that share their
+# pins and type, so the two carry complementary conditions on the clock pin
+# itself (when "clk" and when "!clk"), which no case analysis can make
+# constant: a timing analyser then keeps both as state-dependent arcs and
+# takes the larger arrival for setup and the smaller for hold. A reader
+# derates a partition's arcs as cell delays with its own -late and -early
+# factors, so the arrivals, which carry the SDC's derates
 # of every cell and wire inside the partition (the SRAMs' larger ones
 # included), are divided by the SDC's global -late and -early cell derates:
 # at the top, whose SDC has the same global derates, the arc then equals the
@@ -157,7 +164,104 @@ proc view_interpolate {loads values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / double($x1 - $x0)}]
 }
 
-proc view_output_tables {lib_file derate_sdc report_file} {
+# The number of loads in the arcs' tables, which must be the same for all
+proc view_output_load_steps {arcs} {
+  set steps ""
+  foreach arc $arcs {
+    lassign $arc pin related start end tables
+    foreach kind [dict keys $tables] {
+      set count [llength [lindex [dict get $tables $kind] 0]]
+      if {$steps eq ""} {
+        set steps $count
+      } elseif {$count != $steps} {
+        error "view_outputs: the load tables differ in length ($pin $kind: $count, not $steps)"
+      }
+    }
+  }
+  return $steps
+}
+
+# OpenSTA does not add a port's set_load to its net's parasitics: up to the
+# wire's capacitance the arrival stays as it is, and above it the load
+# stands in for the network, its resistance lost. Each load of the tables
+# is therefore written into a copy of the partition's SPEF, as a capacitance
+# to ground at the port's node, at the far end of the partition's own wire,
+# where the top's net joins it.
+#
+# The lines of the SPEF, and for each output port the line of its node's
+# ground capacitance and the line of its net's *D_NET, whose total grows by
+# the same figure.
+proc view_output_spef {spef_file ports} {
+  set channel [open $spef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set unit ""
+  set wanted [dict create]
+  foreach port $ports {
+    dict set wanted [string map {\\ {}} $port] $port
+  }
+  set found [dict create]
+  set net_line -1
+  set number 0
+  foreach line $lines {
+    if {[string match {\*D_NET *} $line]} {
+      set net_line $number
+    } elseif {[string match {\*C_UNIT *} $line]} {
+      set unit $line
+    } elseif {[regexp {^\d+ (\S+) [-0-9.eE+]+$} $line -> node]} {
+      set node [string map {\\ {}} $node]
+      if {[dict exists $wanted $node]} {
+        set port [dict get $wanted $node]
+        if {[dict exists $found $port]} {
+          error "view_outputs: two ground capacitances at the node of $port in $spef_file"
+        }
+        dict set found $port [list $number $net_line]
+      }
+    }
+    incr number
+  }
+  if {$unit ne "*C_UNIT 1 PF"} {
+    error "view_outputs: $spef_file gives capacitance as '$unit', not '*C_UNIT 1 PF'"
+  }
+  foreach port $ports {
+    if {![dict exists $found $port]} {
+      error "view_outputs: no ground capacitance at the node of $port in $spef_file"
+    }
+  }
+  return [list $lines $found]
+}
+
+# Each port's load for one step of its tables, read with the SPEF: the
+# table's load less the pin's own capacitance, which the parasitics already
+# hold, and no load where the table's lies below it. Every kind of an arc
+# shares one load index.
+proc view_output_set_loads {arcs step spef work_file} {
+  lassign $spef lines found
+  foreach arc $arcs {
+    lassign $arc pin related start end tables capacitance
+    set index [lindex [dict get $tables cell_rise] 0]
+    foreach kind [dict keys $tables] {
+      if {[lindex [dict get $tables $kind] 0] ne $index} {
+        error "view_outputs: the tables of $pin have different load indices"
+      }
+    }
+    set load [expr {[lindex $index $step] - $capacitance}]
+    if {$load <= 0} continue
+    # fF to pF
+    set load [expr {$load * 1e-3}]
+    lassign [dict get $found $pin] cap_line net_line
+    lassign [lindex $lines $cap_line] number node value
+    lset lines $cap_line "$number $node [format %.6g [expr {$value + $load}]]"
+    lassign [lindex $lines $net_line] keyword net total
+    lset lines $net_line "$keyword $net [format %.6g [expr {$total + $load}]]"
+  }
+  set channel [open $work_file w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  read_spef $work_file
+}
+
+proc view_output_tables {lib_file derate_sdc report_file spef_file} {
   global view_clock_transitions view_check_tolerance view_output_template
   set channel [open $lib_file]
   set lines [split [read $channel] "\n"]
@@ -256,26 +360,66 @@ proc view_output_tables {lib_file derate_sdc report_file} {
     error "view_outputs: STA at the ports departs from the model beyond the tolerance, see $report_file"
   }
 
-  # With the SDC's derates, late and early, at each clock transition: the
-  # distance from the model at C
-  source $derate_sdc
-  set shift [dict create]
-  foreach clock_transition $view_clock_transitions {
-    set_input_transition $clock_transition [get_ports $clock_ports]
+  # For each load of the model's tables, with the load in the parasitics:
+  # first, still at the ideal edge without derates, the model's load
+  # dependence against STA, for the record; then, with the SDC's derates,
+  # late and early, at each clock transition, STA's figures, which the new
+  # tables take. Loads of the table below the pin's own capacitance C, which
+  # no net at the top can give, take the figure at C moved by the model's
+  # difference between the two loads.
+  set steps [view_output_load_steps $arcs]
+  set spef [view_output_spef $spef_file $ports]
+  set work_file [file rootname $report_file]_load.spef
+  set worst_load {0 {}}
+  set figures [dict create]
+  for {set step 0} {$step < $steps} {incr step} {
+    view_output_set_loads $arcs $step $spef $work_file
+    foreach line $derate_lines {
+      if {[regsub {^(set_timing_derate\s+-(early|late))\s+\S+} $line {\1 1.0} unity]} {
+        eval $unity
+      }
+    }
+    set_input_transition 0 [get_ports $clock_ports]
     foreach arc $arcs {
-      lassign $arc pin related
-      foreach delay {max min} side {late early} {
-        foreach edge {rise fall} {
-          lassign [view_output_figures $pin [dict get $clocks $related] $edge $delay] arrival slew
-          set delay_figure [expr {$arrival / [dict get $derates $side]}]
-          foreach kind [list cell_$edge ${edge}_transition] figure [list $delay_figure $slew] {
-            dict lappend shift [list $pin $delay $kind] \
-              [expr {$figure - [dict get $at_load [list $pin $kind]]}]
+      lassign $arc pin related start end tables capacitance
+      foreach edge {rise fall} {
+        lassign [dict get $tables cell_$edge] index values
+        set load [lindex $index $step]
+        if {$load <= $capacitance} continue
+        lassign [view_output_figures $pin [dict get $clocks $related] $edge max] arrival
+        set difference [expr {$arrival - [lindex $values $step]}]
+        if {abs($difference) > abs([lindex $worst_load 0])} {
+          set worst_load [list $difference "$pin cell_$edge at $load fF"]
+        }
+      }
+    }
+    source $derate_sdc
+    foreach clock_transition $view_clock_transitions {
+      set_input_transition $clock_transition [get_ports $clock_ports]
+      foreach arc $arcs {
+        lassign $arc pin related start end tables capacitance
+        foreach delay {max min} side {late early} {
+          foreach edge {rise fall} {
+            lassign [view_output_figures $pin [dict get $clocks $related] $edge $delay] arrival slew
+            set delay_figure [expr {$arrival / [dict get $derates $side]}]
+            foreach kind [list cell_$edge ${edge}_transition] figure [list $delay_figure $slew] {
+              lassign [dict get $tables $kind] index values
+              set load [lindex $index $step]
+              if {$load < $capacitance} {
+                set figure [expr {$figure + [lindex $values $step] \
+                                    - [dict get $at_load [list $pin $kind]]}]
+              }
+              dict lappend figures [list $pin $delay $kind $clock_transition] $figure
+            }
           }
         }
       }
     }
   }
+  lassign $worst_load difference where
+  puts $report [format "# load dependence: STA less the model up to %.2f ps (%s), taken into the tables" \
+                  $difference $where]
+  file delete $work_file
 
   # Two timing groups in place of each of the model's, and the template
   # ahead of the others
@@ -305,10 +449,11 @@ proc view_output_tables {lib_file derate_sdc report_file} {
       lappend output "${indent}  timing_type : rising_edge;"
       lappend output "${indent}  when : \"$condition\";"
       foreach kind $kinds {
-        lassign [dict get $tables $kind] index model
+        lassign [dict get $tables $kind] index
         set values {}
-        foreach distance [dict get $shift [list $pin $delay $kind]] {
-          lappend values "\"[join [lmap figure $model {format %.5f [expr {$figure + $distance}]}] {, }]\""
+        foreach clock_transition $view_clock_transitions {
+          set row [dict get $figures [list $pin $delay $kind $clock_transition]]
+          lappend values "\"[join [lmap figure $row {format %.5f $figure}] {, }]\""
         }
         lappend output "${indent}  $kind\([dict get $templates $index]\) \{"
         lappend output "${indent}    index_1(\"[join $view_clock_transitions {, }]\");"
@@ -330,17 +475,22 @@ proc view_output_tables {lib_file derate_sdc report_file} {
 
   # For the record: the late arc's distance from the model at each clock
   # transition, and the early arc's distance below the late
-  puts $report "# Clock-to-output tables with the SDC's derates, against the model (ps)"
-  set row 0
+  puts $report "# Clock-to-output tables with the SDC's derates, against the model at the pin's capacitance (ps)"
   foreach transition $view_clock_transitions {
     set low ""
     set high ""
     set gap ""
     foreach arc $arcs {
-      lassign $arc pin
+      lassign $arc pin related start end tables capacitance
       foreach edge {rise fall} {
-        set late [lindex [dict get $shift [list $pin max cell_$edge]] $row]
-        set early [lindex [dict get $shift [list $pin min cell_$edge]] $row]
+        set model [dict get $at_load [list $pin cell_$edge]]
+        lassign [dict get $tables cell_$edge] index
+        set late [view_interpolate $index \
+                    [dict get $figures [list $pin max cell_$edge $transition]] $capacitance]
+        set early [view_interpolate $index \
+                     [dict get $figures [list $pin min cell_$edge $transition]] $capacitance]
+        set late [expr {$late - $model}]
+        set early [expr {$early - $model}]
         if {$low eq "" || $late < $low} { set low $late }
         if {$high eq "" || $late > $high} { set high $late }
         if {$gap eq "" || $late - $early > $gap} { set gap [expr {$late - $early}] }
@@ -348,7 +498,6 @@ proc view_output_tables {lib_file derate_sdc report_file} {
     }
     puts $report [format "# clock %3s ps: late arc %+.1f to %+.1f ps, early arc up to %.1f ps below the late" \
                     $transition $low $high $gap]
-    incr row
   }
   close $report
   puts "view_outputs: [llength $arcs] clock-to-output arcs as late and early tables in $lib_file"

@@ -45,7 +45,8 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name $name $out/${name}_model.lib
 view_constraint_tables $out/${name}_model.lib $out/$name.lib $out/${name}_derate.sdc \
   $out/${name}_constraints.rpt
-view_output_tables $out/$name.lib $out/${name}_derate.sdc $out/${name}_constraints.rpt
+view_output_tables $out/$name.lib $out/${name}_derate.sdc $out/${name}_constraints.rpt \
+  $::env(LEVEL_OUT)/clean/$::env(DESIGN_NAME).spef
 file delete $out/${name}_model.lib $out/${name}_nominal.sdc $out/${name}_derate.sdc
 
 # Abstract, once

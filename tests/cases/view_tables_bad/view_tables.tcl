@@ -1,7 +1,8 @@
 # =============================================================================
 # view_tables.tcl  Bad cases of the views' own checks
 # =============================================================================
-# Writes the timing model of tiny.v as views.tcl does and builds its tables
+# Writes the timing model of tiny.v, with the output's wire of tiny.spef,
+# as views.tcl does and builds its tables
 # with view_constraints.tcl and view_outputs.tcl. VIEW_BAD_CASE chooses the
 # input: "good" leaves the model as written, which both checks must pass;
 # "constraints" moves the model's first setup constraint by 5 ps, and
@@ -24,6 +25,7 @@ foreach lib $::env(VIEW_BAD_LIBERTY) {
 read_verilog $case_dir/tiny.v
 link_design tiny
 read_sdc $case_dir/tiny_nominal.sdc
+read_spef $case_dir/tiny.spef
 set_propagated_clock [all_clocks]
 write_timing_model -library_name tiny $out/tiny_model.lib
 
@@ -55,5 +57,5 @@ view_constraint_tables $out/tiny_model.lib $out/tiny.lib $case_dir/tiny_derate.s
 if {$case eq "outputs"} {
   move_figures $out/tiny.lib {timing_type : rising_edge}
 }
-view_output_tables $out/tiny.lib $case_dir/tiny_derate.sdc $out/tiny.rpt
+view_output_tables $out/tiny.lib $case_dir/tiny_derate.sdc $out/tiny.rpt $case_dir/tiny.spef
 puts "view_tables: both checks passed on the $case case"
