@@ -202,3 +202,6 @@ puts "throttle: $outside cells outside the corner"
 if {$outside > 0} {
   error "$outside throttle cells outside the corner"
 }
+
+# Partition outputs with a long top wire, buffered at their pins
+source $::env(FLOW_SCRIPTS)/partition_outputs.tcl

@@ -1,8 +1,8 @@
 # =============================================================================
 # partition_outputs.tcl  A buffer at each partition output with a long top wire
 # =============================================================================
-# Sourced by place.tcl at a level with partitions, after global placement and
-# ahead of the electrical repair.
+# Sourced by kalisz_place.tcl, the top's step after global placement, ahead
+# of the electrical repair.
 #
 # A partition's view gives each output the arrival and transition at its pin
 # as tables over the load, timed with the load at the pin itself. Behind a

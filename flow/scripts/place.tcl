@@ -50,12 +50,6 @@ foreach bterm [$block getBTerms] {
 }
 estimate_parasitics -placement
 
-# Partition outputs with a long top wire, buffered at their pins
-if {[info exists ::env(PARTITION_OUTPUT_WIRE)]} {
-  source $::env(FLOW_SCRIPTS)/partition_outputs.tcl
-  estimate_parasitics -placement
-}
-
 # Electrical repair
 repair_design
 if {[info exists ::env(REPAIR_HOOK)]} {
