@@ -286,6 +286,17 @@ with the partitions as netlists, not as their Liberty views. The top's SPEF
 is read first and each partition's with ``read_spef -path`` on every
 instance (``u_quad0`` to ``u_quad3``, ``u_l1``). The partitions' nets are
 joined to the top's at the hierarchical pins that the top's SPEF names.
+Under ``-path`` OpenSTA left out the coupling lines of a partition's SPEF
+that have a node named by a partition port: the flat net of
+``u_l1/cpl_load_reg[3]`` carried 7.4 fF of wire where the L1's SPEF and
+the top's give 10.0 fF, the 2.6 fF missing being exactly those lines, and
+the hold slack of the path through it came out 8.3 ps smaller than with
+them (run k27, slow corner). Each partition SPEF
+is therefore read as a copy in which ``scripts/ground_couplings.py`` has
+written every coupling capacitance as a ground capacitance of its own net's
+node, as OpenSTA grounds the coupling capacitances that it keeps; the copy
+fails, and the session with it, on a coupling line neither of whose nodes
+lies on the net.
 
 ``constraints/kalisz_func.sdc`` is then read with ``SIGNOFF_MODE``,
 ``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` set as in a sign-off session, and
@@ -431,6 +442,9 @@ Case                                Input                                       
 ``flat_timing_bad``, parasitics     the top's SPEF without the wire of one loaded     FAIL on ``parasitics`` at both
                                     output, both partitions with the short clock      corners (1), with the unloaded
                                     wire, and an input that drives nothing            input named and not counted
+``flat_timing_bad``, coupling       the values case with a third SPEF for ``u_left``  FAIL ``flat/spef`` from
+                                    at the slow corner, whose ``in_data`` net holds   ``ground_couplings.py``
+                                    a coupling line between two other nets' nodes
 ``view_tables_bad``, constraints    the timing model of a small netlist (an input     ``view_constraints.tcl`` refuses the
                                     register and an output register behind a clock    model: STA differs from it by
                                     buffer) with its first setup constraint moved     -5.00 ps

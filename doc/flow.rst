@@ -164,16 +164,29 @@ arrival, which the model does not give, so the top read
 the late arc at an ideal edge for both: ``make measure-inputs`` found the
 arcs up to 41.6 ps optimistic in setup and 17.8 ps in hold (run k26).
 ``view_outputs.tcl`` therefore times every arc again in the same session,
-with no load on the port beyond the partition's own wire. At an ideal edge
-without derates the late arrival must equal the model's figure at the
+first with no load on the port beyond the partition's own wire. At an ideal
+edge without derates the late arrival must equal the model's figure at the
 pin's capacitance within 0.5 ps, and the port's transition must not be
 faster than the model's, or the stage fails; the port's transition comes
-after the partition's wire and is up to 46 ps slower than the driving
-cell's at SS on the L1's longest output wires. With the SDC's derates the late
-and the early arrival and the port's transition are taken at clock-pin
-transitions of 0, 40, 80 and 160 ps (``input_net_transition`` of
-``clk``), and each figure's distance from the model at the pin's
-capacitance is added to the model's whole load table. Each output then has
+after the partition's wire and is up to 51 ps slower than the driving
+cell's at SS on the L1's longest output wires.
+
+The model takes the load on the driving cell, ahead of the partition's own
+wire, where the top's load sits behind that wire's resistance: the L1's
+``cpl_load_*`` outputs have 1.8 to 3.1 kOhm of wire to their pins, and at
+the table's largest load (184 fF) the model was up to 329 ps short of STA.
+OpenSTA does not add a port's ``set_load`` to its net's parasitics (below
+the wire's capacitance the arrival stays as it is, above it the lumped load
+replaces the network), so each load of the model's table is written as a
+capacitance at the port's node into a copy of the partition's SPEF, which
+the session reads in turn. At each load the late and the early arrival and
+the port's transition are then taken with the SDC's derates at clock-pin
+transitions of 0, 40, 80 and 160 ps (``input_net_transition`` of ``clk``),
+and those figures are the tables; a load of the table below the pin's own
+capacitance, which no top can give, takes the figure at that capacitance
+moved by the model's difference between the two loads. The report of each
+corner records the model's largest distance from STA over the loads
+(``load dependence``). Each output then has
 two arcs from ``clk``, the late one and the early one. OpenSTA keeps only
 the first of two timing groups with the same pins and type, so the two
 carry complementary conditions on the clock pin itself (``when : "clk"``
@@ -184,21 +197,19 @@ reader derates a partition's arcs as a cell's, so the derated arrivals,
 which carry every derate inside the partition (the SRAMs' 10% included),
 are divided by the SDC's global 5% cell derate, which the top's SDC applies
 again. ``make test-views`` shows both checks of the views stage refusing a
-model figure moved by 5 ps (``tests/cases/view_tables_bad``).
+model figure moved by 5 ps (``tests/cases/view_tables_bad``, whose output
+has a 400 Ohm wire in ``tiny.spef``).
 
-What the tables still leave out is the partition's own output wire as a
-resistance: the view puts its capacitance on the pin, while in flat timing
-the partition's driver sees the top's load through that wire and the edge
-at the top's first cell is slower. On run k27 this left the views up to
-22.8 ps optimistic in setup at SS (27.0 ps at FF) on the quadrants'
-``score_decay_warp`` outputs, whose top nets are long and loaded, and up to
-8.2 ps in hold on the L1's ``cpl_load_reg`` (Kalisz-L1 integration notes,
-section 9.2); flat timing stands behind the top's paths from those
-outputs. A ``max_capacitance`` of 10 fF on every output brought the
-quadrants within 5.2 ps (run k28), but the flow's OpenSTA does not check a
-Liberty limit on the partitions' pins while the sign-off does, and k28
-failed it at 15 to 22 outputs; the limit waits for a repair step of the
-top's own at the partitions' outputs.
+A table over a lumped load cannot give what a long top wire does behind the
+pin: the view's transition at the pin and the top's wire are degraded one
+after the other, where flat timing degrades the driving cell's edge once
+over both wires. On run k27, with the tables above, the quadrants' outputs
+behind 17 to 21 fF of top wire stayed up to 13.4 ps optimistic in setup at
+FF (runs/timing_views.rst, section 9). The top therefore puts a buffer at
+every partition output with more than 5 fF of top wire (section 5), and the
+view drives a short stub. A ``max_capacitance`` on the view outputs was
+tried first and withdrawn (run k28): the flow's OpenSTA does not check a
+Liberty limit on the partitions' pins while the sign-off does.
 
 The tables move the constraints as below from the scalar values at the
 same ideal edges, which the top and the chip would otherwise have used
@@ -284,6 +295,14 @@ moves every cell that lies over the L1 or its halo straight up into the
 spine, or straight down into the edge band under the L1 where more of the
 pins that it joins lie there. Left to the legalizer, such buffers went to
 whichever free row was nearest, and their wires then ran round the L1.
+
+After global placement and ahead of the repair, ``partition_outputs.tcl``
+puts a ``BUFx4f_ASAP7_75t_L`` just outside the partition's halo, level with
+the pin, at every partition output whose top net carries more than 5 fF of
+wire (``PARTITION_OUTPUT_WIRE``, estimated from the placement), and the
+buffer drives every load of the net (section 3: a view's output tables hold
+for a short stub, not for a long top wire). On run k28's global placement
+the step buffered 321 of 1,764 partition outputs.
 
 Each partition is placed on a multiple of the M5 and M4 track pitch, so
 that its pins stay on the top's tracks.
