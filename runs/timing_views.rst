@@ -318,3 +318,86 @@ worst arrival 40.3 ps from the mean of 349.7 ps. The final top's boundary
 skew item, which release 1.0.1's f7 failed at 72.3 ps, passed at 35.2 ps
 on u_quad0 and 40.5 ps on u_quad3. runs/signoff.csv was not renewed from
 k28 or f10, whose views are not main's.
+
+9 Output tables with the load behind the partition's wire
+==========================================================
+
+Two causes were found under the output items that section 7 left over 5 ps,
+on run k27's sign-off outputs (slow corner unless said).
+
+The first is in the views. ``write_timing_model`` takes the load on the
+driving cell, ahead of the partition's own output wire; in the top that
+load hangs behind the wire's resistance. The L1's ``cpl_load_*`` output
+wires carry 1.8 to 3.1 kOhm (``cpl_load_reg[3]``: 1,753 Ohm and 9.8 fF in
+the L1's SPEF), and the model's tables only shifted to the pin's
+capacitance could not give it. OpenSTA does not add ``set_load`` to a
+port's parasitics: on the quadrant's ``score_decay_warp[0]`` (4.5 fF of
+wire) a load of 2 or 5 fF left the arrival at 285.3 ps, and 10 fF on
+``score_hit_valid`` (9.4 fF of wire) gave 280.0 ps against 281.8 ps with
+none, the lumped load standing in for the network. ``view_outputs.tcl``
+(commit a578ed1) therefore writes each load of the model's table as a
+capacitance at the port's node into a copy of the SPEF, reads it, and
+takes STA's late and early arrival and transition there as the tables.
+Each corner's report gives the model's largest distance from STA over the
+loads at an ideal edge without derates:
+
+================ ============================ =========================================
+Level            SS, TT, FF                   Output, load
+================ ============================ =========================================
+quadrant         +24.0, +21.2, +23.3 ps       ``score_decay_warp[2]`` rising, 92.2 fF
+quadrant_final   +22.5, +19.8, +21.3 ps       ``score_hit_valid`` rising, 92.2 fF
+l1_cache         +302.6, +319.2, +329.3 ps    ``cpl_load_warp[5]`` falling, 184.3 fF
+================ ============================ =========================================
+
+Against the views of section 7 (the quadrant's from the probe of that
+section, the L1's of commit 4c40ce8), the late arcs at a clock transition
+of 40 ps moved as below (``compare_arcs.py`` of the development build,
+new less former, every output; the early arcs moved alike):
+
+========= ====== ================= ================= =================
+Level     Corner pin + 2 fF        pin + 10 fF       pin + 20 fF
+========= ====== ================= ================= =================
+quadrant  SS     +0.1 to +1.0 ps   +0.4 to +3.8 ps   +0.7 to +6.7 ps
+quadrant  FF     +0.1 to +0.9 ps   +0.4 to +3.3 ps   +0.8 to +6.0 ps
+l1_cache  SS     +0.1 to +6.9 ps   +0.4 to +17.6 ps  +0.6 to +35.5 ps
+l1_cache  FF     +0.1 to +7.6 ps   +0.4 to +19.4 ps  +0.7 to +38.9 ps
+========= ====== ================= ================= =================
+
+The second is in flat timing. Reading the L1's SPEF with
+``read_spef -path u_l1``, OpenSTA gave the flat net of
+``u_l1/cpl_load_reg[3]`` 7.39 fF of wire, where the L1's SPEF holds
+9.82 fF and the top's 0.19 fF: the 2.63 fF missing are exactly the
+net's coupling lines with a node named by an L1 port (6.11 fF to ground
+and 1.09 fF of other coupling were read). With those couplings written
+as ground capacitances of the net's own node (``ground_couplings.py``,
+now run by ``flat_timing.sh`` on every partition SPEF), the flat net
+carried 10.02 fF and the hold slack of the path through the pin rose
+from 95.2 to 103.5 ps, against 105.4 ps on the new views. Flat timing had
+been the optimistic side there.
+
+On run k27 with the new views, ``make measure-inputs`` then gave the
+largest optimism and pessimism of the views by group (development build,
+the flat session with grounded couplings):
+
+==================== ============ ============ ============ ============
+Group                Setup SS     Hold SS      Setup FF     Hold FF
+==================== ============ ============ ============ ============
+top inputs           1.4, 0.0 ps  0.7, 0.9 ps  0.8, 0.0 ps  0.3, 1.2 ps
+quadrant inputs      1.4, 0.6 ps  2.5, 0.3 ps  1.5, 1.1 ps  1.9, 0.5 ps
+l1_cache inputs      1.8, 0.0 ps  0.8, 1.1 ps  1.6, 0.0 ps  -0.1, 1.1 ps
+quadrant outputs     6.6, 4.2 ps  3.5, 2.4 ps  13.4, 0.8 ps 1.4, 6.9 ps
+l1_cache outputs     -1.1, 6.0 ps 4.9, 0.0 ps  4.3, 5.2 ps  4.0, 1.4 ps
+==================== ============ ============ ============ ============
+
+Five items stayed over 5 ps, all quadrant outputs in setup whose top nets
+are long: ``score_decay_warp`` (6.6 ps at SS, 13.4 ps at FF),
+``score_hit_valid`` (8.9 ps), ``score_decay_value`` (6.5 ps) and
+``score_hit_value`` (6.1 ps) at FF. At ``u_quad2/score_decay_warp[2]`` (FF)
+the arrival at the pin's first load was 357.8 ps flat and 353.7 ps on the
+view, and its edge 165.2 ps flat against 130.9 ps: the view's transition at
+the pin and the top's 21 fF of wire are degraded one after the other,
+where flat timing degrades the driving cell's edge once over both wires.
+No table over a lumped load gives that, so the top now buffers every
+partition output with more than 5 fF of top wire just outside the
+partition (``partition_outputs.tcl``, commit a578ed1; 321 outputs on run
+k28's global placement), and the view drives a short stub.
