@@ -182,9 +182,14 @@ capacitance at the port's node into a copy of the partition's SPEF, which
 the session reads in turn. At each load the late and the early arrival and
 the port's transition are then taken with the SDC's derates at clock-pin
 transitions of 0, 40, 80 and 160 ps (``input_net_transition`` of ``clk``),
-and those figures are the tables; a load of the table below the pin's own
-capacitance, which no top can give, takes the figure at that capacitance
-moved by the model's difference between the two loads. The report of each
+and those figures are the tables. Each output's tables have their own
+loads: the model's, with the last load at or below the pin's own
+capacitance moved onto it, so that the table holds STA's figure at that
+capacitance and interpolates between STA's figures above it (a grid that
+straddled it left the top 6.1 ps optimistic in hold at the L1's
+``cpl_load_warp[5]``, run k29); a load below the pin's capacitance, which
+no top can give, takes the figure at that capacitance moved by the model's
+difference between the two loads. The report of each
 corner records the model's largest distance from STA over the loads
 (``load dependence``). Each output then has
 two arcs from ``clk``, the late one and the early one. OpenSTA keeps only

@@ -258,16 +258,18 @@ Slew and load limits           ``max_transition`` on data inputs only; none
 ============================== ================================================
 
 The chip must therefore apply its own OCV derate to the clock-to-output
-arcs, as to any cell, and keep the load on each of the block's outputs
-small, buffering close to the pin: the block's own output wire is in the
-view only as pin capacitance, and under a larger load the view's edge at
-the chip's first cell comes out faster than flat timing gives. Inside the
-top, the partitions' views were within 3.9 ps of flat timing in setup
-wherever the net's load stayed under 10 fF (section 9.2). The block was
-signed off with 5 fF on every output. A timing analyser that reads the
-``when`` of an edge arc as the clock's state, and not as a condition that
-case analysis can set, would see one of the two arcs only; OpenSTA, which
-built and signed off the block, keeps both.
+arcs, as to any cell. The tables are timed with the load at the pin, behind
+the block's own output wire (up to 3.1 kOhm on the L1's ``cpl_load_*``
+outputs), so they hold for a load that sits at the pin. Behind a long wire
+of the chip's own, the view's edge at the far loads comes out faster than
+flat timing gives, since the view's transition and the chip's wire are
+degraded one after the other: the chip should buffer each of the block's
+outputs close to its pin, as the top does at its partitions' outputs with
+more than 5 fF of top wire (Kalisz-L1 implementation flow, section 5).
+The block was signed off with 5 fF on every output. A timing analyser that
+reads the ``when`` of an edge arc as the clock's state, and not as a
+condition that case analysis can set, would see one of the two arcs only;
+OpenSTA, which built and signed off the block, keeps both.
 
 9.2 Inputs
 ----------
@@ -278,50 +280,49 @@ on the partitions' views as the top is built and its view is written. It
 compares the two at the top's inputs, each group timed from its clock edge
 with no input delay at edges of 0 to 200 ps, and at every partition input
 inside the top, where the top's wires give both sessions the same edge.
-A view more than 5 ps optimistic fails the target. The figures below are
-the largest optimism and pessimism of the views, by group, at SS and FF,
-on run k27's sign-off netlist and parasitics with the partitions' views
-of commit 4c40ce8 (development build; ``make measure-inputs`` sessions;
-runs/timing_views.rst, section 7).
+A view more than 5 ps optimistic fails the target. The flat session reads
+each partition's SPEF with its coupling capacitances grounded (Kalisz-L1
+own checks, section 3.1). The figures below are the largest optimism and
+pessimism of the views, by group, at SS and FF, on run k29's sign-off
+netlist and parasitics (development build, the top built on the views of
+commit a578ed1 with its partition output buffers), with the views of the
+current generator, which puts each output's pin capacitance into its
+table's loads (runs/timing_views.rst, sections 10 and 11).
 
 ====================== ====== ================ ================
 Group                  Check  SS: optimistic,  FF: optimistic,
                               pessimistic      pessimistic
 ====================== ====== ================ ================
-top ``disp*``          setup  1.1, 0.0 ps      0.6, 0.0 ps
-top ``disp*``          hold   0.7, 0.0 ps      0.3, 0.2 ps
-top ``l2req_ready``    setup  1.4, 0.0 ps      0.8, 0.0 ps
-top ``l2req_ready``    hold   -0.8, 0.8 ps     -0.5, 0.6 ps
+top ``disp*``          setup  0.8, 0.0 ps      0.7, 0.0 ps
+top ``disp*``          hold   1.0, 0.0 ps      0.3, 0.1 ps
+top ``l2req_ready``    setup  1.2, 0.0 ps      1.2, 0.0 ps
+top ``l2req_ready``    hold   -1.0, 1.0 ps     -0.9, 0.9 ps
 top ``l2fill*``        setup  1.4, 0.0 ps      0.6, 0.0 ps
 top ``l2fill*``        hold   -0.8, 0.9 ps     -1.0, 1.2 ps
 top ``apb_*``          both   0.0, 0.0 ps      0.0, 0.0 ps
-quadrant inputs        setup  1.4, 0.6 ps      1.5, 1.1 ps
-quadrant inputs        hold   2.5, 0.3 ps      1.9, 0.5 ps
-l1_cache inputs        setup  1.8, 0.0 ps      1.6, 0.0 ps
-l1_cache inputs        hold   0.8, 1.1 ps      -0.1, 1.1 ps
-quadrant outputs       setup  22.8, 0.9 ps     27.0, 0.0 ps
-quadrant outputs       hold   1.2, 12.7 ps     0.6, 16.1 ps
-l1_cache outputs       setup  6.8, 7.8 ps      9.5, 6.0 ps
-l1_cache outputs       hold   8.2, 5.0 ps      5.7, 6.4 ps
+quadrant inputs        setup  1.4, 1.4 ps      1.5, 0.7 ps
+quadrant inputs        hold   3.0, 0.3 ps      1.6, 0.6 ps
+l1_cache inputs        setup  1.7, 0.0 ps      1.6, 0.0 ps
+l1_cache inputs        hold   0.8, 1.1 ps      -0.1, 1.0 ps
+quadrant outputs       setup  0.5, 2.5 ps      0.6, 0.5 ps
+quadrant outputs       hold   2.4, 0.0 ps      1.0, 0.0 ps
+l1_cache outputs       setup  -1.0, 4.3 ps     3.2, 1.6 ps
+l1_cache outputs       hold   2.3, 0.0 ps      1.2, 0.9 ps
 ====================== ====== ================ ================
 
-Every input is within 2.5 ps of flat timing. At the outputs the late and
-early tables (section 9.1) took the quadrants' error from 41.6 ps in setup
-and 17.8 ps in hold (run k26, former views) to the figures above; 17 output
-items stay over 5 ps. Their cause is the partition's own output wire, which
-a view gives as pin capacitance alone: where the top's net carries more
-than 10 fF, flat timing sees the top's load through that wire's resistance
-and a slower edge at the top's first cell. The worst are the quadrants'
-``score_decay_warp`` outputs (26.2 fF at ``u_quad2``), and the L1's
-``cpl_load_*`` outputs, whose wires inside the L1 are the longest (up to
-15.8 fF of pin capacitance). The L1's outputs that reach the top's ports
-(``ret_*``, ``l2req_*``) are within 2.3 ps. A top built on views that also
-limited each output's load to 10 fF (run k28) kept the quadrants within
-5.2 ps and the L1 within 10.7 ps, but its repair did not hold the limit
-(runs/timing_views.rst, section 8), and the limit was withdrawn. This is
-open (README, "Open"); the top's own timing of paths from its partitions'
-outputs carries these errors, and flat timing stands behind it
-(``make check-flat``).
+Every group is within 3.2 ps of flat timing. The outputs were up to
+41.6 ps optimistic in setup and 17.8 ps in hold with the former scalar
+arcs (run k26), 22.8 and 8.2 ps with late and early tables that kept the
+model's load dependence (run k27), and up to 13.4 ps with tables timed at
+each load but behind long top wires (k27, before the top's output
+buffers). Two causes were mended on the way: the tables now take each
+load behind the partition's own output wire, which reaches 3.1 kOhm on the
+L1's ``cpl_load_*`` outputs, and flat timing no longer loses the coupling
+capacitances at the partitions' port nodes. The top's own timing of paths
+from its partitions now agrees with flat timing within those figures.
+These views have not yet been those that a top was repaired with: run k29
+was built on those of commit a578ed1, whose L1 tables were up to 6.1 ps
+optimistic in hold at ``cpl_load_warp`` (section 10 of the record).
 
 Release 1.0.1's views, with scalar constraints at ideal edges and without
 derates, were up to 51 ps optimistic in setup at ``l2req_ready`` and
@@ -334,12 +335,13 @@ A view's table holds for input edges up to 160 ps, and each data input
 carries a ``max_transition`` of 160 ps, so the chip's timing of the block's
 inputs needs no margin of its own for edges within it. Release 1.0.1's
 notes asked for 75 ps of setup margin at ``l2req_ready`` and ``l2fill*``
-and 42 ps of hold margin at ``disp*``; those margins are withdrawn. The
-measurement does not compare the top's own outputs. Until it does, a chip
-that times the block's outputs with these views keeps 27 ps of setup
-margin and 8.2 ps of hold margin at its registers fed by them, the largest
-output errors above (was 45 and 20 ps), and keeps their loads small
-(section 9.1).
+and 42 ps of hold margin at ``disp*``; those margins are withdrawn. At the
+block's outputs, the chip that buffers each output close to its pin
+(section 9.1) needs no margin beyond the figures above. Behind a long wire
+of its own it keeps one: 13.4 ps of setup at FF was measured behind 21 fF
+of top wire on a quadrant output (run k27), the view's transition and the
+wire being degraded one after the other. The measurement does not compare
+the top's own outputs; the top's view is written by the same generator.
 
 9.3 Clock insertion
 -------------------

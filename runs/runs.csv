@@ -78,3 +78,5 @@ f8,kalisz_final,swap of the final quadrant's abstract on k27's routed database w
 f9,kalisz_final,swap on k27's routed database with the clock ECO (29 tree buffers ahead of 132 registers); eco; clean; gds (flow metrics),0.000,0.000,0.009,0,0,,18415,42b4198,timing_views.rst
 k28,kalisz,eco (top rebuilt from its floorplan on views with output tables and load limits; sign-off FAIL on electrical; limits withdrawn in 76abbab),0.000,0.000,0.010,0,0,2411.1,18885,6da6b4a,timing_views.rst
 f10,kalisz_final,swap on k28's routed database with the clock ECO (34 tree buffers ahead of 132 registers); eco; clean; gds (sign-off FAIL on electrical as k28; check-flat-final passes),0.000,0.000,0.010,0,0,,18952,6da6b4a,timing_views.rst
+k29,kalisz,eco (top rebuilt from its floorplan on the views of a578ed1 with 327 partition output buffers; sign-off OPEN on ir; check-flat passes; measure-inputs 1 item over),0.000,0.000,0.010,0,0,2388.8,18628,299de1d,timing_views.rst
+f11,kalisz_final,swap on k29's routed database with the clock ECO (26 tree buffers ahead of 132 registers); eco; clean; gds (sign-off OPEN on ir; check-flat-final passes every item),0.000,0.000,0.010,0,0,2397.0,18683,299de1d,timing_views.rst

@@ -11,19 +11,19 @@ kalisz,bench_return_gbps,102.4
 kalisz,bench_score_loop_cycles,6
 kalisz,bench_score_loop_issue_cycles,14
 kalisz,bench_vta_drops,0
-kalisz,cell_area_um2,2374.51
+kalisz,cell_area_um2,2388.76
 kalisz,core_area_um2,69439.8
 kalisz,die_area_um2,70040.3
 kalisz,excepted_endpoints,3570
 kalisz,exceptions,30
-kalisz,hold_slack_ns,0.009135
+kalisz,hold_slack_ns,0.010009
 kalisz,max_delays_ns,11.25
 kalisz,period_ns,1.25
-kalisz,power_mw,132.028
-kalisz,setup_slack_ns,0.039327
+kalisz,power_mw,132.082
+kalisz,setup_slack_ns,0.026907
 kalisz,synth_cells,15372
 kalisz,timed_endpoints,10702
-kalisz,wire_length_um,308479
+kalisz,wire_length_um,308277
 kalisz_final,bench_cycles,4291
 kalisz_final,bench_evictions,324
 kalisz_final,bench_graded_rate_n1,0.6
@@ -49,19 +49,19 @@ kalisz_final,bench_return_gbps,102.4
 kalisz_final,bench_score_loop_cycles,6
 kalisz_final,bench_score_loop_issue_cycles,14
 kalisz_final,bench_vta_drops,0
-kalisz_final,cell_area_um2,2307.34
+kalisz_final,cell_area_um2,2396.97
 kalisz_final,core_area_um2,69439.8
 kalisz_final,die_area_um2,70040.3
 kalisz_final,excepted_endpoints,3570
 kalisz_final,exceptions,30
-kalisz_final,hold_slack_ns,0.006644
+kalisz_final,hold_slack_ns,0.010157
 kalisz_final,max_delays_ns,11.25
 kalisz_final,period_ns,1.25
-kalisz_final,power_mw,132.672
-kalisz_final,setup_slack_ns,0.021274
+kalisz_final,power_mw,132.909
+kalisz_final,setup_slack_ns,0.025331
 kalisz_final,synth_cells,15372
 kalisz_final,timed_endpoints,10702
-kalisz_final,wire_length_um,305125
+kalisz_final,wire_length_um,308349
 l1_cache,bench_cycles,4291
 l1_cache,bench_evictions,324
 l1_cache,bench_hit_latency_idle_cycles,10

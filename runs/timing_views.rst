@@ -401,3 +401,114 @@ No table over a lumped load gives that, so the top now buffers every
 partition output with more than 5 fF of top wire just outside the
 partition (``partition_outputs.tcl``, commit a578ed1; 321 outputs on run
 k28's global placement), and the view drives a short stub.
+
+10 The tops rebuilt on the new views (runs k29 and f11)
+=======================================================
+
+The base top was rebuilt from its floorplan on the views of commit a578ed1
+with the partition output buffers (run k29, development build at commit
+299de1d, eight threads; the partitions' layouts of release 1.0.1, their
+views written anew), and the final top derived from it (run f11). The
+placement step buffered 327 of the 1,764 partition outputs; all 327
+buffers remain in the routed netlist.
+
+=============== ============ ============ ==============================
+Figure          Run k27      Run k29      Note
+=============== ============ ============ ==============================
+cells           18,353       18,628       sign-off's placed cells
+cell area       2,374.5 um2  2,388.8 um2
+setup, SS       +39.3 ps     +26.9 ps     sign-off, function mode
+hold, FF        +9.1 ps      +10.0 ps     sign-off, function mode
+power           132.03 mW    132.08 mW
+IR, VDD / VSS   1.91 / 2.05% 1.91 / 2.05% at ``u_l1``, signoff 1.6d
+verdict         OPEN (ir)    OPEN (ir)    28 checks passed
+=============== ============ ============ ==============================
+
+The top's worst setup path at SS is the port budget from ``l2req_ready``
+to the L1's input (+26.9 ps). The flow took 65 minutes from floorplan to
+GDS, the sign-off 55 minutes (``signoff run signoff/kalisz.toml -j 4
+--record``, which wrote k29's figures into runs/signoff.csv).
+
+``make check-flat`` on k29's sign-off outputs, with the partitions' of
+release 1.0.1 and grounded coupling capacitances, passed every item: setup
++23.1 ps at SS, hold +3.4 ps at FF, worst skew 54.5 ps (``u_quad3``, SS),
+worst arrival 41.3 ps from the mean of 347.9 ps (SS).
+
+``make measure-inputs`` on k29 gave, as largest optimism and pessimism of
+the views by group:
+
+==================== ============ ============ ============ ============
+Group                Setup SS     Hold SS      Setup FF     Hold FF
+==================== ============ ============ ============ ============
+top ``disp*``        0.8, 0.0 ps  1.0, 0.0 ps  0.7, 0.0 ps  0.3, 0.1 ps
+top ``l2req_ready``  1.2, 0.0 ps  -1.0, 1.0 ps 1.2, 0.0 ps  -0.9, 0.9 ps
+top ``l2fill*``      1.4, 0.0 ps  -0.8, 0.9 ps 0.6, 0.0 ps  -1.0, 1.2 ps
+top ``apb_*``        0.0, 0.0 ps  0.0, 0.0 ps  0.0, 0.0 ps  0.0, 0.0 ps
+quadrant inputs      1.4, 1.4 ps  3.0, 0.3 ps  1.5, 0.7 ps  1.6, 0.6 ps
+l1_cache inputs      1.7, 0.0 ps  0.8, 1.1 ps  1.6, 0.0 ps  -0.1, 1.0 ps
+quadrant outputs     0.6, 2.5 ps  2.4, 0.0 ps  0.6, 0.5 ps  1.0, 0.0 ps
+l1_cache outputs     -1.0, 6.1 ps 6.1, 0.0 ps  3.2, 5.2 ps  4.7, 0.9 ps
+==================== ============ ============ ============ ============
+
+The quadrants' outputs, 13.4 ps optimistic on k27, are within 2.4 ps.
+One item of 340 fails: hold at the L1's ``cpl_load_warp`` outputs at SS,
+6.1 ps optimistic at ``cpl_load_warp[5]``, whose pin capacitance is
+15.77 fF (3.1 kOhm of wire inside the L1) and whose top net, 0.6 fF of
+wire to three gates, was not buffered. Flat timing put the first gate's
+input at 438.0 ps with a 93.1 ps edge, the view at 442.7 ps with 103.8 ps.
+The view's table at that load interpolates between the model's load of
+11.52 fF, below the pin's capacitance, where the table can only follow the
+model's slope, and 23.04 fF, where it follows STA's; the two slopes differ
+most where the wire is resistive, and the line between them lies above
+STA's own figure just over the pin's capacitance. The generator now puts
+the pin's capacitance itself into each arc's loads (section 11).
+
+Run f11 swapped the final quadrant's abstract into k29's routed database and
+ran the clock ECO of section 6: 26 buffers ahead of the same 132 registers
+on k29's tree, one incremental round of repair (18,683 cells). Its
+sign-off (``signoff run signoff/kalisz_final.toml -j 4 --record``) is
+SIGNOFF OPEN on ``ir`` alone, 29 checks passed: setup +25.3 ps at SS, hold
++10.2 ps at FF, 2,397.0 um2 of cells, 132.91 mW, the same IR figures as
+the base top. ``make check-flat-final`` on f11's sign-off outputs, with the
+final quadrant's and the L1's of release 1.0.1, passed every item:
+
+============================== ============ ============
+Item                           SS           FF
+============================== ============ ============
+setup                          +18.7 ps     +229.9 ps
+hold                           +22.0 ps     +4.0 ps
+skew ``u_quad0``               50.6 ps      30.4 ps
+skew ``u_quad1``               39.6 ps      37.8 ps
+skew ``u_quad2``               37.6 ps      35.5 ps
+skew ``u_quad3``               51.8 ps      41.9 ps
+skew ``u_l1``                  51.9 ps      37.7 ps
+worst arrival from the mean    41.1 ps      31.4 ps
+mean register arrival          351.3 ps     219.4 ps
+============================== ============ ============
+
+Release 1.0.1's final top (f7) failed the skew item on ``u_quad0`` at
+72.3 ps (SS); without the ECO, f8 failed it on ``u_quad3`` at 63.1 ps.
+
+11 The pin's capacitance in each arc's loads
+============================================
+
+``view_outputs.tcl`` now gives each output's tables their own loads: the
+model's, with the last load at or below the pin's capacitance moved onto
+it, so that each table has STA's figure at the pin's capacitance itself
+and interpolates between it and STA's figures above. The views of the
+development build were written again with it (probe, the same clean
+databases; the late arc at an ideal edge now equals the model's at the
+pin's capacitance to 0.0 ps at every output), and ``make measure-inputs``'
+views session was run again on run k29's sign-off netlist and parasitics
+against k29's flat session of section 10:
+
+==================== ============ ============ ============ ============
+Group                Setup SS     Hold SS      Setup FF     Hold FF
+==================== ============ ============ ============ ============
+quadrant outputs     0.5, 2.5 ps  2.4, 0.0 ps  0.6, 0.5 ps  1.0, 0.0 ps
+l1_cache outputs     -1.0, 4.3 ps 2.3, 0.0 ps  3.2, 1.6 ps  1.2, 0.9 ps
+==================== ============ ============ ============ ============
+
+Every item passed (``compare_inputs: 0 items over the bound``); the input
+groups were as in section 10. These views were not yet those of a top
+built with them: k29 was repaired on the views of section 10.

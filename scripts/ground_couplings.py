@@ -20,6 +20,19 @@ def own_node(net, nodes, first, second):
     return None
 
 
+def net_sections(block):
+    """Each line of a *D_NET block with the section that it lies in."""
+    section = ""
+    for text in block:
+        if text.startswith("*CONN"):
+            section = "conn"
+        elif text.startswith("*CAP"):
+            section = "cap"
+        elif text.startswith("*RES"):
+            section = "res"
+        yield section, text.split(), text
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: ground_couplings.py IN.spef OUT.spef")
@@ -43,29 +56,16 @@ def main():
         if end == count:
             sys.exit(f"ground_couplings: no *END after {line} in {source}")
         block = lines[index:end + 1]
+        sections = list(net_sections(block))
         nodes = set()
-        section = ""
-        for text in block:
-            fields = text.split()
-            if text.startswith("*CONN"):
-                section = "conn"
-            elif text.startswith("*CAP"):
-                section = "cap"
-            elif text.startswith("*RES"):
-                section = "res"
-            elif section == "conn" and fields and fields[0] in ("*P", "*I"):
+        for section, fields, _ in sections:
+            if section == "conn" and fields and fields[0] in ("*P", "*I"):
                 nodes.add(fields[1])
             elif section == "cap" and len(fields) == 3:
                 nodes.add(fields[1])
             elif section == "res" and len(fields) == 4:
                 nodes.update(fields[1:3])
-        section = ""
-        for text in block:
-            fields = text.split()
-            if text.startswith("*CAP"):
-                section = "cap"
-            elif text.startswith("*RES"):
-                section = "res"
+        for section, fields, text in sections:
             if section == "cap" and len(fields) == 4:
                 node = own_node(net, nodes, fields[1], fields[2])
                 if node is None:

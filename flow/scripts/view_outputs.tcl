@@ -31,9 +31,10 @@
 # The model takes the load on the driving cell, ahead of the partition's
 # wire; STA takes it at the port, behind the wire's resistance, which the
 # top's load sees (up to 3 kOhm on the L1's longest outputs, where the model
-# was 330 ps short at its largest load). The new tables are STA's figures,
-# and a load of the table below C, which no top can give, takes the figure
-# at C moved by the model's difference between the two loads.
+# was 330 ps short at its largest load). The new tables are STA's figures
+# at each arc's own loads, the model's with the last one at or below C moved
+# onto C, and a load of the table below C, which no top can give, takes the
+# figure at C moved by the model's difference between the two loads.
 #
 # Each arc becomes two timing groups on the same clock pin, the late one and
 # the early one. OpenSTA keeps only the first of two groups that share their
@@ -235,7 +236,7 @@ proc view_output_spef {spef_file ports} {
 # table's load less the pin's own capacitance, which the parasitics already
 # hold, and no load where the table's lies below it. Every kind of an arc
 # shares one load index.
-proc view_output_set_loads {arcs step spef work_file} {
+proc view_output_set_loads {arcs own_loads step spef work_file} {
   lassign $spef lines found
   foreach arc $arcs {
     lassign $arc pin related start end tables capacitance
@@ -245,7 +246,7 @@ proc view_output_set_loads {arcs step spef work_file} {
         error "view_outputs: the tables of $pin have different load indices"
       }
     }
-    set load [expr {[lindex $index $step] - $capacitance}]
+    set load [expr {[lindex [dict get $own_loads $pin] $step] - $capacitance}]
     if {$load <= 0} continue
     # fF to pF
     set load [expr {$load * 1e-3}]
@@ -304,6 +305,30 @@ proc view_output_tables {lib_file derate_sdc report_file spef_file} {
       dict set at_load [list $pin $kind] \
         [view_interpolate $index $values $capacitance]
     }
+  }
+
+  # Each arc's own loads: the model's, with the last one at or below the
+  # pin's capacitance C (the first, if all lie above) moved to C. Below C a
+  # table can only follow the model, above it STA, and the two slopes differ
+  # most where the partition's wire is resistive: a table whose grid
+  # straddled C made the top's figure at a load just above C up to about
+  # 5 ps later than STA's (the L1's cpl_load_warp[5], run k29). Each table
+  # then gives its own index_2.
+  set own_loads [dict create]
+  foreach arc $arcs {
+    lassign $arc pin related start end tables capacitance
+    set index [lindex [dict get $tables cell_rise] 0]
+    set at 0
+    for {set step 0} {$step < [llength $index]} {incr step} {
+      if {[lindex $index $step] <= $capacitance} {
+        set at $step
+      }
+    }
+    set load [format %.5f $capacitance]
+    if {$at + 1 < [llength $index] && $load >= [lindex $index [expr {$at + 1}]]} {
+      error "view_outputs: the capacitance of $pin ($load fF) meets the next load of its table"
+    }
+    dict set own_loads $pin [lreplace $index $at $at $load]
   }
 
   # At an ideal clock edge without derates, as the model was written: every
@@ -373,7 +398,7 @@ proc view_output_tables {lib_file derate_sdc report_file spef_file} {
   set worst_load {0 {}}
   set figures [dict create]
   for {set step 0} {$step < $steps} {incr step} {
-    view_output_set_loads $arcs $step $spef $work_file
+    view_output_set_loads $arcs $own_loads $step $spef $work_file
     foreach line $derate_lines {
       if {[regsub {^(set_timing_derate\s+-(early|late))\s+\S+} $line {\1 1.0} unity]} {
         eval $unity
@@ -384,7 +409,7 @@ proc view_output_tables {lib_file derate_sdc report_file spef_file} {
       lassign $arc pin related start end tables capacitance
       foreach edge {rise fall} {
         lassign [dict get $tables cell_$edge] index values
-        set load [lindex $index $step]
+        set load [lindex [dict get $own_loads $pin] $step]
         if {$load <= $capacitance} continue
         lassign [view_output_figures $pin [dict get $clocks $related] $edge max] arrival
         set difference [expr {$arrival - [lindex $values $step]}]
@@ -404,7 +429,7 @@ proc view_output_tables {lib_file derate_sdc report_file spef_file} {
             set delay_figure [expr {$arrival / [dict get $derates $side]}]
             foreach kind [list cell_$edge ${edge}_transition] figure [list $delay_figure $slew] {
               lassign [dict get $tables $kind] index values
-              set load [lindex $index $step]
+              set load [lindex [dict get $own_loads $pin] $step]
               if {$load < $capacitance} {
                 set figure [expr {$figure + [lindex $values $step] \
                                     - [dict get $at_load [list $pin $kind]]}]
@@ -457,7 +482,7 @@ proc view_output_tables {lib_file derate_sdc report_file spef_file} {
         }
         lappend output "${indent}  $kind\([dict get $templates $index]\) \{"
         lappend output "${indent}    index_1(\"[join $view_clock_transitions {, }]\");"
-        lappend output "${indent}    index_2(\"[join $index {, }]\");"
+        lappend output "${indent}    index_2(\"[join [dict get $own_loads $pin] {, }]\");"
         lappend output "${indent}    values([join $values ", \\\n${indent}           "]);"
         lappend output "${indent}  \}"
       }
@@ -484,7 +509,7 @@ proc view_output_tables {lib_file derate_sdc report_file spef_file} {
       lassign $arc pin related start end tables capacitance
       foreach edge {rise fall} {
         set model [dict get $at_load [list $pin cell_$edge]]
-        lassign [dict get $tables cell_$edge] index
+        set index [dict get $own_loads $pin]
         set late [view_interpolate $index \
                     [dict get $figures [list $pin max cell_$edge $transition]] $capacitance]
         set early [view_interpolate $index \

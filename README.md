@@ -18,20 +18,21 @@ f7, runs/release_1_0_1.rst).
 Main has moved on since. The commits after d1a94c8 write every level's
 timing views anew: without the SDC's input drivers, with derated setup and
 hold tables by edge, and with late and early clock-to-output tables by
-clock edge (commit 4c40ce8). The base top was rebuilt on the first of
-these views (runs k26 and k27), its early store-completion registers were
-moved later on its clock tree, and the final top was derived from it with
-a clock ECO on the routed database (runs f8 and f9). A top built on views
-that also limited each output's load (run k28, commit 6da6b4a) failed the
-sign-off's electrical check, and that limit was withdrawn (commit 76abbab).
-These runs were made in a development build that kept the partitions'
-layouts of release 1.0.1 and reran only the stages whose inputs changed;
-runs/timing_views.rst records them, and the section "Since release 1.0.1"
-below gives their figures. No top has been built at main's own views yet,
-and release 1.0.2, one `make signoff` of a clean checkout of the new main,
-has not been built.
+clock edge and load, each load written into the partition's SPEF at the
+port so that the table sees it behind the partition's own output wire
+(commit a578ed1). The top buffers every partition output with more than
+5 fF of top wire, flat timing keeps the partitions' coupling capacitances,
+and the final top runs a clock ECO on its routed database. Both tops were
+rebuilt on those views in a development build that kept the partitions'
+layouts of release 1.0.1 (runs k29 and f11, commit 299de1d); the section
+"Since release 1.0.1" below gives their figures, runs/timing_views.rst
+records them, and runs/signoff.csv holds their sign-off figures. Main's
+generator has since put each output's pin capacitance into its table's
+loads (section 11 of that record), and no top has been built on those
+views yet. Release 1.0.2, one `make signoff` of a clean checkout of the
+new main, has not been built.
 
-![Routed top, run k27, rebuilt on the new views](runs/img/kalisz_routed.png)
+![Routed top, run k29, rebuilt on the new views](runs/img/kalisz_routed.png)
 
 ## Targets and results
 
@@ -68,13 +69,12 @@ runs/timing_views.rst and runs/runs.csv). They are not a release.
 
 | Figure | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, base top | SIGNOFF PASS | kalisz SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' row); k28, on views with a load limit at the outputs, SIGNOFF FAIL on `electrical` (15 to 22 partition outputs over 10 fF) | k26, k27, k28 |
-| Top setup at SS, hold at FF (sign-off, on the new views) | 0 ns | +39.3 ps, +9.1 ps (k26: +41.5 ps, +1.2 ps; k28: +50.7 ps, +10.0 ps) | k27 |
-| Top cells, power | 18,000 planned | 18,353 cells, 132.03 mW (k28: 18,885, 132.10 mW) | k27 |
-| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +28.6 ps (SS), hold +3.4 ps (FF), worst skew 51.6 ps (u_quad3), worst arrival 42.3 ps from the mean (k28: every item, worst skew 48.7 ps) | k27, k28, `make check-flat` |
-| Flat timing, final | as above | with the final top's clock ECO, every item passes on sign-off outputs: setup +35.8 ps (SS), hold +4.0 ps (FF), worst skew 50.4 ps (u_l1), worst arrival 40.3 ps (f10, on k28); on the flow's outputs of f9 (on k27) too, worst skew 56.7 ps; without the ECO (f8) the skew at SS on u_quad3 is 63.1 ps | f10, f9, f8, `make check-flat-final` |
-| Views against flat timing, inputs | at most 5 ps optimistic | top inputs 1.4 ps, partition inputs 2.5 ps at most (SS and FF) | k26, k27, `make measure-inputs` |
-| Views against flat timing, outputs | at most 5 ps optimistic | with the late and early tables: quadrants 22.8 ps setup at SS (27.0 ps at FF), L1 9.5 ps setup and 8.2 ps hold, 17 items over (fails, open); was 41.6 ps and 17.8 ps (k26); with a 10 fF load limit 10.7 ps, 6 items over (k28) | k27, k28, `make measure-inputs` |
+| Sign-off verdict, tops | SIGNOFF PASS | kalisz and kalisz_final SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' rows), 28 and 29 checks passed | k29, f11 |
+| Top setup at SS, hold at FF (sign-off) | 0 ns | base +26.9 ps, +10.0 ps; final +25.3 ps, +10.2 ps | k29, f11 |
+| Top cells, power | 18,000 planned | 18,628 cells, 132.08 mW; final 18,683 cells, 132.91 mW | k29, f11 |
+| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +23.1 ps (SS), hold +3.4 ps (FF), worst skew 54.5 ps (u_quad3, SS), worst arrival 41.3 ps from the mean | k29, `make check-flat` |
+| Flat timing, final | as above | every item passes with the clock ECO: setup +18.7 ps, hold +4.0 ps, worst skew 51.9 ps (u_l1), u_quad0 50.6 ps (72.3 ps in release 1.0.1), worst arrival 41.1 ps | f11, `make check-flat-final` |
+| Views against flat timing | at most 5 ps optimistic | 339 of 340 items pass: inputs within 3.0 ps, quadrant outputs within 2.4 ps (13.4 ps on k27 without the output buffers); the L1's `cpl_load_warp` hold at SS 6.1 ps (fails, open) | k29, `make measure-inputs` |
 
 ## Status
 
@@ -117,8 +117,10 @@ Closed:
 - Own checks on both revisions: `make check-targets` and
   `make check-targets-final` (all but the IR items on the sign-off's
   figures), `make check-flat` (every item), `make check-select` and the
-  scan shift of every level. `make check-flat-final` passes setup and hold
-  and fails one skew item (open, below).
+  scan shift of every level (release 1.0.1). There, `make
+  check-flat-final` passed setup and hold and failed one skew item, which
+  the final top's clock ECO now passes (run f11; open until a release run,
+  below).
 - Hand-off views of every level of both revisions (`make handoff`).
 - Timing views (main, not yet released): one generator (`views.tcl`)
   writes the views that the tops are built and signed off with and that
@@ -127,17 +129,25 @@ Closed:
   `write_timing_model`'s own figure at ideal edges (equal to 0.00 ps on
   every partition), and written as a table over the clock pin's and the
   input's transition with the SDC's derates; each data input carries a
-  `max_transition` of 160 ps. Each clock-to-output arc is timed again the
-  same way (equal to the model's to 0.00 ps at every output of every
-  level) and written as a late and an early table over the clock pin's
-  transition and the load (`view_outputs.tcl`); `make test-views` shows
-  both checks refusing a model figure moved by 5 ps. The base top was
-  rebuilt on the constraint tables (runs k26, k27) without the repair's
-  100 ps margin at `l2req_ready`, and signs off OPEN on `ir` alone (k26
-  and k27). `make measure-inputs` times every partition pin inside the
-  top, flat and on the views: every input of the top and of the partitions
-  agrees with flat timing within 2.5 ps at SS and FF (runs k26 and k27),
-  against up to 51 ps with release 1.0.1's views.
+  `max_transition` of 160 ps. Each clock-to-output arc is checked the same
+  way (equal to the model's to 0.00 ps at every output of every level) and
+  written as a late and an early table over the clock pin's transition and
+  the load, each load timed by STA with a capacitance at the port's node
+  in a copy of the SPEF, behind the partition's own output wire
+  (`view_outputs.tcl`; the model was up to 329 ps short at the L1's
+  largest load). `make test-views` shows both checks refusing a model
+  figure moved by 5 ps. The top buffers its partitions' outputs that have
+  more than 5 fF of top wire (`partition_outputs.tcl`). Flat timing grounds
+  the partitions' coupling capacitances, which OpenSTA otherwise drops at
+  port-named nodes under `read_spef -path` (`ground_couplings.py`, with a
+  bad case in `make test-flat`). On run k29, `make measure-inputs` finds
+  339 of its 340 items within 5 ps (inputs within 3.0 ps, against up to
+  51 ps with release 1.0.1's views), and the repair's 100 ps margin at
+  `l2req_ready` is gone.
+- The final top's clock ECO on the routed database (run f11: 26 tree
+  buffers ahead of 132 throttle-message and probe registers) passes every
+  item of `make check-flat-final` on sign-off outputs; release 1.0.1's
+  final top failed the boundary skew on u_quad0 (72.3 ps, now 50.6 ps).
 - The top's early store-completion registers get one tree buffer in the
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
@@ -147,41 +157,27 @@ Open, each listed in `signoff/pending`:
 - Static IR drop at both tops (`kalisz:ir` and `kalisz_final:ir`, reason
   'tool:'). The sign-off's analysis feeds each partition's whole current in
   at the middle of its supply pins, so its 1.91% on VDD and 2.05% on VSS at
-  `u_l1` (runs k25, f7, k26 and k27 with signoff 1.6d, as in k23 and k24) are the
-  drop of the vias next to that point. The own items `ir_top_cells` and
-  `ir_crossings` stand in, each on its own revision's sign-off outputs:
-  `ir_crossings` spreads each partition's current over its pins by its own
-  via currents, through the V6 arrays that the top draws, and reads 1.461%
-  and 1.390% against 2% on both revisions. The targets' items `ir/RAIL` on
-  the sign-off's figures fail (`targets`).
-- Flat boundary skew of the final revision (`flat_final`). Release
-  1.0.1's final top (f7) fails the bound at SS on u_quad0 (72.3 ps). The
-  final top's swap stage now runs a clock ECO on the routed database: one
-  tree buffer ahead of the throttle's hit and decay message registers and
-  the probe valid registers. On development runs every item of `make
-  check-flat-final` passes: f9 (29 buffers, on k27, flow outputs) and f10
-  (34 buffers, on k28, sign-off outputs: worst skew 50.4 ps). The row
-  stays until a release run passes it on main's own build.
-- The views' clock-to-output tables (`measure_inputs`): `make
-  measure-inputs` fails 17 output items on run k27 with main's views: up to
-  22.8 ps optimistic in setup at the quadrants' `score_decay_warp` outputs
-  at SS (27.0 ps at FF) and 8.2 ps in hold at the L1's `cpl_load_reg`.
-  The partition's own output wire is in a view only as pin capacitance,
-  and the heavily loaded top nets see it as a resistance in flat timing. A
-  load limit of 10 fF at the outputs (run k28) brought the quadrants to
-  5.2 ps, but the flow's OpenSTA does not check a Liberty
-  `max_capacitance` on the partitions' pins, the sign-off does (counting
-  the pin's own capacitance), and k28 failed it at 15 to 22 outputs, so the
-  limit was withdrawn; a repair step of the top's own at the partitions'
-  outputs is the next change. Flat timing passes. A chip that times the
-  block's outputs with these views keeps 27 ps of setup margin and 8.2 ps
-  of hold margin at its registers fed by them (integration notes, section
-  9.2).
-- No top has been built at main's own views (commit 76abbab): k27 was
-  built before the output tables, k28 with the withdrawn load limit.
-  runs/signoff.csv keeps k27's figures for `kalisz` and release 1.0.1's
-  (f7) for `kalisz_final`, so the final top's `record` check will need a
-  new record before a release run.
+  `u_l1` (runs k25 to k29, f7 and f11 with signoff 1.6d, as in k23 and
+  k24) are the drop of the vias next to that point. The own items
+  `ir_top_cells` and `ir_crossings` stand in, each on its own revision's
+  sign-off outputs: `ir_crossings` spreads each partition's current over
+  its pins by its own via currents, through the V6 arrays that the top
+  draws, and reads 1.461% and 1.390% against 2% on both revisions of
+  release 1.0.1. The targets' items `ir/RAIL` on the sign-off's figures
+  fail (`targets`).
+- Flat boundary skew of the final revision (`flat_final`): release
+  1.0.1's final top (f7) fails it at SS on u_quad0 (72.3 ps). The final
+  top's clock ECO passes every item of `make check-flat-final` on the
+  development run f11; the row stays until a release run passes it.
+- The views against flat timing (`measure_inputs`): on run k29 one item
+  of 340 fails, hold at the L1's `cpl_load_warp` outputs at SS, 6.1 ps
+  optimistic, where the table's loads straddled the pin's capacitance.
+  Main's generator now puts the pin's capacitance into each arc's loads;
+  no top has been built on those views, and `make measure-inputs` has not
+  been run on them inside a top built with them.
+- No top has been built at main's own views: k29 and f11 were built on
+  those of commit a578ed1, and runs/signoff.csv holds their figures, so a
+  release run of main needs the tops rebuilt and recorded first.
 - Release 1.0.2: no `make signoff` of a clean checkout of the new main, and
   no `--release` run, has been made.
 
@@ -198,6 +194,11 @@ Weaknesses found and not yet mended:
   state would see only one of them (integration notes, section 9.1).
 - `make measure-inputs` compares the partitions' pins and the top's
   inputs, not the top's own outputs against flat timing.
+- A view's output table holds for a load at its pin. Behind a long wire of
+  the chip's own, its edge at the far loads is faster than flat timing
+  gives (13.4 ps of setup on k27 behind 21 fF of top wire); the top
+  buffers its partitions' outputs for that, and the integration notes ask
+  the chip to buffer the block's outputs close to their pins.
 - In run k27 the tree buffer ahead of the store-completion registers made
   them 79 ps later instead of about 25 ps (their leaf buffer took 86.6 ps
   with its input wire); they are now the top's latest port registers, 42.3
