@@ -488,6 +488,8 @@ mean register arrival          351.3 ps     219.4 ps
 
 Release 1.0.1's final top (f7) failed the skew item on ``u_quad0`` at
 72.3 ps (SS); without the ECO, f8 failed it on ``u_quad3`` at 63.1 ps.
+``make measure-inputs-final`` on f11 was stopped during its flat session,
+once the views generator had changed (section 11), and gave no figures.
 
 11 The pin's capacitance in each arc's loads
 ============================================
