@@ -261,7 +261,8 @@ PLACE_INPUTS = $(LEVEL_OUT)/floorplan/$(LEVEL).odb $(SDC_FILE) $(LEVEL_CONFIG) \
                $(SCRIPTS)/abstract.tcl $(PARTITION_VIEWS) \
                $(if $(PLACE_HOOK),$(SCRIPTS)/$(PLACE_HOOK)) \
                $(if $(REPAIR_HOOK),$(SCRIPTS)/$(REPAIR_HOOK)) \
-               $(if $(PARTITION_OUTPUT_WIRE),$(SCRIPTS)/partition_outputs.tcl)
+               $(if $(PARTITION_OUTPUT_WIRE),$(SCRIPTS)/partition_outputs.tcl) \
+               $(if $(PORT_INPUT_BUFFER),$(SCRIPTS)/port_inputs.tcl)
 
 stage-place:
 	$(call run_stage,place,$(LEVEL).odb,$(PLACE_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \

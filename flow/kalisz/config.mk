@@ -90,6 +90,10 @@ export REPAIR_HOOK        = kalisz_repair.tcl
 # (partition_outputs.tcl).
 export PARTITION_OUTPUT_WIRE   = 5
 export PARTITION_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_L
+# A top input whose loads include a cell other than a buffer (the top's
+# own scan inputs, which scan_stitch.tcl links after the port buffers) gets
+# a buffer at its pin (port_inputs.tcl, from the repair hook).
+export PORT_INPUT_BUFFER       = BUFx2_ASAP7_75t_L
 export SETUP_MARGIN       = 0
 
 # -----------------------------------------------------------------------------

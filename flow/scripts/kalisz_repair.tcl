@@ -13,6 +13,12 @@
 # the pins that it joins lie under the L1 than above it (the gate of
 # ret_valid, between the L1's return pins and the ports under them, run
 # k16).
+# Top inputs that meet a cell directly, once (port_inputs.tcl)
+if {![info exists ::port_inputs_buffered]} {
+  set ::port_inputs_buffered 1
+  source $::env(FLOW_SCRIPTS)/port_inputs.tcl
+}
+
 set block [ord::get_db_block]
 set l1_box [[lindex [insts_of_master l1_cache] 0] getBBox]
 set halo [to_dbu $::env(MACRO_HALO)]
