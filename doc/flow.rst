@@ -309,6 +309,16 @@ buffer drives every load of the net (section 3: a view's output tables hold
 for a short stub, not for a long top wire). On run k28's global placement
 the step buffered 321 of 1,764 partition outputs.
 
+The port buffers go in ahead of the scan stitch, so a top scan input has
+no loads when they are placed, and its chain's first flop then met the
+port directly unless the hold repair later put a buffer on the net (run
+k30 failed the sign-off's ``port_buffers`` item at ``scan_in[23]``). After
+the first repair, ``port_inputs.tcl`` (from ``kalisz_repair.tcl``, once a
+session) puts a ``PORT_INPUT_BUFFER`` (``BUFx2_ASAP7_75t_L``) at the pin of
+every top input whose loads include a cell other than a buffer, and moves
+those loads behind it; on k30's floorplan it buffered four inputs. The
+partitions' flow is unchanged.
+
 Each partition is placed on a multiple of the M5 and M4 track pitch, so
 that its pins stay on the top's tracks.
 

@@ -80,3 +80,5 @@ k28,kalisz,eco (top rebuilt from its floorplan on views with output tables and l
 f10,kalisz_final,swap on k28's routed database with the clock ECO (34 tree buffers ahead of 132 registers); eco; clean; gds (sign-off FAIL on electrical as k28; check-flat-final passes),0.000,0.000,0.010,0,0,,18952,6da6b4a,timing_views.rst
 k29,kalisz,eco (top rebuilt from its floorplan on the views of a578ed1 with 327 partition output buffers; sign-off OPEN on ir; check-flat passes; measure-inputs 1 item over),0.000,0.000,0.010,0,0,2388.8,18628,299de1d,timing_views.rst
 f11,kalisz_final,swap on k29's routed database with the clock ECO (26 tree buffers ahead of 132 registers); eco; clean; gds (sign-off OPEN on ir; check-flat-final passes every item),0.000,0.000,0.010,0,0,2397.0,18683,299de1d,timing_views.rst
+k30,kalisz,eco (top rebuilt from its floorplan on the views of 1d18fc0; sign-off FAIL on electrical port_buffers at scan_in[23]; check-flat passes; measure-inputs passes every item),0.000,0.000,0.010,0,0,2386.5,18610,1d18fc0,timing_views.rst
+f12,kalisz_final,swap on k30's routed database with the clock ECO; eco; clean; gds (sign-off stopped before its end),0.000,0.000,0.010,0,0,,18670,1d18fc0,timing_views.rst

@@ -514,3 +514,54 @@ l1_cache outputs     -1.0, 4.3 ps 2.3, 0.0 ps  3.2, 1.6 ps  1.2, 0.9 ps
 Every item passed (``compare_inputs: 0 items over the bound``); the input
 groups were as in section 10. These views were not yet those of a top
 built with them: k29 was repaired on the views of section 10.
+
+12 The tops rebuilt on main's views (runs k30 and f12)
+======================================================
+
+Both tops were built again in the development build at commit 1d18fc0,
+on views written by that commit's generator (section 11) from the
+partitions' layouts of release 1.0.1: ``make views-quadrant``,
+``views-quadrant_final`` and ``views-l1_cache`` rewrote the views alone,
+then ``make gds-kalisz`` (run k30, 18,610 cells after the ECO stage) and
+``make gds-kalisz_final`` (run f12, 18,670 cells).
+
+``signoff run signoff/kalisz.toml -j 7 --record`` on k30 gave SIGNOFF FAIL
+with one failed item besides the open ``ir``: ``electrical``,
+``port_buffers: 1 ports meet logic with no buffer or pad between:
+scan_in[23]``. The top's own scan chains start at scan inputs that have
+no loads when the placement stage inserts the port buffers; the scan
+stitch links them afterwards, so a chain's first flop meets its port
+directly unless the hold repair puts a buffer on that net, as it had on
+runs k27 and k29 (``hold6352`` on ``scan_in[23]`` in k27). Every other
+figure of k30 stayed within the record's 2% of k29: setup +36.9 ps at SS,
+hold +1.8 ps at FF, 2,386.5 um2 of cells, 132.07 mW, 308,337 um of wire.
+Commit d6387ba buffers every top input whose loads include a cell other
+than a buffer, at its pin, from the top's repair hook
+(``port_inputs.tcl``); on k30's floorplan, its placement stage buffered
+four such inputs. The partitions' scan inputs pass the same item only
+because their hold repair buffers them (README, weaknesses).
+
+``make check-flat`` on k30's sign-off outputs, with the partitions' of
+release 1.0.1, passed every item: setup +29.6 ps at SS, hold +3.4 ps at
+FF, worst skew 61.4 ps (``u_quad0``, SS, against 62.5 ps), worst arrival
+39.2 ps from the mean of 356.9 ps (SS). ``make measure-inputs`` on k30
+passed every item (``compare_inputs: 0 items over the bound``), with these
+largest optimism and pessimism of the views by group:
+
+==================== ============ ============ ============ ============
+Group                Setup SS     Hold SS      Setup FF     Hold FF
+==================== ============ ============ ============ ============
+top ``disp*``        1.1, 0.0 ps  0.7, 0.0 ps  0.7, 0.0 ps  0.3, 0.1 ps
+top ``l2req_ready``  1.2, 0.0 ps  -1.0, 1.0 ps 1.1, 0.0 ps  -0.8, 0.8 ps
+top ``l2fill*``      1.4, 0.0 ps  -0.7, 0.8 ps 0.6, 0.0 ps  -0.9, 1.1 ps
+top ``apb_*``        0.0, 0.0 ps  0.0, 0.0 ps  0.0, 0.0 ps  0.0, 0.0 ps
+quadrant inputs      1.4, 1.3 ps  2.9, 0.3 ps  1.5, 0.6 ps  1.5, 0.5 ps
+l1_cache inputs      1.7, 0.0 ps  1.4, 1.1 ps  1.6, 0.0 ps  0.0, 1.0 ps
+quadrant outputs     0.5, 1.3 ps  1.7, 0.0 ps  0.4, 0.4 ps  1.2, 0.0 ps
+l1_cache outputs     -1.1, 4.0 ps 2.3, 0.0 ps  4.0, 1.6 ps  1.3, 1.4 ps
+==================== ============ ============ ============ ============
+
+The L1's ``cpl_load_warp`` hold at SS, 6.1 ps on k29, is 2.3 ps. The
+final top's sign-off on f12 was stopped before its end and gave no
+figures; release 1.0.2 builds and signs off both tops at commit d6387ba
+(runs/release_1_0_2.rst).
