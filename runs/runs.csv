@@ -82,3 +82,8 @@ k29,kalisz,eco (top rebuilt from its floorplan on the views of a578ed1 with 327 
 f11,kalisz_final,swap on k29's routed database with the clock ECO (26 tree buffers ahead of 132 registers); eco; clean; gds (sign-off OPEN on ir; check-flat-final passes every item),0.000,0.000,0.010,0,0,2397.0,18683,299de1d,timing_views.rst
 k30,kalisz,eco (top rebuilt from its floorplan on the views of 1d18fc0; sign-off FAIL on electrical port_buffers at scan_in[23]; check-flat passes; measure-inputs passes every item),0.000,0.000,0.010,0,0,2386.5,18610,1d18fc0,timing_views.rst
 f12,kalisz_final,swap on k30's routed database with the clock ECO; eco; clean; gds (sign-off stopped before its end),0.000,0.000,0.010,0,0,,18670,1d18fc0,timing_views.rst
+q20,quadrant,eco (sign-off and --release; first release build of 1.0.2 from a clean checkout; figures as q19),0.000,0.000,0.003,0,0,,19454,d6387ba,release_1_0_2.rst
+l24,l1_cache,eco (sign-off and --release; first release build of 1.0.2; figures as l23),0.000,0.000,0.006,0,0,,27570,d6387ba,release_1_0_2.rst
+f13,quadrant_final,eco (sign-off; first release build of 1.0.2; figures as f6; --release run stopped),0.000,0.000,0.004,0,0,,21343,d6387ba,release_1_0_2.rst
+k31,kalisz,eco with two rounds (first release build of 1.0.2; 2 slew misses left; sign-off electrical fails on them; build stopped),0.000,0.000,0.010,0,0,,18845,d6387ba,release_1_0_2.rst
+k32,kalisz,eco with three rounds on k31's routed database (no slew miss left); clean; gds (sign-off OPEN on ir; check-flat passes),0.000,0.000,0.010,0,0,2402.9,18855,69716b6,release_1_0_2.rst

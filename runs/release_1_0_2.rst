@@ -1,0 +1,114 @@
+.. =============================================================================
+.. release_1_0_2.rst  Release builds of 1.0.2
+.. =============================================================================
+
+Release 1.0.2 builds
+####################
+
+Release 1.0.2 is to be one ``make signoff`` of both revisions from a clean
+checkout, beside the project's lock, with an empty ``build/``. This record
+gives each such build in turn.
+
+1 First build, commit d6387ba (stopped)
+=======================================
+
+``make signoff`` ran ``scripts/signoff_all.py`` on 15 cores from a clean
+checkout of commit d6387ba with an empty ``build/``. It started at
+16:45:05 and was stopped at 20:19, while the final top's flow and the
+final quadrant's ``--release`` run were under way, once the base top was
+seen to fail the sign-off (section 1.2). Nothing else shared the machine
+until then, apart from the one sign-off check of section 1.2 on two cores.
+
+1.1 Steps
+---------
+
+The steps that ended are given below in the order in which they ended.
+
+============================= ===== ======== ======== ======= ==================================
+Step                          Cores Start    End      Minutes Result
+============================= ===== ======== ======== ======= ==================================
+``final-src``                 1     16:45:05 16:45:10 0.1     passed
+``views-quadrant``            4     16:45:05 17:47:15 62.2    passed (run q20)
+``views-l1_cache``            8     16:45:05 18:12:50 87.8    passed (run l24)
+sign-off ``quadrant``         3     17:47:15 18:12:55 25.7    SIGNOFF PASS
+sign-off ``l1_cache``         3     18:12:55 18:44:36 31.7    SIGNOFF PASS
+scan shift, quadrant          1     18:44:36 18:45:26 0.8     SCAN PASS, 4 chains
+scan shift, l1_cache          1     18:44:36 18:45:31 0.9     SCAN PASS, 6 chains
+``views-quadrant_final``      4     17:47:15 19:01:41 74.4    passed (run f13)
+``--release`` ``quadrant``    3     18:45:31 19:08:31 23.0    SIGNOFF PASS
+scan shift, final quadrant    1     19:08:31 19:09:16 0.8     SCAN PASS, 4 chains
+``--release`` ``l1_cache``    3     19:09:16 19:40:41 31.4    SIGNOFF PASS
+sign-off ``quadrant_final``   4     19:01:41 19:50:11 48.5    SIGNOFF PASS
+``check-select``              1     19:50:11 19:51:11 1.0     passed: 347.4 ps (quadrant),
+                                                              241.6 ps (final quadrant)
+``gds-kalisz``                8     18:12:50 19:52:41 99.8    passed (run k31)
+scan shift, kalisz            1     19:52:41 19:53:16 0.6     SCAN PASS, 3 chains
+============================= ===== ======== ======== ======= ==================================
+
+Not ended when stopped: ``gds-kalisz_final`` (in its ECO stage) and the
+final quadrant's ``--release`` run (building its bench). Not started: the
+sign-off of both tops, ``check-flat``, ``check-flat-final``, the target
+checks, ``make measure-inputs`` and ``measure-inputs-final``, and the final
+top's scan shift.
+
+The partitions' figures equal release 1.0.1's (runs q19, l23 and f6) in
+every figure of their sign-off: quadrant setup +18.8 ps at SS and hold
++3.5 ps at FF, l1_cache +6.9 ps and +6.1 ps, quadrant_final +4.4 ps and
++3.6 ps. Their Liberty views equal, line for line but the date, those of
+the development build written by the generator of commit 1d18fc0, on
+which run k30 was built (runs/timing_views.rst, section 12).
+
+1.2 The base top
+----------------
+
+Run k31 placed the top with the port input buffers of commit d6387ba (four
+inputs buffered at their pins). Its ECO stage ran its two rounds: the
+repair found 162 slew misses in the first and 41 in the second, and two
+were left on the second round's new wires (``slew_violations 2`` in the
+stage's metrics): ``wire6670/A`` at 355.0 ps against 320 ps and the
+quadrant input ``u_quad3/vta_ins_line[1]`` at 177.9 ps against its view's
+``max_transition`` of 160 ps. The stage's other figures: setup met, hold
++33 ps at SS and +10 ps at FF on the flow's extraction, 18,845 cells.
+
+The electrical check alone was run on k31's outputs while the build went
+on, into a folder of its own (``signoff run signoff/kalisz.toml --only
+electrical -j 2``)::
+
+    FAIL  electrical   11 of 13 items passed, 139 s
+          fail slew/func/SS: 2 pins over; worst wire6670/A 0.355 ns (at most 0.32),
+               u_quad3/vta_ins_line[1] 0.1779 ns (at most 0.16)
+          fail slew/shift/SS: 2 pins over; (the same pins)
+
+The ``port_buffers`` item, which run k30 had failed at ``scan_in[23]``,
+passed. Since the base top could not pass, and the final top is repaired
+from its routed database, the build was stopped. Commit 69716b6 lets the
+top's ECO run a third round where the second leaves a miss.
+
+2 The tops on commit 69716b6 (runs k32 and f15, development build)
+===================================================================
+
+The development build took the first build's top stages up to global and
+detailed routing (run k31's database, whose inputs are those of commit
+69716b6 up to that stage, by their content hashes) and ran the rest of the
+flow at commit 69716b6: ``make gds-kalisz`` (run k32, on eight cores beside
+a CI run), then ``make gds-kalisz_final`` (run f15). The partitions are the
+development build's, whose layouts and views equal the first build's
+(section 1.1).
+
+k32's ECO stage ran three rounds: its repair found 162, 41 and 18 slew
+misses (the last with the 20% margin of ``ECO_SLEW_MARGIN``), and none was
+left after the third (``slew_violations 0``); setup met, hold +33 ps at SS
+and +10 ps at FF on the flow's extraction, 18,855 cells.
+
+``signoff run signoff/kalisz.toml -j 7 --record`` on k32 gave SIGNOFF OPEN
+on ``ir`` alone, 28 checks passed, ``electrical`` among them (13 of 13
+items): setup +37.9 ps at SS, hold +9.3 ps at FF, 2,402.9 um2 of cells,
+132.08 mW, 307,621 um of wire; the IR figures are those of every earlier
+top (1.9144% on VDD and 2.0483% on VSS at ``u_l1``). runs/signoff.csv holds
+these figures.
+
+``make check-flat`` on k32's sign-off outputs passed every item: setup
++32.5 ps at SS, hold +3.4 ps at FF, worst skew 60.2 ps (``u_quad3``, SS,
+between ``score_decay_warp[3]``'s registers, against 62.5 ps), worst
+arrival 37.2 ps from the mean of 351.6 ps (SS). The skew item passes by
+2.3 ps; on run k30 it passed by 1.1 ps, on ``u_quad0``.

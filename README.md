@@ -19,18 +19,21 @@ Main has moved on since. The commits after d1a94c8 write every level's
 timing views anew: without the SDC's input drivers, with derated setup and
 hold tables by edge, and with late and early clock-to-output tables by
 clock edge and load, each load written into the partition's SPEF at the
-port so that the table sees it behind the partition's own output wire
-(commit a578ed1). The top buffers every partition output with more than
-5 fF of top wire, flat timing keeps the partitions' coupling capacitances,
-and the final top runs a clock ECO on its routed database. Both tops were
-rebuilt on those views in a development build that kept the partitions'
-layouts of release 1.0.1 (runs k29 and f11, commit 299de1d); the section
-"Since release 1.0.1" below gives their figures, runs/timing_views.rst
-records them, and runs/signoff.csv holds their sign-off figures. Main's
-generator has since put each output's pin capacitance into its table's
-loads (section 11 of that record), and no top has been built on those
-views yet. Release 1.0.2, one `make signoff` of a clean checkout of the
-new main, has not been built.
+port so that the table sees it behind the partition's own output wire,
+the pin's own capacitance among the loads (commits a578ed1 and 1d18fc0).
+The top buffers every partition output with more than 5 fF of top wire
+and every top input that meets a cell directly (commit d6387ba), flat
+timing keeps the partitions' coupling capacitances, and the final top runs
+a clock ECO on its routed database.
+
+Release 1.0.2 is not built. Its first build, one `make signoff` of a clean
+checkout of commit d6387ba, signed off the three partitions with the
+figures of release 1.0.1 (and `quadrant` and `l1_cache` under `--release`
+too), and was stopped when the base top
+(run k31) failed the sign-off's slew items at two pins that its ECO's
+second round had left (runs/release_1_0_2.rst). Commit 69716b6 lets the
+top's ECO run a third round where the second leaves a miss; the section
+"Since release 1.0.1" below gives the development runs on that commit.
 
 ![Routed top, run k29, rebuilt on the new views](runs/img/kalisz_routed.png)
 
@@ -63,18 +66,22 @@ sign-off runs of the same build.
 
 ## Since release 1.0.1
 
-The runs below were made on the new main in a development build (the
-partitions' layouts of release 1.0.1, their views written anew; records in
-runs/timing_views.rst and runs/runs.csv). They are not a release.
+The runs below were made on main in a development build: the top and the
+final top of commit 69716b6 (runs k32 and f15), on the partitions'
+layouts and views that the first build of release 1.0.2 also gave (runs
+q20, l24, f13), and run k30 of commit 1d18fc0 for the views against flat
+timing. Records in runs/release_1_0_2.rst, runs/timing_views.rst and
+runs/runs.csv. They are not a release.
 
 | Figure | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, tops | SIGNOFF PASS | kalisz and kalisz_final SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' rows), 28 and 29 checks passed | k29, f11 |
-| Top setup at SS, hold at FF (sign-off) | 0 ns | base +26.9 ps, +10.0 ps; final +25.3 ps, +10.2 ps | k29, f11 |
-| Top cells, power | 18,000 planned | 18,628 cells, 132.08 mW; final 18,683 cells, 132.91 mW | k29, f11 |
-| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +23.1 ps (SS), hold +3.4 ps (FF), worst skew 54.5 ps (u_quad3, SS), worst arrival 41.3 ps from the mean | k29, `make check-flat` |
-| Flat timing, final | as above | every item passes with the clock ECO: setup +18.7 ps, hold +4.0 ps, worst skew 51.9 ps (u_l1), u_quad0 50.6 ps (72.3 ps in release 1.0.1), worst arrival 41.1 ps | f11, `make check-flat-final` |
-| Views against flat timing | at most 5 ps optimistic | 339 of 340 items pass: inputs within 3.0 ps, quadrant outputs within 2.4 ps (13.4 ps on k27 without the output buffers); the L1's `cpl_load_warp` hold at SS 6.1 ps (fails, open) | k29, `make measure-inputs` |
+| Sign-off verdict, partitions | SIGNOFF PASS | quadrant, l1_cache and quadrant_final SIGNOFF PASS, quadrant and l1_cache under `--release` too, every figure as in release 1.0.1 | q20, l24, f13 (first build of 1.0.2) |
+| Sign-off verdict, base top | SIGNOFF PASS | SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' row), 28 checks passed | k32 |
+| Top setup at SS, hold at FF (sign-off) | 0 ns | +37.9 ps, +9.3 ps | k32 |
+| Top cells, power | 18,000 planned | 18,855 cells, 132.08 mW | k32 |
+| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +32.5 ps (SS), hold +3.4 ps (FF), worst skew 60.2 ps (u_quad3, SS), worst arrival 37.2 ps from the mean | k32, `make check-flat` |
+| Views against flat timing | at most 5 ps optimistic | every item of 340 passes: inputs within 2.9 ps, outputs within 4.0 ps | k30, `make measure-inputs` |
+| Final top | as above | built: clock ECO of 30 tree buffers ahead of 132 registers, 18,911 cells, no slew miss after its ECO; its sign-off had not ended at this commit | f15 |
 
 ## Status
 
@@ -140,10 +147,19 @@ Closed:
   more than 5 fF of top wire (`partition_outputs.tcl`). Flat timing grounds
   the partitions' coupling capacitances, which OpenSTA otherwise drops at
   port-named nodes under `read_spef -path` (`ground_couplings.py`, with a
-  bad case in `make test-flat`). On run k29, `make measure-inputs` finds
-  339 of its 340 items within 5 ps (inputs within 3.0 ps, against up to
-  51 ps with release 1.0.1's views), and the repair's 100 ps margin at
-  `l2req_ready` is gone.
+  bad case in `make test-flat`). On run k30, the first top built and
+  repaired on the views of main's generator, `make measure-inputs` finds
+  every one of its 340 items within 5 ps (inputs within 2.9 ps, outputs
+  within 4.0 ps, against up to 51 ps with release 1.0.1's views), and the
+  repair's 100 ps margin at `l2req_ready` is gone.
+- Every top input whose loads include a cell other than a buffer gets a
+  buffer at its pin (`port_inputs.tcl`, commit d6387ba): the top's own
+  scan inputs, which the scan stitch links after the port buffers, had
+  met their chains' first flops directly (run k30 failed the sign-off's
+  `port_buffers` item at `scan_in[23]`). The top's ECO runs up to three
+  rounds (commit 69716b6), since two had left two slew misses on run k31;
+  on run k32 the third round left none, and the sign-off's `electrical`
+  check passes.
 - The final top's clock ECO on the routed database (run f11: 26 tree
   buffers ahead of 132 throttle-message and probe registers) passes every
   item of `make check-flat-final` on sign-off outputs; release 1.0.1's
@@ -157,7 +173,7 @@ Open, each listed in `signoff/pending`:
 - Static IR drop at both tops (`kalisz:ir` and `kalisz_final:ir`, reason
   'tool:'). The sign-off's analysis feeds each partition's whole current in
   at the middle of its supply pins, so its 1.91% on VDD and 2.05% on VSS at
-  `u_l1` (runs k25 to k29, f7 and f11 with signoff 1.6d, as in k23 and
+  `u_l1` (runs k25 to k32, f7 and f11 with signoff 1.6d, as in k23 and
   k24) are the drop of the vias next to that point. The own items
   `ir_top_cells` and `ir_crossings` stand in, each on its own revision's
   sign-off outputs: `ir_crossings` spreads each partition's current over
@@ -169,19 +185,35 @@ Open, each listed in `signoff/pending`:
   1.0.1's final top (f7) fails it at SS on u_quad0 (72.3 ps). The final
   top's clock ECO passes every item of `make check-flat-final` on the
   development run f11; the row stays until a release run passes it.
-- The views against flat timing (`measure_inputs`): on run k29 one item
-  of 340 fails, hold at the L1's `cpl_load_warp` outputs at SS, 6.1 ps
-  optimistic, where the table's loads straddled the pin's capacitance.
-  Main's generator now puts the pin's capacitance into each arc's loads;
-  no top has been built on those views, and `make measure-inputs` has not
-  been run on them inside a top built with them.
-- No top has been built at main's own views: k29 and f11 were built on
-  those of commit a578ed1, and runs/signoff.csv holds their figures, so a
-  release run of main needs the tops rebuilt and recorded first.
-- Release 1.0.2: no `make signoff` of a clean checkout of the new main, and
-  no `--release` run, has been made.
+- The views against flat timing (`measure_inputs`): every item passes on
+  the development run k30 (top built on main's views; run k29, on the
+  views of commit a578ed1, failed one item by 6.1 ps). The row stays until
+  a release run passes it.
+- Release 1.0.2: its first build (one `make signoff` of a clean checkout
+  of commit d6387ba) was stopped after the base top failed the sign-off's
+  slew items (runs/release_1_0_2.rst, section 1). No build of a later
+  commit has been made, and the final quadrant's `--release` run did not
+  end.
 
 Weaknesses found and not yet mended:
+
+- The partitions' scan inputs pass the sign-off's `port_buffers` item only
+  because their hold repair puts a buffer on each (`hold1791` to
+  `hold1797` on the quadrant's, `hold8280` to `hold8335` on the L1's, runs
+  q20 and l24): like the top's before commit d6387ba, they have no
+  loads when the port buffers go in, and the partitions' flow does not
+  buffer them afterwards.
+- Flat timing's boundary skew passes with little margin: 60.2 ps on
+  `u_quad3` at SS on run k32 and 61.4 ps on `u_quad0` on run k30, against
+  62.5 ps. The worst pair on k32 is the throttle's
+  `decay_msg_warp[52]` register at 314.9 ps (SS), 36.7 ps before the
+  mean, against u_quad3's `score_decay_warp[3]` at 375.1 ps. The final
+  top's clock ECO delays those throttle registers by one tree buffer; the
+  base top's clock stage does not.
+- The ECO stage ends with whatever slew misses its last round leaves on
+  its own new wires, reports their count (`slew_violations` in the stage's
+  metrics) and does not fail; only the sign-off's electrical check fails
+  them, as it did on run k31 with two rounds.
 
 - Release 1.0.1's views, which its tops were built with and which it
   delivered, carry the faults that the new views mend: the `BUFx2` driver
