@@ -248,8 +248,11 @@ from the routed wires, routes what changed and extracts again. A level's
   router stops on a pin without an access point (DRT-1231), that pin's net
   loses its wires too and the router runs again. The clock tree keeps its
   wires, so the clock arrivals that the hold repair used stay as they were.
-  The L1 and the top use it, in up to two rounds, with 20% of slew margin
-  and 10 ps of hold margin.
+  The L1 and the top use it, with 20% of slew margin and 10 ps of hold
+  margin, the L1 in up to two rounds and the top in up to three: on run
+  k31 the top's second round left two slew misses on its own new wires,
+  which the sign-off failed, and on run k32 the third round left none. A
+  round runs only while the one before leaves a miss.
 
 The router can leave violations between the new wires and old ones that it
 does not move. Rerouted in the repair's own session they came back, so the

@@ -112,3 +112,33 @@ these figures.
 between ``score_decay_warp[3]``'s registers, against 62.5 ps), worst
 arrival 37.2 ps from the mean of 351.6 ps (SS). The skew item passes by
 2.3 ps; on run k30 it passed by 1.1 ps, on ``u_quad0``.
+
+Run f15 swapped the final quadrant's abstract into k32's routed database
+and ran the clock ECO: 30 tree buffers ahead of the same 132 throttle
+message and probe registers as on run f11, then one round of repair
+(18,911 cells, no slew miss left). Its sign-off was run without ``drc``
+and ``mutants``, the two longest checks, to end within the session
+(``signoff run signoff/kalisz_final.toml -j 7 --record --only`` every
+other check): SIGNOFF PARTIAL, 27 checks passed, ``ir`` open on the
+'tool:' row with the same figures as the base; setup +40.0 ps at SS, hold
++10.2 ps at FF, 2,411.8 um2 of cells, 132.93 mW. ``make
+check-flat-final`` on its sign-off outputs passed every item:
+
+============================== ============ ============
+Item                           SS           FF
+============================== ============ ============
+setup                          +28.6 ps     +223.9 ps
+hold                           +22.0 ps     +4.0 ps
+skew ``u_quad0``               45.9 ps      20.7 ps
+skew ``u_quad1``               31.5 ps      20.6 ps
+skew ``u_quad2``               37.4 ps      30.8 ps
+skew ``u_quad3``               55.1 ps      41.9 ps
+skew ``u_l1``                  49.1 ps      28.0 ps
+mean register arrival          355.3 ps     222.5 ps
+============================== ============ ============
+
+The worst arrival is 35.6 ps from the mean. runs/signoff.csv now holds
+k32's and f15's figures, and the L1's figures of runs l23 and l24
+(``signoff run signoff/l1_cache.toml --record --only`` the checks that
+give them), in place of those of run l15, which had stood within the
+record check's 2% since.

@@ -87,3 +87,4 @@ l24,l1_cache,eco (sign-off and --release; first release build of 1.0.2; figures 
 f13,quadrant_final,eco (sign-off; first release build of 1.0.2; figures as f6; --release run stopped),0.000,0.000,0.004,0,0,,21343,d6387ba,release_1_0_2.rst
 k31,kalisz,eco with two rounds (first release build of 1.0.2; 2 slew misses left; sign-off electrical fails on them; build stopped),0.000,0.000,0.010,0,0,,18845,d6387ba,release_1_0_2.rst
 k32,kalisz,eco with three rounds on k31's routed database (no slew miss left); clean; gds (sign-off OPEN on ir; check-flat passes),0.000,0.000,0.010,0,0,2402.9,18855,69716b6,release_1_0_2.rst
+f15,kalisz_final,swap on k32's routed database with the clock ECO (30 tree buffers ahead of 132 registers); eco; clean; gds (sign-off without drc and mutants: OPEN on ir otherwise; check-flat-final passes every item),0.000,0.000,0.010,0,0,2411.8,18911,69716b6,release_1_0_2.rst

@@ -49,19 +49,19 @@ kalisz_final,bench_return_gbps,102.4
 kalisz_final,bench_score_loop_cycles,6
 kalisz_final,bench_score_loop_issue_cycles,14
 kalisz_final,bench_vta_drops,0
-kalisz_final,cell_area_um2,2396.97
+kalisz_final,cell_area_um2,2411.79
 kalisz_final,core_area_um2,69439.8
 kalisz_final,die_area_um2,70040.3
 kalisz_final,excepted_endpoints,3570
 kalisz_final,exceptions,30
-kalisz_final,hold_slack_ns,0.010157
+kalisz_final,hold_slack_ns,0.010175
 kalisz_final,max_delays_ns,11.25
 kalisz_final,period_ns,1.25
-kalisz_final,power_mw,132.909
-kalisz_final,setup_slack_ns,0.025331
+kalisz_final,power_mw,132.932
+kalisz_final,setup_slack_ns,0.040024
 kalisz_final,synth_cells,15372
 kalisz_final,timed_endpoints,10702
-kalisz_final,wire_length_um,308349
+kalisz_final,wire_length_um,307720
 l1_cache,bench_cycles,4291
 l1_cache,bench_evictions,324
 l1_cache,bench_hit_latency_idle_cycles,10
@@ -74,18 +74,18 @@ l1_cache,bench_return_gbps,102.4
 l1_cache,bench_score_loop_cycles,6
 l1_cache,bench_score_loop_issue_cycles,14
 l1_cache,bench_vta_drops,0
-l1_cache,cell_area_um2,3746.19
-l1_cache,core_area_um2,28464.6
-l1_cache,die_area_um2,29316.5
+l1_cache,cell_area_um2,3814.04
+l1_cache,core_area_um2,28023.4
+l1_cache,die_area_um2,28865.4
 l1_cache,excepted_endpoints,0
 l1_cache,exceptions,2
-l1_cache,hold_slack_ns,0.002738
+l1_cache,hold_slack_ns,0.006056
 l1_cache,period_ns,1.25
-l1_cache,power_mw,76.2969
-l1_cache,setup_slack_ns,0.007318
+l1_cache,power_mw,76.416
+l1_cache,setup_slack_ns,0.006854
 l1_cache,synth_cells,23421
 l1_cache,timed_endpoints,22676
-l1_cache,wire_length_um,326200
+l1_cache,wire_length_um,326149
 quadrant,bench_cycles,4291
 quadrant,bench_evictions,324
 quadrant,bench_hit_latency_idle_cycles,10

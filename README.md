@@ -35,7 +35,7 @@ second round had left (runs/release_1_0_2.rst). Commit 69716b6 lets the
 top's ECO run a third round where the second leaves a miss; the section
 "Since release 1.0.1" below gives the development runs on that commit.
 
-![Routed top, run k29, rebuilt on the new views](runs/img/kalisz_routed.png)
+![Routed top, run k32 (development build, commit 69716b6)](runs/img/kalisz_routed.png)
 
 ## Targets and results
 
@@ -81,7 +81,8 @@ runs/runs.csv. They are not a release.
 | Top cells, power | 18,000 planned | 18,855 cells, 132.08 mW | k32 |
 | Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +32.5 ps (SS), hold +3.4 ps (FF), worst skew 60.2 ps (u_quad3, SS), worst arrival 37.2 ps from the mean | k32, `make check-flat` |
 | Views against flat timing | at most 5 ps optimistic | every item of 340 passes: inputs within 2.9 ps, outputs within 4.0 ps | k30, `make measure-inputs` |
-| Final top | as above | built: clock ECO of 30 tree buffers ahead of 132 registers, 18,911 cells, no slew miss after its ECO; its sign-off had not ended at this commit | f15 |
+| Sign-off, final top | SIGNOFF PASS | every check run passes but `ir` (open, the 'tool:' row): 27 passed; `mutants` and `drc` not run (SIGNOFF PARTIAL); setup +40.0 ps, hold +10.2 ps; 18,911 cells, 132.93 mW; clock ECO of 30 tree buffers ahead of 132 registers | f15 |
+| Flat timing, final | as the base | every item passes: setup +28.6 ps (SS), hold +4.0 ps (FF), worst skew 55.1 ps (u_quad3, SS), u_quad0 45.9 ps (72.3 ps in release 1.0.1), worst arrival 35.6 ps from the mean | f15, `make check-flat-final` |
 
 ## Status
 
@@ -161,9 +162,10 @@ Closed:
   on run k32 the third round left none, and the sign-off's `electrical`
   check passes.
 - The final top's clock ECO on the routed database (run f11: 26 tree
-  buffers ahead of 132 throttle-message and probe registers) passes every
-  item of `make check-flat-final` on sign-off outputs; release 1.0.1's
-  final top failed the boundary skew on u_quad0 (72.3 ps, now 50.6 ps).
+  buffers ahead of 132 throttle-message and probe registers; run f15: 30)
+  passes every item of `make check-flat-final` on sign-off outputs;
+  release 1.0.1's final top failed the boundary skew on u_quad0 (72.3 ps,
+  50.6 ps on f11 and 45.9 ps on f15).
 - The top's early store-completion registers get one tree buffer in the
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
@@ -184,7 +186,8 @@ Open, each listed in `signoff/pending`:
 - Flat boundary skew of the final revision (`flat_final`): release
   1.0.1's final top (f7) fails it at SS on u_quad0 (72.3 ps). The final
   top's clock ECO passes every item of `make check-flat-final` on the
-  development run f11; the row stays until a release run passes it.
+  development runs f11 and f15 (u_quad0 45.9 ps on f15); the row stays
+  until a release run passes it.
 - The views against flat timing (`measure_inputs`): every item passes on
   the development run k30 (top built on main's views; run k29, on the
   views of commit a578ed1, failed one item by 6.1 ps). The row stays until
