@@ -283,34 +283,35 @@ inside the top, where the top's wires give both sessions the same edge.
 A view more than 5 ps optimistic fails the target. The flat session reads
 each partition's SPEF with its coupling capacitances grounded (Kalisz-L1
 own checks, section 3.1). The figures below are the largest optimism and
-pessimism of the views, by group, at SS and FF, on run k29's sign-off
-netlist and parasitics (development build, the top built on the views of
-commit a578ed1 with its partition output buffers), with the views of the
-current generator, which puts each output's pin capacitance into its
-table's loads (runs/timing_views.rst, sections 10 and 11).
+pessimism of the views, by group, at SS and FF, on run k32's sign-off
+netlist and parasitics (development build, commit 69716b6: the top built,
+repaired and signed off on these views, with its partition output and
+port input buffers; runs/release_1_0_2.rst, section 2).
 
 ====================== ====== ================ ================
 Group                  Check  SS: optimistic,  FF: optimistic,
                               pessimistic      pessimistic
 ====================== ====== ================ ================
-top ``disp*``          setup  0.8, 0.0 ps      0.7, 0.0 ps
+top ``disp*``          setup  0.9, 0.0 ps      0.8, 0.0 ps
 top ``disp*``          hold   1.0, 0.0 ps      0.3, 0.1 ps
-top ``l2req_ready``    setup  1.2, 0.0 ps      1.2, 0.0 ps
-top ``l2req_ready``    hold   -1.0, 1.0 ps     -0.9, 0.9 ps
-top ``l2fill*``        setup  1.4, 0.0 ps      0.6, 0.0 ps
-top ``l2fill*``        hold   -0.8, 0.9 ps     -1.0, 1.2 ps
-top ``apb_*``          both   0.0, 0.0 ps      0.0, 0.0 ps
-quadrant inputs        setup  1.4, 1.4 ps      1.5, 0.7 ps
-quadrant inputs        hold   3.0, 0.3 ps      1.6, 0.6 ps
-l1_cache inputs        setup  1.7, 0.0 ps      1.6, 0.0 ps
-l1_cache inputs        hold   0.8, 1.1 ps      -0.1, 1.0 ps
-quadrant outputs       setup  0.5, 2.5 ps      0.6, 0.5 ps
-quadrant outputs       hold   2.4, 0.0 ps      1.0, 0.0 ps
-l1_cache outputs       setup  -1.0, 4.3 ps     3.2, 1.6 ps
-l1_cache outputs       hold   2.3, 0.0 ps      1.2, 0.9 ps
+top ``l2req_ready``    setup  1.2, 0.0 ps      1.1, 0.0 ps
+top ``l2req_ready``    hold   -0.9, 1.0 ps     -0.7, 0.8 ps
+top ``l2fill*``        setup  1.4, 0.0 ps      0.9, 0.0 ps
+top ``l2fill*``        hold   -0.7, 0.8 ps     -1.0, 1.1 ps
+top ``apb_*``          setup  0.0, 0.0 ps      0.0, 0.0 ps
+top ``apb_*``          hold   0.0, 0.0 ps      0.0, 0.0 ps
+quadrant inputs        setup  1.5, 0.9 ps      1.4, 0.5 ps
+quadrant inputs        hold   2.6, 0.3 ps      1.5, 0.5 ps
+l1_cache inputs        setup  1.7, 0.0 ps      1.7, 0.0 ps
+l1_cache inputs        hold   1.4, 1.1 ps      -0.1, 1.1 ps
+quadrant outputs       setup  0.5, 1.2 ps      0.4, 0.5 ps
+quadrant outputs       hold   1.6, 0.0 ps      1.0, 0.0 ps
+l1_cache outputs       setup  -1.1, 4.1 ps     2.7, 1.6 ps
+l1_cache outputs       hold   2.3, 0.0 ps      1.3, 0.8 ps
 ====================== ====== ================ ================
 
-Every group is within 3.2 ps of flat timing. The outputs were up to
+No group is more than 2.7 ps optimistic against flat timing, and none more
+than 4.1 ps pessimistic. The outputs were up to
 41.6 ps optimistic in setup and 17.8 ps in hold with the former scalar
 arcs (run k26), 22.8 and 8.2 ps with late and early tables that kept the
 model's load dependence (run k27), and up to 13.4 ps with tables timed at
@@ -319,10 +320,11 @@ buffers). Two causes were mended on the way: the tables now take each
 load behind the partition's own output wire, which reaches 3.1 kOhm on the
 L1's ``cpl_load_*`` outputs, and flat timing no longer loses the coupling
 capacitances at the partitions' port nodes. The top's own timing of paths
-from its partitions now agrees with flat timing within those figures.
-These views have not yet been those that a top was repaired with: run k29
-was built on those of commit a578ed1, whose L1 tables were up to 6.1 ps
-optimistic in hold at ``cpl_load_warp`` (section 10 of the record).
+from its partitions now agrees with flat timing within those figures. Run
+k29, built on the views of commit a578ed1, was 6.1 ps optimistic in hold
+at the L1's ``cpl_load_warp`` outputs, where the table's loads straddled
+the pin's capacitance (runs/timing_views.rst, section 10); each table now
+has that capacitance among its loads.
 
 Release 1.0.1's views, with scalar constraints at ideal edges and without
 derates, were up to 51 ps optimistic in setup at ``l2req_ready`` and

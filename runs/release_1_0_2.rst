@@ -142,3 +142,11 @@ k32's and f15's figures, and the L1's figures of runs l23 and l24
 (``signoff run signoff/l1_cache.toml --record --only`` the checks that
 give them), in place of those of run l15, which had stood within the
 record check's 2% since.
+
+``make measure-inputs`` on k32's sign-off outputs passed every one of its
+340 items (``compare_inputs: 0 items over the bound``): no group more than
+2.7 ps optimistic and none more than 4.1 ps pessimistic, at SS and FF; the
+table by group is in the Kalisz-L1 integration notes, section 9.2. Not
+run on k32 and f15: ``make check-targets``, ``make check-targets-final``,
+``make measure-inputs-final``, the scan shift simulations, and the final
+top's ``drc`` and ``mutants``.

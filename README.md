@@ -28,12 +28,13 @@ a clock ECO on its routed database.
 
 Release 1.0.2 is not built. Its first build, one `make signoff` of a clean
 checkout of commit d6387ba, signed off the three partitions with the
-figures of release 1.0.1 (and `quadrant` and `l1_cache` under `--release`
-too), and was stopped when the base top
-(run k31) failed the sign-off's slew items at two pins that its ECO's
-second round had left (runs/release_1_0_2.rst). Commit 69716b6 lets the
-top's ECO run a third round where the second leaves a miss; the section
-"Since release 1.0.1" below gives the development runs on that commit.
+figures of release 1.0.1 (`quadrant` and `l1_cache` under `--release` as
+well), and was stopped when the base top (run k31) failed the sign-off's
+slew items at two pins that its ECO's second round had left
+(runs/release_1_0_2.rst). Commit 69716b6 lets the top's ECO run a third
+round where the second leaves a miss; the section "Since release 1.0.1"
+below gives the development runs on that commit. Commits after 69716b6
+change records and documents only.
 
 ![Routed top, run k32 (development build, commit 69716b6)](runs/img/kalisz_routed.png)
 
@@ -70,7 +71,7 @@ The runs below were made on main in a development build: the top and the
 final top of commit 69716b6 (runs k32 and f15), on the partitions'
 layouts and views that the first build of release 1.0.2 also gave (runs
 q20, l24, f13), and run k30 of commit 1d18fc0 for the views against flat
-timing. Records in runs/release_1_0_2.rst, runs/timing_views.rst and
+timing too. Records in runs/release_1_0_2.rst, runs/timing_views.rst and
 runs/runs.csv. They are not a release.
 
 | Figure | Specification | Measured | Run |
@@ -80,7 +81,7 @@ runs/runs.csv. They are not a release.
 | Top setup at SS, hold at FF (sign-off) | 0 ns | +37.9 ps, +9.3 ps | k32 |
 | Top cells, power | 18,000 planned | 18,855 cells, 132.08 mW | k32 |
 | Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +32.5 ps (SS), hold +3.4 ps (FF), worst skew 60.2 ps (u_quad3, SS), worst arrival 37.2 ps from the mean | k32, `make check-flat` |
-| Views against flat timing | at most 5 ps optimistic | every item of 340 passes: inputs within 2.9 ps, outputs within 4.0 ps | k30, `make measure-inputs` |
+| Views against flat timing | at most 5 ps optimistic | every item of 340 passes: at most 2.7 ps optimistic and 4.1 ps pessimistic (k30: 2.9 and 4.0 ps) | k32, k30, `make measure-inputs` |
 | Sign-off, final top | SIGNOFF PASS | every check run passes but `ir` (open, the 'tool:' row): 27 passed; `mutants` and `drc` not run (SIGNOFF PARTIAL); setup +40.0 ps, hold +10.2 ps; 18,911 cells, 132.93 mW; clock ECO of 30 tree buffers ahead of 132 registers | f15 |
 | Flat timing, final | as the base | every item passes: setup +28.6 ps (SS), hold +4.0 ps (FF), worst skew 55.1 ps (u_quad3, SS), u_quad0 45.9 ps (72.3 ps in release 1.0.1), worst arrival 35.6 ps from the mean | f15, `make check-flat-final` |
 
@@ -151,8 +152,9 @@ Closed:
   bad case in `make test-flat`). On run k30, the first top built and
   repaired on the views of main's generator, `make measure-inputs` finds
   every one of its 340 items within 5 ps (inputs within 2.9 ps, outputs
-  within 4.0 ps, against up to 51 ps with release 1.0.1's views), and the
-  repair's 100 ps margin at `l2req_ready` is gone.
+  within 4.0 ps, against up to 51 ps with release 1.0.1's views); on run
+  k32 (commit 69716b6) every item passes too, at most 2.7 ps optimistic.
+  The repair's 100 ps margin at `l2req_ready` is gone.
 - Every top input whose loads include a cell other than a buffer gets a
   buffer at its pin (`port_inputs.tcl`, commit d6387ba): the top's own
   scan inputs, which the scan stitch links after the port buffers, had
@@ -189,7 +191,7 @@ Open, each listed in `signoff/pending`:
   development runs f11 and f15 (u_quad0 45.9 ps on f15); the row stays
   until a release run passes it.
 - The views against flat timing (`measure_inputs`): every item passes on
-  the development run k30 (top built on main's views; run k29, on the
+  the development runs k32 and k30 (top built on main's views; run k29, on the
   views of commit a578ed1, failed one item by 6.1 ps). The row stays until
   a release run passes it.
 - Release 1.0.2: its first build (one `make signoff` of a clean checkout
