@@ -177,7 +177,7 @@ Open, each listed in `signoff/pending`:
 - Static IR drop at both tops (`kalisz:ir` and `kalisz_final:ir`, reason
   'tool:'). The sign-off's analysis feeds each partition's whole current in
   at the middle of its supply pins, so its 1.91% on VDD and 2.05% on VSS at
-  `u_l1` (runs k25 to k32, f7 and f11 with signoff 1.6d, as in k23 and
+  `u_l1` (runs k25 to k32, f7, f11 and f15 with signoff 1.6d, as in k23 and
   k24) are the drop of the vias next to that point. The own items
   `ir_top_cells` and `ir_crossings` stand in, each on its own revision's
   sign-off outputs: `ir_crossings` spreads each partition's current over
