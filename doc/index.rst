@@ -28,6 +28,6 @@ Document                                                              Contents
 `Kalisz-L1 scan <scan.rst>`_                                          chains by level and the shift simulation
 `Kalisz-L1 own checks <checks.rst>`_                                  checks of the targets that the sign-off
                                                                       command leaves out
-`Kalisz-L1 release 1.0.1 <release.rst>`_                              levels delivered, sign-off verdicts,
+`Kalisz-L1 release 1.0.2 <release.rst>`_                              levels delivered, sign-off verdicts,
                                                                       changes and known limits
 ===================================================================== ========================================

@@ -139,8 +139,8 @@ chip's own budget.
 
 The SRAM macros draw 43 mW in all, 35 mW of it in the L1 along the south
 half of the block. The power measured by the sign-off's power check on the
-workload run is given below (runs q19, l23 and k25 of release 1.0.1, the
-final quadrant's from run f6).
+workload run is given below (runs q21, l25 and k33 of release 1.0.2, the
+final quadrant's from run f16).
 
 =============== =========== =================================================
 Level           Power (mW)  Static drop, own grid
@@ -148,7 +148,7 @@ Level           Power (mW)  Static drop, own grid
 ``quadrant``    12.9        0.60% (VDD)
 final quadrant  13.0        0.60% (VDD)
 ``l1_cache``    76.4        0.65%
-``kalisz``      132.0       own cells 0.23% VDD, 0.20% VSS; through the
+``kalisz``      132.1       own cells 0.23% VDD, 0.20% VSS; through the
                             partitions' pins at most 1.46% with the
                             partition's own
 =============== =========== =================================================
@@ -283,10 +283,9 @@ inside the top, where the top's wires give both sessions the same edge.
 A view more than 5 ps optimistic fails the target. The flat session reads
 each partition's SPEF with its coupling capacitances grounded (Kalisz-L1
 own checks, section 3.1). The figures below are the largest optimism and
-pessimism of the views, by group, at SS and FF, on run k32's sign-off
-netlist and parasitics (development build, commit 69716b6: the top built,
-repaired and signed off on these views, with its partition output and
-port input buffers; runs/release_1_0_2.rst, section 2).
+pessimism of the views, by group, at SS and FF, on the sign-off netlist
+and parasitics of run k33, the base top of release 1.0.2, built, repaired
+and signed off on these views (runs/release_1_0_2.rst, section 3).
 
 ====================== ====== ================ ================
 Group                  Check  SS: optimistic,  FF: optimistic,
@@ -355,21 +354,21 @@ include the partitions' clock pins, whose own insertion the arcs do not
 add, and the registers that never meet a port, so the arcs bracket the
 tree and do not give the latency that the chip must balance to. The
 registers on the top's port paths are clocked as below in flat timing
-(``port_clock_CORNER.rpt`` of ``make measure-inputs``, run k26): the
+(``port_clock_CORNER.rpt`` of ``make measure-inputs``, run k33): the
 chip should balance its tree to the mean of the ``core_clk`` rows, and the
 block's port budgets count from that latency.
 
 ======== ========== ========= ========= ========= =========
 Corner   Clock      Side      Registers Mean      Range
 ======== ========== ========= ========= ========= =========
-SS       core_clk   inputs    621       347.7 ps  320.8 to 370.1 ps
-SS       core_clk   outputs   1,179     340.5 ps  303.2 to 366.8 ps
-SS       apb_clk    inputs    80        59.7 ps   57.4 to 62.3 ps
-SS       apb_clk    outputs   35        59.0 ps   58.0 to 61.7 ps
-FF       core_clk   inputs    621       223.4 ps  197.6 to 243.6 ps
-FF       core_clk   outputs   1,179     216.3 ps  188.3 to 240.4 ps
-FF       apb_clk    inputs    80        37.5 ps   35.7 to 39.8 ps
-FF       apb_clk    outputs   35        36.9 ps   35.8 to 39.2 ps
+SS       core_clk   inputs    621       348.5 ps  322.4 to 369.1 ps
+SS       core_clk   outputs   1,178     342.0 ps  319.8 to 365.8 ps
+SS       apb_clk    inputs    80        60.5 ps   57.5 to 63.3 ps
+SS       apb_clk    outputs   35        59.8 ps   57.5 to 62.9 ps
+FF       core_clk   inputs    621       223.6 ps  198.9 to 240.9 ps
+FF       core_clk   outputs   1,178     217.4 ps  197.6 to 240.9 ps
+FF       apb_clk    inputs    80        38.1 ps   36.0 to 40.5 ps
+FF       apb_clk    outputs   35        37.6 ps   36.0 to 40.0 ps
 ======== ========== ========= ========= ========= =========
 
 9.4 Views of release 1.0.1

@@ -5,9 +5,11 @@
 Release 1.0.2 builds
 ####################
 
-Release 1.0.2 is to be one ``make signoff`` of both revisions from a clean
+Release 1.0.2 is one ``make signoff`` of both revisions from a clean
 checkout, beside the project's lock, with an empty ``build/``. This record
-gives each such build in turn.
+gives each such build in turn: the first, stopped (section 1), the
+development runs that led to the release commit (section 2), and the
+release build (section 3).
 
 1 First build, commit d6387ba (stopped)
 =======================================
@@ -150,3 +152,149 @@ table by group is in the Kalisz-L1 integration notes, section 9.2. Not
 run on k32 and f15: ``make check-targets``, ``make check-targets-final``,
 ``make measure-inputs-final``, the scan shift simulations, and the final
 top's ``drc`` and ``mutants``.
+
+3 Release build, commit a778f65
+===============================
+
+``make signoff`` ran from a clean checkout of commit a778f65 (main as it
+was landed; the commits after 69716b6 change records and documents only)
+with an empty ``build/``, beside the project's lock, on 15 cores. It
+started at 23:01:27 and ended at 05:14:29, 6 hours 13 minutes of wall time. Nothing
+else ran on the machine meanwhile.
+
+3.1 Steps
+---------
+
+The steps are given below in the order in which they ended
+(``build/signoff_all/steps.csv``).
+
+================================ ===== ======== ======== ======= =====================
+Step                             Cores Start    End      Minutes Result
+================================ ===== ======== ======== ======= =====================
+``final-src``                    1     23:01:27 23:01:32 0.1     passed
+``views-quadrant``               4     23:01:27 00:09:57 68.5    passed (run q21)
+sign-off ``quadrant``            3     00:09:57 00:36:07 26.2    SIGNOFF PASS
+``views-l1_cache``               8     23:01:27 00:36:57 95.5    passed (run l25)
+scan shift, quadrant             1     00:36:07 00:37:02 0.9     SCAN PASS, 4 chains
+scan shift, l1_cache             1     00:36:57 00:38:02 1.1     SCAN PASS, 6 chains
+sign-off ``l1_cache``            3     00:38:02 01:09:37 31.6    SIGNOFF PASS
+``views-quadrant_final``         4     00:09:57 01:28:52 78.9    passed (run f16)
+``--release`` ``quadrant``       3     01:09:37 01:36:37 27.0    SIGNOFF PASS
+scan shift, final quadrant       1     01:36:37 01:37:37 1.0     SCAN PASS, 4 chains
+``--release`` ``l1_cache``       3     01:37:37 02:10:58 33.3    SIGNOFF PASS
+sign-off ``quadrant_final``      4     01:28:52 02:23:03 54.2    SIGNOFF PASS
+``check-select``                 1     02:23:03 02:24:03 1.0     passed
+``gds-kalisz``                   8     00:36:57 02:41:13 124.3   passed (run k33)
+scan shift, kalisz               1     02:41:13 02:41:48 0.6     SCAN PASS, 3 chains
+``gds-kalisz_final``             8     02:41:13 03:22:23 41.2    passed (run f17)
+``--release`` ``quadrant_final`` 4     02:23:03 03:23:13 60.2    SIGNOFF PASS
+scan shift, final top            1     03:22:23 03:23:13 0.8     SCAN PASS, 3 chains
+sign-off ``kalisz``              7     03:23:13 04:12:53 49.7    SIGNOFF OPEN (``ir``)
+``check-targets``                2     04:12:53 04:13:43 0.8     failed (``ir/VDD``, ``ir/VSS``)
+``check-flat``                   2     04:12:53 04:16:18 3.4     passed
+sign-off ``kalisz_final``        7     03:22:23 04:28:09 65.8    SIGNOFF OPEN (``ir``)
+``check-targets-final``          2     04:28:09 04:28:54 0.8     failed (``ir/VDD``, ``ir/VSS``)
+``check-flat-final``             2     04:28:09 04:31:29 3.3     passed
+``measure-inputs``               2     04:12:53 04:58:19 45.4    passed
+``measure-inputs-final``         2     04:28:09 05:14:29 46.3    passed
+================================ ===== ======== ======== ======= =====================
+
+The partitions came out with the layouts of release 1.0.1 and of the first
+build: their Liberty views at every corner, and the abstracts of the
+quadrant and the L1, equal byte for byte those of the development build
+(section 2), whose partitions are the first build's. The tops came out as
+runs k32 and f15: the same netlists after the ECO (k33's ECO again ran
+three rounds, touching 472, 72 and 18 nets, and left no slew miss; f17's
+clock ECO again added 30 tree buffers ahead of 132 registers), the same
+cell counts and the same sign-off figures, and their routed pictures
+equal those committed in ``runs/img/`` byte for byte. The views stages
+ran 4.5 to 7.7 minutes longer than in the first build, and the top's flow
+24.5 minutes longer, with its third ECO round.
+
+3.2 Sign-off
+------------
+
+The verdicts and main figures of the eight sign-off runs are given below.
+The lock check compared the project with the lock at every level and found
+no change; the ``record`` check of each level compared its figures with
+``runs/signoff.csv`` and passed.
+
+============================ ===================== =========== ========== ========== ======
+Level                        Verdict               Setup at SS Hold at FF Power      Cells
+============================ ===================== =========== ========== ========== ======
+quadrant                     SIGNOFF PASS          +18.8 ps    +3.5 ps    12.86 mW   19,454
+l1_cache                     SIGNOFF PASS          +6.9 ps     +6.1 ps    76.42 mW   27,570
+quadrant_final               SIGNOFF PASS          +4.4 ps     +3.6 ps    13.03 mW   21,343
+kalisz                       SIGNOFF OPEN (``ir``) +37.9 ps    +9.3 ps    132.08 mW  18,855
+kalisz_final                 SIGNOFF OPEN (``ir``) +40.0 ps    +10.2 ps   132.93 mW  18,911
+quadrant ``--release``       SIGNOFF PASS          +18.8 ps    +3.5 ps    12.86 mW   19,454
+l1_cache ``--release``       SIGNOFF PASS          +6.9 ps     +6.1 ps    76.42 mW   27,570
+quadrant_final ``--release`` SIGNOFF PASS          +4.4 ps     +3.6 ps    13.03 mW   21,343
+============================ ===================== =========== ========== ========== ======
+
+Both tops are open on the static IR check alone, with the figures of every
+top since release 1.0 and the reason of the 'tool:' rows in
+``signoff/pending``::
+
+    OPEN  ir           0 of 2 items passed, 1000 s
+            fail drop/VSS: 2.0483 % (at most 1), 14.3 mV at u_l1 (149.877, 50.517) [open: tool: ...]
+            fail drop/VDD: 1.9144 % (at most 1), 13.4 mV at u_l1 (149.877, 50.901) [open: tool: ...]
+
+3.3 Own checks
+--------------
+
+=========================== ===================================================
+Check                       Result
+=========================== ===================================================
+``check-select``            347.4 ps (quadrant) and 241.6 ps (final quadrant),
+                            at least 125 ps
+``check-flat``              every item passed: setup +32.5 ps at SS, hold
+                            +3.4 ps at FF, boundary skew at most 60.2 ps
+                            (``u_quad3``, SS) and 47.7 ps (FF), arrival at
+                            most 37.2 ps from the mean of 351.6 ps (SS)
+``check-flat-final``        every item passed: setup +28.6 ps at SS, hold
+                            +4.0 ps at FF, boundary skew at most 55.1 ps
+                            (``u_quad3``, SS; ``u_quad0`` 45.9 ps) and
+                            41.9 ps (FF), arrival at most 35.6 ps from the
+                            mean of 355.3 ps (SS)
+``check-targets``           15 of 17 items passed: utilization 51.74% and
+                            56.02%, channels 11.994 and 11.976 um, SLVT
+                            16.28%, 3.11% and 10.39%, ``ir_top_cells``
+                            0.829% and 0.848%, ``ir_crossings`` 1.461% and
+                            1.390%, latencies 6 and 6 cycles; ``ir/VDD``
+                            (2.519%) and ``ir/VSS`` (2.701%) failed on the
+                            sign-off's figures
+``check-targets-final``     15 of 17 items passed: utilization 56.23% and
+                            56.02%, channels as the base, SLVT 6.19%, 3.11%
+                            and 10.50%, ``ir_top_cells`` 0.832% and
+                            0.849%, ``ir_crossings`` 1.461% and 1.390%,
+                            latencies 6 and 6 cycles; ``ir/VDD`` and
+                            ``ir/VSS`` failed as in the base
+``measure-inputs``          every one of 340 items passed
+                            (``compare_inputs: 0 items over the bound``):
+                            at most 2.7 ps optimistic and 4.1 ps
+                            pessimistic, both at the L1's ``scan_out``
+                            setup; the same figures as run k32
+``measure-inputs-final``    every one of 340 items passed
+                            (``compare_inputs: 0 items over the bound``):
+                            at most 2.7 ps optimistic and 4.1 ps
+                            pessimistic, at the same pins as the base
+Scan shift                  every chain of every level of both revisions
+                            (quadrant 4, l1_cache 6, final quadrant 4,
+                            kalisz 3, final top 3)
+=========================== ===================================================
+
+3.4 Not run or open
+-------------------
+
+- Both tops stay open on the static IR check, for the tool's cause, and
+  the target checks' two IR items on the sign-off's figures fail with it.
+- The tops are not run under ``--release``: their verdict is open on the
+  'tool:' rows.
+- ``make signoff`` ended with an error, since ``check-targets`` and
+  ``check-targets-final`` fail on those two items; every other step
+  passed.
+
+The longest chain was the L1, the top, the final top and the final top's
+sign-off (5 hours 27 minutes); the view measurements, 45 minutes each on
+two cores, ran after the tops' sign-off.

@@ -88,3 +88,8 @@ f13,quadrant_final,eco (sign-off; first release build of 1.0.2; figures as f6; -
 k31,kalisz,eco with two rounds (first release build of 1.0.2; 2 slew misses left; sign-off electrical fails on them; build stopped),0.000,0.000,0.010,0,0,,18845,d6387ba,release_1_0_2.rst
 k32,kalisz,eco with three rounds on k31's routed database (no slew miss left); clean; gds (sign-off OPEN on ir; check-flat passes),0.000,0.000,0.010,0,0,2402.9,18855,69716b6,release_1_0_2.rst
 f15,kalisz_final,swap on k32's routed database with the clock ECO (30 tree buffers ahead of 132 registers); eco; clean; gds (sign-off without drc and mutants: OPEN on ir otherwise; check-flat-final passes every item),0.000,0.000,0.010,0,0,2411.8,18911,69716b6,release_1_0_2.rst
+q21,quadrant,eco (release 1.0.2 from a clean checkout: SIGNOFF PASS and --release PASS; figures as q19),0.000,0.000,0.003,0,0,,19454,a778f65,release_1_0_2.rst
+l25,l1_cache,eco (release 1.0.2: SIGNOFF PASS and --release PASS; figures as l23),0.000,0.000,0.006,0,0,,27570,a778f65,release_1_0_2.rst
+f16,quadrant_final,eco (release 1.0.2: SIGNOFF PASS and --release PASS; figures as f6),0.000,0.000,0.004,0,0,,21343,a778f65,release_1_0_2.rst
+k33,kalisz,synth to gds with three ECO rounds (release 1.0.2: sign-off OPEN on ir alone; check-flat and measure-inputs pass every item),0.000,0.000,0.010,0,0,2402.9,18855,a778f65,release_1_0_2.rst
+f17,kalisz_final,swap on k33's routed database with the clock ECO; eco; clean; gds (release 1.0.2: sign-off OPEN on ir alone; check-flat-final and measure-inputs-final pass every item),0.000,0.000,0.010,0,0,2411.8,18911,a778f65,release_1_0_2.rst

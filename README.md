@@ -10,80 +10,51 @@ from issuing loads. The block is built in three levels: the top `kalisz`,
 the `quadrant` partition placed four times, and the `l1_cache` partition,
 with 19 SRAM macros in all.
 
-The latest release is 1.0.1. The table below comes from its one `make
-signoff` of both revisions from a clean checkout of commit 8cc486a with an
-empty `build/`, which took 3 hours 34 minutes (runs q19, l23, f6, k25 and
-f7, runs/release_1_0_1.rst).
+The latest release is 1.0.2. The table below comes from its one `make
+signoff` of both revisions from a clean checkout of commit a778f65 with an
+empty `build/`, which took 6 hours 13 minutes (runs q21, l25, f16, k33 and f17,
+runs/release_1_0_2.rst, section 3). The commits after a778f65 change
+records and documents only.
 
-Main has moved on since. The commits after d1a94c8 write every level's
-timing views anew: without the SDC's input drivers, with derated setup and
-hold tables by edge, and with late and early clock-to-output tables by
-clock edge and load, each load written into the partition's SPEF at the
-port so that the table sees it behind the partition's own output wire,
-the pin's own capacitance among the loads (commits a578ed1 and 1d18fc0).
+Release 1.0.2 builds and signs off both tops on the partitions' new timing
+views, the same files that the chip receives: written without the SDC's
+input drivers, one corner a session, with derated setup and hold tables
+by edge and late and early clock-to-output tables by clock edge and load.
 The top buffers every partition output with more than 5 fF of top wire
-and every top input that meets a cell directly (commit d6387ba), flat
-timing keeps the partitions' coupling capacitances, and the final top runs
-a clock ECO on its routed database.
+and every top input that meets a cell directly, its ECO runs up to three
+rounds of slew repair, flat timing keeps the partitions' coupling
+capacitances, and the final top runs a clock ECO on its routed database
+for the final quadrant's insertion delay (doc/release.rst).
 
-Release 1.0.2 is not built. Its first build, one `make signoff` of a clean
-checkout of commit d6387ba, signed off the three partitions with the
-figures of release 1.0.1 (`quadrant` and `l1_cache` under `--release` as
-well), and was stopped when the base top (run k31) failed the sign-off's
-slew items at two pins that its ECO's second round had left
-(runs/release_1_0_2.rst). Commit 69716b6 lets the top's ECO run a third
-round where the second leaves a miss; the section "Since release 1.0.1"
-below gives the development runs on that commit. Commits after 69716b6
-change records and documents only.
-
-![Routed top, run k32 (development build, commit 69716b6)](runs/img/kalisz_routed.png)
+![Routed top, run k33 (release 1.0.2, commit a778f65)](runs/img/kalisz_routed.png)
 
 ## Targets and results
 
 The table gives each target of the Kalisz-L1 block implementation
 specification against the figure measured, with the run that gave it
-(runs/runs.csv, runs/release_1_0_1.rst). The bench figures come from the
-sign-off runs of the same build.
+(runs/runs.csv, runs/release_1_0_2.rst). Every figure comes from the one
+`make signoff` of release 1.0.2, the bench figures from its sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS, kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q19, l23, k25 |
-| Sign-off verdict, final | SIGNOFF PASS at every level | quadrant_final SIGNOFF PASS, kalisz_final SIGNOFF OPEN (every check passed but `ir`, `record` and `[frozen]` included) | f6, f7 |
-| Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865, 70,040 um2, the same in both revisions | q19, l23, k25 |
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level in both modes: quadrant +18.8 ps, l1_cache +6.9 ps, kalisz +21.4 ps, quadrant_final +4.4 ps, kalisz_final +21.3 ps; flat over the hierarchy +17.0 ps (base), +12.7 ps (final) | q19, l23, k25, f6, f7, `make check-flat`, `make check-flat-final` |
-| Hold at FF, 10 ps uncertainty | 0 ns | +3.5 ps, +6.1 ps, +6.8 ps, +3.6 ps, +6.6 ps; flat +3.4 ps (base), +4.0 ps (final) | q19, l23, k25, f6, f7 |
-| Issue select in one cycle, 10% of the period as slack | 125 ps | base 347.4 ps, final 241.6 ps at SS (`make check-select`) | q19, f6 |
+| Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS, both also under `--release`; kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q21, l25, k33 |
+| Sign-off verdict, final | SIGNOFF PASS at every level | quadrant_final SIGNOFF PASS, also under `--release`; kalisz_final SIGNOFF OPEN (every check passed but `ir`, `record` and `[frozen]` included) | f16, f17 |
+| Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865, 70,040 um2, the same in both revisions | q21, l25, k33 |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level in both modes: quadrant +18.8 ps, l1_cache +6.9 ps, kalisz +37.9 ps, quadrant_final +4.4 ps, kalisz_final +40.0 ps; flat over the hierarchy +32.5 ps (base), +28.6 ps (final) | q21, l25, k33, f16, f17, `make check-flat`, `make check-flat-final` |
+| Hold at FF, 10 ps uncertainty | 0 ns | +3.5 ps, +6.1 ps, +9.3 ps, +3.6 ps, +10.2 ps; flat +3.4 ps (base), +4.0 ps (final) | q21, l25, k33, f16, f17 |
+| Issue select in one cycle, 10% of the period as slack | 125 ps | base 347.4 ps, final 241.6 ps at SS (`make check-select`) | q21, f16 |
 | Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload |
 | Load issue to line data, no bank contention | at most 8 cycles | 6 cycles over 1,000 loads | bench run workload |
 | Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles | bench run throttle |
-| Utilization | quadrant 52% (base), 56% (final), l1_cache 56% | 51.7%, 56.2%, 56.0% (`make check-targets`, `make check-targets-final`) | q19, f6, l23 |
-| Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k25 |
-| SLVT share | at most 32% a level | quadrant 16.3% (final 6.2%), l1_cache 3.1%, kalisz 11.0% (final 11.1%) | q19, f6, l23, k25, f7 |
-| Static IR drop | 2% a rail, 1% a level | quadrant 0.60%, l1_cache 0.65%; top's own cells 0.23% VDD, 0.20% VSS; through the partitions' pins 1.461% VDD, 1.390% VSS in both revisions (own check); the sign-off's figure at `u_l1` 1.91% VDD, 2.05% VSS (open, 'tool:') | q19, l23, k25, f6, f7 |
-| Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level; flat at most 62.0 ps (base); final 72.3 ps at SS on `u_quad0` (fails, open) | k25, f7, `make check-flat`, `make check-flat-final` |
-| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level of both revisions | q19, l23, k25, f6, f7 |
+| Utilization | quadrant 52% (base), 56% (final), l1_cache 56% | 51.7%, 56.2%, 56.0% (`make check-targets`, `make check-targets-final`) | q21, f16, l25 |
+| Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k33 |
+| SLVT share | at most 32% a level | quadrant 16.3% (final 6.2%), l1_cache 3.1%, kalisz 10.4% (final 10.5%) | q21, f16, l25, k33, f17 |
+| Static IR drop | 2% a rail, 1% a level | quadrant 0.60%, l1_cache 0.65%; top's own cells 0.23% VDD, 0.20% VSS in both revisions; through the partitions' pins 1.461% VDD, 1.390% VSS in both revisions (own check); the sign-off's figure at `u_l1` 1.91% VDD, 2.05% VSS (open, 'tool:') | q21, l25, k33, f16, f17 |
+| Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level; flat at most 60.2 ps (base) and 55.1 ps (final), every partition of both revisions | k33, f17, `make check-flat`, `make check-flat-final` |
+| Views against flat timing | at most 5 ps optimistic (own check) | every one of 340 items at SS and FF within 2.7 ps optimistic and 4.1 ps pessimistic, on both revisions | k33, f17, `make measure-inputs`, `make measure-inputs-final` |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level of both revisions | q21, l25, k33, f16, f17 |
 | Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest chain holds 796 flops (final quadrant) | `make signoff` |
-| Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,454, 27,570, 17,808; final quadrant 21,343 | q19, l23, k25, f6 |
-
-## Since release 1.0.1
-
-The runs below were made on main in a development build: the top and the
-final top of commit 69716b6 (runs k32 and f15), on the partitions'
-layouts and views that the first build of release 1.0.2 also gave (runs
-q20, l24, f13), and run k30 of commit 1d18fc0 for the views against flat
-timing too. Records in runs/release_1_0_2.rst, runs/timing_views.rst and
-runs/runs.csv. They are not a release.
-
-| Figure | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off verdict, partitions | SIGNOFF PASS | quadrant, l1_cache and quadrant_final SIGNOFF PASS, quadrant and l1_cache under `--release` too, every figure as in release 1.0.1 | q20, l24, f13 (first build of 1.0.2) |
-| Sign-off verdict, base top | SIGNOFF PASS | SIGNOFF OPEN on `ir` alone (1.91% VDD, 2.05% VSS at `u_l1`, the 'tool:' row), 28 checks passed | k32 |
-| Top setup at SS, hold at FF (sign-off) | 0 ns | +37.9 ps, +9.3 ps | k32 |
-| Top cells, power | 18,000 planned | 18,855 cells, 132.08 mW | k32 |
-| Flat timing, base | setup and hold at least 0, skew and arrival at most 62.5 ps | every item passes: setup +32.5 ps (SS), hold +3.4 ps (FF), worst skew 60.2 ps (u_quad3, SS), worst arrival 37.2 ps from the mean | k32, `make check-flat` |
-| Views against flat timing | at most 5 ps optimistic | every item of 340 passes: at most 2.7 ps optimistic and 4.1 ps pessimistic (k30: 2.9 and 4.0 ps) | k32, k30, `make measure-inputs` |
-| Sign-off, final top | SIGNOFF PASS | every check run passes but `ir` (open, the 'tool:' row): 27 passed; `mutants` and `drc` not run (SIGNOFF PARTIAL); setup +40.0 ps, hold +10.2 ps; 18,911 cells, 132.93 mW; clock ECO of 30 tree buffers ahead of 132 registers | f15 |
-| Flat timing, final | as the base | every item passes: setup +28.6 ps (SS), hold +4.0 ps (FF), worst skew 55.1 ps (u_quad3, SS), u_quad0 45.9 ps (72.3 ps in release 1.0.1), worst arrival 35.6 ps from the mean | f15, `make check-flat-final` |
+| Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,454, 27,570, 18,855; final quadrant 21,343, final top 18,911 | q21, l25, k33, f16, f17 |
 
 ## Status
 
@@ -119,22 +90,21 @@ Closed:
   The final top's mutants 102 and 104 are now caught (control draw 19 of
   20). Mutant 94 is shown to change no port, with the counts of
   `scripts/install_monitor.sh` (runs/mutants.rst, section 6).
-- Both revisions from one `make signoff` of a clean checkout in 3 hours 34
-  minutes, every level in its outline goal, the partitions of both
-  revisions SIGNOFF PASS and the tops SIGNOFF OPEN on `ir` alone. The final
-  top's `record` check now compares its recorded figures and passes.
-- Own checks on both revisions: `make check-targets` and
-  `make check-targets-final` (all but the IR items on the sign-off's
-  figures), `make check-flat` (every item), `make check-select` and the
-  scan shift of every level (release 1.0.1). There, `make
-  check-flat-final` passed setup and hold and failed one skew item, which
-  the final top's clock ECO now passes (run f11; open until a release run,
-  below).
+- Both revisions from one `make signoff` of a clean checkout (release
+  1.0.2: 6 hours 13 minutes), every level in its outline goal, the partitions of
+  both revisions SIGNOFF PASS, also under `--release`, and the tops
+  SIGNOFF OPEN on `ir` alone.
+- Own checks on both revisions (release 1.0.2): `make check-flat` and
+  `make check-flat-final` (every item: setup, hold, and the boundary skew
+  and arrival of every partition), `make measure-inputs` and `make
+  measure-inputs-final` (every item), `make check-select`, the scan shift
+  of every level, and `make check-targets` and `make check-targets-final`
+  (all but the IR items on the sign-off's figures).
 - Hand-off views of every level of both revisions (`make handoff`).
-- Timing views (main, not yet released): one generator (`views.tcl`)
-  writes the views that the tops are built and signed off with and that
-  the chip receives, without the SDC's input drivers, one corner a session.
-  Each setup and hold constraint is timed again by STA, checked against
+- Timing views: one generator (`views.tcl`) writes the views that the tops
+  are built, repaired and signed off with and that the chip receives,
+  without the SDC's input drivers, one corner a session. Each setup and
+  hold constraint is timed again by STA, checked against
   `write_timing_model`'s own figure at ideal edges (equal to 0.00 ps on
   every partition), and written as a table over the clock pin's and the
   input's transition with the SDC's derates; each data input carries a
@@ -149,25 +119,20 @@ Closed:
   more than 5 fF of top wire (`partition_outputs.tcl`). Flat timing grounds
   the partitions' coupling capacitances, which OpenSTA otherwise drops at
   port-named nodes under `read_spef -path` (`ground_couplings.py`, with a
-  bad case in `make test-flat`). On run k30, the first top built and
-  repaired on the views of main's generator, `make measure-inputs` finds
-  every one of its 340 items within 5 ps (inputs within 2.9 ps, outputs
-  within 4.0 ps, against up to 51 ps with release 1.0.1's views); on run
-  k32 (commit 69716b6) every item passes too, at most 2.7 ps optimistic.
-  The repair's 100 ps margin at `l2req_ready` is gone.
+  bad case in `make test-flat`). In release 1.0.2, `make measure-inputs`
+  and `make measure-inputs-final` find every item within 5 ps (every one of 340 items at SS and FF within 2.7 ps optimistic and 4.1 ps pessimistic, on both revisions),
+  against up to 51 ps with release 1.0.1's views. The repair's 100 ps
+  margin at `l2req_ready` is gone.
 - Every top input whose loads include a cell other than a buffer gets a
-  buffer at its pin (`port_inputs.tcl`, commit d6387ba): the top's own
-  scan inputs, which the scan stitch links after the port buffers, had
-  met their chains' first flops directly (run k30 failed the sign-off's
-  `port_buffers` item at `scan_in[23]`). The top's ECO runs up to three
-  rounds (commit 69716b6), since two had left two slew misses on run k31;
-  on run k32 the third round left none, and the sign-off's `electrical`
-  check passes.
-- The final top's clock ECO on the routed database (run f11: 26 tree
-  buffers ahead of 132 throttle-message and probe registers; run f15: 30)
-  passes every item of `make check-flat-final` on sign-off outputs;
-  release 1.0.1's final top failed the boundary skew on u_quad0 (72.3 ps,
-  50.6 ps on f11 and 45.9 ps on f15).
+  buffer at its pin (`port_inputs.tcl`): the top's own scan inputs, which
+  the scan stitch links after the port buffers, had met their chains'
+  first flops directly (run k30 failed the sign-off's `port_buffers` item
+  at `scan_in[23]`). The top's ECO runs up to three rounds, since two had
+  left two slew misses on run k31 (runs/release_1_0_2.rst, section 1); in
+  release 1.0.2 the sign-off's `electrical` check passes at both tops.
+- The final top's clock ECO on the routed database (run f17 of release 1.0.2: 30 tree buffers ahead of 132 throttle-message and probe registers) passes every
+  item of `make check-flat-final`; release 1.0.1's final top failed the
+  boundary skew on u_quad0 (72.3 ps; 45.9 ps in release 1.0.2).
 - The top's early store-completion registers get one tree buffer in the
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
@@ -177,40 +142,25 @@ Open, each listed in `signoff/pending`:
 - Static IR drop at both tops (`kalisz:ir` and `kalisz_final:ir`, reason
   'tool:'). The sign-off's analysis feeds each partition's whole current in
   at the middle of its supply pins, so its 1.91% on VDD and 2.05% on VSS at
-  `u_l1` (runs k25 to k32, f7, f11 and f15 with signoff 1.6d, as in k23 and
-  k24) are the drop of the vias next to that point. The own items
+  `u_l1` (every top since k23, under signoff 1.6d up to runs k33 and f17 of
+  release 1.0.2) are the drop of the vias next to that point. The own items
   `ir_top_cells` and `ir_crossings` stand in, each on its own revision's
   sign-off outputs: `ir_crossings` spreads each partition's current over
   its pins by its own via currents, through the V6 arrays that the top
-  draws, and reads 1.461% and 1.390% against 2% on both revisions of
-  release 1.0.1. The targets' items `ir/RAIL` on the sign-off's figures
-  fail (`targets`).
-- Flat boundary skew of the final revision (`flat_final`): release
-  1.0.1's final top (f7) fails it at SS on u_quad0 (72.3 ps). The final
-  top's clock ECO passes every item of `make check-flat-final` on the
-  development runs f11 and f15 (u_quad0 45.9 ps on f15); the row stays
-  until a release run passes it.
-- The views against flat timing (`measure_inputs`): every item passes on
-  the development runs k32 and k30 (top built on main's views; run k29, on the
-  views of commit a578ed1, failed one item by 6.1 ps). The row stays until
-  a release run passes it.
-- Release 1.0.2: its first build (one `make signoff` of a clean checkout
-  of commit d6387ba) was stopped after the base top failed the sign-off's
-  slew items (runs/release_1_0_2.rst, section 1). No build of a later
-  commit has been made, and the final quadrant's `--release` run did not
-  end.
+  draws, and reads 1.461% on VDD and 1.390% on VSS against 2% on both revisions of release 1.0.2.
+  The targets' items `ir/RAIL` on the sign-off's figures fail (`targets`).
 
 Weaknesses found and not yet mended:
 
 - The partitions' scan inputs pass the sign-off's `port_buffers` item only
   because their hold repair puts a buffer on each (`hold1791` to
   `hold1797` on the quadrant's, `hold8280` to `hold8335` on the L1's, runs
-  q20 and l24): like the top's before commit d6387ba, they have no
+  q21 and l25): like the top's before commit d6387ba, they have no
   loads when the port buffers go in, and the partitions' flow does not
   buffer them afterwards.
 - Flat timing's boundary skew passes with little margin: 60.2 ps on
-  `u_quad3` at SS on run k32 and 61.4 ps on `u_quad0` on run k30, against
-  62.5 ps. The worst pair on k32 is the throttle's
+  `u_quad3` at SS on run k33 and 61.4 ps on `u_quad0` on run k30, against
+  62.5 ps. The worst pair on k33 is the throttle's
   `decay_msg_warp[52]` register at 314.9 ps (SS), 36.7 ps before the
   mean, against u_quad3's `score_decay_warp[3]` at 375.1 ps. The final
   top's clock ECO delays those throttle registers by one tree buffer; the
@@ -219,12 +169,6 @@ Weaknesses found and not yet mended:
   its own new wires, reports their count (`slew_violations` in the stage's
   metrics) and does not fail; only the sign-off's electrical check fails
   them, as it did on run k31 with two rounds.
-
-- Release 1.0.1's views, which its tops were built with and which it
-  delivered, carry the faults that the new views mend: the `BUFx2` driver
-  in every arc (built views) and scalar constraints at ideal edges without
-  derate (both); they are up to 51 ps optimistic in setup and 42 ps in
-  hold at the top's inputs (integration notes, section 9.4).
 - The views' late and early arcs are told apart by `when : "clk"` and
   `when : "!clk"`, since OpenSTA keeps only the first of two like timing
   groups. A timing analyser that reads an edge arc's `when` as the clock's
@@ -262,7 +206,7 @@ models only, Debian's `rumur`.
 | `make gds-kalisz` | The top from synthesis to GDS, on the partitions' views |
 | `make views-quadrant_final`, `make gds-kalisz_final` | The final revision: the patched quadrant on the base floorplan, and the base top repaired under it |
 | `make handoff` | The hand-off views: GDS, LEF, Liberty at three corners (the views that the tops are built with), netlist, SPEF and SDC by mode of every level of both revisions, in `build/handoff/base` and `build/handoff/final` |
-| `make signoff` | Every level of both revisions from a clean checkout to GDS, the signoff command on each, the scan shift simulations, the target checks, flat timing of both revisions, the view measurements, the select check and the partitions' `--release` runs, scheduled on the machine's cores (`SIGNOFF_CORES`); steps, times and verdicts in `build/signoff_all/steps.csv` (outside CI, about 3.5 hours on 15 cores) |
+| `make signoff` | Every level of both revisions from a clean checkout to GDS, the signoff command on each, the scan shift simulations, the target checks, flat timing of both revisions, the view measurements, the select check and the partitions' `--release` runs, scheduled on the machine's cores (`SIGNOFF_CORES`); steps, times and verdicts in `build/signoff_all/steps.csv` (outside CI, 6 hours 13 minutes on 15 cores for release 1.0.2) |
 | `make measure-inputs`, `make measure-inputs-final` | The views against flat timing: slack at the top's inputs by input transition and at every partition pin inside the top, flat and on the partitions' views; fails where a view is more than 5 ps optimistic; after the sign-off runs of the revision |
 | `make model` | The two Murphi models of the L1 protocol (outside CI) |
 
