@@ -46,6 +46,8 @@ Each is released inside the block through a synchronizer, so the chip needs
 no synchronizer for them. Each reset must be held low for at least
 30 ns with both clocks running. This is three periods of a 100 MHz ``pclk``,
 so with a slower ``pclk`` the minimum grows to three of its periods.
+``pclk`` may stop between APB transfers while neither reset is asserted,
+because core traffic does not use it.
 
 From the instant ``rst_n`` falls, all ``dispN_ready`` bits, ``ret_valid``,
 ``l2req_valid`` and ``l2fill_ready`` are low. They follow ``rst_n``

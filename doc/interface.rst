@@ -189,8 +189,9 @@ registers on ``pclk``.
 Each warp holds at most two operations and issues them in order. In a cycle
 in which the top has granted the quadrant an issue slot, the quadrant
 issues the operation at the head of the oldest eligible warp. Age is the
-order in which operations reached the head of their warp's buffer. A head
-operation is eligible when all of these hold:
+order in which operations reached the head of their warp's buffer. When two
+operations reach their heads at one edge, the one moved up behind an issued
+operation is the older. A head operation is eligible when all of these hold:
 
 - the warp's scoreboard has a free entry (four per warp);
 - its register is not reserved in the warp's scoreboard, by a load's
@@ -271,8 +272,15 @@ Each warp has a 10-bit score, which starts at 0. Every load miss probes the
 warp's victim tags. A probe hit adds the quadrant's score increment,
 saturating at 1023. When decay is enabled, the top visits one warp of the
 block per decay tick, quadrants in turn, and subtracts the quadrant's decay
-amount, floored at 0. When a hit and a decay meet on one warp in one
-cycle, the decay is applied first.
+amount, floored at 0. After a core reset the first tick goes to quadrant 0,
+and each quadrant decays its warps in order from warp 0. When a hit and a
+decay meet on one warp in one cycle, the decay is applied first.
+
+Each warp's victim tags hold two partial tags (line bits 28:2) for each
+value of line bits 1:0, with one replacement bit for each such value. An
+insert writes the way that its replacement bit names and then points the
+bit at the other way, so the two ways hold the two latest inserts. A probe
+leaves the bit unchanged, and a core reset points every bit at way 0.
 
 3.4 Throttle
 ------------
@@ -457,7 +465,12 @@ block holds 796 flops, so a flush takes 796 shift cycles instead of 749.
 ===========
 
 Registers are 32 bits wide. Unused bits and words read 0, and writes to them
-are ignored. Counters saturate and are cleared by writing any value.
+are ignored. The access codes are RW (read and write), RO (read-only, writes
+ignored) and WC (read-only, cleared by a write of any value, unchanged by a
+read). Counters saturate at all ones, which is 0xFFFF in ``VTA_DROPS`` and
+0xFFFFFFFF in the L1 counters. An event at the edge at which a write clears
+its counter is counted in ``VTA_DROPS``, which then reads 1, and is lost in
+the L1 counters.
 
 4.1 Top (0x000)
 ---------------
@@ -472,6 +485,11 @@ Word        Name         Access   Reset   Function
 16 - 31     BUCKET_SUM   RO       0       Bits 15:0: sum of scores in bucket (word-16)
 =========== ============ ======== ======= ==========================================
 
+A ``DECAY_PERIOD`` write applies to the interval in progress, so the next
+tick comes one new period after the last tick, or at the next edge if that
+time has passed. After a write from 0 the first tick comes one period after
+the write.
+
 4.2 Quadrant (0x100 times n+1)
 ------------------------------
 
@@ -480,7 +498,7 @@ Word        Name         Access   Reset   Function
 =========== ============ ======== ======= ==========================================
 0           SCORE_INC    RW       16      Bits 9:0: added to a score on a probe hit
 1           DECAY_AMOUNT RW       1       Bits 9:0: taken from a score on a decay
-2           VTA_DROPS    RC       0       Bits 15:0: victim-tag inserts dropped
+2           VTA_DROPS    WC       0       Bits 15:0: victim-tag inserts dropped
 3           THROTTLED    RO       0       Bit w: warp w is throttled
 16 - 31     SCORE        RO       0       Bits 9:0: score of warp (word-16)
 32 - 63     (final)      -        -       Read 0 in the base revision, and are
@@ -512,12 +530,17 @@ write of 64 (0x40) sets the entry to 0, which blocks. Every access to words
 =========== ============ ======== ======= ==========================================
 Word        Name         Access   Reset   Function
 =========== ============ ======== ======= ==========================================
-0           LOAD_HITS    RC       0       Loads that hit
-1           LOAD_MISSES  RC       0       Loads that missed, merged ones included
-2           STORES       RC       0       Stores accepted
-3           FILLS        RC       0       Lines installed
-4           EVICTIONS    RC       0       Valid lines evicted and sent to victim tags
-5           FILL_DROPS   RC       0       Fill beats dropped for want of a live entry
+0           LOAD_HITS    WC       0       Bits 31:0: loads that hit
+1           LOAD_MISSES  WC       0       Bits 31:0: loads that missed, merged
+                                          ones included
+2           STORES       WC       0       Bits 31:0: stores sent to L2, counted
+                                          as they enter the L2 request queue,
+                                          before L2 accepts them
+3           FILLS        WC       0       Bits 31:0: lines installed
+4           EVICTIONS    WC       0       Bits 31:0: valid lines evicted and
+                                          sent to victim tags
+5           FILL_DROPS   WC       0       Bits 31:0: fill beats dropped for want
+                                          of a live entry
 =========== ============ ======== ======= ==========================================
 
 5 Resets

@@ -186,7 +186,7 @@ state, and core traffic continues.
 
 The minimum length of each reset is set by the deepest pipeline that it
 clears and by three periods of the other domain's clock. Both clocks must run
-throughout. The derivation is given below.
+throughout each reset. The derivation is given below.
 
 ========= ================================== ====================== =========
 Reset     Deepest pipeline it clears         Three periods of the   Minimum
@@ -253,8 +253,8 @@ Scoreboard
 
 Issue arbiter
    An age matrix over the warps selects the oldest eligible head operation
-   in one cycle. Age is the order in which operations reached the head of
-   their warp's buffer. Every eligibility term comes straight from a
+   in one cycle, by the age that the interface document defines (section
+   3.1). Every eligibility term comes straight from a
    register: head valid, a free scoreboard entry, the register not reserved,
    the granted slot, and for a load the throttle mask. The select keeps at
    least 10% of the period as slack for the final revision's extra term.
@@ -268,8 +268,9 @@ Issue slots
 Victim tag array
    Two ``sram_64x28``, one per way, indexed by {warp, line[1:0]}. An entry is
    a valid bit and the partial tag line[28:2]. A probe reads both ways. An
-   insert writes the way chosen by a replacement bit per index, held in
-   flops. Probes win the macro port. Inserts wait in a two-entry queue, and a
+   insert writes one way, chosen by a replacement bit per index that is held
+   in flops and moves as the interface document gives (section 3.3). Probes
+   win the macro port. Inserts wait in a two-entry queue, and a
    full queue drops the new insert and counts it in ``VTA_DROPS``.
 
 Locality scores

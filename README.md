@@ -137,6 +137,16 @@ Closed:
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
 
+Open, and not yet mended in the RTL: five faults seen at the block's ports
+after release 1.0.2. Hits issued behind a request that waits for a miss
+resource wait with it; a quadrant with one eligible operation can take two
+issue slots; in the final revision a throttled warp alone in its quadrant
+issues every N+2 cycles; and the register bridge can let a write that ends
+with PSLVERR take effect after overlapping resets, and can be caught half
+reset by an APB reset while its request crosses to the core. The interface
+document's rule for a table write near the release of the core reset
+(sections 3.5 and 5.1) waits for the bridge's mend.
+
 Open, each listed in `signoff/pending`:
 
 - Static IR drop at both tops (`kalisz:ir` and `kalisz_final:ir`, reason
