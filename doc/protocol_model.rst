@@ -13,11 +13,13 @@ with two Murphi models, run by rumur before the L1 RTL is written. The
 message model (``model/l1_messages.m``) handles each request, L2 request
 and fill as one atomic step. The pipeline model (``model/l1_pipeline.m``)
 steps the L1 request pipeline of the Kalisz-L1 implementation plan
-(sections 3.3 and 4) one clock edge at a time, with the input queue head,
+(sections 3.3 and 4) one clock edge at a time, with the input queue,
 the tag stage (edge 4), the data stage (edge 5) and the return registers
 (edge 6). Its tables are read at one edge and written at a later one, and
 it contains only the stalls and bypasses that the plan states, as
-changed in section 5.
+changed in section 5. In both models a request that must wait keeps its
+input queue entry until it is served, as rule 5 of section 5 states, and
+the entries of other requests are freed around it.
 
 Both models run at the smallest size at which requests collide. The
 sizes are given below against the design.
@@ -28,22 +30,27 @@ Quantity                    Design    Message model Pipeline model
 Warps                       64        2             2
 Lines, all in one set       any       3             3
 Ways                        4         2             2
-MSHRs                       8         2             3, and 2
+MSHRs                       8         2             2, or 3
 Merge list places           4         2             3
-Input queue entries         8         none          2
-L2 request queue entries    4 or more 2             2
+Input queue entries         8         3             2
+L2 request queue entries    4 or more 2             1, or 2
 Beats in a fill             4         1             2
-Requests in one run         no limit  7             4
+Requests in one run         no limit  6             4
 =========================== ========= ============= ==================
 
 Each request is issued by a nondeterministic choice of warp, line and
 kind while the run still has requests. In the pipeline model the L2
 accepts the head request in any cycle (``l2req_ready`` is free), sends
 the fill of any accepted read, and may leave gaps between the beats of a
-fill. The pipeline model is run twice. With three MSHRs four requests
-cannot use up the entries, and with two the MSHR check of rule 5 always
-stops the head before a merge list can overflow, so each size reaches a
-check that the other cannot.
+fill. The pipeline model is run at three sizes. With two MSHRs and one
+L2 queue entry, four requests reach every case of the wait rule. A
+request in the tag stage then always leaves too little L2 queue room for
+the next one to pass, so no request is held only because the tag stage
+holds an undecided one. With two L2 queue entries, and then also three
+MSHRs, four requests reach more overlap of requests and fills, but no hit
+on a line that a waiting store names, and with three MSHRs neither an
+MSHR wait nor a hit that passes a waiting request. The copies for these
+sizes drop the covers that they cannot reach.
 
 Data are tracked as version numbers. A store takes the next version of
 its line when it is issued, L2 holds one version for each line, and a read
@@ -69,9 +76,17 @@ Requests are served in issue    At return, the version equals the number of
 order                           stores to the line issued before the load
 Every load returns exactly once A return to a load that is not pending fails,
                                 and the liveness property below covers loss
-Nothing deadlocks               Liveness: from every reachable state, a state
-                                with no pending load and empty queues can be
-                                reached
+A hit waits only behind a store A load that hits and waits must have an older
+to its line                     store to its line not yet served
+Misses and stores keep issue    A miss or store served while an older request
+order (pipeline model)          waits fails
+A request sent with room is     A request that returned its credit when it was
+served (pipeline model)         sent and then waits fails
+A request passes only as the    A request that frees its entry as it is sent
+oldest (pipeline model)         while an older request holds an entry fails
+Every request is served and     Liveness: from every reachable state, a state
+nothing deadlocks               with no pending load, empty queues and every
+                                store in L2 can be reached
 =============================== ===============================================
 
 The issue-order check is stronger than the own-warp check. It covers the
@@ -82,25 +97,50 @@ pipeline model the clock rule is always enabled, so the liveness property
 alone detects a hang.
 
 Cover statements confirm that the interesting cases are reached. A cover
-that is never hit fails the run. The pipeline model covers a hit, a merge,
-a store invalidate, a stale mark, an eviction, a stale fill, a head that
-waits under rule 5, and each bypass added in section 5 acting in the same
-cycle as the write that it forwards.
+that is never hit fails the run. Both models cover a hit, a merge, a stale
+mark, an eviction, a stale fill, and a request that waits for each of its
+reasons: a full merge list, no free MSHR, a full L2 queue, an older
+waiting request, and for a hit a waiting store to its line. They also
+cover a hit that passes a waiting request. The message model also covers
+a request that is issued into an entry that an in-order queue would still
+hold, because a request behind the oldest waiting one has been served.
+The pipeline model adds a store invalidate, a retry that is served and
+one that waits again, a request that passes as it is sent, a request held
+for lack of room, a request held only because the tag stage holds an
+undecided one, a served request that frees its entry ahead of a waiting
+one, and each bypass added in section 5 acting in the same cycle as the
+write that it forwards.
 
 3 Results
 =========
 
 Both models pass with the rule changes of section 5. The figures below
-were printed by the final run of ``model/run_models.sh`` (rumur
-2025.02.02, two threads, ``cc -O2 -mcx16``), which took 2 min 1 s.
+were printed by ``model/run_models.sh``, the script that ``make model``
+runs (rumur 2025.02.02, two threads, ``cc -O2 -mcx16``), with the
+command ``sh model/run_models.sh build/h_models2``. The run took 11 min
+27 s on a shared machine, and most of the time of each pipeline run goes
+to the liveness proof.
 
-=========================== ========= ============= ========= ==============
-Run                         States    Rules fired   Time      Result
-=========================== ========= ============= ========= ==============
-l1_messages                 332,480   974,141       4 s       No error found
-l1_pipeline, 3 MSHRs        209,525   5,777,880     67 s      No error found
-l1_pipeline, 2 MSHRs        155,569   4,168,248     40 s      No error found
-=========================== ========= ============= ========= ==============
+=================================== ========= ============ ======= ==============
+Run                                 States    Rules fired  Time    Result
+=================================== ========= ============ ======= ==============
+l1_messages                         4,679,491 13,395,376   114 s   No error found
+l1_pipeline, 2 MSHRs, 1 L2Q entry   312,900   8,745,768    155 s   No error found
+l1_pipeline, 2 MSHRs, 2 L2Q entries 301,766   8,946,348    163 s   No error found
+l1_pipeline, 3 MSHRs, 2 L2Q entries 334,690   10,086,972   221 s   No error found
+=================================== ========= ============ ======= ==============
+
+Each model also fails when the wait rule is broken. These copies were
+run on one thread. A copy of the pipeline model in which a load miss does
+not wait behind an older waiting request fails after 2,519 states with
+"miss or store served ahead of an older waiting request". With that
+check removed, the same copy fails the issue-order check, because a load
+joins an MSHR while an older store to the line waits for the L2 queue. A
+copy in which a hit never waits for a store fails the issue-order check
+as well, and so does a message model in which a load joins a live entry
+ahead of a waiting request. A copy of the pipeline model in which a
+request passes while an older one waits fails after 2,507 states with
+"request passes with an older one held".
 
 ``make model`` runs the script, outside CI. It exits with a non-zero
 status if a model fails to build, or if rumur reports an error, a
@@ -260,16 +300,22 @@ returned.
 5 Rule changes
 ==============
 
-The three changes below remove every counterexample of section 4. Each is
-a constant at the top of the pipeline model (``SEARCH_BYPASS``,
-``FILL_BYPASS`` and ``HEAD_MARGIN``), and the message model has the L2
-queue part of the third (``L2Q_MARGIN``). Setting a constant to false
-runs that rule as first planned, and the model then fails again. The
-traces of sections 4.2 and 4.3 come from copies in which only one of the
-three checks of rule 5 was left as planned, and those of sections 4.4 and
-4.5 from a copy with one warp, so that the failing load and its store
-share a warp. With two warps the same cases fail the issue-order check
-first. Every trace was printed with symmetry reduction off.
+The changes below remove every counterexample of section 4. The bypasses
+of rules 2 and 4 are constants at the top of the pipeline model
+(``SEARCH_BYPASS`` and ``FILL_BYPASS``). Setting one to false runs that
+rule as first planned, and the model then fails the issue-order check
+again. Rule 5 no longer stops the head, because a request that finds no
+miss resource waits instead, so the overflows of sections 4.1 to 4.3
+cannot occur. The room check that rule 5 first used now decides only
+whether a request passes, returning its credit as it is sent. With
+``HEAD_MARGIN`` set to false that check is made as first planned, and the
+pipeline model fails because a request that has returned its credit
+waits. The traces of sections 4.2 and 4.3 come from copies in which only
+one of the three checks of rule 5 was left as planned, and those of
+sections 4.4 and 4.5 from a copy with one warp, so that the failing load
+and its store share a warp. With two warps the same cases fail the
+issue-order check first. Every trace was printed with symmetry reduction
+off.
 
 The changed rules are as follows.
 
@@ -283,19 +329,46 @@ Rule   Changed text
        its first internal operation takes the tag stage. That read sees
        the stale mark or merge that the request entering the data stage
        makes at the same edge.
-5      The head of the input queue leaves only when the free MSHRs
-       outnumber the loads in the tag stage, every live entry has more
-       free merge places than there are loads in the tag stage, and the
-       free L2 request queue entries outnumber the requests in the tag
-       stage. Otherwise it waits and the credits to the top stop.
+5      Every request is sent to the tag stage. A load that hits is
+       served. A load miss that finds its merge list full, no free MSHR or
+       no free L2 request queue entry waits, and so does a store that
+       finds no free L2 request queue entry. A waiting request keeps its
+       input queue entry and its credit until it is served, and the
+       entries of other requests are freed in any order. While any
+       request waits, every later request that is not a hit waits too,
+       and so does a hit on a line that a waiting store names. The oldest
+       waiting request is tried again in a cycle with no new request,
+       and not while its previous try is in the tag stage. A waiting
+       request has no effect until it is served.
 ====== ======================================================================
 
-The tag stage holds at most one request. With a load there, the head
-waits while fewer than two MSHRs are free or any live entry holds three
-or more loads. With a load or a store there, it waits while fewer than two
-L2 queue entries are free. A store in the tag stage is not counted against
-the MSHRs and merge lists, because it never allocates or joins. The effect
-of these waits on the line rate has not been measured.
+A request passes, freeing its entry and returning its credit at the edge
+at which it is sent, when no request waits, the tag stage holds no
+request that is still to be decided, and there is room for every outcome.
+There is room when the free MSHRs outnumber the loads in the tag stage,
+every live entry has more free merge places than there are loads in the
+tag stage, and the free L2 request queue entries outnumber the requests
+in the tag stage. A store in the tag stage is not counted against the
+MSHRs and merge lists, because it never allocates or joins. Every other
+request keeps its entry until the tag stage decides it. A request that is
+served there frees its entry and returns its credit at that edge, one
+edge after it was sent, even when an older request still waits. The
+effect of waiting requests on the line rate has not been measured.
+
+The condition on the tag stage is implied by the room check. The room
+check counts the request in the tag stage, so that request cannot wait
+for a miss resource, and nothing waits ahead of it. It cannot wait for a
+store either. A store that was held when that request was sent still
+waits, which stops the pass, or has been served and has invalidated the
+line before that request's tag compare. A copy of the pipeline model
+without the condition, at two L2 queue entries, passes every check with
+301,910 states. The condition only keeps the entry and credit of such a
+request one edge longer.
+
+A hit is held back by a store in the tag stage as well as by a waiting
+store, since the store's outcome is not known when the hit is sent. The
+models found no case in which this holds back a load whose older stores
+to its line have all been served, because such a load no longer hits.
 
 6 Rules that the plan leaves open
 =================================
@@ -332,7 +405,7 @@ part of the specification of the L1 partition.
 10. ``l2fill_ready`` is high between the beats of a fill. It falls after
     the fill's last beat and rises only in the cycle after the last
     return from staging has been captured by the return registers.
-11. The MSHR and merge-list checks of rule 5 apply to every head, store or
+11. The room check of rule 5 is made for every request sent, store or
     load, because a hit or miss is not known before the tag stage.
 12. A push into the L2 request queue needs a free entry before the edge.
     A head request that L2 accepts at the same edge does not make room.
@@ -357,11 +430,21 @@ The models leave out the following.
 - The quadrant, the slot arbiter and the credit loop. A request enters the
   input queue whenever it has room. The issue path (edges 1 to 3) is
   reduced to that arrival.
+- The timing of credit returns in the message model. It frees the entry
+  of a served request in the step that serves it, where the design frees
+  it at the edge at which the request is sent or one edge later.
+- Reuse of a freed entry in the pipeline model. Its four requests are
+  used up by the time a hit has passed a waiting request, so no request
+  arrives in the entry that the hit frees. The message model reaches this
+  case.
+- Fairness between new requests and retries. A waiting request is tried
+  again only in a cycle with no new request, and the runs are too short
+  to show that it is tried while new requests arrive in every cycle.
 - Store completions and the store data path. Keeping a store's source
   register reserved until its L2 request is accepted is a scoreboard rule
   in the quadrant (Kalisz-L1 interface, section 3.1), outside these models.
 - More than one set, the register counters and the APB side.
-- Runs longer than 4 requests (pipeline) or 7 requests (messages), and the
+- Runs longer than 4 requests (pipeline) or 6 requests (messages), and the
   design's sizes of table 1. A collision that needs more requests, for
   example eight MSHRs in use with a merge list filling behind them, is not
   reached.

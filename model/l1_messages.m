@@ -9,23 +9,23 @@ const
   MSHRS      : 2;
   MERGE      : 2;
   L2Q_DEPTH  : 2;
-  REQUESTS   : 7;
-
-  -- Set to false to run the input queue check as first planned
-  L2Q_MARGIN : true;
+  INQ_DEPTH  : 3;
+  REQUESTS   : 6;
 
 type
-  warp_t    : scalarset(WARPS);
-  line_t    : scalarset(LINES);
-  way_t     : 0 .. WAYS-1;
-  mshr_t    : 0 .. MSHRS-1;
-  place_t   : 0 .. MERGE-1;
-  joined_t  : 0 .. MERGE;
-  slot_t    : 0 .. REQUESTS-1;
-  count_t   : 0 .. REQUESTS;
-  version_t : 0 .. REQUESTS;
-  queue_t   : 0 .. L2Q_DEPTH-1;
-  level_t   : 0 .. L2Q_DEPTH;
+  warp_t      : scalarset(WARPS);
+  line_t      : scalarset(LINES);
+  way_t       : 0 .. WAYS-1;
+  mshr_t      : 0 .. MSHRS-1;
+  place_t     : 0 .. MERGE-1;
+  joined_t    : 0 .. MERGE;
+  slot_t      : 0 .. REQUESTS-1;
+  count_t     : 0 .. REQUESTS;
+  version_t   : 0 .. REQUESTS;
+  queue_t     : 0 .. L2Q_DEPTH-1;
+  level_t     : 0 .. L2Q_DEPTH;
+  inq_index_t : 0 .. INQ_DEPTH-1;
+  inq_level_t : 0 .. INQ_DEPTH;
 
   load_t : record
     pending : boolean;
@@ -63,6 +63,13 @@ type
     version : version_t;
   end;
 
+  request_t : record
+    store   : boolean;
+    line    : line_t;
+    slot    : slot_t;
+    version : version_t;
+  end;
+
 var
   budget     : count_t;
   stores     : array [line_t] of version_t;
@@ -74,6 +81,13 @@ var
   l2q        : array [queue_t] of l2_request_t;
   l2q_level  : level_t;
   fill       : array [mshr_t] of fill_t;
+  inq        : array [inq_index_t] of request_t;
+  inq_level  : inq_level_t;
+  served     : array [line_t] of version_t;
+
+  -- Requests served past the oldest waiting one. A queue that freed
+  -- entries in order would still hold them.
+  overtaken  : count_t;
 
 -- =============================================================================
 -- Helpers
@@ -91,26 +105,50 @@ begin
   return count;
 end;
 
-function lists_have_room() : boolean;
+-- Only waiting requests hold an input queue entry
+function any_waiting() : boolean;
 begin
-  return forall e : mshr_t do
-    !mshr[e].live | mshr[e].joined < MERGE
+  return inq_level > 0;
+end;
+
+function store_waiting(line : line_t) : boolean;
+begin
+  return exists q : inq_index_t do
+    q < inq_level & inq[q].store & inq[q].line = line
   end;
 end;
 
--- Rule 5 with no request past the queue, because a message is handled whole
-function head_may_leave() : boolean;
-var l2q_free : level_t;
+function cached(line : line_t) : boolean;
 begin
-  l2q_free := L2Q_DEPTH - l2q_level;
-  if free_entries() = 0 | !lists_have_room() then
-    return false;
+  return exists v : way_t do cache[v].valid & cache[v].line = line end;
+end;
+
+function open_entry(line : line_t) : boolean;
+begin
+  return exists e : mshr_t do
+    mshr[e].live & !mshr[e].stale & mshr[e].line = line
   end;
-  if L2Q_MARGIN then
-    return l2q_free > 0;
-  else
-    return !(l2q_free < 0);
+end;
+
+-- Serve or wait, judged on the tables as the request reaches them
+function may_serve(request : request_t; retry : boolean) : boolean;
+var behind : boolean;
+begin
+  behind := !retry & any_waiting();
+  if request.store then
+    return !behind & l2q_level < L2Q_DEPTH;
   end;
+  if cached(request.line) then
+    return retry | !store_waiting(request.line);
+  end;
+  if open_entry(request.line) then
+    return !behind &
+           exists e : mshr_t do
+             mshr[e].live & !mshr[e].stale & mshr[e].line = request.line &
+             mshr[e].joined < MERGE
+           end;
+  end;
+  return !behind & free_entries() > 0 & l2q_level < L2Q_DEPTH;
 end;
 
 procedure push_request(store : boolean; line : line_t; entry : mshr_t; version : version_t);
@@ -139,23 +177,8 @@ end;
 -- Requests
 -- =============================================================================
 
-procedure handle_load(warp : warp_t; line : line_t);
-var slot : slot_t;
-var found : boolean;
+procedure handle_load(slot : slot_t; line : line_t);
 begin
-  found := false;
-  for s : slot_t do
-    if !found & !loads[s].pending then
-      slot := s;
-      found := true;
-    end;
-  end;
-  loads[slot].pending := true;
-  loads[slot].warp := warp;
-  loads[slot].line := line;
-  loads[slot].expect := stores[line];
-  loads[slot].own := last_store[warp][line];
-
   -- Hit
   for v : way_t do
     if cache[v].valid & cache[v].line = line then
@@ -182,7 +205,7 @@ begin
       mshr[e].live := true;
       mshr[e].stale := false;
       mshr[e].line := line;
-      mshr[e].owner := warp;
+      mshr[e].owner := loads[slot].warp;
       mshr[e].joined := 1;
       mshr[e].list[0] := slot;
       push_request(false, line, e, 0);
@@ -192,10 +215,9 @@ begin
   error "load miss with no free miss entry";
 end;
 
-procedure handle_store(warp : warp_t; line : line_t);
+procedure handle_store(line : line_t; version : version_t);
 begin
-  stores[line] := stores[line] + 1;
-  last_store[warp][line] := stores[line];
+  served[line] := served[line] + 1;
 
   for v : way_t do
     if cache[v].valid & cache[v].line = line then
@@ -211,21 +233,105 @@ begin
     end;
   end;
 
-  push_request(true, line, 0, stores[line]);
+  push_request(true, line, 0, version);
+end;
+
+procedure serve(request : request_t);
+begin
+  if request.store then
+    handle_store(request.line, request.version);
+  else
+    handle_load(request.slot, request.line);
+  end;
+end;
+
+procedure free_oldest();
+begin
+  for q : inq_index_t do
+    if q < inq_level - 1 then
+      inq[q] := inq[q + 1];
+    end;
+  end;
+  inq_level := inq_level - 1;
+  undefine inq[inq_level];
 end;
 
 ruleset warp : warp_t; line : line_t; store : boolean do
   rule "issue"
-    budget > 0 & head_may_leave()
+    budget > 0 & inq_level < INQ_DEPTH
   ==>
+  var request : request_t;
+  var slot : slot_t;
+  var found : boolean;
+  var behind : boolean;
+  var waits : boolean;
   begin
+    cover "request takes an entry freed past a waiting one"
+      inq_level + overtaken >= INQ_DEPTH;
     budget := budget - 1;
+    undefine request;
+    request.store := store;
+    request.line := line;
     if store then
-      handle_store(warp, line);
+      stores[line] := stores[line] + 1;
+      last_store[warp][line] := stores[line];
+      request.version := stores[line];
     else
-      handle_load(warp, line);
+      found := false;
+      for s : slot_t do
+        if !found & !loads[s].pending then
+          slot := s;
+          found := true;
+        end;
+      end;
+      loads[slot].pending := true;
+      loads[slot].warp := warp;
+      loads[slot].line := line;
+      loads[slot].expect := stores[line];
+      loads[slot].own := last_store[warp][line];
+      request.slot := slot;
+    end;
+
+    behind := any_waiting();
+    waits := !may_serve(request, false);
+
+    -- Waits
+    if waits then
+      if !store & cached(line) then
+        assert "hit waits with every older store to its line served"
+          served[line] < loads[slot].expect;
+        cover "hit waits behind a store to its line" true;
+      end;
+      cover "load waits for a merge place"
+        !store & !behind & !cached(line) & open_entry(line);
+      cover "load waits for an MSHR"
+        !store & !behind & !cached(line) & !open_entry(line) & free_entries() = 0;
+      cover "load waits for the L2 queue"
+        !store & !behind & !cached(line) & !open_entry(line) & free_entries() > 0;
+      cover "store waits for the L2 queue" store & !behind;
+      cover "miss waits behind an older request" !store & behind & !cached(line);
+      cover "store waits behind an older request" store & behind;
+
+      -- A waiting request keeps its entry
+      inq[inq_level] := request;
+      inq_level := inq_level + 1;
+    else
+      cover "hit passes a waiting request" behind;
+      if behind then
+        overtaken := overtaken + 1;
+      end;
+      serve(request);
     end;
   end;
+end;
+
+rule "retry the oldest waiting request"
+  inq_level > 0 & may_serve(inq[0], true)
+==>
+begin
+  serve(inq[0]);
+  free_oldest();
+  overtaken := 0;
 end;
 
 -- =============================================================================
@@ -307,7 +413,7 @@ ruleset e : mshr_t; victim : way_t do
 end;
 
 rule "finished"
-  budget = 0 & l2q_level = 0 & free_entries() = MSHRS
+  budget = 0 & inq_level = 0 & l2q_level = 0 & free_entries() = MSHRS
 ==>
 begin
 end;
@@ -342,6 +448,12 @@ begin
   end;
   undefine l2q;
   l2q_level := 0;
+  undefine inq;
+  inq_level := 0;
+  for x : line_t do
+    served[x] := 0;
+  end;
+  overtaken := 0;
 end;
 
 invariant "set holds one tag twice"
@@ -351,9 +463,7 @@ invariant "set holds one tag twice"
     end
   end;
 
-cover "input queue head waits for room"
-  budget > 0 & !head_may_leave();
-
-liveness "every load returns and the L2 queue drains"
-  l2q_level = 0 &
-  forall s : slot_t do !loads[s].pending end;
+liveness "every request is served and the L2 queue drains"
+  inq_level = 0 & l2q_level = 0 &
+  forall s : slot_t do !loads[s].pending end &
+  forall x : line_t do memory[x] = stores[x] end;

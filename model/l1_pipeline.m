@@ -6,10 +6,10 @@ const
   WARPS         : 2;
   LINES         : 3;
   WAYS          : 2;
-  MSHRS         : 3;
+  MSHRS         : 2;
   MERGE         : 3;
   INQ_DEPTH     : 2;
-  L2Q_DEPTH     : 2;
+  L2Q_DEPTH     : 1;
   BEATS         : 2;
   REQUESTS      : 4;
 
@@ -69,19 +69,24 @@ type
     line    : line_t;
     slot    : slot_t;
     version : version_t;
+    waiting : boolean;
+    in_tag  : boolean;
   end;
 
   op_t : record
-    valid   : boolean;
-    kind    : kind_t;
-    line    : line_t;
-    slot    : slot_t;
-    version : version_t;
-    hit     : boolean;
-    way     : way_t;
-    joins   : boolean;
-    entry   : mshr_t;
-    last    : boolean;
+    valid    : boolean;
+    kind     : kind_t;
+    line     : line_t;
+    slot     : slot_t;
+    version  : version_t;
+    hit      : boolean;
+    way      : way_t;
+    joins    : boolean;
+    entry    : mshr_t;
+    last     : boolean;
+    queued   : boolean;
+    retry    : boolean;
+    conflict : boolean;
   end;
 
   l2_request_t : record
@@ -121,6 +126,7 @@ var
   stores     : array [line_t] of version_t;
   last_store : array [warp_t] of array [line_t] of version_t;
   memory     : array [line_t] of version_t;
+  served     : array [line_t] of version_t;
   loads      : array [slot_t] of load_t;
 
   inq        : array [inq_index_t] of request_t;
@@ -180,10 +186,10 @@ begin
   l2q_level := l2q_level + 1;
 end;
 
--- Rule 5, judged on the registered tables and the request in the tag stage
-function head_may_leave(registered : array [mshr_t] of entry_t;
-                        l2q_before : l2q_level_t;
-                        loads_past : past_t; requests_past : past_t) : boolean;
+-- Room for every outcome of the request sent and the one in the tag stage
+function head_sure(registered : array [mshr_t] of entry_t;
+                   l2q_before : l2q_level_t;
+                   loads_past : past_t; requests_past : past_t) : boolean;
 var free : 0 .. MSHRS;
 begin
   free := 0;
@@ -232,10 +238,50 @@ end;
 -- Data stage (edge 5)
 -- =============================================================================
 
-procedure advance(var op : op_t; l2q_before : l2q_level_t;
-                  var allocated : boolean; var allocated_entry : mshr_t);
+procedure advance(var op : op_t; l2q_before : l2q_level_t; older_waiting : boolean;
+                  var allocated : boolean; var allocated_entry : mshr_t;
+                  var waits : boolean);
 var found : boolean;
+var behind : boolean;
+var free : boolean;
 begin
+  -- A retry is the oldest waiting request, so nothing waits ahead of it
+  behind := older_waiting & !op.retry;
+  free := exists e : mshr_t do !mshr[e].live end;
+
+  -- Wait decision
+  waits := false;
+  if op.kind = LOAD then
+    if op.hit then
+      waits := op.conflict;
+      cover "hit waits behind a store to its line" waits;
+      cover "hit passes a waiting request" !waits & older_waiting & !op.retry;
+      if waits then
+        assert "hit waits with every older store to its line served"
+          served[op.line] < loads[op.slot].expect;
+      end;
+    elsif behind then
+      waits := true;
+      cover "miss waits behind an older request" true;
+    elsif op.joins then
+      waits := mshr[op.entry].joined = MERGE;
+      cover "load waits for a merge place" waits;
+    else
+      waits := !free | l2q_before = L2Q_DEPTH;
+      cover "load waits for an MSHR" !free;
+      cover "load waits for the L2 queue" free & waits;
+    end;
+  elsif op.kind = STORE then
+    waits := behind | l2q_before = L2Q_DEPTH;
+    cover "store waits behind an older request" behind;
+    cover "store waits for the L2 queue" !behind & waits;
+  end;
+  cover "retried request is served" op.retry & !waits;
+  cover "retried request waits again" op.retry & waits;
+  if waits then
+    return;
+  end;
+
   if op.kind = LOAD then
     if op.hit then
       assert "hit line replaced before its data read"
@@ -280,6 +326,7 @@ begin
       mshr[op.entry].stale := true;
       cover "store marks an entry stale" true;
     end;
+    served[op.line] := served[op.line] + 1;
     push_request(l2q_before, true, op.line, 0, op.version);
 
   elsif op.kind = INSTALL_WRITE then
@@ -319,6 +366,9 @@ begin
   tag_stage.valid := true;
   tag_stage.entry := e;
   tag_stage.last := false;
+  tag_stage.queued := false;
+  tag_stage.retry := false;
+  tag_stage.conflict := false;
 
   if !fill.started then
     fill.started := true;
@@ -371,23 +421,69 @@ begin
   end;
 end;
 
-procedure enter_head(registered : array [mshr_t] of entry_t;
-                     allocated : boolean; allocated_entry : mshr_t);
-var head : request_t;
+-- Entries are kept in issue order, so those behind a freed entry move up.
+-- The design frees entries in place and keeps the order in two lists.
+procedure free_entry(index : inq_index_t);
 begin
-  head := inq[0];
   for q : inq_index_t do
-    if q < inq_level - 1 then
+    if q >= index & q < inq_level - 1 then
       inq[q] := inq[q + 1];
     end;
   end;
   inq_level := inq_level - 1;
   undefine inq[inq_level];
+end;
+
+function first_new() : inq_index_t;
+begin
+  for q : inq_index_t do
+    if q < inq_level & !inq[q].waiting & !inq[q].in_tag then
+      return q;
+    end;
+  end;
+  error "no new request in the input queue";
+end;
+
+function first_waiting() : inq_index_t;
+begin
+  for q : inq_index_t do
+    if q < inq_level & inq[q].waiting then
+      return q;
+    end;
+  end;
+  error "no waiting request in the input queue";
+end;
+
+function entry_in_tag() : inq_index_t;
+begin
+  for q : inq_index_t do
+    if q < inq_level & inq[q].in_tag then
+      return q;
+    end;
+  end;
+  error "held request in the tag stage has no entry";
+end;
+
+procedure enter_head(index : inq_index_t; queued : boolean; retry : boolean;
+                     conflict : boolean; registered : array [mshr_t] of entry_t;
+                     allocated : boolean; allocated_entry : mshr_t);
+var head : request_t;
+begin
+  head := inq[index];
+  if queued then
+    inq[index].in_tag := true;
+  else
+    assert "request passes with an older one held" index = 0;
+    free_entry(index);
+  end;
 
   clear_op(tag_stage);
   tag_stage.valid := true;
   tag_stage.line := head.line;
   tag_stage.last := false;
+  tag_stage.queued := queued;
+  tag_stage.retry := retry;
+  tag_stage.conflict := conflict;
   if head.store then
     tag_stage.kind := STORE;
     tag_stage.version := head.version;
@@ -449,6 +545,17 @@ ruleset input : input_t; warp : warp_t; line : line_t;
   var request : l2_request_t;
   var slot : slot_t;
   var found : boolean;
+  var fresh : boolean;
+  var fresh_line : line_t;
+  var retry : boolean;
+  var older_waiting : boolean;
+  var undecided : boolean;
+  var conflict : boolean;
+  var room : boolean;
+  var pass : boolean;
+  var waits : boolean;
+  var index : inq_index_t;
+  var ahead_waiting : boolean;
   begin
     registered := mshr;
     l2q_before := l2q_level;
@@ -461,6 +568,25 @@ ruleset input : input_t; warp : warp_t; line : line_t;
     if tag_stage.valid & (tag_stage.kind = LOAD | tag_stage.kind = STORE) then
       requests_past := 1;
     end;
+
+    -- Input queue in the cycle before the edge
+    older_waiting := exists q : inq_index_t do q < inq_level & inq[q].waiting end;
+    undecided := tag_stage.valid & tag_stage.queued;
+    fresh := exists q : inq_index_t do
+               q < inq_level & !inq[q].waiting & !inq[q].in_tag
+             end;
+    retry := !fresh & older_waiting & !(tag_stage.valid & tag_stage.retry);
+    conflict := false;
+    room := false;
+    if fresh then
+      fresh_line := inq[first_new()].line;
+      conflict := exists q : inq_index_t do
+                    q < inq_level & (inq[q].waiting | inq[q].in_tag) &
+                    inq[q].store & inq[q].line = fresh_line
+                  end;
+      room := head_sure(registered, l2q_before, loads_past, requests_past);
+    end;
+    pass := fresh & room & !older_waiting & !undecided;
 
     -- L2 takes the head request
     if ready then
@@ -491,22 +617,44 @@ ruleset input : input_t; warp : warp_t; line : line_t;
     end;
 
     -- Data stage
+    waits := false;
+    clear_op(data_stage);
     if tag_stage.valid then
       moving := tag_stage;
-      advance(moving, l2q_before, allocated, allocated_entry);
-      data_stage := moving;
+      advance(moving, l2q_before, older_waiting, allocated, allocated_entry, waits);
+      if !waits then
+        data_stage := moving;
+      end;
+    end;
+
+    -- Decision on a held request
+    if undecided then
+      index := entry_in_tag();
+      ahead_waiting := exists r : inq_index_t do r < index & inq[r].waiting end;
+      assert "miss or store served ahead of an older waiting request"
+        waits | (tag_stage.kind = LOAD & tag_stage.hit) | !ahead_waiting;
+      if waits then
+        inq[index].in_tag := false;
+        inq[index].waiting := true;
+      else
+        cover "served request frees its entry past a waiting one" ahead_waiting;
+        free_entry(index);
+      end;
     else
-      clear_op(data_stage);
+      assert "request sent with room waits" !waits;
     end;
     clear_op(tag_stage);
 
-    -- Tag stage: fill operations first, then the input queue head
+    -- Tag stage: fill operations, new requests, then the oldest waiting one
     if fill.state = FILL_ISSUING then
       issue_fill_op(registered, victim);
-    elsif inq_level > 0 & head_may_leave(registered, l2q_before, loads_past, requests_past) then
-      enter_head(registered, allocated, allocated_entry);
-    else
-      cover "input queue head waits for room" inq_level > 0;
+    elsif fresh then
+      cover "request passes as it is sent" pass;
+      cover "request held for lack of room" !room & !older_waiting & !undecided;
+      cover "request held behind an undecided one" room & !older_waiting & undecided;
+      enter_head(first_new(), !pass, false, conflict, registered, allocated, allocated_entry);
+    elsif retry then
+      enter_head(first_waiting(), true, true, false, registered, allocated, allocated_entry);
     end;
 
     -- Fill beat (l2fill_ready is high only while staging owes nothing)
@@ -537,6 +685,8 @@ ruleset input : input_t; warp : warp_t; line : line_t;
     if input != NO_REQUEST then
       budget := budget - 1;
       inq[inq_level].line := line;
+      inq[inq_level].waiting := false;
+      inq[inq_level].in_tag := false;
       if input = STORE_REQUEST then
         stores[line] := stores[line] + 1;
         last_store[warp][line] := stores[line];
@@ -573,6 +723,7 @@ begin
   for x : line_t do
     stores[x] := 0;
     memory[x] := 0;
+    served[x] := 0;
     for w : warp_t do
       last_store[w][x] := 0;
     end;
@@ -611,6 +762,7 @@ invariant "set holds one tag twice"
     end
   end;
 
-liveness "every load returns and every queue drains"
+liveness "every request is served and every queue drains"
   l2q_level = 0 & inq_level = 0 &
-  forall s : slot_t do !loads[s].pending end;
+  forall s : slot_t do !loads[s].pending end &
+  forall x : line_t do memory[x] = stores[x] end;

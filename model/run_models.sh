@@ -27,16 +27,52 @@ status=0
 
 check l1_messages "$root/model/l1_messages.m" || status=1
 
-check l1_pipeline "$root/model/l1_pipeline.m" || status=1
+# Copy the pipeline model with each sed edit applied, failing on one that
+# changes nothing
+resize() {
+  copy=$1
+  shift
+  cp "$root/model/l1_pipeline.m" "$copy"
+  for edit in "$@"; do
+    before=$(cksum < "$copy")
+    sed -i "$edit" "$copy"
+    if [ "$(cksum < "$copy")" = "$before" ]; then
+      echo "$(basename "$copy"): no change from $edit"
+      return 1
+    fi
+  done
+}
 
-# With three entries four requests cannot use up the MSHRs, so the same
-# model is also run with two, where the MSHR check of rule 5 is reached.
-sed 's/^  MSHRS         : 3;/  MSHRS         : 2;/' "$root/model/l1_pipeline.m" \
-  > "$out/l1_pipeline_mshrs2.m"
-if grep -q '^  MSHRS         : 2;' "$out/l1_pipeline_mshrs2.m"; then
-  check l1_pipeline_mshrs2 "$out/l1_pipeline_mshrs2.m" || status=1
+# With one L2 queue entry there is never room while a request is in the
+# tag stage, so no request is held behind an undecided one alone.
+if resize "$out/l1_pipeline.m" \
+     '/cover "request held behind an undecided one"/d'; then
+  check l1_pipeline "$out/l1_pipeline.m" || status=1
 else
-  echo "l1_pipeline_mshrs2: MSHRS constant not found"
+  status=1
+fi
+
+# With two L2 queue entries four requests cannot both fill the queue and
+# cache the line that a waiting store names, so that cover is dropped.
+if resize "$out/l1_pipeline_l2q2.m" \
+     's/^  L2Q_DEPTH     : 1;/  L2Q_DEPTH     : 2;/' \
+     '/cover "hit waits behind a store to its line"/d'; then
+  check l1_pipeline_l2q2 "$out/l1_pipeline_l2q2.m" || status=1
+else
+  status=1
+fi
+
+# Three MSHRs as well. Four requests then cannot use them all up, and no
+# hit can find an older request waiting.
+if resize "$out/l1_pipeline_mshrs3.m" \
+     's/^  L2Q_DEPTH     : 1;/  L2Q_DEPTH     : 2;/' \
+     's/^  MSHRS         : 2;/  MSHRS         : 3;/' \
+     '/cover "hit waits behind a store to its line"/d' \
+     '/cover "hit passes a waiting request"/d' \
+     '/cover "served request frees its entry past a waiting one"/d' \
+     '/cover "load waits for an MSHR"/d'; then
+  check l1_pipeline_mshrs3 "$out/l1_pipeline_mshrs3.m" || status=1
+else
   status=1
 fi
 

@@ -78,6 +78,12 @@ module l1_cache
   logic [REG_W-1:0]           head_reg;
   logic [LINE_W-1:0]          head_line;
   logic                       head_pop;
+  logic                       head_sure;
+  logic                       tag_queued;
+  logic                       tag_retry;
+  logic                       tag_conflict;
+  logic                       older_waiting;
+  logic                       tag_wait;
 
   logic [2:0]                 l2q_free;
   logic                       l2q_push;
@@ -138,20 +144,26 @@ module l1_cache
   // Input queue
   // ===========================================================================
   l1_input_queue u_input_queue (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .push       (req_valid),
-    .push_store (req_store),
-    .push_warp  (req_warp),
-    .push_reg   (req_reg),
-    .push_line  (req_line),
-    .head_valid (head_valid),
-    .head_store (head_store),
-    .head_warp  (head_warp),
-    .head_reg   (head_reg),
-    .head_line  (head_line),
-    .pop        (head_pop),
-    .credit     (req_credit)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .push          (req_valid),
+    .push_store    (req_store),
+    .push_warp     (req_warp),
+    .push_reg      (req_reg),
+    .push_line     (req_line),
+    .head_valid    (head_valid),
+    .head_store    (head_store),
+    .head_warp     (head_warp),
+    .head_reg      (head_reg),
+    .head_line     (head_line),
+    .pop           (head_pop),
+    .pop_sure      (head_sure),
+    .tag_queued    (tag_queued),
+    .tag_retry     (tag_retry),
+    .tag_conflict  (tag_conflict),
+    .older_waiting (older_waiting),
+    .wait_request  (tag_wait),
+    .credit        (req_credit)
   );
 
   // ===========================================================================
@@ -201,6 +213,12 @@ module l1_cache
     .head_reg            (head_reg),
     .head_line           (head_line),
     .head_pop            (head_pop),
+    .head_sure           (head_sure),
+    .tag_queued          (tag_queued),
+    .tag_retry           (tag_retry),
+    .tag_conflict        (tag_conflict),
+    .older_waiting       (older_waiting),
+    .tag_wait            (tag_wait),
     .l2q_free            (l2q_free),
     .l2q_push            (l2q_push),
     .l2q_push_kind       (l2q_push_kind),

@@ -25,6 +25,12 @@ module l1_pipeline
   input  logic [REG_W-1:0]            head_reg,
   input  logic [LINE_W-1:0]           head_line,
   output logic                        head_pop,
+  output logic                        head_sure,
+  input  logic                        tag_queued,
+  input  logic                        tag_retry,
+  input  logic                        tag_conflict,
+  input  logic                        older_waiting,
+  output logic                        tag_wait,
 
   // L2 request queue
   input  logic [2:0]                  l2q_free,
@@ -110,6 +116,7 @@ module l1_pipeline
   logic                   requests_past;
   logic                   lists_have_room;
   logic                   head_room;
+  logic [MSHRS-1:0]       list_full;
 
   // Fill sequence
   logic                   fill_issuing;
@@ -175,9 +182,13 @@ module l1_pipeline
   logic                   is_install_read;
   logic                   is_install_write;
   logic                   is_return;
+  logic                   wait_behind;
+  logic                   join_room;
+  logic                   miss_room;
   logic                   load_hit;
   logic                   load_join;
   logic                   load_alloc;
+  logic                   store_go;
   logic                   store_invalidate;
   logic                   store_stale;
   logic [WAY_W-1:0]       replace_way;
@@ -231,9 +242,10 @@ module l1_pipeline
   // ===========================================================================
   // Head room
   // ===========================================================================
-  // The head leaves only when free MSHRs, free places in every live merge
-  // list and free L2 queue entries all exceed the requests already in the tag
-  // stage. A store there counts against the L2 queue alone.
+  // A request sent while free MSHRs, free places in every live merge list
+  // and free L2 queue entries all exceed the requests already in the tag
+  // stage cannot wait, so it returns its credit at once. A store there counts
+  // against the L2 queue alone.
   assign loads_past    = tag_valid && tag_kind == KIND_LOAD;
   assign requests_past = tag_valid && (tag_kind == KIND_LOAD || tag_kind == KIND_STORE);
 
@@ -304,7 +316,8 @@ module l1_pipeline
   // Tag stage selection
   // ===========================================================================
   // Fill operations take the tag stage ahead of the input queue.
-  assign head_pop   = !fill_issuing && head_valid && sweep_done && head_room;
+  assign head_pop   = !fill_issuing && head_valid && sweep_done;
+  assign head_sure  = head_room;
   assign next_valid = fill_issuing || head_pop;
 
   always_comb begin
@@ -414,15 +427,30 @@ module l1_pipeline
   // ===========================================================================
   // Request decisions
   // ===========================================================================
-  // A hit returns from the cache whatever the search finds.
-  assign load_hit         = is_load && hit;
-  assign load_join        = is_load && !hit && join_found;
-  assign load_alloc       = is_load && !hit && !join_found;
-  assign store_invalidate = is_store && hit;
-  assign store_stale      = is_store && join_found;
+  // A hit returns from the cache whatever the search finds. A request that
+  // needs a miss resource that is not free waits in the input queue, and so
+  // does every later miss or store until the oldest waiting request is
+  // served, to keep their issue order. A hit on a line that a waiting store
+  // names waits as well.
+  for (genvar e = 0; e < MSHRS; e++) begin : g_list_full
+    assign list_full[e] = joined[e] == COUNT_W'(PLACES);
+  end
+
+  assign wait_behind = older_waiting && !tag_retry;
+  assign join_room   = (join_ways & ~list_full) != '0;
+  assign miss_room   = free_count != '0 && l2q_free != '0;
+
+  assign load_hit         = is_load && hit && !tag_conflict;
+  assign load_join        = is_load && !hit && join_found && join_room && !wait_behind;
+  assign load_alloc       = is_load && !hit && !join_found && miss_room && !wait_behind;
+  assign store_go         = is_store && l2q_free != '0 && !wait_behind;
+  assign store_invalidate = store_go && hit;
+  assign store_stale      = store_go && join_found;
+
+  assign tag_wait = (is_load && !load_hit && !load_join && !load_alloc) || (is_store && !store_go);
 
   // L2 requests
-  assign l2q_push      = load_alloc || is_store;
+  assign l2q_push      = load_alloc || store_go;
   assign l2q_push_kind = is_store;
   assign l2q_push_id   = is_store ? {tag_warp, tag_reg} : L2ID_W'(free_entry);
   assign l2q_push_line = tag_line;
@@ -539,8 +567,8 @@ module l1_pipeline
       vta_ins_warp    <= '0;
       vta_ins_line    <= '0;
     end else begin
-      vta_probe_valid <= is_load && !hit;
-      if (is_load && !hit) begin
+      vta_probe_valid <= load_join || load_alloc;
+      if (load_join || load_alloc) begin
         vta_probe_warp <= tag_warp;
         vta_probe_line <= tag_line[VTAG_LINE_W-1:0];
       end
@@ -564,8 +592,8 @@ module l1_pipeline
       event_eviction  <= 1'b0;
     end else begin
       event_load_hit  <= load_hit;
-      event_load_miss <= is_load && !hit;
-      event_store     <= is_store;
+      event_load_miss <= load_join || load_alloc;
+      event_store     <= store_go;
       event_fill      <= is_install_write;
       event_eviction  <= is_install_write && fill_evict && victim_owned;
     end
@@ -582,7 +610,7 @@ module l1_pipeline
     if (!rst_n)
       loads_owed <= '0;
     else
-      loads_owed <= loads_owed + 8'(is_load) - 8'(load_return);
+      loads_owed <= loads_owed + 8'(load_hit || load_join || load_alloc) - 8'(load_return);
   end
 
   // The initializers keep the checks off from a random start until rst_n has
@@ -604,6 +632,7 @@ module l1_pipeline
   no_request_in_sweep:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(head_pop && !sweep_done));
   one_tag_match:        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((is_load || is_store) && $countones(hit_ways) > 1));
   one_live_entry:       assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((is_load || is_store) && $countones(join_ways) > 1));
+  queued_waits_only:    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tag_wait && !tag_queued));
   victim_unchanged:     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(is_install_write && tag_same_set && write_done && write_done_ways[fill_way]));
 
 endmodule

@@ -20,3 +20,8 @@ export ECO_ROUNDS      = 2
 # slack output_setup/func/SS, u_tag_array.sweep_done to cfg_ready). The
 # repair keeps 10 ps of setup margin.
 export ECO_SETUP_MARGIN = 10
+
+# Setup repair keeps its buffers, because removing one crashes OpenROAD 26Q2
+# on this netlist (segmentation fault in estimateSlewsAfterBufferRemoval
+# from UnbufferMove, run l26).
+export ECO_KEEP_BUFFERS = 1

@@ -96,7 +96,11 @@ proc repair {slew_margin hold_margin} {
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_margin \
     -max_buffer_percent 40
-  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+  set setup_options {}
+  if {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS)} {
+    lappend setup_options -skip_buffer_removal
+  }
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 {*}$setup_options
 }
 
 proc set_layers {} {
