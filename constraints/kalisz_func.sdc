@@ -128,18 +128,23 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # ------------------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------------------
-# rst_n and presetn assert asynchronously and are released through the reset
-# synchronizers, so they carry no input delay. Each is bounded to one period of
-# its own clock. Note that OpenSTA keeps the clear-to-output arcs of the
-# synchronizer flops off by default, so the core-active gating of the port
-# handshakes, which falls with rst_n, is not timed through them.
+# rst_n asserts asynchronously and is released on clk through the core reset
+# synchronizer. presetn reaches the APB registers only through the D pin of a
+# plain two-flop synchronizer (u_reset.u_apb_sync), so their reset asserts and
+# releases on pclk. Its other load is the clear of u_reset.u_port_sync, whose
+# output gates apb_pready and apb_pslverr and nothing else. Neither pin carries
+# an input delay, and each is bounded to one period of its own clock. Note that
+# OpenSTA keeps the clear-to-output arcs of the clearing synchronizers off by
+# default, so the core-active gating of the port handshakes, which falls with
+# rst_n, and the gating of the two APB outputs, which falls with presetn, are
+# not timed through them.
 
 # Core reset reaches its synchronizer within one core period
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # Core reset is asynchronous, so it has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
 
-# APB reset reaches its synchronizer within one APB period
+# APB reset reaches both of its synchronizers within one APB period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # APB reset is asynchronous, so it has no hold relation to either clock
 set_false_path -hold -from [get_ports presetn]

@@ -101,7 +101,7 @@ set_output_delay {*}$apb_edge -min 0    [get_ports {scan_out[24]}]
 # ------------------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------------------
-# scan_mode bypasses both synchronizers, so each reset pin reaches the
+# scan_mode bypasses every reset synchronizer, so each reset pin reaches the
 # synchronous resets of its domain directly. The tester changes a reset at most
 # once a shift period, which bounds each of them.
 

@@ -15,16 +15,19 @@ Kalisz-L1 block implementation specification (section Targets) that span
 levels, or that the command does not measure, are held by the checks
 below.
 
-============================ ============================= =====================
-Check                        Targets                       Command
-============================ ============================= =====================
-``scripts/targets.py``       utilization, channels, SLVT,  ``make check-targets``,
-                             shared IR drop, latency       ``-final``
-``scripts/flat_timing.sh``   flat slack, clock arrival at  ``make check-flat``,
-                             the partition boundaries      ``-final``
-``scripts/select_slack.tcl`` issue select slack of both    ``make check-select``
-                             quadrant revisions
-============================ ============================= =====================
+============================== ============================= =======================
+Check                          Targets                       Command
+============================== ============================= =======================
+``scripts/targets.py``         utilization, channels, SLVT,  ``make check-targets``,
+                               shared IR drop, latency       ``-final``
+``scripts/flat_timing.sh``     flat slack, clock arrival at  ``make check-flat``,
+                               the partition boundaries      ``-final``
+``scripts/select_slack.tcl``   issue select slack of both    ``make check-select``
+                               quadrant revisions
+``scripts/crossing_resets.py`` APB registers read on the     ``make check-resets``
+                               core clock are reset only
+                               through ``pclk`` registers
+============================== ============================= =======================
 
 The ``-final`` targets run each check on the final revision. Three
 measurements support the documents and judge nothing:
@@ -452,6 +455,11 @@ Case                                Input                                       
 ``view_tables_bad``, outputs        the same model with its clock-to-output arc's     ``view_outputs.tcl`` refuses the
                                     first delay row moved by 5 ps, after the          model: STA at the port departs
                                     constraint tables have passed                     beyond the tolerance
+``crossing_resets_bad``, values     three APB registers read on the core clock: one   FAIL on the first two with the path
+                                    reset by a synchronizer that presetn clears at    from presetn, PASS on the third
+                                    once, one whose load is gated by a flag that
+                                    presetn clears, and one reset through sampled
+                                    presetn
 =================================== ================================================= ===================================
 
 ``make test-views`` runs the two ``view_tables_bad`` cases, after the same

@@ -59,6 +59,11 @@ victim-tag memories and keeps its ports closed until that is done, at most
 80 ``clk`` cycles. The front end may keep offering its operations, which are
 accepted once the ports open.
 
+From the instant ``presetn`` falls, ``apb_pready`` and ``apb_pslverr`` are
+low, so the path from ``presetn`` to them is asynchronous too. The APB
+side's other registers are reset at the ``pclk`` edges that sample
+``presetn``.
+
 An APB transfer during a core reset ends with ``PSLVERR`` and no effect.
 Software should wait until the core reset is over before it programs the
 block.

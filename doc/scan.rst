@@ -62,9 +62,9 @@ APB flops on chain 24 at the top.
 
 No chain ends on the first stage of a two-flop synchronizer (``sync_bit``,
 found by the instance name ``*_sync.first*``). If the order would end on
-one, the last other flop of the chain moves to the end. The top has three
-such stages, in ``u_cfg.u_req_sync``, ``u_apb.u_ack_sync`` and
-``u_apb.u_core_sync``.
+one, the last other flop of the chain moves to the end. The top has four
+such stages, in ``u_cfg.u_req_sync``, ``u_apb.u_ack_sync``,
+``u_apb.u_core_sync`` and ``u_reset.u_apb_sync``.
 
 2.2 Link lengths
 ----------------

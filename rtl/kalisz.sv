@@ -72,6 +72,7 @@ module kalisz
   // Resets
   logic                                   core_rst_n;
   logic                                   apb_rst_n;
+  logic                                   apb_active;
   logic [QUADS-1:0]                       quad_rst_n;
   logic                                   l1_rst_n;
   logic                                   core_active;
@@ -170,6 +171,7 @@ module kalisz
     .l1_cfg_ready   (l1_cfg_ready),
     .core_rst_n     (core_rst_n),
     .apb_rst_n      (apb_rst_n),
+    .apb_active     (apb_active),
     .quad_rst_n     (quad_rst_n),
     .l1_rst_n       (l1_rst_n),
     .core_active    (core_active)
@@ -512,6 +514,7 @@ module kalisz
   top_apb u_apb (
     .pclk          (pclk),
     .rst_n         (apb_rst_n),
+    .apb_active    (apb_active),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),

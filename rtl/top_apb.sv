@@ -6,6 +6,7 @@ module top_apb
 (
   input  logic                    pclk,
   input  logic                    rst_n,
+  input  logic                    apb_active,
 
   // APB
   input  logic                    apb_psel,
@@ -36,30 +37,33 @@ module top_apb
   logic respond;
   logic start;
   logic window_ok;
+  logic pready;
+  logic pslverr;
 
   // Synchronizers
   sync_bit u_ack_sync (
     .clk      (pclk),
-    .rst_n    (rst_n),
     .async_in (bridge_ack),
     .sync_out (ack)
   );
 
-  // Starts as up, so that an APB reset alone fails no transfer. A core
-  // reset still in progress shows within two cycles.
-  sync_bit #(
-    .RESET_VALUE (1'b1)
-  ) u_core_sync (
+  // The core counts as up only once it has been sampled up, also right after
+  // an APB reset, so no transfer starts on a stale view of the core reset.
+  sync_bit u_core_sync (
     .clk      (pclk),
-    .rst_n    (rst_n),
     .async_in (core_rst_n),
     .sync_out (core_up)
   );
 
   // A transfer starts in its setup phase unless the core side still holds
   // the acknowledge of an earlier one, as it can after an APB reset.
-  assign start     = !bridge_req && !respond && apb_psel && !apb_pready && !ack;
+  assign start     = !bridge_req && !respond && apb_psel && !pready && !ack;
   assign window_ok = apb_paddr[11:8] < 4'(WINDOWS);
+
+  // The registers take the APB reset up to three edges after presetn falls,
+  // so apb_active, which falls at once, holds the handshake outputs low.
+  assign apb_pready  = pready  & apb_active;
+  assign apb_pslverr = pslverr & apb_active;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -70,10 +74,10 @@ module top_apb
       bridge_wdata  <= '0;
       respond       <= 1'b0;
       apb_prdata    <= '0;
-      apb_pready    <= 1'b0;
-      apb_pslverr   <= 1'b0;
+      pready        <= 1'b0;
+      pslverr       <= 1'b0;
     end else begin
-      apb_pready <= 1'b0;
+      pready <= 1'b0;
 
       // Waiting for the core side. The acknowledge wins over a core reset seen
       // in the same cycle, because the reset clears whatever the access did.
@@ -82,19 +86,19 @@ module top_apb
           bridge_req  <= 1'b0;
           respond     <= 1'b1;
           apb_prdata  <= bridge_write ? '0 : bridge_rdata;
-          apb_pslverr <= 1'b0;
+          pslverr     <= 1'b0;
         end else if (!core_up) begin
           bridge_req  <= 1'b0;
           respond     <= 1'b1;
           apb_prdata  <= '0;
-          apb_pslverr <= 1'b1;
+          pslverr     <= 1'b1;
         end
 
       // Completion in the access phase
       end else if (respond) begin
         if (apb_psel && apb_penable) begin
           respond    <= 1'b0;
-          apb_pready <= 1'b1;
+          pready     <= 1'b1;
         end
 
       // New transfer
@@ -108,7 +112,7 @@ module top_apb
         end else begin
           respond     <= 1'b1;
           apb_prdata  <= '0;
-          apb_pslverr <= 1'b1;
+          pslverr     <= 1'b1;
         end
       end
     end

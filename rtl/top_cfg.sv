@@ -37,13 +37,13 @@ module top_cfg
 
   sync_bit u_req_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
     .async_in (bridge_req),
     .sync_out (req)
   );
 
   // A request already high when the core leaves reset is never served. The
-  // APB side has reported it as failed and must drop it first.
+  // APB side ends it with PSLVERR, and armed rises only on a sample of the
+  // request low.
   assign launch = req && armed && !busy && !bridge_ack;
 
   assign answer = cfg_rvalid & target;

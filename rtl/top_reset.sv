@@ -15,12 +15,14 @@ module top_reset
 
   output logic               core_rst_n,
   output logic               apb_rst_n,
+  output logic               apb_active,
   output logic [QUADS-1:0]   quad_rst_n,
   output logic               l1_rst_n,
   output logic               core_active
 );
 
   logic ports_open;
+  logic apb_sampled_rst_n;
 
   // Synchronizers
   sync_reset u_core_sync (
@@ -30,11 +32,25 @@ module top_reset
     .sync_rst_n  (core_rst_n)
   );
 
-  sync_reset u_apb_sync (
+  // The APB registers take presetn through plain flops, so their reset
+  // asserts on a pclk edge too. The bridge registers feed the core side, and
+  // an asynchronous assertion could clear some of them at the edge that loads
+  // the others.
+  sync_bit u_apb_sync (
+    .clk      (pclk),
+    .async_in (presetn),
+    .sync_out (apb_sampled_rst_n)
+  );
+
+  // The tester drives the reset pin directly in scan mode
+  assign apb_rst_n = scan_mode ? presetn : apb_sampled_rst_n;
+
+  // Only the APB port's handshake outputs see presetn at once
+  sync_reset u_port_sync (
     .clk         (pclk),
     .async_rst_n (presetn),
     .scan_mode   (scan_mode),
-    .sync_rst_n  (apb_rst_n)
+    .sync_rst_n  (apb_active)
   );
 
   // Partition reset copies

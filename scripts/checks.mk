@@ -9,7 +9,7 @@ CHECKS_LEF     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 
 .PHONY: check-targets check-flat check-select test-checks test-targets test-flat
 .PHONY: check-targets-final check-flat-final measure-inputs measure-inputs-final test-inputs
-.PHONY: test-views
+.PHONY: test-views check-resets test-resets
 
 # -----------------------------------------------------------------------------
 # Utilization, channels, SLVT, shared IR drop and latency
@@ -162,6 +162,23 @@ check-flat:
 	  $(addprefix --partition ,$(FLAT_QUADRANTS) u_l1) $(FLAT_PARASITICS)
 
 # -----------------------------------------------------------------------------
+# APB reset of the registers that cross to the core clock
+# -----------------------------------------------------------------------------
+# Every pclk register whose value reaches a clk register must take presetn
+# only through pclk registers, in function mode. The RTL is elaborated with
+# the partitions as black boxes. RESETS_RTL=DIR checks another copy.
+RESETS_RTL  ?= rtl
+RESETS_LIBS  = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM/, \
+                 fakeram7_64x28.lib fakeram_256x128.lib fakeregfile_64x64.lib)
+RESETS_RUN   = python3 scripts/crossing_resets.py --source pclk --sink clk --reset presetn \
+               --tie scan_mode=0
+
+check-resets:
+	$(RESETS_RUN) --top kalisz --blackbox quadrant --blackbox l1_cache \
+	  $(addprefix --liberty ,$(RESETS_LIBS)) --out $(CHECKS_OUT)/resets \
+	  $(RESETS_RTL)/kalisz_pkg.sv $(filter-out %/kalisz_pkg.sv,$(sort $(wildcard $(RESETS_RTL)/*.sv)))
+
+# -----------------------------------------------------------------------------
 # Bad cases, each of which must fail
 # -----------------------------------------------------------------------------
 # A case passes only when its check exits with 1 and prints every line of
@@ -210,7 +227,9 @@ FLAT_CUT_SPEFS = $(foreach corner,slow fast,--top-spef $(corner) $(FLAT_BAD)/fla
                    --block-spef $(corner) u_left $(FLAT_BAD)/flat_part_short.spef \
                    --block-spef $(corner) u_right $(FLAT_BAD)/flat_part_short.spef)
 
-test-checks: test-targets test-flat test-inputs test-views
+RESETS_BAD = tests/cases/crossing_resets_bad
+
+test-checks: test-targets test-flat test-inputs test-views test-resets
 
 test-targets:
 	$(call expect_failure,$(CHECKS_OUT)/bad/targets_values.log,$(TARGETS_BAD)/values.expect, \
@@ -257,6 +276,11 @@ test-views:
 	  $(call VIEWS_BAD_RUN,constraints))
 	$(call expect_failure,$(CHECKS_OUT)/bad/views_outputs.log,$(VIEWS_BAD)/outputs.expect, \
 	  $(call VIEWS_BAD_RUN,outputs))
+
+# The block's own RTL must pass before the bad case is run.
+test-resets: check-resets
+	$(call expect_failure,$(CHECKS_OUT)/bad/resets.log,$(RESETS_BAD)/values.expect, \
+	  $(RESETS_RUN) --top bridge --out $(CHECKS_OUT)/bad/resets $(RESETS_BAD)/bridge.sv)
 
 test-inputs:
 	$(call expect_failure,$(CHECKS_OUT)/bad/inputs_values.log,$(INPUTS_BAD)/values.expect, \

@@ -93,13 +93,13 @@ output_ns = [0.0, 4.0]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "Each reset asserts asynchronously and is released on its own clock by a two-flop reset synchronizer (u_reset.u_core_sync, u_reset.u_apb_sync)."
+reason = "rst_n asserts asynchronously and is released on clk by a two-flop reset synchronizer (u_reset.u_core_sync). presetn reaches the APB registers through a plain two-flop synchronizer on pclk (u_reset.u_apb_sync), which asserts and releases their reset, and a second one that asserts asynchronously gates only apb_pready and apb_pslverr (u_reset.u_port_sync)."
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers, so in shift mode each reset pin drives the resets of its domain directly and is controlled by the tester."
+reason = "scan_mode bypasses every reset synchronizer, so in shift mode each reset pin drives the resets of its domain directly and is controlled by the tester."
 
 [[crossing]]
 scheme = "synchroniser"
