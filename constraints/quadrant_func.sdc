@@ -73,8 +73,8 @@ set_output_delay {*}$core_edge -min 0    [get_ports disp_ready*]
 # Issue slots and issued operations
 set_input_delay  {*}$core_edge -max 1000 [get_ports iss_grant]
 set_input_delay  {*}$core_edge -min 0    [get_ports iss_grant]
-set_output_delay {*}$core_edge -max 1000 [get_ports {iss_want iss_valid iss_store iss_warp* iss_reg* iss_line*}]
-set_output_delay {*}$core_edge -min 0    [get_ports {iss_want iss_valid iss_store iss_warp* iss_reg* iss_line*}]
+set_output_delay {*}$core_edge -max 1000 [get_ports {iss_want* iss_valid iss_store iss_warp* iss_reg* iss_line*}]
+set_output_delay {*}$core_edge -min 0    [get_ports {iss_want* iss_valid iss_store iss_warp* iss_reg* iss_line*}]
 
 # Completions
 set_input_delay  {*}$core_edge -max 1000 [get_ports cpl_*]

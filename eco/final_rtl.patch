@@ -1,30 +1,153 @@
 diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
 --- a/rtl/quad_arbiter.sv
 +++ b/rtl/quad_arbiter.sv
-@@ -31,6 +31,8 @@
+@@ -31,6 +31,12 @@
    input  logic [WARPS-1:0]                 clear_stay,
    input  logic [WARPS-1:0]                 clear_move,
    input  logic [WARPS-1:0]                 throttled_next,
 +  input  logic [WARPS-1:0]                 token_stay,
 +  input  logic [WARPS-1:0]                 token_move,
++  input  logic [WARPS-1:0]                 due_stay,
++  input  logic [WARPS-1:0]                 due_issued,
++  input  logic                             pair_entry,
++  input  logic                             port_load,
  
    // Selected warp, valid only in a granted cycle
    output logic [WARPS-1:0]                 issue
-@@ -74,10 +76,10 @@
-   // Eligibility register
-   // ---------------------------------------------------------------------------
+@@ -62,15 +68,17 @@
+   logic [WARPS-1:0]                eligible_stay;
+   logic [WARPS-1:0]                eligible_move;
+ 
+-  logic [WARPS-1:0]                want_stay;
+-  logic [WARPS-1:0]                want_move;
+   logic [WARPS-1:0]                want_second;
+-  logic [WARPS-1:0]                want_head;
+   logic [WARPS-1:0]                want_behind;
++  logic [WARPS-1:0]                due_head;
++  logic                            due_any;
++  logic [WARPS-1:0]                pair_head;
++  logic [WARPS-1:0]                pair_behind;
++  (* keep *) logic                 pair_load;
++  (* keep *) logic                 slot_extra;
+   logic [2*WARPS-1:1][2:0]         head_sum;
+   logic                            behind_any;
+   logic [1:0]                      want_count;
+-  logic                            slot_lost;
+ 
+   logic                            store_next;
+   logic [LWARP_W-1:0]              warp_next;
+@@ -93,8 +101,8 @@
    // Eligibility is prepared for both outcomes of this cycle's select from
--  // next-state head, scoreboard and mask terms, and registered. The select
--  // then starts from one register a warp and leaves room for a further term.
+   // next-state head, scoreboard and mask terms, and registered. The select
+   // then starts from one register a warp and leaves room for a further term.
 -  assign eligible_stay = stay_valid & clear_stay & (stay_store | ~throttled_next);
 -  assign eligible_move = move_valid & clear_move & (move_store | ~throttled_next);
-+  // next-state head, scoreboard, mask and token terms, and registered. The
-+  // select then starts from one register a warp.
 +  assign eligible_stay = stay_valid & clear_stay & (stay_store | ~throttled_next | token_stay);
 +  assign eligible_move = move_valid & clear_move & (move_store | ~throttled_next | token_move);
    assign eligible_next = (issue & eligible_move) | (~issue & eligible_stay);
  
    always_ff @(posedge clk) begin
+@@ -190,46 +198,67 @@
+   // Slot request
+   // ---------------------------------------------------------------------------
+   // iss_want counts, up to 3, the operations that can use a slot after this
+-  // edge. A warp adds its head and, when it keeps its head, the operation
+-  // behind it. The count follows this edge's select, so the operation
+-  // issued at the edge is left out.
+-  assign want_stay   = stay_valid & clear_stay & (stay_store | ~throttled_next);
+-  assign want_move   = move_valid & clear_move & (move_store | ~throttled_next);
+-  assign want_second = head_valid & want_stay & want_move;
+-
+-  // Heads and operations behind them after this edge
+-  assign want_head   = (issue & want_move) | (~issue & want_stay);
++  // edge. A warp adds its eligible head and, when it keeps its head, the
++  // operation behind it if that would be eligible at the head. The count
++  // follows this edge's select, so the operation issued at the edge is left
++  // out.
++  assign want_second = head_valid & eligible_stay & eligible_move;
+   assign want_behind = ~issue & want_second;
+ 
+   // Heads are counted up to 3. An operation behind counts only with its
+   // head, so one of them makes two heads or more at least 3.
+   for (genvar w = 0; w < WARPS; w++) begin : g_head_leaf
+-    assign head_sum[WARPS+w] = {2'b00, want_head[w]};
++    assign head_sum[WARPS+w] = {2'b00, eligible_next[w]};
+   end
+ 
+   for (genvar node = 1; node < WARPS; node++) begin : g_head_node
+     assign head_sum[node] = add_counts(head_sum[2*node], head_sum[2*node+1]);
+   end
+ 
++  // A throttled load head whose token is due by the edge after next, but not
++  // yet held. Behind an issued load it goes by the entry that last loaded
++  // the count. One such head is counted.
++  assign due_head = (~issue & ~eligible_stay & stay_valid & clear_stay & due_stay)
++                  | (issue & ~eligible_move & move_valid & clear_move
++                     & ((head_store & due_stay) | (~head_store & due_issued)));
++
+   assign behind_any = want_behind != '0;
+-  assign want_count = (head_sum[1][2] || (head_sum[1][1] && behind_any)) ? 2'd3
+-                    : (head_sum[1][1] || behind_any) ? 2'd2
+-                    : {1'b0, head_sum[1][0]};
++  assign due_any    = due_head != '0;
++  assign want_count = (head_sum[1][2] || (head_sum[1][1] && (behind_any || due_any)) ||
++                       (behind_any && due_any)) ? 2'd3
++                    : (head_sum[1][1] || behind_any || (head_sum[1][0] && due_any)) ? 2'd2
++                    : {1'b0, head_sum[1][0] || due_any};
++
++  // A load behind an eligible load head of the warp in the issue register,
++  // with an entry of 2, can use the slot after next if the head takes the
++  // slot at the next edge. One is added for it when that slot is on its way
++  // and none serves this edge. The load may still be at the dispatch port,
++  // two edges from the buffer. The warp is picked by the issue register, so
++  // that the port and the select stay off this term.
++  assign pair_head   = eligible_stay & ~head_store & ~want_second;
++  assign pair_behind = move_valid & clear_move & ~move_store;
++  assign pair_load   = !grant && pair_entry && pair_head[iss_warp]
++                    && (pair_behind[iss_warp] || (!move_valid[iss_warp] && port_load));
+ 
+   // A slot that reaches the grant register at this edge finds nothing
+   // eligible and is lost, but the top still counts it as on its way. One is
+   // added for it, so that an operation whose token or register is not back
+-  // yet asks for its own slot in time. The grant port only steers the last
+-  // mux.
+-  assign slot_lost = iss_grant && (eligible_next == '0);
++  // yet asks for its own slot in time, and one for the pair term. The grant
++  // port arrives late from the top, so both counts are kept as nets and the
++  // port only steers the last mux. The pair term and the added-slot term are
++  // kept as well, so that the dispatch port does not reach into the count.
++  (* keep *) logic [1:0] want_plain;
++  (* keep *) logic [1:0] want_added;
++
++  assign slot_extra = (eligible_next == '0) || pair_load;
++  assign want_plain = want_count;
++  assign want_added = (slot_extra && want_count != 2'd3) ? want_count + 2'd1 : want_count;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n)
+       iss_want <= '0;
+-    else if (slot_lost && want_count != 2'd3)
+-      iss_want <= want_count + 2'd1;
+     else
+-      iss_want <= want_count;
++      iss_want <= iss_grant ? want_added : want_plain;
+   end
+ 
+   // ---------------------------------------------------------------------------
+@@ -264,11 +293,11 @@
+     (eligible & ~head_valid) == '0);
+ 
+   // The count covers every eligible head and claims no operation that is
+-  // not held
++  // not held, but for one added with a slot on its way
+   a_want_eligible: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+     int'(iss_want) >= (($countones(eligible) > 3) ? 3 : $countones(eligible)));
+ 
+   a_want_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+-    int'(iss_want) <= $countones(head_valid) + $countones(tail_valid) + int'(grant && (eligible == '0)));
++    int'(iss_want) <= $countones(head_valid) + $countones(tail_valid) + int'(grant));
+ 
+ endmodule
 diff -ruN a/rtl/quad_regs.sv b/rtl/quad_regs.sv
 --- a/rtl/quad_regs.sv
 +++ b/rtl/quad_regs.sv
@@ -123,7 +246,7 @@ diff -ruN a/rtl/quad_scores.sv b/rtl/quad_scores.sv
 diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 --- a/rtl/quad_tokens.sv
 +++ b/rtl/quad_tokens.sv
-@@ -0,0 +1,115 @@
+@@ -0,0 +1,137 @@
 +// =============================================================================
 +// quad_tokens.sv  Wait counters and tokens of the graded throttle
 +// =============================================================================
@@ -152,7 +275,12 @@ diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 +
 +  // Token after this edge, for both outcomes of the select
 +  output logic [WARPS-1:0]                    token_stay,
-+  output logic [WARPS-1:0]                    token_move
++  output logic [WARPS-1:0]                    token_move,
++
++  // Token due within two edges, for the slot request
++  output logic [WARPS-1:0]                    due_stay,
++  output logic [WARPS-1:0]                    due_issued,
++  output logic                                pair_entry
 +);
 +
 +  logic [BUCKETS-1:0]        entry_nonzero;
@@ -168,6 +296,7 @@ diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 +  logic [BUCKET_W-1:0]       reload_distance;
 +  logic [PERIOD_W-1:0]       reload_period;
 +  logic [PERIOD_W-1:0]       reload_count;
++  logic                      reload_short;
 +
 +  // ---------------------------------------------------------------------------
 +  // Entry classes by bucket
@@ -212,6 +341,11 @@ diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 +
 +  assign reload_count = (!rst_n || (reload_period <= PERIOD_W'(2))) ? '0 : reload_period - PERIOD_W'(2);
 +
++  assign reload_short = rst_n && (reload_period != '0) && (reload_period <= PERIOD_W'(3));
++
++  // The warp in the issue register has an entry of 2
++  assign pair_entry = reload_period == PERIOD_W'(2);
++
 +  // ---------------------------------------------------------------------------
 +  // Wait counters
 +  // ---------------------------------------------------------------------------
@@ -220,6 +354,7 @@ diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 +    logic                load_due;
 +    logic [PERIOD_W-1:0] count;
 +    logic [PERIOD_W-1:0] count_next;
++    logic                short;
 +
 +    // The reset loads 0 through the load path instead of gating every bit.
 +    assign load_due   = !rst_n || (reload && (iss_warp == LWARP_W'(w)));
@@ -227,14 +362,24 @@ diff -ruN a/rtl/quad_tokens.sv b/rtl/quad_tokens.sv
 +                      : (count == '0) ? '0
 +                      : count - 1'b1;
 +
++    // Whether the count was last loaded from an entry of 1 to 3. The issue
++    // vector is too late for a lookup of the issuing warp's entry, so the
++    // slot request behind a throttled load takes this instead.
 +    always_ff @(posedge clk) begin
 +      count <= count_next;
++      if (load_due)
++        short <= reload_short;
 +    end
 +
 +    // A throttled load spends the token, and only an entry of 1 gives it
 +    // back at the same edge. A store leaves the token as it stands.
 +    assign token_stay[w] = bucket_nonzero[bucket[w]] && (count_next == '0);
 +    assign token_move[w] = head_store[w] ? token_stay[w] : bucket_one[bucket[w]];
++
++    // A slot requested after this edge serves the issue three edges on, so
++    // a load counts once its token is back two edges after this one
++    assign due_stay[w]   = bucket_nonzero[bucket[w]] && (count_next <= PERIOD_W'(2));
++    assign due_issued[w] = bucket_nonzero[bucket[w]] && short;
 +
 +  end
 +
@@ -251,7 +396,7 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
    logic                             reset_n;
  
    logic [WARPS-1:0]                 issue;
-@@ -94,6 +96,12 @@
+@@ -94,6 +96,16 @@
    logic [WARPS-1:0][SCORE_W-1:0]    score;
    logic [WARPS-1:0]                 throttled;
    logic [WARPS-1:0]                 throttled_next;
@@ -261,19 +406,27 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
 +  logic [BUCKETS-1:1][PERIOD_W-1:0] slot_period;
 +  logic [WARPS-1:0]                 token_stay;
 +  logic [WARPS-1:0]                 token_move;
++  logic [WARPS-1:0]                 due_stay;
++  logic [WARPS-1:0]                 due_issued;
++  logic                             pair_entry;
++  logic                             port_load;
  
    // ---------------------------------------------------------------------------
    // Reset
-@@ -174,6 +182,8 @@
+@@ -174,6 +186,12 @@
      .clear_stay     (clear_stay),
      .clear_move     (clear_move),
      .throttled_next (throttled_next),
 +    .token_stay     (token_stay),
 +    .token_move     (token_move),
++    .due_stay       (due_stay),
++    .due_issued     (due_issued),
++    .pair_entry     (pair_entry),
++    .port_load      (port_load),
      .issue          (issue)
    );
  
-@@ -217,13 +227,37 @@
+@@ -217,13 +235,44 @@
      .cutoff            (cutoff),
      .score             (score),
      .throttled         (throttled),
@@ -286,6 +439,10 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
 +  // ---------------------------------------------------------------------------
 +  // Wait counters and tokens
 +  // ---------------------------------------------------------------------------
++  // Load taken at the dispatch port at this edge for the warp in the issue
++  // register
++  assign port_load = disp_valid && (disp_warp == iss_warp) && !disp_op[OP_STORE] && disp_ready[iss_warp];
++
 +  quad_tokens #(
 +    .PERIOD_W (PERIOD_W)
 +  ) u_tokens (
@@ -300,7 +457,10 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
 +    .iss_store   (iss_store),
 +    .iss_warp    (iss_warp),
 +    .token_stay  (token_stay),
-+    .token_move  (token_move)
++    .token_move  (token_move),
++    .due_stay    (due_stay),
++    .due_issued  (due_issued),
++    .pair_entry  (pair_entry)
    );
  
    // ---------------------------------------------------------------------------
@@ -313,7 +473,7 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
      .clk          (clk),
      .rst_n        (reset_n),
      .cfg_valid    (cfg_valid),
-@@ -234,6 +268,7 @@
+@@ -234,6 +283,7 @@
      .cfg_rdata    (cfg_rdata),
      .score_inc    (score_inc),
      .decay_amount (decay_amount),

@@ -81,7 +81,7 @@ module kalisz
 
   // Quadrant ports
   logic [QUADS-1:0][WARPS-1:0]            quad_disp_ready;
-  logic [QUADS-1:0]                       quad_iss_want;
+  logic [QUADS-1:0][1:0]                  quad_iss_want;
   logic [QUADS-1:0]                       quad_iss_grant;
   logic [QUADS-1:0]                       quad_iss_valid;
   logic [QUADS-1:0]                       quad_iss_store;

@@ -9,7 +9,7 @@ module quad_arbiter
 
   // Issue slots and issued operations
   input  logic                             iss_grant,
-  output logic                             iss_want,
+  output logic [1:0]                       iss_want,
   output logic                             iss_valid,
   output logic                             iss_store,
   output logic [LWARP_W-1:0]               iss_warp,
@@ -43,6 +43,13 @@ module quad_arbiter
     return i * WARPS - i * (i + 1) / 2 + j - i - 1;
   endfunction
 
+  // Counts up to 3 as thermometer codes, bit k set for a count above k
+  function automatic logic [2:0] add_counts(logic [2:0] a, logic [2:0] b);
+    return {a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]),
+            a[1] | b[1] | (a[0] & b[0]),
+            a[0] | b[0]};
+  endfunction
+
   logic                            grant;
   logic [PAIRS-1:0]                age;
   logic [WARPS-1:0][WARPS-1:0]     older_than;
@@ -54,6 +61,16 @@ module quad_arbiter
   logic [WARPS-1:0]                dispatched_head;
   logic [WARPS-1:0]                eligible_stay;
   logic [WARPS-1:0]                eligible_move;
+
+  logic [WARPS-1:0]                want_stay;
+  logic [WARPS-1:0]                want_move;
+  logic [WARPS-1:0]                want_second;
+  logic [WARPS-1:0]                want_head;
+  logic [WARPS-1:0]                want_behind;
+  logic [2*WARPS-1:1][2:0]         head_sum;
+  logic                            behind_any;
+  logic [1:0]                      want_count;
+  logic                            slot_lost;
 
   logic                            store_next;
   logic [LWARP_W-1:0]              warp_next;
@@ -134,7 +151,8 @@ module quad_arbiter
   // ---------------------------------------------------------------------------
   // The operation is taken from the select before the grant gate, and the
   // grant register enables the capture. This keeps the wide payload off
-  // the fanout of the issue vector.
+  // the fanout of the issue vector. The payload holds the last issued
+  // operation while nothing issues.
   always_comb begin
     store_next = 1'b0;
     warp_next  = '0;
@@ -159,7 +177,7 @@ module quad_arbiter
       iss_line  <= '0;
     end else begin
       iss_valid <= |issue;
-      if (grant) begin
+      if (grant && (eligible != '0)) begin
         iss_store <= store_next;
         iss_warp  <= warp_next;
         iss_reg   <= reg_next;
@@ -171,12 +189,47 @@ module quad_arbiter
   // ---------------------------------------------------------------------------
   // Slot request
   // ---------------------------------------------------------------------------
-  // iss_want drops at the edge that issues the last eligible operation.
+  // iss_want counts, up to 3, the operations that can use a slot after this
+  // edge. A warp adds its head and, when it keeps its head, the operation
+  // behind it. The count follows this edge's select, so the operation
+  // issued at the edge is left out.
+  assign want_stay   = stay_valid & clear_stay & (stay_store | ~throttled_next);
+  assign want_move   = move_valid & clear_move & (move_store | ~throttled_next);
+  assign want_second = head_valid & want_stay & want_move;
+
+  // Heads and operations behind them after this edge
+  assign want_head   = (issue & want_move) | (~issue & want_stay);
+  assign want_behind = ~issue & want_second;
+
+  // Heads are counted up to 3. An operation behind counts only with its
+  // head, so one of them makes two heads or more at least 3.
+  for (genvar w = 0; w < WARPS; w++) begin : g_head_leaf
+    assign head_sum[WARPS+w] = {2'b00, want_head[w]};
+  end
+
+  for (genvar node = 1; node < WARPS; node++) begin : g_head_node
+    assign head_sum[node] = add_counts(head_sum[2*node], head_sum[2*node+1]);
+  end
+
+  assign behind_any = want_behind != '0;
+  assign want_count = (head_sum[1][2] || (head_sum[1][1] && behind_any)) ? 2'd3
+                    : (head_sum[1][1] || behind_any) ? 2'd2
+                    : {1'b0, head_sum[1][0]};
+
+  // A slot that reaches the grant register at this edge finds nothing
+  // eligible and is lost, but the top still counts it as on its way. One is
+  // added for it, so that an operation whose token or register is not back
+  // yet asks for its own slot in time. The grant port only steers the last
+  // mux.
+  assign slot_lost = iss_grant && (eligible_next == '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      iss_want <= 1'b0;
+      iss_want <= '0;
+    else if (slot_lost && want_count != 2'd3)
+      iss_want <= want_count + 2'd1;
     else
-      iss_want <= |eligible_next;
+      iss_want <= want_count;
   end
 
   // ---------------------------------------------------------------------------
@@ -209,5 +262,13 @@ module quad_arbiter
 
   a_eligible_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (eligible & ~head_valid) == '0);
+
+  // The count covers every eligible head and claims no operation that is
+  // not held
+  a_want_eligible: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    int'(iss_want) >= (($countones(eligible) > 3) ? 3 : $countones(eligible)));
+
+  a_want_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    int'(iss_want) <= $countones(head_valid) + $countones(tail_valid) + int'(grant && (eligible == '0)));
 
 endmodule

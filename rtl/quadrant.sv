@@ -16,7 +16,7 @@ module quadrant
   output logic [WARPS-1:0]        disp_ready,
 
   // Issue slots and issued operations
-  output logic                    iss_want,
+  output logic [1:0]              iss_want,
   input  logic                    iss_grant,
   output logic                    iss_valid,
   output logic                    iss_store,

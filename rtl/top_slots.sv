@@ -8,7 +8,7 @@ module top_slots
   input  logic                            rst_n,
 
   // Quadrant issue ports
-  input  logic [QUADS-1:0]                iss_want,
+  input  logic [QUADS-1:0][1:0]           iss_want,
   output logic [QUADS-1:0]                iss_grant,
   input  logic [QUADS-1:0]                iss_valid,
   input  logic [QUADS-1:0]                iss_store,
@@ -33,6 +33,7 @@ module top_slots
   logic [QUADS-1:0]    slot_select;
   logic [QUADS-1:0]    slot_issue;
 
+  logic [QUADS-1:0]    wants;
   logic                grant_found;
   logic                grant;
   logic [QUAD_W-1:0]   grant_index;
@@ -46,6 +47,12 @@ module top_slots
   // Slot grant
   // ---------------------------------------------------------------------------
 
+  // A quadrant's count leaves out what it issued at the last edge, but still
+  // holds the operations that its two slots in flight will take.
+  for (genvar q = 0; q < QUADS; q++) begin : g_wants
+    assign wants[q] = iss_want[q] > 2'(iss_grant[q]) + 2'(slot_select[q]);
+  end
+
   // Round robin from the quadrant after the last grant
   always_comb begin
     grant_found = 1'b0;
@@ -53,7 +60,7 @@ module top_slots
     candidate   = last_grant;
     for (int offset = 1; offset <= QUADS; offset++) begin
       candidate = last_grant + QUAD_W'(offset);
-      if (!grant_found && iss_want[candidate]) begin
+      if (!grant_found && wants[candidate]) begin
         grant_found = 1'b1;
         grant_index = candidate;
       end
@@ -166,5 +173,12 @@ module top_slots
 
   a_issue_in_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (iss_valid & ~slot_issue) == '0);
+
+  // A new grant and the slots still ahead of its quadrant's issue edge
+  // never outnumber the count that the grant was made on
+  for (genvar q = 0; q < QUADS; q++) begin : g_slot_checks
+    a_slots_counted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      iss_grant[q] |-> int'($past(iss_want[q])) >= int'(iss_grant[q]) + int'(slot_select[q]) + int'(slot_issue[q]));
+  end
 
 endmodule

@@ -279,7 +279,7 @@ module fourstate_tb;
     input string                 name,
     input logic                  rst_n,
     input logic [WARPS-1:0]      disp_ready,
-    input logic                  iss_want,
+    input logic [1:0]            iss_want,
     input logic                  iss_grant,
     input logic                  iss_valid,
     input logic [PAYLOAD_W-1:0]  iss_payload,
