@@ -18,7 +18,7 @@
                          "+test=loads +seed=1 +graded=entries",
                          "+test=l1_hazards +graded=saturation",
                          "+test=l2_backpressure +graded=changes",
-                         "+test=throttle",
+                         "+test=throttle +graded=lone",
                          "+test=vta_storm +graded=scoreboard",
                          "+test=scoreboard",
                          "+test=core_reset +graded=resets",

@@ -11,6 +11,7 @@ package kalisz_model;
   localparam int REGISTERS    = 64;
   localparam int MERGE_PLACES = 4;
   localparam int SCORE_MAX    = 1023;
+  localparam int HIT_CYCLES   = 6;
 
   // ===========================================================================
   // Random numbers

@@ -220,6 +220,12 @@ module kalisz_tb;
   longint   last_return_edge[BLOCK_WARPS];
   int       largest_gap[BLOCK_WARPS];
 
+  // Hits of watched warps, timed from their issue edges
+  bit       hit_watch[BLOCK_WARPS];
+  int       hit_samples     = 0;
+  int       hit_mistimed    = 0;
+  int       hit_latency_max = 0;
+
   initial begin
     for (int quad = 0; quad < QUADS; quad++) begin
       offer_valid[quad] = 1'b0;
@@ -236,6 +242,7 @@ module kalisz_tb;
       returns_by_warp[warp]  = 0;
       last_return_edge[warp] = -1;
       largest_gap[warp]      = 0;
+      hit_watch[warp]        = 1'b0;
     end
   end
 
@@ -396,6 +403,14 @@ module kalisz_tb;
       largest_gap[op.warp] = int'(edge_index - last_return_edge[op.warp]);
     last_return_edge[op.warp] = edge_index;
     returns_by_warp[op.warp]++;
+    if (hit_watch[op.warp] && op.issue_edge >= 0) begin
+      int latency = int'(edge_index - op.issue_edge);
+      hit_samples++;
+      if (latency != HIT_CYCLES)
+        hit_mistimed++;
+      if (latency > hit_latency_max)
+        hit_latency_max = latency;
+    end
     if (!measuring)
       return;
     window_returns++;
@@ -812,8 +827,8 @@ module kalisz_tb;
       real fall = reset_fall[index];
       real rise = reset_rise[index];
       real open = reset_open[index];
-      if ((start_ns > fall - window && start_ns < fall + window) ||
-          (start_ns > rise - window && start_ns < rise + window))
+      if ((start_ns > fall - window && start_ns <= fall) ||
+          (start_ns >= rise && start_ns < rise + window))
         return OUTCOME_EITHER;
       if (start_ns > fall && start_ns < rise)
         outcome = OUTCOME_ERROR;
@@ -992,11 +1007,49 @@ module kalisz_tb;
   // ===========================================================================
   // Run: workload
   // ===========================================================================
+  // Each load of quadrant 0 must take one issue slot and quadrant 2 every
+  // other one, so the block returns a line in every cycle of the window.
+  task automatic single_loads_beside_stream(int spacing, line_t lines[$], int idle_latency);
+    int     window = 240;
+    int     tickets[$];
+    longint first;
+    longint returned;
+
+    streams(1'b1, 2 * WARPS, 3 * WARPS - 1);
+    wait_cycles(40);
+    first = returns_seen;
+    for (int index = 0; index < window / spacing; index++) begin
+      tickets.push_back(push(index % WARPS, 1'b0, lines[(index * 5) % lines.size()], (index / WARPS) % 8));
+      wait_cycles(spacing);
+    end
+    returned = returns_seen - first;
+    streams(1'b0);
+    if (returned != window)
+      fail($sformatf("%0d lines in %0d cycles with quadrant 2 streaming and a load of quadrant 0 every %0d cycles",
+                     returned, window, spacing));
+
+    foreach (tickets[index]) begin
+      int latency;
+      wait_ticket(tickets[index]);
+      latency = int'(model.ticket_done_edge[tickets[index]] - model.ticket_dispatch_edge[tickets[index]]);
+      if (latency > idle_latency + QUADS - 1) begin
+        fail($sformatf("quadrant 0 load every %0d cycles took %0d cycles beside the stream, %0d idle",
+                       spacing, latency, idle_latency));
+        break;
+      end
+    end
+    while (quadrant_busy(2))
+      @(posedge clk);
+    $display("quadrant 0 load every %0d cycles beside quadrant 2: %0d lines in %0d cycles",
+             spacing, returned, window);
+  endtask
+
   task automatic run_workload();
     line_t working[$];
     int    idle_latency[QUADS];
     int    loaded_latency_max = 0;
     int    idle_latency_max   = 0;
+    int    spacings[5]        = '{6, 3, 4, 8, 12};
     real   gbps;
 
     for (int set = 0; set < 64; set++)
@@ -1086,6 +1139,11 @@ module kalisz_tb;
       end
       streams(1'b1, quad * WARPS, quad * WARPS + WARPS - 1);
     end
+    drain();
+
+    // Quadrant 2 streaming beside single loads of quadrant 0
+    foreach (spacings[index])
+      single_loads_beside_stream(spacings[index], working, idle_latency[0]);
     drain();
 
     check_l1_counters();
@@ -1198,6 +1256,268 @@ module kalisz_tb;
       if (reads != (predicted_hit[index] ? 0 : 1))
         fail($sformatf("line %h of set %0d: %0d L2 reads, where the replacement order gives %0s",
                        lines[index], lines[index][5:0], reads, predicted_hit[index] ? "a hit" : "a miss"));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hits past a request that waits for a miss resource
+  // ---------------------------------------------------------------------------
+  // Warps 8 to 15 of every quadrant stream loads of cached lines while an
+  // earlier request waits for a merge place, a miss entry or room in the L2
+  // request queue. No fill takes the tag stage meanwhile, so every hit must
+  // return HIT_CYCLES after its issue edge.
+  line_t hit_lines[$];
+
+  function automatic bit hit_warps_busy();
+    for (int warp = 0; warp < BLOCK_WARPS; warp++)
+      if (hit_watch[warp] && (pending[warp / WARPS][warp % WARPS].size() != 0 || model.outstanding[warp] != 0))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic stream_hits(string what, int cycles = 100, int limit = 200);
+    int waited = 0;
+    hit_samples     = 0;
+    hit_mistimed    = 0;
+    hit_latency_max = 0;
+    stream_lines    = hit_lines;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int warp = quad * WARPS + 8; warp < quad * WARPS + WARPS; warp++)
+        hit_watch[warp] = 1'b1;
+      streams(1'b1, quad * WARPS + 8, quad * WARPS + WARPS - 1);
+    end
+    wait_cycles(cycles);
+    streams(1'b0);
+
+    while (hit_warps_busy()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: hits of cached lines still owed %0d cycles after the last dispatch",
+                       what, limit));
+        break;
+      end
+    end
+  endtask
+
+  // Called once the held request has been served and the block is quiet
+  function automatic void check_hits(string what);
+    foreach (hit_watch[warp])
+      hit_watch[warp] = 1'b0;
+    if (hit_samples < 50)
+      fail($sformatf("%s: only %0d hits with a known issue edge", what, hit_samples));
+    else if (hit_mistimed != 0)
+      fail($sformatf("%s: %0d of %0d hits returned other than %0d cycles after issue, the latest after %0d",
+                     what, hit_mistimed, hit_samples, HIT_CYCLES, hit_latency_max));
+    $display("%s: %0d hits, at most %0d cycles from issue to line", what, hit_samples, hit_latency_max);
+  endfunction
+
+  task automatic hits_past_held_requests();
+    int    joined[5] = '{0, WARPS + 1, 2 * WARPS + 2, 3 * WARPS + 3, 4};
+    int    tickets[$];
+    int    waited = 0;
+    line_t line;
+    string what;
+
+    // Sixteen lines of warp 7, in sets 8 to 23
+    fill_hold_new = 1'b0;
+    hit_lines.delete();
+    for (int set = 8; set < 24; set++) begin
+      hit_lines.push_back(make_line(set, 1100));
+      tickets.push_back(push(7, 1'b0, hit_lines[set - 8], set % 8));
+    end
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
+    tickets.delete();
+    drain();
+
+    // Four loads joined to one missing line, then a fifth
+    for (int loads = 4; loads <= 5; loads++) begin
+      what = $sformatf("%0d loads of one missing line", loads);
+      line = make_line(4, 1100 + loads);
+      fill_hold_new = 1'b1;
+      for (int index = 0; index < loads; index++) begin
+        tickets.push_back(push(joined[index], 1'b0, line, 1));
+        wait_cycles(2);
+      end
+      wait_reads(line, 1);
+      wait_cycles(40);
+      stream_hits(what);
+      if (reads_of(line) != 1)
+        fail($sformatf("%s: %0d L2 reads of the line", what, reads_of(line)));
+      fill_hold_new = 1'b0;
+      release_reads();
+      foreach (tickets[index])
+        wait_ticket(tickets[index]);
+      tickets.delete();
+      drain();
+      check_hits(what);
+    end
+
+    // Nine misses to different lines, all miss entries live
+    what = "nine misses";
+    fill_hold_new = 1'b1;
+    for (int index = 0; index <= MSHRS; index++)
+      tickets.push_back(push((index % QUADS) * WARPS + index / QUADS, 1'b0, make_line(24 + index, 1100), 2));
+    while (model.live_reads() < MSHRS && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.live_reads() != MSHRS)
+      fail($sformatf("%s: %0d L2 reads, %0d expected", what, model.live_reads(), MSHRS));
+    wait_cycles(40);
+    stream_hits(what);
+    fill_hold_new = 1'b0;
+    release_reads();
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
+    tickets.delete();
+    drain();
+    check_hits(what);
+
+    // Five stores against a full L2 request queue
+    what = "five stores with l2req_ready low";
+    l2req_block_until = edge_count + 100000;
+    for (int index = 0; index < 5; index++)
+      tickets.push_back(push((index % QUADS) * WARPS + 4 + index / QUADS, 1'b1, make_line(40 + index, 1100),
+                             8 + index));
+    wait_cycles(40);
+    stream_hits(what);
+    l2req_block_until = edge_count;
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
+    tickets.delete();
+    drain();
+    check_hits(what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hits behind a held store, in every input queue entry
+  // ---------------------------------------------------------------------------
+  // With l2req_ready low, four stores fill the L2 request queue and each
+  // later store waits in its input queue entry. Entries are taken lowest
+  // first, so the store sent after a given number of waiting ones holds the
+  // entry of that number. Hits to its line, and to a line that agrees with it
+  // in bits 11:0, wait behind it. A hit to the line that differs in set bit 2
+  // returns as on an idle block. Eight credits leave room for fewer hits as
+  // more stores wait.
+  task automatic hits_behind_held_stores();
+    line_t  store_line = make_line(56, 1300);
+    line_t  alias_line = store_line ^ (line_t'(1) << 12);
+    line_t  other_line = store_line ^ line_t'(4);
+    int     tickets[$];
+    int     store_ticket;
+    int     same_ticket;
+    int     alias_ticket;
+    int     other_ticket;
+    int     idle_latency;
+    int     latency;
+    longint reopen_edge;
+
+    // Cache the three lines, then time a lone hit of warp 11
+    fill_hold_new = 1'b0;
+    tickets.push_back(push(12, 1'b0, store_line, 1));
+    tickets.push_back(push(12, 1'b0, alias_line, 2));
+    tickets.push_back(push(12, 1'b0, other_line, 3));
+    foreach (tickets[index])
+      wait_ticket(tickets[index]);
+    tickets.delete();
+    other_ticket = push(11, 1'b0, other_line, 1);
+    wait_ticket(other_ticket);
+    idle_latency = int'(model.ticket_done_edge[other_ticket] - model.ticket_dispatch_edge[other_ticket]);
+    drain();
+
+    for (int held = 0; held < L1_CREDITS; held++) begin
+      l2req_block_until = edge_count + 100000;
+      for (int index = 0; index < 4; index++)
+        tickets.push_back(push(index * WARPS + 13, 1'b1, make_line(24 + index, 1300), 8));
+      wait_cycles(12);
+      for (int index = 0; index < held; index++)
+        tickets.push_back(push((index % QUADS) * WARPS + 4 + index / QUADS, 1'b1, make_line(16 + index, 1300), 8));
+      wait_cycles(12);
+      store_ticket = push(3 * WARPS + 10, 1'b1, store_line, 8);
+      wait_cycles(12);
+
+      same_ticket  = push(WARPS + 11, 1'b0, store_line, 1);
+      alias_ticket = -1;
+      other_ticket = -1;
+      if (held + 3 <= L1_CREDITS) begin
+        wait_cycles(3);
+        alias_ticket = push(2 * WARPS + 11, 1'b0, alias_line, 1);
+      end
+      if (held + 4 <= L1_CREDITS) begin
+        wait_cycles(3);
+        other_ticket = push(11, 1'b0, other_line, 1);
+      end
+      wait_cycles(24);
+
+      reopen_edge       = edge_count;
+      l2req_block_until = edge_count;
+      foreach (tickets[index])
+        wait_ticket(tickets[index]);
+      tickets.delete();
+      wait_ticket(store_ticket);
+      wait_ticket(same_ticket);
+      if (alias_ticket >= 0)
+        wait_ticket(alias_ticket);
+      if (other_ticket >= 0)
+        wait_ticket(other_ticket);
+
+      if (model.ticket_done_edge[same_ticket] <= model.ticket_done_edge[store_ticket])
+        fail($sformatf("hit to line %h returned at edge %0d, before the store held behind %0d others reached L2 at edge %0d",
+                       store_line, model.ticket_done_edge[same_ticket], held,
+                       model.ticket_done_edge[store_ticket]));
+      if (alias_ticket >= 0 && model.ticket_done_edge[alias_ticket] <= reopen_edge)
+        fail($sformatf("hit to line %h returned at edge %0d while a store to line %h waited behind %0d others",
+                       alias_line, model.ticket_done_edge[alias_ticket], store_line, held));
+      if (other_ticket >= 0) begin
+        latency = int'(model.ticket_done_edge[other_ticket] - model.ticket_dispatch_edge[other_ticket]);
+        if (latency != idle_latency)
+          fail($sformatf("hit to line %h took %0d cycles beside a store to line %h held behind %0d others, %0d idle",
+                         other_line, latency, store_line, held, idle_latency));
+      end
+      drain();
+    end
+    $display("hits behind a store held in each input queue entry: lone hit %0d cycles", idle_latency);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A full merge list in each miss entry
+  // ---------------------------------------------------------------------------
+  // Misses to other lines hold the lower miss entries, so four loads of one
+  // line fill the merge list of the next entry. A fifth load of that line
+  // must wait in its input queue entry, which keeps its credit, and return
+  // after the fill. With all eight entries live no request leaves the queue
+  // early, so the last entry is not tried.
+  task automatic full_lists_in_each_miss_entry();
+    int    tickets[$];
+    line_t line;
+
+    for (int entry = 0; entry < MSHRS - 1; entry++) begin
+      fill_hold_new = 1'b1;
+      for (int index = 0; index < entry; index++) begin
+        line = make_line(index, 1400 + entry);
+        tickets.push_back(push(index * 5 + 1, 1'b0, line, 1));
+        wait_reads(line, 1);
+      end
+
+      line = make_line(32, 1400 + entry);
+      for (int quad = 0; quad < QUADS; quad++)
+        tickets.push_back(push(quad * WARPS + 14, 1'b0, line, 2));
+      wait_reads(line, 1);
+      wait_cycles(12);
+      tickets.push_back(push(3 * WARPS + 15, 1'b0, line, 3));
+      wait_cycles(20);
+      if (reads_of(line) != 1)
+        fail($sformatf("line %h read %0d times while its merge list in miss entry %0d was full",
+                       line, reads_of(line), entry));
+
+      fill_hold_new = 1'b0;
+      release_reads();
+      foreach (tickets[index])
+        wait_ticket(tickets[index], 400);
+      tickets.delete();
+      drain();
     end
   endtask
 
@@ -1413,6 +1733,9 @@ module kalisz_tb;
     tickets.delete();
     drain();
 
+    hits_past_held_requests();
+    hits_behind_held_stores();
+    full_lists_in_each_miss_entry();
     check_l1_counters();
   endtask
 
@@ -2485,8 +2808,52 @@ module kalisz_tb;
     apb_read(address_of(WINDOW_TOP, 0), data);
   endtask
 
+  // Both resets fall together and the APB reset is released first. A write
+  // starts in the first pclk cycle after presetn rises, and rst_n rises gap
+  // ns after presetn. A write that ends with PSLVERR must leave the reset
+  // value, and one that ends without it must take effect.
+  task automatic write_between_resets(logic [11:0] address, logic [31:0] value, real gap);
+    apb_result_t result;
+    apb_result_t readback;
+    logic [31:0] data;
+    logic [31:0] reset_value = register_reset(window_of(address), word_of(address));
+    logic [31:0] mask        = register_mask(window_of(address), word_of(address));
+    real         before_rise;
+
+    at_cycle_point(0.45);
+    fork
+      begin
+        apb_reset_pulse(30.0);
+        apb_transfer(1'b1, address, value, result);
+      end
+      begin
+        core_reset_assert();
+        #(30.0 + gap);
+        core_reset_release();
+      end
+    join
+    wait_ports_open();
+    wait_cycles(40);
+    before_rise = reset_rise[reset_rise.size() - 1] - result.start_ns;
+    judge(result, 1'b1);
+    apb_transfer(1'b0, address, '0, readback);
+    judge(readback, 1'b0);
+    if (readback.error)
+      return;
+    data = readback.rdata;
+
+    if (result.error && data != reset_value)
+      fail($sformatf("write of %h to %h, %0.1f ns before rst_n rose, ended with PSLVERR but reads %h after both resets, reset value %h",
+                     value, address, before_rise, data, reset_value));
+    else if (!result.error && data != (value & mask))
+      fail($sformatf("write of %h to %h, %0.1f ns before rst_n rose, ended without PSLVERR but reads %h after both resets",
+                     value, address, before_rise, data));
+  endtask
+
   task automatic run_both_resets();
-    line_t lines[$];
+    line_t       lines[$];
+    logic [11:0] targets[$] = '{address_of(2, 0), address_of(WINDOW_TOP, 0)};
+    logic [31:0] values[$]  = '{32'h132, 32'h0F0F};
     small_line_set(lines, 3, 5, 11);
 
     // Both resets together from the middle of traffic
@@ -2514,6 +2881,18 @@ module kalisz_tb;
       reset_against_apb(offset, 1'b0, 1'b1, 32'h100 + offset + 4);
       reset_against_apb(offset, 1'b0, 1'b0, 32'h180 + offset + 4);
       reset_against_apb(offset, 1'b1, offset % 2 == 0, 32'h200 + offset + 4);
+    end
+
+    // A write right after an APB reset that fell with a core reset. The
+    // final revision adds an entry of quadrant 0's SLOT_PERIOD table.
+    if (register_access(1, 34) == ACCESS_RW) begin
+      targets.push_back(address_of(1, 34));
+      values.push_back(32'h2A);
+    end
+    foreach (targets[index]) begin
+      for (int step = 0; step <= 5; step++)
+        write_between_resets(targets[index], values[index], 20.0 + 5.0 * step);
+      apb_write(targets[index], register_reset(window_of(targets[index]), word_of(targets[index])));
     end
 
     random_traffic(100, lines, 30);
