@@ -49,7 +49,7 @@ R1   rst_n falls just after an edge. The      serious  The top gates the port ha
 R2   MSHR 0 holds a read of line A when the   serious  The fabric's request and fill channels Bench test core_reset, in part. A reset at
      core is reset. MSHR 0 is then allocated           share the core reset, and beats whose  nine points across a fill must leave the line
      to line B, and the late beats of A are            id has no live entry are dropped (2.4, missing, with the version that L2 holds after
-     installed as B.                                   3.3 rule 6).                           the reset, and a stray fill of four beats for
+     installed as B.                                   3.3 rule 7).                           the reset, and a stray fill of four beats for
                                                                                               an id with no live entry must be dropped
                                                                                               (FILL_DROPS reads 4). Passed. Late beats of a
                                                                                               read from before the reset, arriving when
@@ -67,10 +67,10 @@ R3   One install cycle cannot write eight     serious  An install is two interna
                                                                                               (209,525 and 155,569 states).
 
 R4   l2req_ready falls after stores S2 and S3 serious  An L2 request queue of at least four   Bench test l2_backpressure. Store and miss
-     have left the input register, and they            entries, and the input queue head      streams run under bursts of l2req_ready low
-     have nowhere to wait.                             waits until free entries cover the     for 10 to 30 cycles, and six stores from
-                                                       requests in flight (3.3 rule 5).       quadrant 0 and four requests from the other
-                                                                                              quadrants wait while l2req_ready is held low
+     have left the input register, and they            entries. A request that finds it full  streams run under bursts of l2req_ready low
+     have nowhere to wait.                             waits in its input queue entry, and    for 10 to 30 cycles, and six stores from
+                                                       later misses and stores wait behind it quadrant 0 and four requests from the other
+                                                       (3.3 rule 5).                          quadrants wait while l2req_ready is held low
                                                                                               for 70 cycles. A waiting request must not
                                                                                               change or drop, every store must reach L2 once
                                                                                               and in order, and the L2 queue's no_overflow
@@ -166,12 +166,12 @@ R14  Warp 5 stores r7 to line A and then      serious  The scoreboard keeps a st
      for the store to A.                                                                      load before it. The same order is then checked
                                                                                               for every warp in four rounds. Passed.
 
-R15  One MSHR is free and two loads that miss serious  The head leaves only when the free     Bench test l1_hazards and the pipeline model.
-     leave the queue back to back. The second          MSHRs, free merge places and free L2   Seven MSHRs wait on L2 while one warp sends
-     reaches the tag stage before the first's          queue entries all exceed the requests  two misses back to back, three to five loads
-     allocation shows, finds no free entry             already past the queue (3.3 rule 5).   of one line enter a merge list back to back,
-     and never returns. Two merges into a                                                     two merges meet a list with one free place,
-     list with one free place, and three L2                                                   and three misses follow up to five stores held
+R15  One MSHR is free and two loads that miss serious  Each request is checked in the tag     Bench test l1_hazards and the pipeline model.
+     leave the queue back to back. The second          stage against the MSHRs, merge places  Seven MSHRs wait on L2 while one warp sends
+     reaches the tag stage before the first's          and L2 queue entries then free, and a  two misses back to back, three to five loads
+     allocation shows, finds no free entry             request that finds none waits in its   of one line enter a merge list back to back,
+     and never returns. Two merges into a              input queue entry with no effect (3.3  two merges meet a list with one free place,
+     list with one free place, and three L2            rule 5).                               and three misses follow up to five stores held
      requests against two free queue entries,                                                 by l2req_ready. Every load must return, with
      fail the same way.                                                                       exactly eight reads live in the first case.
                                                                                               The assertions no_miss_without_entry,
@@ -225,14 +225,16 @@ failing case. They are kept here with what answers each of them.
   install decision see a stale mark made at the same edge (rule 4).
 - A core request that is already high when the core leaves reset should
   not be served (the comment on the launch condition of ``top_cfg``). The
-  request synchronizer resets to 0, so the core side arms at its first edge
-  after the release and serves a request that rises through the
-  synchronizer two edges later. The APB side drops such a request when it
-  sees the core reset, three pclk periods within a reset of minimum length.
-  Worked by hand, a synchronizer that resolves one pclk period late at
-  minimum reset length would let a write take effect and still end with
-  PSLVERR. RTL simulation has no metastability and cannot show it, and no
-  test covers it. The RTL is unchanged.
+  bridge's synchronizers have no reset, so each output is a sample of its
+  input, taken while the clocks run through the reset. The core side leaves
+  reset unarmed and arms only on a sample of the request low, so it never
+  serves a request that is already high. The APB side takes the core as up
+  only from a sample, so it raises a request during a core reset only in the
+  reset's first two pclk periods, and it ends that request with PSLVERR. A
+  transfer that ends with PSLVERR therefore has no effect, for either order
+  of release of the two resets (interface 5.1). The APB reset itself is
+  sampled on pclk, so it cannot clear some bridge registers at an edge that
+  loads the others (2.3).
 
 5 Findings of the final revision review
 =======================================
@@ -280,14 +282,14 @@ R18  Entry 2 is 0 and a warp at distance 2    serious  The reset takes priority 
 
 R19  Entry 2 is 0 and the warp's load is      serious  The outcome is settled within the      Final bench: APB reset in each pclk period
      blocked. An APB reset of minimum length           reset's 30 ns. An applied write        between the setup phase and PREADY of a table
-     abandons a write of 3 to word 34 between          reaches its entry by 16.25 ns after    write, with a read in the first transfer after
-     its setup phase and PREADY, and the               presetn falls and the core side drops  the reset. The read must return 0 or 3, later
-     first transfer after the release reads            its acknowledge by 18.75 ns, so the    reads the same value, and the load must issue
-     word 34. The read value, a later read,            first transfer after the reset takes   within 30 ns of presetn falling exactly when
-     the issue edge and the owner of a late            its own answer and reads the settled   the read returns 3. Final bench run
-     cfg_rvalid are all open.                          value. Every issue more than 30 ns     +test=apb_reset +graded=inflight. An APB reset
-                                                       after presetn falls follows it (10.4,  falls in each of the eight pclk periods from
-                                                       interface 3.5).                        the setup phase of the write to PREADY, with a
+     abandons a write of 3 to word 34 between          reaches its entry by 26.25 ns after    write, with a read in the first transfer after
+     its setup phase and PREADY, and the               presetn falls. The first transfer      the reset. The read must return 0 or 3, later
+     first transfer after the release reads            after the reset waits until the core   reads the same value, and the load must issue
+     word 34. The read value, a later read,            side has dropped the acknowledge, so   within 30 ns of presetn falling exactly when
+     the issue edge and the owner of a late            it takes its own answer and reads the  the read returns 3. Final bench run
+     cfg_rvalid are all open.                          settled value. Every issue more than   +test=apb_reset +graded=inflight. An APB reset
+                                                       30 ns after presetn falls follows it   falls in each of the eight pclk periods from
+                                                       (10.4, interface 3.5).                 the setup phase of the write to PREADY, with a
                                                                                               lone warp at distance 2 waiting on entry 2 at
                                                                                               0. The entry settled at 0 for the reset in the
                                                                                               setup phase and at 3 for the other seven, a

@@ -44,8 +44,9 @@ transfers to warp ``dispN_warp`` of quadrant N at a rising edge where
 ready bit comes from a register and tells whether that warp's buffer has a
 free place at the next edge, and it is high whenever fewer than two of the
 warp's operations wait to issue. A warp number at or above WARPS never
-transfers. A quadrant with no eligible operation takes no issue slot, so the
-other quadrants keep the line rate between them.
+transfers. A quadrant takes one issue slot for each operation that can use
+one, and none while it has no eligible operation, so the other quadrants
+keep the line rate between them.
 
 =================== ====== ====================================================
 Port                Dir    Function
@@ -209,6 +210,17 @@ quadrants that want one, and only while it holds a credit for the L1's
 input queue. Two quadrants therefore never issue in the same cycle. A slot
 that its quadrant leaves unused returns its credit.
 
+After each edge the quadrant counts, up to 3, the operations that can use a
+slot. A warp adds its head operation when it is eligible, and the operation
+behind it when the warp keeps its head and that operation would be eligible
+at the head. The operation issued at the edge is not counted. A slot
+decided in the cycle after edge k serves issue edge k+3, and the quadrant
+wants it only when its count after edge k is greater than the number of its
+slots that serve edges k+1 and k+2. A slot that serves edge k+1 while no
+operation of the quadrant is eligible after edge k is lost, and is left out
+of that number. An operation that becomes eligible with no slot on its way
+therefore issues three edges later at the earliest.
+
 Each grant goes to the first quadrant that wants a slot, counting up from
 the quadrant after the one granted last and wrapping from 3 to 0. A core
 reset leaves quadrant 0 as the one granted last. When every quadrant wants
@@ -218,11 +230,12 @@ a slot after a core reset, the first four grants therefore go to quadrants
 3.2 Loads and stores in the L1
 ------------------------------
 
-Requests are served in the order in which they were issued. A load that
-hits returns its line five edges after its issue edge, whatever the other
-quadrants do, and leaves the block in the following cycle. A load that
-misses allocates a miss entry, or joins the live entry of its line, and
-queues an L2 read. Every load miss probes its warp's victim tags. When the
+A load that hits returns its line five edges after its issue edge, whatever
+the other quadrants do, and leaves the block in the following cycle, unless
+a fill's internal operations hold the L1's tag stage. A load that misses
+allocates a miss entry, or joins the live entry of its line, and queues an L2
+read. Every load miss probes its warp's victim tags once, when it is served.
+When the
 four fill beats have arrived, the line is installed in the lowest invalid
 way of its set, or where every way is valid in the way that the set's
 replacement pointer names, every load waiting on it returns in the
@@ -242,6 +255,17 @@ store to a line with a live miss entry marks that entry stale. The stale
 fill returns its data to the loads that joined before the store and is not
 installed. A load after the store allocates a new entry.
 
+Requests are served in the order in which they were issued, except that a
+hit does not wait for a request that waits for a miss resource. A load
+miss whose line's entry already holds four loads, or that finds all eight
+miss entries live or the L2 request queue full, and a store that finds the
+L2 request queue full, wait in the L1 with no effect. While one waits,
+every later miss and store waits behind it in issue order, and so does a
+load whose line address agrees in bits 11:0 with that of a waiting store.
+The waiting requests are served in issue order as entries, merge places and
+queue entries come free, and each probes and counts only then. The L2
+request queue holds four requests.
+
 Where two requests meet on one line or resource, the outcome is as below.
 
 =============================================== ==========================================================
@@ -253,7 +277,8 @@ Load and store to one line from two warps       Served in issue order, as above
 Fill install and a request to the same set      The request sees the installed line (or its absence)
                                                 exactly as if it came after the install
 Two quadrants in one cycle                      Cannot occur; the slot grant serializes them
-Loads to one line while it misses               Join one entry, up to four loads; a fifth waits
+Loads to one line while it misses               Join one entry, up to four loads; a fifth waits, and
+                                                hits on other lines go on
 Probe and insert on one victim-tag macro        The probe goes first; the insert waits, or is dropped
                                                 and counted when two already wait
 Hit and decay of one warp in one cycle          One hit message carries the combined score
@@ -337,6 +362,21 @@ and every rising edge k of ``clk``.
   is 1 when N(k) is not 0 and W(k) is 0.
 - A load at the head of the warp is eligible in the cycle after edge k when
   M(k) is 0 or T(k) is 1, and the other terms of Section 3.1 hold.
+- In the slot request after edge k (Section 3.1), a throttled load at the
+  head that is not yet eligible counts when N(k) is not 0, the other terms
+  of Section 3.1 hold and its token is due by edge k+2. This is when W(k)
+  is at most 2, except for a load that moved up behind a throttled load
+  issued at edge k, which counts when the warp's count was last loaded
+  before edge k from an entry of 1 to 3, and not when no count was loaded
+  since the core reset. At most one such load is counted in a quadrant. An
+  operation behind a head counts only when it would be eligible at the
+  head, as in Section 3.1. When a slot serves edge k+1 and none serves edge
+  k, the count is one more, up to 3, if the quadrant's last operation
+  issued before edge k came from a warp (warp 0 if none since the core
+  reset) that has an eligible load head and N(k) of 2 after edge k, and
+  that warp holds a throttled load behind the head that is not counted, or
+  holds none and takes a load at its dispatch port at edge k. That slot
+  serves the load behind when the head issues at edge k+1.
 
 A warp issues at edge k when its quadrant's ``iss_valid`` is high with its
 ``iss_warp`` in the cycle after edge k. Stores are never throttled. Neither
@@ -349,10 +389,22 @@ issues a throttled load at edge e can therefore issue its next load at edge
 e+N at the earliest, while M stays 1 and N is unchanged, because W reaches
 0 at edge e+N-1. An entry of 2 gives the token back one edge after the
 load, and an entry of 1 gives it back at the edge of the load itself, so
-the warp's loads issue as if it were not throttled. A warp holds at most one
-token, because the count holds at 0 and every throttled load spends the
-token, so a warp never bursts after an idle time. An entry of 0 blocks, as
-the base does. The slowest rate is one load in 63 cycles.
+the warp's loads issue as if it were not throttled. A warp holds at most
+one token, because the count holds at 0 and every throttled load spends
+the token, so a warp never bursts after an idle time. An entry of 0 blocks,
+as the base does. The slowest rate is one load in 63 cycles.
+
+The slot request counts a load two edges before its token is due, so
+waiting for a slot adds nothing to the period, even when no other warp of
+the quadrant has work, as long as the next load has reached the warp's
+buffer or dispatch port in time. Two cases are slower by one edge. The
+issue vector comes too late in the cycle to look up the entry of the warp
+that it selects, so a load that moves up behind a throttled load counts by
+the entry that loaded the count before. After a change from an entry of 0
+or above 3 to one of 1 to 3, the first load after the change can therefore
+issue one edge late. When loads of two warps of a quadrant wait for tokens
+that are due at the same edge, only one is counted, and the other can
+issue one edge late.
 
 The example below follows one warp at distance 2, with entry 2 (word 34)
 set to 3. A load reaches the head of the warp at edge 0 and another waits
@@ -409,11 +461,10 @@ response of a table write that met the reset, until a write that starts
 after the reset changes it. A transfer that the reset leaves without a
 ``cfg_rvalid`` ends with PSLVERR, because the bridge ends every transfer
 that is waiting when it sees the core reset. A table write whose transfer
-starts while ``rst_n`` is low ends with PSLVERR and no effect, and it is not
-held for after the reset. The window of three ``pclk`` periods in Section
-5.1 applies to transfers that start before ``rst_n`` falls or after it
-rises. One that starts after ``rst_n`` rises either ends with PSLVERR and no
-effect, or ends without it and takes effect by the rules above.
+starts while ``rst_n`` is low ends with PSLVERR and no effect, whatever the
+APB reset does, and it is not held for after the reset. One that starts
+within three ``pclk`` periods after ``rst_n`` rises either ends with PSLVERR
+and no effect, or ends without it and takes effect by the rules above.
 
 After a core reset the quadrant behaves as the base until the table is
 written again, so software writes it after every core reset, as it does
@@ -425,9 +476,9 @@ An APB reset alone changes no entry and no count, and the throttle goes on.
 A table write abandoned by an APB reset takes effect whole or not at all,
 and which of the two is settled before the APB reset's minimum length of
 30 ns ends (Section 5.2). If it takes effect, its entry changes at a ``clk``
-edge less than 30 ns after ``presetn`` falls, and by then the bridge's core
-side has also dropped the write's acknowledge. The first transfer after the
-reset therefore takes its own response, never that of the abandoned write.
+edge less than 30 ns after ``presetn`` falls. The first transfer after the
+reset waits until the core side has dropped the write's acknowledge, so it
+takes its own response, never that of the abandoned write.
 A read of the entry in that transfer returns the settled value, 0 or the
 written data, and every later read returns the same value until the entry
 is written again. Every issue at a ``clk`` edge more than 30 ns after
@@ -563,20 +614,28 @@ partition has finished, within 80 ``clk`` cycles of the release. All
 scores, registers, miss entries and queues start empty, and any line
 cached before the reset is gone.
 
-An APB transfer during a core reset ends with PSLVERR and no effect. A
-transfer that starts within three ``pclk`` periods of either edge of the
-core reset may end either way, but never with a partial effect.
+An APB transfer that starts while ``rst_n`` is low ends with PSLVERR and no
+effect. A transfer that starts within three ``pclk`` periods before
+``rst_n`` falls or after it rises may end either way, but never with a
+partial effect. Both rules hold whatever the order in which the two resets
+are released.
 
 5.2 APB reset
 -------------
 
-``presetn`` asserts asynchronously and is released on ``pclk`` through a
-synchronizer. It must stay low for at least 30 ns, which is three ``pclk``
-periods and covers the core side's handshake. During an APB reset the
-bridge starts no core-side access, and a transfer in progress is
-abandoned. After it, the first transfer waits until the core side has
-dropped its acknowledge. An APB reset alone changes no register and no
-core-side state.
+``presetn`` may fall at any time. The APB side samples it on ``pclk``
+through a two-flop synchronizer, so its registers are cleared at the third
+``pclk`` edge after ``presetn`` falls and act again from the third edge
+after it rises (one edge later when ``presetn`` changes at an edge).
+``apb_pready`` and ``apb_pslverr`` are low from the instant ``presetn``
+falls. ``presetn`` must stay low for at least 30 ns, which is three ``pclk``
+periods, with both clocks running.
+
+Once its registers are cleared, the bridge starts no core-side access until
+the reset ends, and a transfer in progress is abandoned. The core-side
+access of an abandoned transfer takes effect whole or not at all. After the
+reset, the first transfer waits until the core side has dropped its
+acknowledge. An APB reset alone changes no register and no core-side state.
 
 6 Partition ports
 =================
@@ -595,7 +654,7 @@ Port                        Dir    Function
 disp_valid, disp_warp,      in     Dispatch, as at the top
 disp_op
 disp_ready[15:0]            out    Ready bit for each warp
-iss_want                    out    The quadrant has an eligible operation
+iss_want[1:0]               out    Slots that the quadrant can use, up to 3
 iss_grant                   in     An issue slot, granted two edges before the
                                    issue edge
 iss_valid                   out    An operation issued, only in a granted slot

@@ -120,10 +120,16 @@ FF      0.77 V           hold
 ----------------------
 
 Each domain has one active-low reset, ``rst_n`` for the core and ``presetn``
-for APB. Each has a synchronizer at the top that asserts asynchronously and
-releases on the domain's clock. These two synchronizers are the only registers
-with an asynchronous reset, because ASAP7 scan flops have none. In shift mode
-``scan_mode`` bypasses them.
+for APB. The core reset has a synchronizer at the top that asserts
+asynchronously and releases on ``clk``. The APB registers take ``presetn``
+through a plain two-flop synchronizer on ``pclk``, so their reset asserts on
+a ``pclk`` edge as well and cannot clear some of the bridge registers, whose
+values the core side reads, at an edge that loads the others. A second APB
+synchronizer asserts asynchronously and only holds ``apb_pready`` and
+``apb_pslverr`` low from the instant ``presetn`` falls. The two synchronizers
+that assert asynchronously are the only registers with an asynchronous reset,
+because ASAP7 scan flops have none. In shift mode ``scan_mode`` bypasses all
+three.
 
 The top sends each partition a registered copy of the core reset on the
 partition's ``rst_n`` port, timed as data. Inside the partition that copy
@@ -197,10 +203,9 @@ rst_n     3 edges for the reset to reach the 30 ns (pclk), so that   30 ns
           8 stages of the load path from     reset
           grant to return, 11 x 1.25 ns =
           13.75 ns
-presetn   APB side of the bridge, request    3.75 ns (clk)          30 ns
-          register and two-flop
-          acknowledge synchronizer,
-          3 x 10 ns = 30 ns
+presetn   APB side of the bridge, two-flop   3.75 ns (clk)          30 ns
+          reset synchronizer and request
+          register, 3 x 10 ns = 30 ns
 ========= ================================== ====================== =========
 
 Holding the core reset for the reset path and the whole load path puts all
@@ -260,10 +265,21 @@ Issue arbiter
    least 10% of the period as slack for the final revision's extra term.
 
 Issue slots
-   ``iss_want`` is high while the quadrant has an eligible operation. The
-   quadrant issues only in the cycle after a granted slot reaches its grant
-   input register, and at most once per grant. An issued operation therefore
-   goes straight into the L1 without queueing behind other quadrants.
+   ``iss_want`` is a 2-bit register that counts, up to 3, the eligible heads
+   after the edge and the operations behind heads that stay, where those
+   would be eligible at the head. Each warp's stay and move terms are
+   prepared like its eligibility and the issue vector chooses between them.
+   A four-level tree of saturating thermometer adders counts the heads up
+   to 3, and an operation behind a head, which counts only with its head,
+   adds one to a count of 1 or 2. The issue register keeps its payload when
+   nothing issues, so it holds the last issued operation. When
+   the grant input register takes a slot at an edge after which nothing is
+   eligible, that slot is lost, and one is added to the count because the
+   top still holds the slot as on its way. Only this last adder reads the
+   ``iss_grant`` port. The quadrant issues only in the cycle after a granted
+   slot reaches its grant input register, and at most once per grant. An
+   issued operation therefore goes straight into the L1 without queueing
+   behind other quadrants.
 
 Victim tag array
    Two ``sram_64x28``, one per way, indexed by {warp, line[1:0]}. An entry is
@@ -303,12 +319,13 @@ The top contains the units below.
 
 Slot arbiter
    A round-robin grant of one issue slot per cycle among the quadrants whose
-   ``iss_want`` is high, only while the top holds a credit for the L1's input
-   queue. It starts with eight credits after reset, and a grant takes one.
-   The arbiter tracks for three edges which quadrant owns each slot. The top
-   request register captures that quadrant's issued operation and adds the
-   quadrant number to the warp. If the quadrant did not issue, the credit
-   returns at the same edge.
+   ``iss_want`` is greater than the number of their slots still to be used,
+   those in the grant register and the one a cycle behind it, and only while
+   the top holds a credit for the L1's input queue. It starts with eight
+   credits after reset, and a grant takes one. The arbiter tracks for three
+   edges which quadrant owns each slot. The top request register captures
+   that quadrant's issued operation and adds the quadrant number to the
+   warp. If the quadrant did not issue, the credit returns at the same edge.
 
 Decay tick
    Every ``DECAY_PERIOD`` cycles a tick goes to the next quadrant in turn. A
@@ -336,7 +353,7 @@ Register bridge
    ``cfg`` fan-out to the partitions.
 
 Resets and clock
-   The two reset synchronizers, the partitions' reset copies, core-active,
+   The three reset synchronizers, the partitions' reset copies, core-active,
    the clock root and the scan stitching.
 
 3.3 L1 partition
@@ -403,12 +420,23 @@ Kalisz-L1 design review.
    decides whether to install, and reads its merge list, when its first
    internal operation takes the tag stage, and that read sees the stale mark
    or merge made at the same edge by the request entering the data stage.
-5. The head of the input queue leaves only when the free MSHRs outnumber the
-   loads already past the queue, every live entry has more free merge places
-   than those loads, and the free L2 request queue entries outnumber the
-   requests already past the queue. Otherwise it waits, and credits to the
-   top stop.
-6. Fill beats wait (``l2fill_ready`` low) while staging holds data still
+5. Every request takes the tag stage in turn. A load miss that finds its
+   line's merge list full, or no free MSHR or L2 request queue entry, and a
+   store that finds the L2 request queue full, wait in their input queue
+   entries with no effect. While a request waits, every later request that
+   is not a hit waits behind it in issue order, and so does a hit whose line
+   address agrees in bits 11:0 (the set and six tag bits) with that of a
+   waiting store. Other hits are served. The oldest waiting
+   request takes the tag stage again in a cycle with no new request and no
+   internal operation, and is served once its resource is free.
+6. A waiting request keeps its queue entry and its credit until it is
+   served. Every other request frees its entry and returns its credit when
+   the tag stage serves it, or as it leaves the queue when it cannot wait:
+   when the free MSHRs outnumber the loads already past the queue, every
+   live entry has more free merge places than those loads, the free L2
+   request queue entries outnumber the requests past the queue, and nothing
+   waits or is still to be decided.
+7. Fill beats wait (``l2fill_ready`` low) while staging holds data still
    owed to a load. Beats whose id has no live entry are accepted, dropped and
    counted in ``FILL_DROPS``.
 
@@ -430,6 +458,7 @@ grant precedes it by two edges.
 ===== ============================================== ==========================
 Edge  Captured by                                    Place
 ===== ============================================== ==========================
+-2    quadrant ``iss_want`` register                 quadrant south
 -1    top grant register, one credit taken           spine centre
 0     quadrant grant input register                  quadrant south
 1     quadrant issue register, scoreboard, buffer    quadrant south
@@ -451,7 +480,11 @@ A credit taken at edge -1 comes back when its entry leaves the queue at
 edge 4 at the earliest, through the registered ``req_credit`` pulse and the
 top's credit counter, and serves a grant seven to eight edges after it was
 taken. Eight entries and eight credits therefore sustain one grant per
-cycle.
+cycle. While a request waits for a miss resource (section 3, rule 5) it
+keeps its credit, and every later request returns its credit one edge
+later, when the tag stage has served it. Grants then fall below one per
+cycle, and the idle cycles of the tag stage let the oldest waiting request
+be tried again.
 
 4.2 Completions
 ---------------
@@ -808,6 +841,22 @@ Token term
    the head staying. The term is prepared with the rest of the warp's
    eligibility and registered with it (section 10.3).
 
+Due terms
+   ``iss_want`` also counts one load head whose token is due within two
+   edges but not yet held, so that its slot arrives with the token. A head
+   that stays counts when its entry is not 0 and its count after the edge is
+   at most 2. A head that moves up behind an issued load counts by a flop a
+   warp that records whether the count was last loaded from an entry of 1
+   to 3, because a lookup behind the issue vector would cost the select
+   budget. Behind an issued store the head keeps its count's term. The
+   heads are not summed but ORed, so at most one is counted. For an entry
+   of 2, the warp in the issue register adds one when a slot reaches the
+   grant input register and none is in it, its head is eligible, and a load
+   waits behind it or is taken at its dispatch port. That entry comes from
+   the counters' own lookup, and the warp's terms are picked by the issue
+   register, so that neither the select nor the dispatch port reaches far
+   into the term.
+
 Each entry takes a word of its own, rather than five entries packed in one
 word, so that the window stays within write-data bits 9:0 and read-data bits
 15:0. Those are the only ``cfg`` data bits that the base quadrant connects.
@@ -865,17 +914,19 @@ new mask is 0 or the warp holds the token.
 
 The select therefore still starts from one register a warp. Its path from
 the eligibility register through the age matrix and back to the eligibility
-register and ``iss_want`` gains no gate. The new logic runs from the cutoff
-input register, the delayed buckets, the table, the counters and the issue
-register to the two prepared values, beside the select, and only the final
-choice between them waits for the issue vector, as in the base. The issue
-vector gains no load, because the counters are loaded from the issue
-register one edge after the issue.
+register gains no gate. The new logic runs from the cutoff input register,
+the delayed buckets, the table, the counters and the issue register to the
+two prepared values, beside the select, and only the final choice between
+them waits for the issue vector, as in the base. The counters are loaded
+from the issue register one edge after the issue, and the due terms of
+``iss_want`` are prepared in the same way. The issue vector gains only a
+choice between the stay and move due terms of each warp (section 10.2), on
+the way to ``iss_want``.
 
 The final quadrant is held to the select budget of section 11, at least
 125 ps of setup slack at SS, like the base. The base has 0.347 ns (sign-off
-run q16), and the final revision adds no load to the issue vector. A final
-select slack of 0 to 125 ps still closes in one cycle but fails the budget.
+run q16). A final select slack of 0 to 125 ps still closes in one cycle but
+fails the budget.
 
 Edges in the throttle path are counted as in section 4.3, from the edge at
 which the quadrant's probe input register captures a probe. The token sits
@@ -932,31 +983,45 @@ and cleared at edge c+2, and its ``cfg_rvalid`` reaches a top register that
 is already in reset, so the APB side ends the transfer with ``PSLVERR``
 (section 2.4). Every entry is therefore 0 after a core reset, whatever the
 response of a write that met it. A write whose transfer starts while
-``rst_n`` is low is not held for after the reset, because the core side
-serves no request that is already high when it leaves reset.
+``rst_n`` is low ends with ``PSLVERR`` and no effect, and it is not held for
+after the reset. The APB side takes the core as up only from a sample of the
+core reset, so it raises a request for such a write only in the first two
+``pclk`` periods of the reset, and ends it with ``PSLVERR`` when the sample
+shows the reset. The core side leaves reset unarmed and arms only on a
+sample of the request low, so it never serves a request that is already
+high at that point. A write that starts within three ``pclk`` periods after
+``rst_n`` rises may end either way, but never with a partial effect.
 
 An APB reset alone leaves the table and the counters unchanged. The core
 side completes a write whose request it has captured (section 2.5), and the
 latest edge at which that write can reach its entry is derived below from
-the fall of ``presetn``. The request synchronizer is allowed one extra
-``clk`` cycle for a metastable first stage.
+the fall of ``presetn``. The APB side takes ``presetn`` through a two-flop
+synchronizer on ``pclk``, so the second edge after the fall is the last at
+which it can raise a request, and the third clears its request register. A
+first stage that resolves late moves both by one edge only when ``presetn``
+falls at an edge, which leaves the times below unchanged. The core side is
+idle when a request rises, and it launches the access within three ``clk``
+cycles, one of them for a metastable first stage.
 
 =============================================== ===========
 Step                                            Latest (ns)
 =============================================== ===========
-APB-side request register cleared               10.00
-Last launch on the core side, through the       13.75
+Last request raised by the APB side             20.00
+Last launch on the core side, through the       23.75
 two-flop request synchronizer
-Partition input register captures ``cfg_valid`` 15.00
-Entry written, ``cfg_rvalid`` returned          16.25
-Core-side acknowledge raised                    17.50
-Core-side acknowledge dropped, request low      18.75
+Partition input register captures ``cfg_valid`` 25.00
+Entry written, ``cfg_rvalid`` returned          26.25
+Core-side acknowledge raised                    27.50
+APB-side request register cleared               30.00
+Core-side acknowledge dropped, request low      35.00
 =============================================== ===========
 
-Both the entry and the acknowledge are settled well within the APB reset's
-minimum length of 30 ns. The first transfer after the reset starts only
-when its synchronized acknowledge is low, so it launches an access of its
-own and takes its own answer.
+The entry is settled within the APB reset's minimum length of 30 ns. The
+acknowledge synchronizer has no reset, and the first transfer after the
+reset starts on a sample taken after ``presetn`` rises, more than 30 ns
+after the fall. By then an abandoned access has raised its acknowledge, so
+the transfer either waits for it to drop or finds the core side idle. It
+launches an access of its own and takes its own answer.
 
 10.5 Delivery
 -------------
