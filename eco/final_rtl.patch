@@ -32,7 +32,7 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
    logic [2*WARPS-1:1][2:0]         head_sum;
    logic                            behind_any;
    logic [1:0]                      want_count;
--  logic                            slot_lost;
+-  (* keep *) logic                 slot_extra;
  
    logic                            store_next;
    logic [LWARP_W-1:0]              warp_next;
@@ -47,7 +47,7 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
    assign eligible_next = (issue & eligible_move) | (~issue & eligible_stay);
  
    always_ff @(posedge clk) begin
-@@ -190,46 +198,67 @@
+@@ -190,42 +198,59 @@
    // Slot request
    // ---------------------------------------------------------------------------
    // iss_want counts, up to 3, the operations that can use a slot after this
@@ -109,32 +109,22 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
    // A slot that reaches the grant register at this edge finds nothing
    // eligible and is lost, but the top still counts it as on its way. One is
    // added for it, so that an operation whose token or register is not back
--  // yet asks for its own slot in time. The grant port only steers the last
+-  // yet asks for its own slot in time. The grant port arrives late from the
+-  // top, so both counts are kept as nets and the port only steers the last
 -  // mux.
--  assign slot_lost = iss_grant && (eligible_next == '0);
 +  // yet asks for its own slot in time, and one for the pair term. The grant
 +  // port arrives late from the top, so both counts are kept as nets and the
 +  // port only steers the last mux. The pair term and the added-slot term are
 +  // kept as well, so that the dispatch port does not reach into the count.
-+  (* keep *) logic [1:0] want_plain;
-+  (* keep *) logic [1:0] want_added;
-+
+   (* keep *) logic [1:0] want_plain;
+   (* keep *) logic [1:0] want_added;
+ 
+-  assign slot_extra = eligible_next == '0;
 +  assign slot_extra = (eligible_next == '0) || pair_load;
-+  assign want_plain = want_count;
-+  assign want_added = (slot_extra && want_count != 2'd3) ? want_count + 2'd1 : want_count;
+   assign want_plain = want_count;
+   assign want_added = (slot_extra && want_count != 2'd3) ? want_count + 2'd1 : want_count;
  
-   always_ff @(posedge clk) begin
-     if (!rst_n)
-       iss_want <= '0;
--    else if (slot_lost && want_count != 2'd3)
--      iss_want <= want_count + 2'd1;
-     else
--      iss_want <= want_count;
-+      iss_want <= iss_grant ? want_added : want_plain;
-   end
- 
-   // ---------------------------------------------------------------------------
-@@ -264,11 +293,11 @@
+@@ -268,11 +293,11 @@
      (eligible & ~head_valid) == '0);
  
    // The count covers every eligible head and claims no operation that is

@@ -70,7 +70,7 @@ module quad_arbiter
   logic [2*WARPS-1:1][2:0]         head_sum;
   logic                            behind_any;
   logic [1:0]                      want_count;
-  logic                            slot_lost;
+  (* keep *) logic                 slot_extra;
 
   logic                            store_next;
   logic [LWARP_W-1:0]              warp_next;
@@ -219,17 +219,21 @@ module quad_arbiter
   // A slot that reaches the grant register at this edge finds nothing
   // eligible and is lost, but the top still counts it as on its way. One is
   // added for it, so that an operation whose token or register is not back
-  // yet asks for its own slot in time. The grant port only steers the last
+  // yet asks for its own slot in time. The grant port arrives late from the
+  // top, so both counts are kept as nets and the port only steers the last
   // mux.
-  assign slot_lost = iss_grant && (eligible_next == '0);
+  (* keep *) logic [1:0] want_plain;
+  (* keep *) logic [1:0] want_added;
+
+  assign slot_extra = eligible_next == '0;
+  assign want_plain = want_count;
+  assign want_added = (slot_extra && want_count != 2'd3) ? want_count + 2'd1 : want_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       iss_want <= '0;
-    else if (slot_lost && want_count != 2'd3)
-      iss_want <= want_count + 2'd1;
     else
-      iss_want <= want_count;
+      iss_want <= iss_grant ? want_added : want_plain;
   end
 
   // ---------------------------------------------------------------------------
