@@ -93,3 +93,15 @@ l25,l1_cache,eco (release 1.0.2: SIGNOFF PASS and --release PASS; figures as l23
 f16,quadrant_final,eco (release 1.0.2: SIGNOFF PASS and --release PASS; figures as f6),0.000,0.000,0.004,0,0,,21343,a778f65,release_1_0_2.rst
 k33,kalisz,synth to gds with three ECO rounds (release 1.0.2: sign-off OPEN on ir alone; check-flat and measure-inputs pass every item),0.000,0.000,0.010,0,0,2402.9,18855,a778f65,release_1_0_2.rst
 f17,kalisz_final,swap on k33's routed database with the clock ECO; eco; clean; gds (release 1.0.2: sign-off OPEN on ir alone; check-flat-final and measure-inputs-final pass every item),0.000,0.000,0.010,0,0,2411.8,18911,a778f65,release_1_0_2.rst
+l26,l1_cache,eco with ECO_KEEP_BUFFERS after a segmentation fault in the first ECO (SIGNOFF PASS),0.000,0.000,0.006,0,0,,27387,e2cbda9+,port_faults.rst
+q22,quadrant,eco (SIGNOFF PASS on an earlier form of the slot count; 52.53% utilization),0.000,0.000,0.004,0,0,,19860,e2cbda9+,port_faults.rst
+q23,quadrant,route (stopped: RTL changed),0.000,0.000,0.004,0,0,,19913,e2cbda9+,port_faults.rst
+f18,quadrant_final,global route (stopped in detailed routing at 59.5% utilization),-0.014,,,0,,,,e2cbda9+,port_faults.rst
+f19,quadrant_final,global route (stopped: 58.2% utilization; select slack 106 ps at placement),-0.006,-0.012,0.004,0,,,22346,e2cbda9+,port_faults.rst
+f20,quadrant_final,global route (stopped: 57.6% utilization),-0.038,-0.063,0.003,0,,,22067,e2cbda9+,port_faults.rst
+f21,quadrant_final,global route (stopped: 57.5% utilization),-0.032,-0.080,0.004,0,,,22053,e2cbda9+,port_faults.rst
+f22,quadrant_final,global route (stopped: 57.6% utilization),-0.055,-0.109,0.003,0,,,22092,e2cbda9+,port_faults.rst
+f23,quadrant_final,global route (stopped: 58.0% utilization),-0.051,-0.132,0.004,0,,,22582,e2cbda9+,port_faults.rst
+q24,quadrant,eco (SIGNOFF FAIL on slack alone: iss_grant to iss_want -9.8 ps at SS),0.000,0.000,0.004,0,0,,19162,e2cbda9+,port_faults.rst
+q25,quadrant,eco on q24's routed database with iss_grant timed 25 ps late (stopped: the repair reached only -5.4 ps against the later budget),-0.005,-0.005,0.005,0,,,19162,e2cbda9+,port_faults.rst
+f24,quadrant_final,global route (stopped: 57.7% utilization; RTL before the due term's entry-not-0 condition),-0.006,-0.011,0.002,0,,,22099,e2cbda9+,port_faults.rst

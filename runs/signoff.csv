@@ -62,8 +62,8 @@ kalisz_final,setup_slack_ns,0.040024
 kalisz_final,synth_cells,15372
 kalisz_final,timed_endpoints,10702
 kalisz_final,wire_length_um,307720
-l1_cache,bench_cycles,4291
-l1_cache,bench_evictions,324
+l1_cache,bench_cycles,5969
+l1_cache,bench_evictions,250
 l1_cache,bench_hit_latency_idle_cycles,10
 l1_cache,bench_hit_latency_loaded_cycles,12
 l1_cache,bench_issue_samples,1000
@@ -74,18 +74,18 @@ l1_cache,bench_return_gbps,102.4
 l1_cache,bench_score_loop_cycles,6
 l1_cache,bench_score_loop_issue_cycles,14
 l1_cache,bench_vta_drops,0
-l1_cache,cell_area_um2,3814.04
+l1_cache,cell_area_um2,3835.12
 l1_cache,core_area_um2,28023.4
 l1_cache,die_area_um2,28865.4
 l1_cache,excepted_endpoints,0
 l1_cache,exceptions,2
-l1_cache,hold_slack_ns,0.006056
+l1_cache,hold_slack_ns,0.005583
 l1_cache,period_ns,1.25
-l1_cache,power_mw,76.416
-l1_cache,setup_slack_ns,0.006854
-l1_cache,synth_cells,23421
-l1_cache,timed_endpoints,22676
-l1_cache,wire_length_um,326149
+l1_cache,power_mw,76.7873
+l1_cache,setup_slack_ns,0.012238
+l1_cache,synth_cells,24563
+l1_cache,timed_endpoints,22992
+l1_cache,wire_length_um,317391
 quadrant,bench_cycles,4291
 quadrant,bench_evictions,324
 quadrant,bench_hit_latency_idle_cycles,10

@@ -13,8 +13,20 @@ with 19 SRAM macros in all.
 The latest release is 1.0.2. The table below comes from its one `make
 signoff` of both revisions from a clean checkout of commit a778f65 with an
 empty `build/`, which took 6 hours 13 minutes (runs q21, l25, f16, k33 and f17,
-runs/release_1_0_2.rst, section 3). The commits after a778f65 change
-records and documents only.
+runs/release_1_0_2.rst, section 3).
+
+The RTL at the head of the repository is not that of release 1.0.2. It
+mends five faults seen at the block's ports (runs/port_faults.rst): hits
+held behind a request that waits for a miss resource, a slot taken twice
+for one operation, a throttled warp two cycles late in the final revision,
+and two faults of the register bridge around its resets. The L1 has been
+laid out and signed off on it (run l26). The base quadrant's layout on an
+earlier form of the slot count (run q24) failed sign-off on one path by 9.8
+ps, and the RTL was changed for it; it has not been laid out again. The
+final quadrant was laid out only as trials above its utilization target
+(runs f18 to f24), and the tops not yet. The table below therefore still
+describes release 1.0.2 and not the head, whose RTL is that of commit
+b1f8c5a.
 
 Release 1.0.2 builds and signs off both tops on the partitions' new timing
 views, the same files that the chip receives: written without the SDC's
@@ -64,12 +76,17 @@ review or a failing test, named in its commit, and CI also runs coverage.
 The final revision's RTL and bench changes are patches in `eco/`, applied
 to a copy by `make final-src`.
 
-Signed off (SIGNOFF PASS): `quadrant`, `l1_cache` and `quadrant_final`.
-Not signed off: `kalisz` and `kalisz_final`, both SIGNOFF OPEN on the
-static IR analysis alone (below).
+Signed off (SIGNOFF PASS) in release 1.0.2: `quadrant`, `l1_cache` and
+`quadrant_final`; not signed off: `kalisz` and `kalisz_final`, both
+SIGNOFF OPEN on the static IR analysis alone (below). On the head's RTL,
+`l1_cache` is signed off (run l26), and the other four levels are not.
 
 Closed:
 
+- Mends of the five faults at the block's ports in the RTL of both
+  revisions, each with a bench test or an own check (`make check-resets`)
+  that fails on release 1.0.2 and passes on the mend
+  (runs/port_faults.rst).
 - Specification, interface, integration notes, review table with each
   row's test and result (both reviews, R1 to R27), floorplan, flow, scan and
   own-check documents (`doc/`); a release note (`doc/release.rst`).
@@ -137,15 +154,18 @@ Closed:
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
 
-Open, and not yet mended in the RTL: five faults seen at the block's ports
-after release 1.0.2. Hits issued behind a request that waits for a miss
-resource wait with it; a quadrant with one eligible operation can take two
-issue slots; in the final revision a throttled warp alone in its quadrant
-issues every N+2 cycles; and the register bridge can let a write that ends
-with PSLVERR take effect after overlapping resets, and can be caught half
-reset by an APB reset while its request crosses to the core. The interface
-document's rule for a table write near the release of the core reset
-(sections 3.5 and 5.1) waits for the bridge's mend.
+Open after the mends of runs/port_faults.rst:
+
+- The base quadrant on the head's RTL. Run q24, on the count before its
+  candidates were kept as nets, failed the sign-off's `slack` check alone:
+  `iss_grant` to `iss_want[0]` 9.8 ps short at SS.
+- The final quadrant's utilization. The mend of the throttled warp's slot
+  request puts the final quadrant at 57.5% to 58.0% after CTS in the base
+  quadrant's outline (runs f20 to f24) against the specification's 56%
+  (release 1.0.2: 56.23%). It has not been laid out to sign-off on the
+  mended RTL.
+- Both tops, and everything measured on them, on the mended RTL. The table
+  above is release 1.0.2's.
 
 Open, each listed in `signoff/pending`:
 
@@ -161,6 +181,33 @@ Open, each listed in `signoff/pending`:
   The targets' items `ir/RAIL` on the sign-off's figures fail (`targets`).
 
 Weaknesses found and not yet mended:
+
+- A hit is checked against the L1's waiting stores on line bits 11:0
+  only, so it can wait behind a store to another line that shares them.
+- A request that waits for a miss resource is tried again only in a cycle
+  without a new request. It keeps its credit, and every later request
+  returns its credit one edge later than when nothing waits, so grants
+  fall below one per cycle and such cycles come. The protocol models check
+  the rule at reduced sizes only.
+- In the L1's mutant draw on the mended RTL, three mutants survive (28 of
+  30 caught): the reset value of `cpl_load_reg` in `l1_return.sv` (seen
+  at the L1's port in the first cycle after reset, but not at the top's
+  ports, which the bench drives), `entry_reg` of the input queue without
+  reset (no port difference found; the proof stopped undecided at 8
+  frames) and `l2q_free > requests_past` stuck at 0 (credits return one
+  cycle later; no port difference found, not tested further).
+- With the exact slot count, a warp alone in its quadrant issues at most
+  one operation every two cycles, because its buffer holds two operations
+  and a slot is asked for three edges ahead: its loads in bursts of four
+  come at 0.5 a cycle against 0.6 in release 1.0.2 (bench figure
+  `graded_rate_n1` of the final revision).
+- In the final revision, the slot request counts at most one throttled
+  load whose token is due, and a load that moves up behind a throttled load
+  counts by the entry that loaded the count before. Two such loads due at
+  once, or the first load after an entry changes to 1, 2 or 3, can issue
+  one edge late (interface document, section 3.5). The pair term for an
+  entry of 2 can ask for a slot that goes unused when the load behind does
+  not come.
 
 - The partitions' scan inputs pass the sign-off's `port_buffers` item only
   because their hold repair puts a buffer on each (`hold1791` to
