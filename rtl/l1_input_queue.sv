@@ -196,8 +196,10 @@ module l1_input_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used         <= '0;
-      arrival      <= '{default: '0};
-      waiters      <= '{default: '0};
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        arrival[entry] <= '0;
+        waiters[entry] <= '0;
+      end
       arrival_head <= '0;
       arrival_tail <= '0;
       new_count    <= '0;

@@ -176,9 +176,14 @@ module top_slots
 
   // A new grant and the slots still ahead of its quadrant's issue edge
   // never outnumber the count that the grant was made on
+  logic [QUADS-1:0][1:0] want_seen;
+
+  always_ff @(posedge clk)
+    want_seen <= iss_want;
+
   for (genvar q = 0; q < QUADS; q++) begin : g_slot_checks
     a_slots_counted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      iss_grant[q] |-> int'($past(iss_want[q])) >= int'(iss_grant[q]) + int'(slot_select[q]) + int'(slot_issue[q]));
+      !iss_grant[q] || int'(want_seen[q]) >= int'(iss_grant[q]) + int'(slot_select[q]) + int'(slot_issue[q]));
   end
 
 endmodule
