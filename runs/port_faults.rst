@@ -107,10 +107,12 @@ fault 1 and find no error (Kalisz-L1 protocol models).
 ===============================
 
 The runs below were made in the development build on the mended RTL as it
-stood at each run. Run l26 was built from the L1 RTL that this commit
-holds. The base quadrant's RTL changed after run q24 (section 3.2), and the
-final revision's after run f24 by one term, so neither quadrant has been
-laid out on this commit's RTL. The tops have not yet been built on the
+stood at each run. The L1's RTL changed after run l26 in the reset of two
+input-queue arrays, now a loop because the four-state simulator cannot
+read an assignment pattern; it synthesizes to 24,661 cells against l26's
+24,563. The base quadrant's RTL changed after run q24 (section 3.2), and
+the final revision's after run f24 by one term. No level has therefore
+been laid out on this commit's RTL. The tops have not yet been built on the
 mended partitions.
 
 ==== ============== ============================================================ ===========================
@@ -201,7 +203,8 @@ at 57.7% utilization. It was stopped to free its cores.
 4 Not yet done
 ==============
 
-- The base quadrant laid out and signed off on this commit's RTL.
+- The L1 and the base quadrant laid out and signed off on this commit's
+  RTL.
 - The final quadrant within its utilization target: the mend must shed
   about 40 um2, or the target be settled otherwise.
 - Both tops on the mended partitions, their sign-off, flat timing and view

@@ -19,14 +19,16 @@ The RTL at the head of the repository is not that of release 1.0.2. It
 mends five faults seen at the block's ports (runs/port_faults.rst): hits
 held behind a request that waits for a miss resource, a slot taken twice
 for one operation, a throttled warp two cycles late in the final revision,
-and two faults of the register bridge around its resets. The L1 has been
-laid out and signed off on it (run l26). The base quadrant's layout on an
-earlier form of the slot count (run q24) failed sign-off on one path by 9.8
-ps, and the RTL was changed for it; it has not been laid out again. The
+and two faults of the register bridge around its resets. The L1 was laid
+out and signed off on it (run l26) before its input queue's reset was
+written as a loop, which the four-state simulator needs; that RTL
+synthesizes to a different netlist (24,661 cells against 24,563) and has
+not been laid out. The base quadrant's layout on an earlier form of the
+slot count (run q24) failed sign-off on one path by 9.8 ps, and the RTL was
+changed for it; it has not been laid out again. The
 final quadrant was laid out only as trials above its utilization target
 (runs f18 to f24), and the tops not yet. The table below therefore still
-describes release 1.0.2 and not the head, whose RTL is that of commit
-b1f8c5a.
+describes release 1.0.2 and not the head.
 
 Release 1.0.2 builds and signs off both tops on the partitions' new timing
 views, the same files that the chip receives: written without the SDC's
@@ -78,8 +80,9 @@ to a copy by `make final-src`.
 
 Signed off (SIGNOFF PASS) in release 1.0.2: `quadrant`, `l1_cache` and
 `quadrant_final`; not signed off: `kalisz` and `kalisz_final`, both
-SIGNOFF OPEN on the static IR analysis alone (below). On the head's RTL,
-`l1_cache` is signed off (run l26), and the other four levels are not.
+SIGNOFF OPEN on the static IR analysis alone (below). No level is signed
+off on the head's RTL. The L1's last sign-off, run l26, passed on the RTL
+before the input queue's reset loop.
 
 Closed:
 
@@ -156,6 +159,8 @@ Closed:
 
 Open after the mends of runs/port_faults.rst:
 
+- The L1 on the head's RTL (run l26 passed on the RTL before the reset
+  loop of its input queue).
 - The base quadrant on the head's RTL. Run q24, on the count before its
   candidates were kept as nets, failed the sign-off's `slack` check alone:
   `iss_grant` to `iss_want[0]` 9.8 ps short at SS.
