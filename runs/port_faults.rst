@@ -111,8 +111,8 @@ stood at each run. The L1's RTL changed after run l26 in the reset of two
 input-queue arrays, now a loop because the four-state simulator cannot
 read an assignment pattern; it synthesizes to 24,661 cells against l26's
 24,563. The base quadrant's RTL changed after run q24 (section 3.2), and
-the final revision's after run f24 by one term. No level has therefore
-been laid out on this commit's RTL. The tops have not yet been built on the
+run q26 was built from this commit's base quadrant RTL. The final
+revision's RTL changed after run f24 by one term. The tops have not yet been built on the
 mended partitions.
 
 ==== ============== ============================================================ ===========================
@@ -126,6 +126,8 @@ q24  quadrant       ``make views-quadrant`` on the rewritten count, then        
                     ``signoff run --record``: SIGNOFF FAIL on ``slack`` alone
 q25  quadrant       ECO of q24's routed database with ``iss_grant`` timed 25 ps  -5.4 ps against the later
                     late: stopped                                                budget
+q26  quadrant       ``make views-quadrant`` on the count with kept candidate     section 3.2
+                    nets, then ``signoff run --record``: SIGNOFF PASS
 f18  quadrant_final Per-warp due lookups: 59.5% at global routing, stopped       WNS -14 ps at global route
 f19  quadrant_final One due lookup of the issuing warp's entry behind the issue  select slack 106 ps at
                     vector: 58.2% after CTS, and the select budget missed, so    placement, WNS -6 ps at
@@ -174,9 +176,33 @@ after its budget (``ECO_INPUT_MARGIN`` in the quadrant's ``eco.mk``), but
 the repair found no move beyond a pin swap and stopped at -5.4 ps against
 that later budget. The base quadrant now keeps its two candidate counts as
 nets, as the final revision already did (run f24), so that ``iss_grant``
-only steers the last gate. It has not been laid out again. The scan shift
-passed on q24's four chains. Utilization, power and cells of q24 were
-51.8%, 12.93 mW and 19,162 placed cells, and its hold +4.2 ps at FF.
+only steers the last gate. The scan shift passed on q24's four chains.
+Utilization, power and cells of q24 were 51.8%, 12.93 mW and 19,162
+placed cells, and its hold +4.2 ps at FF.
+
+Run q26 is ``make views-quadrant`` on that RTL, with the quadrant's
+``eco.mk`` of run q25. It synthesizes to 21,181 cells and held 51.8%
+utilization after CTS and 51.9% after the ECO, with WNS 0 and no DRC.
+``signoff run signoff/quadrant.toml --record`` gave SIGNOFF PASS (28
+checks passed), and the scan shift passed on its four chains.
+
+=================== ============== ==============
+Figure              Release 1.0.2  q26
+=================== ============== ==============
+Setup at SS         +18.8 ps       +11.6 ps
+Hold at FF          +3.5 ps        +4.0 ps
+Power               12.86 mW       12.94 mW
+Synthesized cells   21,435         21,181
+Placed cells        19,454         19,215
+Utilization         51.7%          51.9%
+=================== ============== ==============
+
+The utilization is the flow's figure after the ECO. ``make check-targets``
+was not run on q26, because it reads the top as well. The picture below is
+the one that the flow's ECO stage writes for run q26.
+
+.. image:: img/quadrant_q26_routed.png
+   :alt: Routed base quadrant, run q26
 
 3.3 Final quadrant
 ------------------
@@ -203,8 +229,7 @@ at 57.7% utilization. It was stopped to free its cores.
 4 Not yet done
 ==============
 
-- The L1 and the base quadrant laid out and signed off on this commit's
-  RTL.
+- The L1 laid out and signed off on this commit's RTL.
 - The final quadrant within its utilization target: the mend must shed
   about 40 um2, or the target be settled otherwise.
 - Both tops on the mended partitions, their sign-off, flat timing and view

@@ -105,3 +105,4 @@ f23,quadrant_final,global route (stopped: 58.0% utilization),-0.051,-0.132,0.004
 q24,quadrant,eco (SIGNOFF FAIL on slack alone: iss_grant to iss_want -9.8 ps at SS),0.000,0.000,0.004,0,0,,19162,e2cbda9+,port_faults.rst
 q25,quadrant,eco on q24's routed database with iss_grant timed 25 ps late (stopped: the repair reached only -5.4 ps against the later budget),-0.005,-0.005,0.005,0,,,19162,e2cbda9+,port_faults.rst
 f24,quadrant_final,global route (stopped: 57.7% utilization; RTL before the due term's entry-not-0 condition),-0.006,-0.011,0.002,0,,,22099,e2cbda9+,port_faults.rst
+q26,quadrant,synth to views on the count with kept candidate nets (SIGNOFF PASS; scan shift passes on 4 chains),0.000,0.000,0.004,0,0,,19215,b1f8c5a,port_faults.rst

@@ -86,8 +86,8 @@ l1_cache,setup_slack_ns,0.012238
 l1_cache,synth_cells,24563
 l1_cache,timed_endpoints,22992
 l1_cache,wire_length_um,317391
-quadrant,bench_cycles,4291
-quadrant,bench_evictions,324
+quadrant,bench_cycles,5969
+quadrant,bench_evictions,250
 quadrant,bench_hit_latency_idle_cycles,10
 quadrant,bench_hit_latency_loaded_cycles,12
 quadrant,bench_issue_samples,1000
@@ -98,18 +98,18 @@ quadrant,bench_return_gbps,102.4
 quadrant,bench_score_loop_cycles,6
 quadrant,bench_score_loop_issue_cycles,14
 quadrant,bench_vta_drops,0
-quadrant,cell_area_um2,2774.89
+quadrant,cell_area_um2,2781.82
 quadrant,core_area_um2,5756.87
 quadrant,die_area_um2,6089.53
 quadrant,excepted_endpoints,0
 quadrant,exceptions,2
-quadrant,hold_slack_ns,0.003467
+quadrant,hold_slack_ns,0.00399
 quadrant,period_ns,1.25
-quadrant,power_mw,12.8588
-quadrant,setup_slack_ns,0.018836
-quadrant,synth_cells,21435
-quadrant,timed_endpoints,12364
-quadrant,wire_length_um,105778
+quadrant,power_mw,12.9361
+quadrant,setup_slack_ns,0.011628
+quadrant,synth_cells,21181
+quadrant,timed_endpoints,12370
+quadrant,wire_length_um,109270
 quadrant_final,bench_cycles,4291
 quadrant_final,bench_evictions,324
 quadrant_final,bench_graded_rate_n1,0.6

@@ -24,10 +24,10 @@ out and signed off on it (run l26) before its input queue's reset was
 written as a loop, which the four-state simulator needs; that RTL
 synthesizes to a different netlist (24,661 cells against 24,563) and has
 not been laid out. The base quadrant's layout on an earlier form of the
-slot count (run q24) failed sign-off on one path by 9.8 ps, and the RTL was
-changed for it; it has not been laid out again. The
-final quadrant was laid out only as trials above its utilization target
-(runs f18 to f24), and the tops not yet. The table below therefore still
+slot count (run q24) failed sign-off on one path by 9.8 ps, and on the
+head's RTL it is signed off (run q26). The final quadrant was laid out only
+as trials above its utilization target (runs f18 to f24), and the tops not
+yet. The table below therefore still
 describes release 1.0.2 and not the head.
 
 Release 1.0.2 builds and signs off both tops on the partitions' new timing
@@ -80,9 +80,10 @@ to a copy by `make final-src`.
 
 Signed off (SIGNOFF PASS) in release 1.0.2: `quadrant`, `l1_cache` and
 `quadrant_final`; not signed off: `kalisz` and `kalisz_final`, both
-SIGNOFF OPEN on the static IR analysis alone (below). No level is signed
-off on the head's RTL. The L1's last sign-off, run l26, passed on the RTL
-before the input queue's reset loop.
+SIGNOFF OPEN on the static IR analysis alone (below). On the head's RTL,
+`quadrant` is signed off (run q26: setup +11.6 ps, hold +4.0 ps, 51.9%
+utilization). The L1's last sign-off, run l26, passed on the RTL before
+the input queue's reset loop, and the other levels are not built.
 
 Closed:
 
@@ -161,9 +162,6 @@ Open after the mends of runs/port_faults.rst:
 
 - The L1 on the head's RTL (run l26 passed on the RTL before the reset
   loop of its input queue).
-- The base quadrant on the head's RTL. Run q24, on the count before its
-  candidates were kept as nets, failed the sign-off's `slack` check alone:
-  `iss_grant` to `iss_want[0]` 9.8 ps short at SS.
 - The final quadrant's utilization. The mend of the throttled warp's slot
   request puts the final quadrant at 57.5% to 58.0% after CTS in the base
   quadrant's outline (runs f20 to f24) against the specification's 56%
