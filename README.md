@@ -199,13 +199,18 @@ Weaknesses found and not yet mended:
   reset (no port difference found; the proof stopped undecided at 8
   frames) and `l2q_free > requests_past` stuck at 0 (credits return one
   cycle later; no port difference found, not tested further).
-- The quadrant's mutant draw on the head's RTL (CI's `function-quadrant`)
-  catches 27 of 30 and 16 of 20 (release 1.0.2: 30 of 30 and 16 of 20).
-  Three survivors are new and not yet analyzed: `slot_extra` stuck at 0 in
-  `quad_arbiter.sv`, which shows that no base test sees a lost slot added
-  back to the count (the final bench's lone-warp model does), an inverted
-  warp match in `quad_scoreboard.sv`'s `store_match`, and an inverted
-  `tail_store[13]` in `quad_warp_buffer.sv`.
+- The mutant draws of CI on the head's RTL catch quadrant 27 of 30 and 16
+  of 20 (release 1.0.2: 30 of 30 and 16 of 20), kalisz 28 of 30 and 18 of
+  20, quadrant_final 26 of 30 and 16 of 20, and kalisz_final 28 of 30 and
+  17 of 20. New survivors, not yet analyzed, sit mostly in the slot
+  request: the lost-slot term (`slot_extra`) stuck at 0, a warp's move
+  term, the due terms `due_issued`, `due_stay` and `due_head` of single
+  warps, the pair term's `disp_ready` pick, and, at the top,
+  `slot_unused` stuck at 0, whose credit the bench never misses. The
+  bench therefore checks the slot request's effect on issue timing only
+  where the lone-warp model of the final bench predicts it. Two more
+  survivors are an inverted warp match in `quad_scoreboard.sv`'s
+  `store_match` and an inverted `tail_store[13]` in `quad_warp_buffer.sv`.
 - With the exact slot count, a warp alone in its quadrant issues at most
   one operation every two cycles, because its buffer holds two operations
   and a slot is asked for three edges ahead: its loads in bursts of four
