@@ -12,7 +12,21 @@
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
 export ECO_REROUTE     = incremental
-export ECO_ROUNDS      = 2
+export ECO_ROUNDS      = 3
+
+# Run l27 left 4 pins 6 to 10 ps over the 320 ps slew limit after two
+# rounds, and two registers of the fill buffer 27 to 29 um from their leaf
+# buffer had an 82 ps clock slew at TT against 60 ps. The tree builder had
+# put 18 registers more than 20 um from their leaf buffer, each within 6 um
+# of another leaf of the tree (one within 16 um). The first round moves them
+# there, and a third round mends what the second leaves.
+export ECO_CLOCK_REACH = 20
+
+# Run l28 still left the same four pins 6 to 9 ps over the slew limit after
+# three rounds, at the far ends of two 68 um wires behind BUFx2 cells and a
+# 113 um wire behind a BUFx5. The repair times them with their global route
+# and does not see the misses. The later rounds upsize those drivers first.
+export ECO_SLEW_UPSIZE = 1
 
 # The sign-off counts the output budget of cfg_ready from a register of the
 # tree's mean arrival that the flow's SDC does not pick exactly, so a path

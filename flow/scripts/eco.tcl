@@ -14,6 +14,11 @@
 #                    is left to repair (1)
 #   ECO_INPUT_MARGIN pairs of input port and margin in ps: the repair times
 #                    the port as arriving that much later than its budget
+#   ECO_CLOCK_REACH  leaf distance in um: a register further than this from
+#                    its leaf buffer goes to the nearest leaf buffer in the
+#                    first incremental round (0, none)
+#   ECO_SLEW_UPSIZE  1: from the second incremental round on, a buffer that
+#                    drives a pin over the slew limit is upsized first (0)
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 proc setting {name default} {
@@ -62,6 +67,9 @@ set rounds [setting ECO_ROUNDS 1]
 if {$reroute ni {full incremental}} {
   error "ECO_REROUTE must be full or incremental, not $reroute"
 }
+if {$reroute eq "full" && [setting ECO_CLOCK_REACH 0] > 0} {
+  error "ECO_CLOCK_REACH needs ECO_REROUTE incremental"
+}
 
 proc cell_list {} {
   set cells {}
@@ -101,6 +109,103 @@ proc repair {slew_margin hold_margin} {
     lappend setup_options -skip_buffer_removal
   }
   repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 {*}$setup_options
+}
+
+# Far clock sinks
+# The tree builder can hang a register on a leaf buffer tens of microns away,
+# and that leaf wire can break the clock slew limit once routed. Such a
+# register moves to the nearest leaf buffer of the same clock, if that one is
+# within reach. The next round repairs hold and setup on the new leaf wires.
+proc move_far_sinks {reach} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [list $net $root {*}[center [$iterm getInst]]]
+      }
+    }
+  }
+
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net root x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [center [$iterm getInst]] sink_x sink_y
+      set best_net $net
+      set best [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best <= $reach} {
+        continue
+      }
+      set far $best
+      foreach other $leaves {
+        lassign $other other_net other_root other_x other_y
+        set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$other_root eq $root && $distance < $best} {
+          set best $distance
+          set best_net $other_net
+        }
+      }
+      if {$best_net ne $net && $best <= $reach} {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        $iterm disconnect
+        $iterm connect $best_net
+        puts [format "eco: %s from %s (%.1f um) to %s (%.1f um)" $name [$net getName] $far \
+          [$best_net getName] $best]
+        incr moved
+      }
+    }
+  }
+  puts "eco: $moved far clock sinks moved"
+}
+
+# Slew misses on long wires
+# repair_design times a net that the round has not touched with its global
+# route, and a long detour of the detailed route can leave its far pins over
+# the limit round after round. The buffer that drives such a pin is upsized
+# to about twice its drive, in the same threshold voltage.
+proc upsize_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      if {[lsearch -exact $drivers $inst] < 0} {
+        lappend drivers $inst
+      }
+    }
+  }
+
+  set sizes {2 BUFx4 3 BUFx6f 4 BUFx8 5 BUFx10 6 BUFx12 8 BUFx16f 10 BUFx24}
+  set upsized 0
+  foreach inst $drivers {
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive flavor] || ![dict exists $sizes $drive]} {
+      puts "eco: slew driver [get_full_name $inst] ($master) left as it is"
+      continue
+    }
+    set bigger "[dict get $sizes $drive]_ASAP7_75t_$flavor"
+    replace_cell $inst $bigger
+    puts "eco: slew driver [get_full_name $inst] from $master to $bigger"
+    incr upsized
+  }
+  puts "eco: $upsized slew drivers upsized"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
 }
 
 proc set_layers {} {
@@ -156,6 +261,13 @@ proc incremental_round {out round slew_margin hold_margin} {
   remove_fillers
   set_layers
   global_route -start_incremental
+  set reach [setting ECO_CLOCK_REACH 0]
+  if {$round == 1 && $reach > 0} {
+    move_far_sinks $reach
+  }
+  if {$round > 1 && [setting ECO_SLEW_UPSIZE 0]} {
+    upsize_slew_drivers
+  }
   repair $slew_margin $hold_margin
 
   set status [dict create]
