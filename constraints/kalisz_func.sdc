@@ -132,8 +132,9 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # synchronizer. presetn reaches the APB registers only through the D pin of a
 # plain two-flop synchronizer (u_reset.u_apb_sync), so their reset asserts and
 # releases on pclk. Its other load is the clear of u_reset.u_port_sync, whose
-# output gates apb_pready and apb_pslverr and nothing else. Neither pin carries
-# an input delay, and each is bounded to one period of its own clock. Note that
+# output gates apb_pready and apb_pslverr and nothing else. Each is bounded to
+# one period of its own clock. presetn also carries an input delay on the APB
+# clock, so that the synchronizer's D pin has a clocked start. Note that
 # OpenSTA keeps the clear-to-output arcs of the clearing synchronizers off by
 # default, so the core-active gating of the port handshakes, which falls with
 # rst_n, and the gating of the two APB outputs, which falls with presetn, are
@@ -145,6 +146,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # APB reset reaches both of its synchronizers within one APB period
+set_input_delay {*}$apb_edge -max 0 [get_ports presetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # APB reset is asynchronous, so it has no hold relation to either clock
 set_false_path -hold -from [get_ports presetn]
