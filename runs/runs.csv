@@ -106,3 +106,9 @@ q24,quadrant,eco (SIGNOFF FAIL on slack alone: iss_grant to iss_want -9.8 ps at 
 q25,quadrant,eco on q24's routed database with iss_grant timed 25 ps late (stopped: the repair reached only -5.4 ps against the later budget),-0.005,-0.005,0.005,0,,,19162,e2cbda9+,port_faults.rst
 f24,quadrant_final,global route (stopped: 57.7% utilization; RTL before the due term's entry-not-0 condition),-0.006,-0.011,0.002,0,,,22099,e2cbda9+,port_faults.rst
 q26,quadrant,synth to views on the count with kept candidate nets (SIGNOFF PASS; scan shift passes on 4 chains),0.000,0.000,0.004,0,0,,19215,b1f8c5a,port_faults.rst
+l27,l1_cache,synth to views on the head's RTL (SIGNOFF FAIL on electrical: 4 pins up to 9.5 ps over the 320 ps slew limit; and clocks: 82.1 ps clock slew at TT on two fill-buffer registers),0.000,0.000,0.006,0,0,,28447,5324b03,port_faults.rst
+l28,l1_cache,eco with 18 far clock sinks moved and three rounds (stopped: the same 4 slew misses),0.000,0.000,0.010,0,0,,28476,5324b03+,port_faults.rst
+l29,l1_cache,eco with slew drivers upsized from the second round (SIGNOFF PASS),0.000,0.000,0.003,0,0,,28461,12d1749,port_faults.rst
+q27,quadrant,eco under the changed ECO script: database and GDS identical to q26,0.000,0.000,0.003,0,0,,19215,12d1749,port_faults.rst
+f25,quadrant_final,synth to views on the head's RTL (SIGNOFF PASS; 57.6% utilization against 56%),0.000,0.000,0.004,0,0,,22083,7c788fa,port_faults.rst
+k34,kalisz,eco on l29 and q26 views (stopped at the session's end: WNS -6 ps and 211 router violations after three rounds),-0.006,-0.006,0.010,0,211,,18524,7c788fa,port_faults.rst

@@ -74,18 +74,18 @@ l1_cache,bench_return_gbps,102.4
 l1_cache,bench_score_loop_cycles,6
 l1_cache,bench_score_loop_issue_cycles,14
 l1_cache,bench_vta_drops,0
-l1_cache,cell_area_um2,3835.12
+l1_cache,cell_area_um2,3909.7
 l1_cache,core_area_um2,28023.4
 l1_cache,die_area_um2,28865.4
 l1_cache,excepted_endpoints,0
 l1_cache,exceptions,2
-l1_cache,hold_slack_ns,0.005583
+l1_cache,hold_slack_ns,0.003193
 l1_cache,period_ns,1.25
-l1_cache,power_mw,76.7873
-l1_cache,setup_slack_ns,0.012238
-l1_cache,synth_cells,24563
+l1_cache,power_mw,77.0697
+l1_cache,setup_slack_ns,0.002828
+l1_cache,synth_cells,24650
 l1_cache,timed_endpoints,22992
-l1_cache,wire_length_um,317391
+l1_cache,wire_length_um,325363
 quadrant,bench_cycles,5969
 quadrant,bench_evictions,250
 quadrant,bench_hit_latency_idle_cycles,10
@@ -110,9 +110,9 @@ quadrant,setup_slack_ns,0.011628
 quadrant,synth_cells,21181
 quadrant,timed_endpoints,12370
 quadrant,wire_length_um,109270
-quadrant_final,bench_cycles,4291
-quadrant_final,bench_evictions,324
-quadrant_final,bench_graded_rate_n1,0.6
+quadrant_final,bench_cycles,5969
+quadrant_final,bench_evictions,250
+quadrant_final,bench_graded_rate_n1,0.5
 quadrant_final,bench_graded_rate_n12,0.0833
 quadrant_final,bench_graded_rate_n16,0.0625
 quadrant_final,bench_graded_rate_n2,0.5
@@ -135,15 +135,15 @@ quadrant_final,bench_return_gbps,102.4
 quadrant_final,bench_score_loop_cycles,6
 quadrant_final,bench_score_loop_issue_cycles,14
 quadrant_final,bench_vta_drops,0
-quadrant_final,cell_area_um2,3032.99
+quadrant_final,cell_area_um2,3112.38
 quadrant_final,core_area_um2,5756.87
 quadrant_final,die_area_um2,6089.53
 quadrant_final,excepted_endpoints,0
 quadrant_final,exceptions,2
-quadrant_final,hold_slack_ns,0.003642
+quadrant_final,hold_slack_ns,0.003932
 quadrant_final,period_ns,1.25
-quadrant_final,power_mw,13.029
-quadrant_final,setup_slack_ns,0.004411
-quadrant_final,synth_cells,23462
-quadrant_final,timed_endpoints,13108
-quadrant_final,wire_length_um,116911
+quadrant_final,power_mw,13.1773
+quadrant_final,setup_slack_ns,0.006731
+quadrant_final,synth_cells,24234
+quadrant_final,timed_endpoints,13178
+quadrant_final,wire_length_um,121403

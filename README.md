@@ -15,6 +15,16 @@ signoff` of both revisions from a clean checkout of commit a778f65 with an
 empty `build/`, which took 6 hours 13 minutes (runs q21, l25, f16, k33 and f17,
 runs/release_1_0_2.rst, section 3).
 
+Sign-off on the head's RTL at commit 7c788fa: `l1_cache` SIGNOFF PASS
+(run l29, 28 checks), `quadrant` SIGNOFF PASS (run q26, reproduced byte
+for byte as q27 under the current ECO script) and `quadrant_final`
+SIGNOFF PASS (run f25, 29 checks) at 57.6% utilization after the ECO,
+above its 56% target (open, below). The base top (run k34) reached its
+ECO with WNS -6 ps and 211 router violations and has not been signed off;
+the final top has not been built. The tests that kill nine of the new
+mutant survivors are on branch `bench-survivors`, not yet on main, because
+they have not been through CI.
+
 The RTL at the head of the repository is not that of release 1.0.2. It
 mends five faults seen at the block's ports (runs/port_faults.rst): hits
 held behind a request that waits for a miss resource, a slot taken twice
