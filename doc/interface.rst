@@ -261,7 +261,7 @@ miss whose line's entry already holds four loads, or that finds all eight
 miss entries live or the L2 request queue full, and a store that finds the
 L2 request queue full, wait in the L1 with no effect. While one waits,
 every later miss and store waits behind it in issue order, and so does a
-load whose line address agrees in bits 11:0 with that of a waiting store.
+load of the line of a waiting store.
 The waiting requests are served in issue order as entries, merge places and
 queue entries come free, and each probes and counts only then. The L2
 request queue holds four requests.
@@ -374,9 +374,10 @@ and every rising edge k of ``clk``.
   k, the count is one more, up to 3, if the quadrant's last operation
   issued before edge k came from a warp (warp 0 if none since the core
   reset) that has an eligible load head and N(k) of 2 after edge k, and
-  that warp holds a throttled load behind the head that is not counted, or
-  holds none and takes a load at its dispatch port at edge k. That slot
-  serves the load behind when the head issues at edge k+1.
+  that warp holds a throttled load behind the head that is not counted and
+  meets the scoreboard terms of Section 3.1. That slot serves the load
+  behind when the head issues at edge k+1. A load still at the dispatch
+  port is not counted, since it may find no free scoreboard entry.
 
 A warp issues at edge k when its quadrant's ``iss_valid`` is high with its
 ``iss_warp`` in the cycle after edge k. Stores are never throttled. Neither
@@ -397,7 +398,7 @@ as the base does. The slowest rate is one load in 63 cycles.
 The slot request counts a load two edges before its token is due, so
 waiting for a slot adds nothing to the period, even when no other warp of
 the quadrant has work, as long as the next load has reached the warp's
-buffer or dispatch port in time. Two cases are slower by one edge. The
+buffer in time. Two cases are slower by one edge. The
 issue vector comes too late in the cycle to look up the entry of the warp
 that it selects, so a load that moves up behind a throttled load counts by
 the entry that loaded the count before. After a change from an entry of 0

@@ -424,9 +424,9 @@ Kalisz-L1 design review.
    line's merge list full, or no free MSHR or L2 request queue entry, and a
    store that finds the L2 request queue full, wait in their input queue
    entries with no effect. While a request waits, every later request that
-   is not a hit waits behind it in issue order, and so does a hit whose line
-   address agrees in bits 11:0 (the set and six tag bits) with that of a
-   waiting store. Other hits are served. The oldest waiting
+   is not a hit waits behind it in issue order, and so does a hit on the
+   line of a waiting store, found by comparing the whole line address.
+   Other hits are served. The oldest waiting
    request takes the tag stage again in a cycle with no new request and no
    internal operation, and is served once its resource is free.
 6. A waiting request keeps its queue entry and its credit until it is
@@ -852,10 +852,11 @@ Due terms
    heads are not summed but ORed, so at most one is counted. For an entry
    of 2, the warp in the issue register adds one when a slot reaches the
    grant input register and none is in it, its head is eligible, and a load
-   waits behind it or is taken at its dispatch port. That entry comes from
-   the counters' own lookup, and the warp's terms are picked by the issue
-   register, so that neither the select nor the dispatch port reaches far
-   into the term.
+   behind it is clear of the scoreboard. A load at the dispatch port is left
+   out, because the head's issue can take the warp's last scoreboard entry.
+   That entry comes from the counters' own lookup, and the warp's terms are
+   picked by the issue register, so that the select does not reach far into
+   the term.
 
 Each entry takes a word of its own, rather than five entries packed in one
 word, so that the window stays within write-data bits 9:0 and read-data bits

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
 --- a/rtl/quad_arbiter.sv
 +++ b/rtl/quad_arbiter.sv
-@@ -31,6 +31,12 @@
+@@ -31,6 +31,11 @@
    input  logic [WARPS-1:0]                 clear_stay,
    input  logic [WARPS-1:0]                 clear_move,
    input  logic [WARPS-1:0]                 throttled_next,
@@ -10,11 +10,10 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
 +  input  logic [WARPS-1:0]                 due_stay,
 +  input  logic [WARPS-1:0]                 due_issued,
 +  input  logic                             pair_entry,
-+  input  logic                             port_load,
  
    // Selected warp, valid only in a granted cycle
    output logic [WARPS-1:0]                 issue
-@@ -62,15 +68,17 @@
+@@ -62,15 +67,17 @@
    logic [WARPS-1:0]                eligible_stay;
    logic [WARPS-1:0]                eligible_move;
  
@@ -27,7 +26,7 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
 +  logic                            due_any;
 +  logic [WARPS-1:0]                pair_head;
 +  logic [WARPS-1:0]                pair_behind;
-+  (* keep *) logic                 pair_load;
++  logic                            pair_load;
 +  (* keep *) logic                 slot_extra;
    logic [2*WARPS-1:1][2:0]         head_sum;
    logic                            behind_any;
@@ -36,7 +35,7 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
  
    logic                            store_next;
    logic [LWARP_W-1:0]              warp_next;
-@@ -93,8 +101,8 @@
+@@ -93,8 +100,8 @@
    // Eligibility is prepared for both outcomes of this cycle's select from
    // next-state head, scoreboard and mask terms, and registered. The select
    // then starts from one register a warp and leaves room for a further term.
@@ -47,7 +46,7 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
    assign eligible_next = (issue & eligible_move) | (~issue & eligible_stay);
  
    always_ff @(posedge clk) begin
-@@ -190,42 +198,59 @@
+@@ -190,42 +197,57 @@
    // Slot request
    // ---------------------------------------------------------------------------
    // iss_want counts, up to 3, the operations that can use a slot after this
@@ -95,16 +94,15 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
 +                    : (head_sum[1][1] || behind_any || (head_sum[1][0] && due_any)) ? 2'd2
 +                    : {1'b0, head_sum[1][0] || due_any};
 +
-+  // A load behind an eligible load head of the warp in the issue register,
-+  // with an entry of 2, can use the slot after next if the head takes the
-+  // slot at the next edge. One is added for it when that slot is on its way
-+  // and none serves this edge. The load may still be at the dispatch port,
-+  // two edges from the buffer. The warp is picked by the issue register, so
-+  // that the port and the select stay off this term.
++  // A load in the buffer behind an eligible load head of the warp in the
++  // issue register, with an entry of 2 and clear of the scoreboard, can use
++  // the slot after next if the head takes the slot at the next edge. One is
++  // added for it when that slot is on its way and none serves this edge. The
++  // warp is picked by the issue register, so that the select stays off this
++  // term.
 +  assign pair_head   = eligible_stay & ~head_store & ~want_second;
 +  assign pair_behind = move_valid & clear_move & ~move_store;
-+  assign pair_load   = !grant && pair_entry && pair_head[iss_warp]
-+                    && (pair_behind[iss_warp] || (!move_valid[iss_warp] && port_load));
++  assign pair_load   = !grant && pair_entry && pair_head[iss_warp] && pair_behind[iss_warp];
  
    // A slot that reaches the grant register at this edge finds nothing
    // eligible and is lost, but the top still counts it as on its way. One is
@@ -114,8 +112,7 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
 -  // mux.
 +  // yet asks for its own slot in time, and one for the pair term. The grant
 +  // port arrives late from the top, so both counts are kept as nets and the
-+  // port only steers the last mux. The pair term and the added-slot term are
-+  // kept as well, so that the dispatch port does not reach into the count.
++  // port only steers the last mux. The added-slot term is kept as well.
    (* keep *) logic [1:0] want_plain;
    (* keep *) logic [1:0] want_added;
  
@@ -124,7 +121,7 @@ diff -ruN a/rtl/quad_arbiter.sv b/rtl/quad_arbiter.sv
    assign want_plain = want_count;
    assign want_added = (slot_extra && want_count != 2'd3) ? want_count + 2'd1 : want_count;
  
-@@ -268,11 +293,11 @@
+@@ -268,11 +290,11 @@
      (eligible & ~head_valid) == '0);
  
    // The count covers every eligible head and claims no operation that is
@@ -386,7 +383,7 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
    logic                             reset_n;
  
    logic [WARPS-1:0]                 issue;
-@@ -94,6 +96,16 @@
+@@ -94,6 +96,15 @@
    logic [WARPS-1:0][SCORE_W-1:0]    score;
    logic [WARPS-1:0]                 throttled;
    logic [WARPS-1:0]                 throttled_next;
@@ -399,11 +396,10 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
 +  logic [WARPS-1:0]                 due_stay;
 +  logic [WARPS-1:0]                 due_issued;
 +  logic                             pair_entry;
-+  logic                             port_load;
  
    // ---------------------------------------------------------------------------
    // Reset
-@@ -174,6 +186,12 @@
+@@ -174,6 +185,11 @@
      .clear_stay     (clear_stay),
      .clear_move     (clear_move),
      .throttled_next (throttled_next),
@@ -412,11 +408,10 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
 +    .due_stay       (due_stay),
 +    .due_issued     (due_issued),
 +    .pair_entry     (pair_entry),
-+    .port_load      (port_load),
      .issue          (issue)
    );
  
-@@ -217,13 +235,44 @@
+@@ -217,13 +233,40 @@
      .cutoff            (cutoff),
      .score             (score),
      .throttled         (throttled),
@@ -429,10 +424,6 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
 +  // ---------------------------------------------------------------------------
 +  // Wait counters and tokens
 +  // ---------------------------------------------------------------------------
-+  // Load taken at the dispatch port at this edge for the warp in the issue
-+  // register
-+  assign port_load = disp_valid && (disp_warp == iss_warp) && !disp_op[OP_STORE] && disp_ready[iss_warp];
-+
 +  quad_tokens #(
 +    .PERIOD_W (PERIOD_W)
 +  ) u_tokens (
@@ -463,7 +454,7 @@ diff -ruN a/rtl/quadrant.sv b/rtl/quadrant.sv
      .clk          (clk),
      .rst_n        (reset_n),
      .cfg_valid    (cfg_valid),
-@@ -234,6 +283,7 @@
+@@ -234,6 +277,7 @@
      .cfg_rdata    (cfg_rdata),
      .score_inc    (score_inc),
      .decay_amount (decay_amount),

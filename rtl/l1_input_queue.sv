@@ -34,7 +34,6 @@ module l1_input_queue
 
   localparam int DEPTH = L1_CREDITS;
   localparam int PTR_W = $clog2(DEPTH);
-  localparam int MATCH_W = 12;
 
   // Entries, freed in any order
   logic               entry_store [DEPTH];
@@ -163,16 +162,14 @@ module l1_input_queue
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_held
     assign in_tag[i]     = tag_queued && tag_index == PTR_W'(i);
-    assign same_line[i]  = entry_line[i][MATCH_W-1:0] == head_line[MATCH_W-1:0];
+    assign same_line[i]  = entry_line[i] == head_line;
     assign held_store[i] = (waiting[i] || in_tag[i]) && entry_store[i];
     assign used_next[i]  = (used[i] || (push && free_index == PTR_W'(i))) &&
                            !(pass && out_index == PTR_W'(i)) &&
                            !(served && tag_index == PTR_W'(i));
   end
 
-  // A load that would hit a line named by a held store waits behind it. The
-  // match uses the set and the low tag bits only, to keep the compare small,
-  // so a load can also wait for a store to another line that shares them.
+  // Loads behind a held store to their line
   always_ff @(posedge clk) begin
     if (!rst_n)
       tag_conflict <= 1'b0;

@@ -1397,10 +1397,10 @@ module kalisz_tb;
   // With l2req_ready low, four stores fill the L2 request queue and each
   // later store waits in its input queue entry. Entries are taken lowest
   // first, so the store sent after a given number of waiting ones holds the
-  // entry of that number. Hits to its line, and to a line that agrees with it
-  // in bits 11:0, wait behind it. A hit to the line that differs in set bit 2
-  // returns as on an idle block. Eight credits leave room for fewer hits as
-  // more stores wait.
+  // entry of that number. Hits to its line wait behind it. A hit to a line
+  // that agrees with it in bits 11:0, and one to the line that differs in set
+  // bit 2, return as on an idle block. Eight credits leave room for fewer
+  // hits as more stores wait.
   task automatic hits_behind_held_stores();
     line_t  store_line = make_line(56, 1300);
     line_t  alias_line = store_line ^ (line_t'(1) << 12);
@@ -1412,7 +1412,6 @@ module kalisz_tb;
     int     other_ticket;
     int     idle_latency;
     int     latency;
-    longint reopen_edge;
 
     // Cache the three lines, then time a lone hit of warp 11
     fill_hold_new = 1'b0;
@@ -1451,7 +1450,6 @@ module kalisz_tb;
       end
       wait_cycles(24);
 
-      reopen_edge       = edge_count;
       l2req_block_until = edge_count;
       foreach (tickets[index])
         wait_ticket(tickets[index]);
@@ -1467,9 +1465,12 @@ module kalisz_tb;
         fail($sformatf("hit to line %h returned at edge %0d, before the store held behind %0d others reached L2 at edge %0d",
                        store_line, model.ticket_done_edge[same_ticket], held,
                        model.ticket_done_edge[store_ticket]));
-      if (alias_ticket >= 0 && model.ticket_done_edge[alias_ticket] <= reopen_edge)
-        fail($sformatf("hit to line %h returned at edge %0d while a store to line %h waited behind %0d others",
-                       alias_line, model.ticket_done_edge[alias_ticket], store_line, held));
+      if (alias_ticket >= 0) begin
+        latency = int'(model.ticket_done_edge[alias_ticket] - model.ticket_dispatch_edge[alias_ticket]);
+        if (latency != idle_latency)
+          fail($sformatf("hit to line %h took %0d cycles beside a store to line %h held behind %0d others, %0d idle",
+                         alias_line, latency, store_line, held, idle_latency));
+      end
       if (other_ticket >= 0) begin
         latency = int'(model.ticket_done_edge[other_ticket] - model.ticket_dispatch_edge[other_ticket]);
         if (latency != idle_latency)

@@ -195,8 +195,6 @@ Open, each listed in `signoff/pending`:
 
 Weaknesses found and not yet mended:
 
-- A hit is checked against the L1's waiting stores on line bits 11:0
-  only, so it can wait behind a store to another line that shares them.
 - A request that waits for a miss resource is tried again only in a cycle
   without a new request. It keeps its credit, and every later request
   returns its credit one edge later than when nothing waits, so grants
@@ -215,7 +213,7 @@ Weaknesses found and not yet mended:
   17 of 20. New survivors, not yet analyzed, sit mostly in the slot
   request: the lost-slot term (`slot_extra`) stuck at 0, a warp's move
   term, the due terms `due_issued`, `due_stay` and `due_head` of single
-  warps, the pair term's `disp_ready` pick, and, at the top,
+  warps, and, at the top,
   `slot_unused` stuck at 0, whose credit the bench never misses. The
   bench therefore checks the slot request's effect on issue timing only
   where the lone-warp model of the final bench predicts it. Two more
@@ -230,9 +228,7 @@ Weaknesses found and not yet mended:
   load whose token is due, and a load that moves up behind a throttled load
   counts by the entry that loaded the count before. Two such loads due at
   once, or the first load after an entry changes to 1, 2 or 3, can issue
-  one edge late (interface document, section 3.5). The pair term for an
-  entry of 2 can ask for a slot that goes unused when the load behind does
-  not come.
+  one edge late (interface document, section 3.5).
 
 - The partitions' scan inputs pass the sign-off's `port_buffers` item only
   because their hold repair puts a buffer on each (`hold1791` to
