@@ -144,6 +144,15 @@ export VERILOG_FILES  = $(FINAL_RTL)/kalisz_pkg.sv $(FINAL_RTL)/sram_64x28.sv \
                         $(sort $(wildcard $(FINAL_RTL)/quad_*.sv)) $(FINAL_RTL)/quadrant.sv
 export UTILIZATION    = 56
 export FLOORPLAN_BASE = $(PROJECT_DIR)/build/flow/quadrant/floorplan/quadrant.odb
+# About 200 flops more than the base in the same outline. Leaves of up to 50
+# sinks within 120 um cut the clock tree from about 340 buffers to 77, and
+# input port buffers with 50 ps of setup slack become hold cells
+# (partition_cts.tcl). The slowest clock pin stays near 52 ps at the slow
+# corner.
+export CLOCK_TRUNK      = partition_cts.tcl
+export CTS_SINK_CLUSTER = 50 120
+export PORT_HOLD_CELL   = HB2xp67_ASAP7_75t_R
+export PORT_HOLD_SLACK  = 50
 endif
 ifeq ($(LEVEL),kalisz)
 export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb

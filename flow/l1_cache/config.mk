@@ -73,6 +73,11 @@ export SETUP_MARGIN       = 0
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS        = BUFx12_ASAP7_75t_L
 export HOLD_MARGIN        = 5
+# Input port buffers with 50 ps of setup slack become hold cells
+# (partition_cts.tcl), read where the top builds its trunk.
+export CLOCK_TRUNK        = partition_cts.tcl
+export PORT_HOLD_CELL     = HB2xp67_ASAP7_75t_R
+export PORT_HOLD_SLACK    = 50
 
 # -----------------------------------------------------------------------------
 # Routing and GDS
