@@ -398,9 +398,13 @@ as the base does. The slowest rate is one load in 63 cycles.
 The slot request counts a load two edges before its token is due, so
 waiting for a slot adds nothing to the period, even when no other warp of
 the quadrant has work, as long as the next load has reached the warp's
-buffer in time. Two cases are slower by one edge. The
-issue vector comes too late in the cycle to look up the entry of the warp
-that it selects, so a load that moves up behind a throttled load counts by
+buffer in time. Three cases are slower by one edge. With an entry of 2,
+the load behind the head is counted only once it is in the warp's buffer.
+A lone warp that takes a burst of four loads at its dispatch port
+therefore issues them 2, 3 and 2 cycles apart, because the third waits at
+the port while the first two fill the buffer. The issue vector comes too
+late in the cycle to look up the entry of the warp that it selects, so a
+load that moves up behind a throttled load counts by
 the entry that loaded the count before. After a change from an entry of 0
 or above 3 to one of 1 to 3, the first load after the change can therefore
 issue one edge late. When loads of two warps of a quadrant wait for tokens

@@ -223,7 +223,11 @@ Weaknesses found and not yet mended:
   one operation every two cycles, because its buffer holds two operations
   and a slot is asked for three edges ahead: its loads in bursts of four
   come at 0.5 a cycle against 0.6 in release 1.0.2 (bench figure
-  `graded_rate_n1` of the final revision).
+  `graded_rate_n1` of the final revision). With an entry of 2, the slot
+  request counts the load behind a head only once it is in the buffer, so
+  a lone warp's loads in bursts of four come 2, 3 and 2 cycles apart
+  (`graded_rate_n2` 0.4286, 0.5 while a load at the dispatch port was
+  counted without the scoreboard's terms).
 - In the final revision, the slot request counts at most one throttled
   load whose token is due, and a load that moves up behind a throttled load
   counts by the entry that loaded the count before. Two such loads due at
