@@ -153,6 +153,10 @@ export CLOCK_TRUNK      = partition_cts.tcl
 export CTS_SINK_CLUSTER = 50 120
 export PORT_HOLD_CELL   = HB2xp67_ASAP7_75t_R
 export PORT_HOLD_SLACK  = 50
+# The ECO's rerouting left a scan input 0.1 ps short of hold at FF after
+# one round (run f26), so a second round repairs what the first one's
+# wires leave.
+export ECO_ROUNDS       = 2
 endif
 ifeq ($(LEVEL),kalisz)
 export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb

@@ -139,6 +139,18 @@ f22  quadrant_final Pair term picked by the issue register: 57.6%, stopped      
 f23  quadrant_final Grant port on the last mux by kept nets: 58.0%, stopped      WNS -51 ps (``disp_warp``)
 f24  quadrant_final Pair and added-slot terms kept as nets as well: 57.7%,       WNS -6 ps at global route
                     stopped
+l27  l1_cache       ``make views-l1_cache`` on the input queue's reset loop,     section 3.1
+                    then ``signoff run --record``: SIGNOFF FAIL on
+                    ``electrical`` and ``clocks``
+l28  l1_cache       ECO of l27 with far clock sinks moved to a near leaf: the    4 slew misses
+                    same four slew misses, stopped
+l29  l1_cache       ECO of l27 with slew drivers upsized from the second round,  section 3.1
+                    then ``signoff run --record``: SIGNOFF PASS
+q27  quadrant       q26's ECO again under the changed ECO script                 database and GDS identical
+f25  quadrant_final ``make views-quadrant_final``, then ``signoff run            57.6% utilization
+                    --record``: SIGNOFF PASS above the utilization target
+k34  kalisz         ``make gds-kalisz`` on l29 and q26: stopped after its ECO    WNS -6 ps, 211 router
+                                                                                 violations
 ==== ============== ============================================================ ===========================
 
 3.1 L1
@@ -152,6 +164,15 @@ ECO ran to the end: WNS 0, hold +29 ps at SS and +5 ps at FF, 27,387 cells,
 signoff/l1_cache.toml --record`` gave SIGNOFF PASS (28 checks passed):
 setup +12.2 ps at SS, hold +5.6 ps at FF, 76.79 mW, 27,387 placed cells,
 56.29% utilization. The scan shift passed on its 6 chains.
+
+Run l27 laid the L1 out on the RTL with the reset loop. Its sign-off failed
+two checks: four data pins up to 9.5 ps over the 320 ps slew limit, and
+82.1 ps of clock slew at TT on two fill-buffer registers that the tree had
+hung 27 to 44 um from their leaf buffer. The ECO script now moves such far
+sinks to a near leaf (``ECO_CLOCK_REACH``, run l28, which kept the four
+slew misses) and upsizes the drivers of slew misses from its second round
+(``ECO_SLEW_UPSIZE``). Run l29, l27's ECO under both, ended with WNS 0,
+hold +3 ps, 28,461 cells and no slew miss, and signed off (28 checks).
 
 3.2 Base quadrant
 -----------------
@@ -224,13 +245,14 @@ added-slot term and the pair term as nets, so that the grant port only
 steers the last gate and the dispatch port only reaches the pair term.
 
 Run f24 held WNS -6 ps at global routing, against -32 to -55 ps before,
-at 57.7% utilization. It was stopped to free its cores.
+at 57.7% utilization. It was stopped to free its cores. Run f25, the same
+form with the due term's entry condition, signed off (29 checks) at 57.6%
+utilization, above the target. The later runs that meet it are in the
+record of the partitions' utilization (runs/partition_utilization.rst).
 
 4 Not yet done
 ==============
 
-- The L1 laid out and signed off on this commit's RTL.
-- The final quadrant within its utilization target: the mend must shed
-  about 40 um2, or the target be settled otherwise.
-- Both tops on the mended partitions, their sign-off, flat timing and view
-  measurements.
+The work that remains is listed in the record of the partitions'
+utilization (runs/partition_utilization.rst), whose runs are made on the
+RTL that also holds the two later mends.

@@ -112,3 +112,7 @@ l29,l1_cache,eco with slew drivers upsized from the second round (SIGNOFF PASS),
 q27,quadrant,eco under the changed ECO script: database and GDS identical to q26,0.000,0.000,0.003,0,0,,19215,12d1749,port_faults.rst
 f25,quadrant_final,synth to views on the head's RTL (SIGNOFF PASS; 57.6% utilization against 56%),0.000,0.000,0.004,0,0,,22083,7c788fa,port_faults.rst
 k34,kalisz,eco on l29 and q26 views (stopped at the session's end: WNS -6 ps and 211 router violations after three rounds),-0.006,-0.006,0.010,0,211,,18524,7c788fa,port_faults.rst
+l30,l1_cache,eco on the whole-line compare (stopped: 56.6% utilization after routing with 2536 hold buffers after CTS),-0.011,-0.021,-0.002,0,0,,28414,80a04e7,partition_utilization.rst
+l31,l1_cache,synth to views with input hold cells (SIGNOFF PASS; 56.26% after routing),0.000,0.000,0.003,0,0,,28189,e6dcc67,partition_utilization.rst
+f26,quadrant_final,synth to eco with leaf clusters and input hold cells (one ECO round left -0.1 ps of hold at FF),0.000,0.000,-0.000,0,0,,21709,e6dcc67,partition_utilization.rst
+f26b,quadrant_final,eco of f26 with two rounds (not signed off: WNS -2 ps; 56.49% utilization),-0.002,-0.002,0.004,0,0,,21741,0d98ae4+,partition_utilization.rst

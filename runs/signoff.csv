@@ -74,18 +74,18 @@ l1_cache,bench_return_gbps,102.4
 l1_cache,bench_score_loop_cycles,6
 l1_cache,bench_score_loop_issue_cycles,14
 l1_cache,bench_vta_drops,0
-l1_cache,cell_area_um2,3909.7
+l1_cache,cell_area_um2,3882.95
 l1_cache,core_area_um2,28023.4
 l1_cache,die_area_um2,28865.4
 l1_cache,excepted_endpoints,0
 l1_cache,exceptions,2
-l1_cache,hold_slack_ns,0.003193
+l1_cache,hold_slack_ns,0.003112
 l1_cache,period_ns,1.25
-l1_cache,power_mw,77.0697
-l1_cache,setup_slack_ns,0.002828
-l1_cache,synth_cells,24650
+l1_cache,power_mw,77.1513
+l1_cache,setup_slack_ns,0.008857
+l1_cache,synth_cells,25011
 l1_cache,timed_endpoints,22992
-l1_cache,wire_length_um,325363
+l1_cache,wire_length_um,335385
 quadrant,bench_cycles,5969
 quadrant,bench_evictions,250
 quadrant,bench_hit_latency_idle_cycles,10

@@ -15,30 +15,26 @@ signoff` of both revisions from a clean checkout of commit a778f65 with an
 empty `build/`, which took 6 hours 13 minutes (runs q21, l25, f16, k33 and f17,
 runs/release_1_0_2.rst, section 3).
 
-Sign-off on the head's RTL at commit 7c788fa: `l1_cache` SIGNOFF PASS
-(run l29, 28 checks), `quadrant` SIGNOFF PASS (run q26, reproduced byte
-for byte as q27 under the current ECO script) and `quadrant_final`
-SIGNOFF PASS (run f25, 29 checks) at 57.6% utilization after the ECO,
-above its 56% target (open, below). The base top (run k34) reached its
-ECO with WNS -6 ps and 211 router violations and has not been signed off;
-the final top has not been built. The tests that kill nine of the new
-mutant survivors are on branch `bench-survivors`, not yet on main, because
-they have not been through CI.
-
 The RTL at the head of the repository is not that of release 1.0.2. It
 mends five faults seen at the block's ports (runs/port_faults.rst): hits
 held behind a request that waits for a miss resource, a slot taken twice
 for one operation, a throttled warp two cycles late in the final revision,
-and two faults of the register bridge around its resets. The L1 was laid
-out and signed off on it (run l26) before its input queue's reset was
-written as a loop, which the four-state simulator needs; that RTL
-synthesizes to a different netlist (24,661 cells against 24,563) and has
-not been laid out. The base quadrant's layout on an earlier form of the
-slot count (run q24) failed sign-off on one path by 9.8 ps, and on the
-head's RTL it is signed off (run q26). The final quadrant was laid out only
-as trials above its utilization target (runs f18 to f24), and the tops not
-yet. The table below therefore still
-describes release 1.0.2 and not the head.
+and two faults of the register bridge around its resets. It also mends two
+later cases with the same causes (runs/partition_utilization.rst): a hit
+held by a waiting store to another line that shared its address bits 11:0,
+and, in the final revision, a slot asked for a load still at the dispatch
+port that the scoreboard then barred.
+
+Sign-off on the head's RTL at commit 0d98ae4: `l1_cache` SIGNOFF PASS (run
+l31, 28 checks: setup +8.9 ps, hold +3.1 ps, 56.26% utilization after
+routing and 56.46% after the ECO) and `quadrant` SIGNOFF PASS (run q26,
+whose RTL and flow settings the later mends leave unchanged). The final
+quadrant (run f26) holds 56.42% after routing and 56.49% after its ECO,
+within its 56% target, but its second ECO round left -2 ps of setup in the
+flow's timing and it has not been signed off. Neither top has been laid
+out on these partitions.
+
+The table below therefore still describes release 1.0.2 and not the head.
 
 Release 1.0.2 builds and signs off both tops on the partitions' new timing
 views, the same files that the chip receives: written without the SDC's
@@ -91,16 +87,20 @@ to a copy by `make final-src`.
 Signed off (SIGNOFF PASS) in release 1.0.2: `quadrant`, `l1_cache` and
 `quadrant_final`; not signed off: `kalisz` and `kalisz_final`, both
 SIGNOFF OPEN on the static IR analysis alone (below). On the head's RTL,
-`quadrant` is signed off (run q26: setup +11.6 ps, hold +4.0 ps, 51.9%
-utilization). The L1's last sign-off, run l26, passed on the RTL before
-the input queue's reset loop, and the other levels are not built.
+`quadrant` (run q26) and `l1_cache` (run l31) are signed off; the
+final quadrant (run f26) and both tops are not.
 
 Closed:
 
 - Mends of the five faults at the block's ports in the RTL of both
   revisions, each with a bench test or an own check (`make check-resets`)
   that fails on release 1.0.2 and passes on the mend
-  (runs/port_faults.rst).
+  (runs/port_faults.rst), and of the two later cases, a hit held by a
+  store to another line and a slot asked for a load at the dispatch port,
+  each with a bench test that fails on commit 2d9f1d2
+  (runs/partition_utilization.rst).
+- The L1 within its utilization target on the mended RTL (run l31), and
+  the final quadrant within its own (run f26, not yet signed off).
 - Specification, interface, integration notes, review table with each
   row's test and result (both reviews, R1 to R27), floorplan, flow, scan and
   own-check documents (`doc/`); a release note (`doc/release.rst`).
@@ -168,17 +168,18 @@ Closed:
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
 
-Open after the mends of runs/port_faults.rst:
+Open after the mends of runs/port_faults.rst and
+runs/partition_utilization.rst:
 
-- The L1 on the head's RTL (run l26 passed on the RTL before the reset
-  loop of its input queue).
-- The final quadrant's utilization. The mend of the throttled warp's slot
-  request puts the final quadrant at 57.5% to 58.0% after CTS in the base
-  quadrant's outline (runs f20 to f24) against the specification's 56%
-  (release 1.0.2: 56.23%). It has not been laid out to sign-off on the
-  mended RTL.
-- Both tops, and everything measured on them, on the mended RTL. The table
-  above is release 1.0.2's.
+- The final quadrant's sign-off. Run f26 meets the utilization target
+  (runs/partition_utilization.rst) but ended its ECO with WNS -2 ps in the
+  flow's timing; it needs a further repair and `signoff run
+  signoff/quadrant_final.toml`.
+- Both tops, and everything measured on them (flat timing, view
+  measurements, `make check-targets` and `make check-targets-final`), on
+  the mended partitions. The table above is release 1.0.2's.
+- The tests for the slot request's mutant survivors below: written once
+  but never through CI, and not in this repository.
 
 Open, each listed in `signoff/pending`:
 
@@ -200,17 +201,17 @@ Weaknesses found and not yet mended:
   returns its credit one edge later than when nothing waits, so grants
   fall below one per cycle and such cycles come. The protocol models check
   the rule at reduced sizes only.
-- In the L1's mutant draw on the mended RTL, three mutants survive (28 of
-  30 caught): the reset value of `cpl_load_reg` in `l1_return.sv` (seen
+- In an L1 mutant draw on the mended RTL before the whole-line compare,
+  three mutants survived (28 of 30 caught): the reset value of `cpl_load_reg` in `l1_return.sv` (seen
   at the L1's port in the first cycle after reset, but not at the top's
   ports, which the bench drives), `entry_reg` of the input queue without
   reset (no port difference found; the proof stopped undecided at 8
   frames) and `l2q_free > requests_past` stuck at 0 (credits return one
   cycle later; no port difference found, not tested further).
-- The mutant draws of CI on the head's RTL catch quadrant 27 of 30 and 16
+- The mutant draws of CI on commit 0d98ae4 catch quadrant 27 of 30 and 16
   of 20 (release 1.0.2: 30 of 30 and 16 of 20), kalisz 28 of 30 and 18 of
-  20, quadrant_final 26 of 30 and 16 of 20, and kalisz_final 28 of 30 and
-  17 of 20. New survivors, not yet analyzed, sit mostly in the slot
+  20, l1_cache 28 of 30 and 19 of 20, quadrant_final 26 of 30 and 16 of
+  20, and kalisz_final 29 of 30 and 17 of 20. New survivors, not yet analyzed, sit mostly in the slot
   request: the lost-slot term (`slot_extra`) stuck at 0, a warp's move
   term, the due terms `due_issued`, `due_stay` and `due_head` of single
   warps, and, at the top,
