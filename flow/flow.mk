@@ -154,9 +154,17 @@ export CTS_SINK_CLUSTER = 50 120
 export PORT_HOLD_CELL   = HB2xp67_ASAP7_75t_R
 export PORT_HOLD_SLACK  = 50
 # The ECO's rerouting left a scan input 0.1 ps short of hold at FF after
-# one round (run f26), so a second round repairs what the first one's
-# wires leave.
-export ECO_ROUNDS       = 2
+# one round (run f26), so further rounds repair what the first one's wires
+# leave.
+export ECO_ROUNDS       = 3
+# After two rounds run f26b still left u_arbiter.iss_line[20] 2.4 ps short
+# of setup at its output, since the rerouted wires came out longer than the
+# repair's estimate. The repair aims 10 ps past zero, as in the L1's ECO.
+export ECO_SETUP_MARGIN = 10
+# With that margin the second round's hold repair legalized its buffers
+# among the fillers of the first round and stopped (DPL-0036 on four
+# registers, run f27), so the fillers go before each round's repair.
+export ECO_FILLERS_FIRST = 1
 endif
 ifeq ($(LEVEL),kalisz)
 export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb

@@ -136,24 +136,37 @@ if {$propagated} {
   if {![regexp {Found \d+ unannotated drivers} $annotation]} {
     error "report_parasitic_annotation printed no count"
   }
-  # An input port that drives no pin has no wire to annotate; it is named in
-  # the item and not counted.
+  # An input port that drives no pin, or a cell output alone on its net, has
+  # no wire to annotate; it is named in the item and not counted.
   set unloaded {}
+  set unread {}
   if {[regexp {Found \d+ unannotated drivers\.\n(.*?)(?:\nFound|$)} $annotation -> listed]} {
     foreach name [split [string trim $listed] "\n"] {
       set name [string trim $name]
       set port [get_ports -quiet $name]
+      set pin [get_pins -quiet $name]
       if {[llength $port] == 1 && [get_property $port direction] eq "input" &&
           [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
         lappend unloaded $name
+      } elseif {[llength $port] == 0 && [llength $pin] == 1 &&
+                [get_property $pin direction] eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1 &&
+            [llength [get_pins -quiet -of_objects $net]] == 1 &&
+            [llength [get_ports -quiet -of_objects $net]] == 0} {
+          lappend unread $name
+        }
       }
     }
   }
-  set missing [expr {$missing - [llength $unloaded]}]
+  set missing [expr {$missing - [llength $unloaded] - [llength $unread]}]
   set unknown [regexp -all -line {not found} $spef_log]
   set detail "drivers with missing or partial parasitics, $unknown SPEF names not found, in annotation_$corner.rpt"
   if {[llength $unloaded]} {
     append detail "; inputs that drive nothing, not counted: [join $unloaded {, }]"
+  }
+  if {[llength $unread]} {
+    append detail "; cell outputs that drive nothing, not counted: [join $unread {, }]"
   }
   verdict parasitics/$corner [expr {$missing == 0 && $unknown == 0}] $missing 0 $detail
 }

@@ -19,6 +19,8 @@
 #                    first incremental round (0, none)
 #   ECO_SLEW_UPSIZE  1: from the second incremental round on, a buffer that
 #                    drives a pin over the slew limit is upsized first (0)
+#   ECO_FILLERS_FIRST 1: a full round takes the fillers out before its
+#                    repair, not after it (0)
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 proc setting {name default} {
@@ -218,13 +220,22 @@ proc set_layers {} {
 # Full round
 # The repaired cells are legalized, and every signal and clock wire is routed
 # afresh, since a partial reroute of a routed block stopped on pins without
-# access.
+# access. The hold repair may legalize its buffers at once, and the
+# fillers then leave it no room: with ECO_FILLERS_FIRST they go before the
+# repair and come back after the routing.
 proc full_round {out slew_margin hold_margin} {
   set block [ord::get_db_block]
+  set fillers_first [setting ECO_FILLERS_FIRST 0]
+  if {$fillers_first} {
+    remove_fillers
+  }
   set before [cell_list]
   repair $slew_margin $hold_margin
   set changed [expr {[cell_list] ne $before}]
-  if {$changed} {
+  if {!$changed && $fillers_first} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+  } elseif {$changed} {
     remove_fillers
     detailed_placement
     check_placement -verbose
