@@ -126,7 +126,8 @@ The utilization figures are the placed cell, tap and macro area over the
 core area, read from each stage's database. Run l31's hold of -0.2 ps at FF
 in the flow's timing (``rst_n`` to ``core_rst_n``) read +3.1 ps in
 sign-off. Run f26b has not been through ``signoff run``, its setup miss is
-not yet repaired, and neither top has been built on these partitions.
+not repaired; the runs that followed it, the tops among them, are in
+the record of the mended layout (runs/mended_layout.rst).
 
 .. image:: img/l1_cache_l31_routed.png
    :alt: Routed L1, run l31

@@ -253,6 +253,7 @@ record of the partitions' utilization (runs/partition_utilization.rst).
 4 Not yet done
 ==============
 
-The work that remains is listed in the record of the partitions'
-utilization (runs/partition_utilization.rst), whose runs are made on the
-RTL that also holds the two later mends.
+The later runs, on the RTL that also holds the two later mends, are in
+the record of the partitions' utilization (runs/partition_utilization.rst)
+and in the record of the mended layout (runs/mended_layout.rst), which
+lists what remains.

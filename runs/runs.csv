@@ -116,3 +116,8 @@ l30,l1_cache,eco on the whole-line compare (stopped: 56.6% utilization after rou
 l31,l1_cache,synth to views with input hold cells (SIGNOFF PASS; 56.26% after routing),0.000,0.000,0.003,0,0,,28189,e6dcc67,partition_utilization.rst
 f26,quadrant_final,synth to eco with leaf clusters and input hold cells (one ECO round left -0.1 ps of hold at FF),0.000,0.000,-0.000,0,0,,21709,e6dcc67,partition_utilization.rst
 f26b,quadrant_final,eco of f26 with two rounds (not signed off: WNS -2 ps; 56.49% utilization),-0.002,-0.002,0.004,0,0,,21741,0d98ae4+,partition_utilization.rst
+f27,quadrant_final,eco of the new route with a 10 ps setup margin and full reroute (stopped: DPL-0036 in the second round's hold repair among the fillers),,,,,,,,4c36530+,mended_layout.rst
+f28,quadrant_final,eco with incremental reroute (stopped: RSZ-0074 in the second round's repair_design),,,,,,,,4c36530+,mended_layout.rst
+f29,quadrant_final,synth to views with the fillers out before each ECO repair (SIGNOFF FAIL on clocks: 67.1 ps of clock slew at TT on 16 pins; 56.42% after routing),0.000,0.000,0.004,0,0,,21744,0ecd6f4,mended_layout.rst
+k35,kalisz,synth to gds on l31 and q26 views (SIGNOFF OPEN on ir alone; check-flat misses hold at SS by 0.4 ps; measure-inputs passes),0.000,0.000,0.009,0,0,2378.9,18551,0ecd6f4,mended_layout.rst
+f30,kalisz_final,swap on k35's routed database with the clock ECO under f29's views; eco; clean; gds (partial sign-off run: 17 checks passed; check-flat-final and measure-inputs-final pass),0.000,0.000,0.010,0,0,,18611,0ecd6f4,mended_layout.rst

@@ -1,6 +1,6 @@
 name,figure,value
-kalisz,bench_cycles,4291
-kalisz,bench_evictions,324
+kalisz,bench_cycles,5969
+kalisz,bench_evictions,250
 kalisz,bench_hit_latency_idle_cycles,10
 kalisz,bench_hit_latency_loaded_cycles,12
 kalisz,bench_issue_samples,1000
@@ -11,19 +11,19 @@ kalisz,bench_return_gbps,102.4
 kalisz,bench_score_loop_cycles,6
 kalisz,bench_score_loop_issue_cycles,14
 kalisz,bench_vta_drops,0
-kalisz,cell_area_um2,2402.89
+kalisz,cell_area_um2,2378.89
 kalisz,core_area_um2,69439.8
 kalisz,die_area_um2,70040.3
-kalisz,excepted_endpoints,3570
+kalisz,excepted_endpoints,3566
 kalisz,exceptions,30
-kalisz,hold_slack_ns,0.009285
+kalisz,hold_slack_ns,0.009225
 kalisz,max_delays_ns,11.25
 kalisz,period_ns,1.25
-kalisz,power_mw,132.083
-kalisz,setup_slack_ns,0.037881
-kalisz,synth_cells,15372
-kalisz,timed_endpoints,10702
-kalisz,wire_length_um,307621
+kalisz,power_mw,133.222
+kalisz,setup_slack_ns,0.021514
+kalisz,synth_cells,15371
+kalisz,timed_endpoints,10710
+kalisz,wire_length_um,313433
 kalisz_final,bench_cycles,4291
 kalisz_final,bench_evictions,324
 kalisz_final,bench_graded_rate_n1,0.6

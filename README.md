@@ -10,71 +10,45 @@ from issuing loads. The block is built in three levels: the top `kalisz`,
 the `quadrant` partition placed four times, and the `l1_cache` partition,
 with 19 SRAM macros in all.
 
-The latest release is 1.0.2. The table below comes from its one `make
-signoff` of both revisions from a clean checkout of commit a778f65 with an
-empty `build/`, which took 6 hours 13 minutes (runs q21, l25, f16, k33 and f17,
-runs/release_1_0_2.rst, section 3).
+The latest release is 1.0.2 (commit a778f65, runs/release_1_0_2.rst). The
+RTL at the head of the repository is not that of release 1.0.2. It mends
+five faults seen at the block's ports (runs/port_faults.rst): hits held
+behind a request that waits for a miss resource, a slot taken twice for one
+operation, a throttled warp two cycles late in the final revision, and two
+faults of the register bridge around its resets. It also mends two later
+cases with the same causes (runs/partition_utilization.rst): a hit held by
+a waiting store to another line that shared its address bits 11:0, and, in
+the final revision, a slot asked for a load still at the dispatch port that
+the scoreboard then barred.
 
-The RTL at the head of the repository is not that of release 1.0.2. It
-mends five faults seen at the block's ports (runs/port_faults.rst): hits
-held behind a request that waits for a miss resource, a slot taken twice
-for one operation, a throttled warp two cycles late in the final revision,
-and two faults of the register bridge around its resets. It also mends two
-later cases with the same causes (runs/partition_utilization.rst): a hit
-held by a waiting store to another line that shared its address bits 11:0,
-and, in the final revision, a slot asked for a load still at the dispatch
-port that the scoreboard then barred.
-
-Sign-off on the head's RTL at commit 0d98ae4: `l1_cache` SIGNOFF PASS (run
-l31, 28 checks: setup +8.9 ps, hold +3.1 ps, 56.26% utilization after
-routing and 56.46% after the ECO) and `quadrant` SIGNOFF PASS (run q26,
-whose RTL and flow settings the later mends leave unchanged). The final
-quadrant (run f26) holds 56.42% after routing and 56.49% after its ECO,
-within its 56% target, but its second ECO round left -2 ps of setup in the
-flow's timing and it has not been signed off. Neither top has been laid
-out on these partitions.
-
-The table below therefore still describes release 1.0.2 and not the head.
-
-Release 1.0.2 builds and signs off both tops on the partitions' new timing
-views, the same files that the chip receives: written without the SDC's
-input drivers, one corner a session, with derated setup and hold tables
-by edge and late and early clock-to-output tables by clock edge and load.
-The top buffers every partition output with more than 5 fF of top wire
-and every top input that meets a cell directly, its ECO runs up to three
-rounds of slew repair, flat timing keeps the partitions' coupling
-capacitances, and the final top runs a clock ECO on its routed database
-for the final quadrant's insertion delay (doc/release.rst).
-
-![Routed top, run k33 (release 1.0.2, commit a778f65)](runs/img/kalisz_routed.png)
-
-## Targets and results
-
-The table gives each target of the Kalisz-L1 block implementation
-specification against the figure measured, with the run that gave it
-(runs/runs.csv, runs/release_1_0_2.rst). Every figure comes from the one
-`make signoff` of release 1.0.2, the bench figures from its sign-off runs.
+Both revisions are laid out on the mended RTL (runs/mended_layout.rst):
+runs l31 (L1), q26 (base quadrant), f29 (final quadrant), k35 (base top)
+and f30 (final top), built with the flow of commit 0ecd6f4 from an empty
+`build/`. The table below gives their figures; release 1.0.2's are in its
+record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS, both also under `--release`; kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q21, l25, k33 |
-| Sign-off verdict, final | SIGNOFF PASS at every level | quadrant_final SIGNOFF PASS, also under `--release`; kalisz_final SIGNOFF OPEN (every check passed but `ir`, `record` and `[frozen]` included) | f16, f17 |
-| Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865, 70,040 um2, the same in both revisions | q21, l25, k33 |
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level in both modes: quadrant +18.8 ps, l1_cache +6.9 ps, kalisz +37.9 ps, quadrant_final +4.4 ps, kalisz_final +40.0 ps; flat over the hierarchy +32.5 ps (base), +28.6 ps (final) | q21, l25, k33, f16, f17, `make check-flat`, `make check-flat-final` |
-| Hold at FF, 10 ps uncertainty | 0 ns | +3.5 ps, +6.1 ps, +9.3 ps, +3.6 ps, +10.2 ps; flat +3.4 ps (base), +4.0 ps (final) | q21, l25, k33, f16, f17 |
-| Issue select in one cycle, 10% of the period as slack | 125 ps | base 347.4 ps, final 241.6 ps at SS (`make check-select`) | q21, f16 |
-| Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload |
+| Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS; kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q26, l31, k35 |
+| Sign-off verdict, final | SIGNOFF PASS at every level | not signed off: quadrant_final fails `clocks` (clock slew at TT 67.1 ps on 16 of 3,199 clock pins, against 60 ps), and every other check of that run that had ended when this table was written passed; kalisz_final has had a partial run only (17 checks passed, among them `slack`, `clocks` and `electrical`) | f29, f30 |
+| Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865.4, 70,040.3 um2, the same in both revisions | q26, l31, k35 |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level: quadrant +11.6 ps, l1_cache +8.9 ps, kalisz +21.5 ps, quadrant_final +2.5 ps, kalisz_final +22.9 ps (partial run); flat over the hierarchy +21.5 ps (base), +20.9 ps (final) | q26, l31, k35, f29, f30, `make check-flat`, `make check-flat-final` |
+| Hold at FF, 10 ps uncertainty | 0 ns | +4.0 ps, +3.1 ps, +9.2 ps, +3.7 ps, +9.7 ps (partial run); flat +2.1 ps at FF (base), +3.7 ps at FF (final), but -0.4 ps at SS on the base top (below) | q26, l31, k35, f29, f30 |
+| Issue select in one cycle, 10% of the period as slack | 125 ps | base 290.3 ps, final 248.7 ps at SS (`make check-select`) | q26, f29 |
+| Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload (k35's sign-off) |
 | Load issue to line data, no bank contention | at most 8 cycles | 6 cycles over 1,000 loads | bench run workload |
 | Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles | bench run throttle |
-| Utilization | quadrant 52% (base), 56% (final), l1_cache 56% | 51.7%, 56.2%, 56.0% (`make check-targets`, `make check-targets-final`) | q21, f16, l25 |
-| Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k33 |
-| SLVT share | at most 32% a level | quadrant 16.3% (final 6.2%), l1_cache 3.1%, kalisz 10.4% (final 10.5%) | q21, f16, l25, k33, f17 |
-| Static IR drop | 2% a rail, 1% a level | quadrant 0.60%, l1_cache 0.65%; top's own cells 0.23% VDD, 0.20% VSS in both revisions; through the partitions' pins 1.461% VDD, 1.390% VSS in both revisions (own check); the sign-off's figure at `u_l1` 1.91% VDD, 2.05% VSS (open, 'tool:') | q21, l25, k33, f16, f17 |
-| Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level; flat at most 60.2 ps (base) and 55.1 ps (final), every partition of both revisions | k33, f17, `make check-flat`, `make check-flat-final` |
-| Views against flat timing | at most 5 ps optimistic (own check) | every one of 340 items at SS and FF within 2.7 ps optimistic and 4.1 ps pessimistic, on both revisions | k33, f17, `make measure-inputs`, `make measure-inputs-final` |
-| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level of both revisions | q21, l25, k33, f16, f17 |
-| Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest chain holds 796 flops (final quadrant) | `make signoff` |
-| Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,454, 27,570, 18,855; final quadrant 21,343, final top 18,911 | q21, l25, k33, f16, f17 |
+| Utilization | quadrant 52% (base), 56% (final), l1_cache 56%, each within 0.5 points | 51.86%, 56.42%, 56.26% after routing (`make check-targets`, `make check-targets-final`) | q26, f29, l31 |
+| Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k35 |
+| SLVT share | at most 32% a level | quadrant 12.77% (final 6.51%), l1_cache 4.28%, kalisz 10.47% (final 10.57%) | q26, f29, l31, k35, f30 |
+| Static IR drop | 2% a rail, 1% a level | quadrant 0.605%, l1_cache 0.601%; through the partitions' pins 1.461% VDD, 1.339% VSS (own check, base); the sign-off's figure at `u_l1` 1.933% VDD, 2.068% VSS (open, 'tool:') | q26, l31, k35 |
+| Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level laid out; flat at most 53.5 ps (base) and 53.7 ps (final), at `u_l1` | k35, f30, `make check-flat`, `make check-flat-final` |
+| Views against flat timing | at most 5 ps optimistic (own check) | no item over the bound; worst 3.4 ps optimistic (base), 4.2 ps (final) | k35, f30, `make measure-inputs`, `make measure-inputs-final` |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level signed off above | q26, l31, k35, the final revision not yet judged in full |
+| Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest holds 800 flops (final quadrant) | scan shift of each level |
+| Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,215, 28,189, 18,551; final quadrant 21,744, final top 18,611 | q26, l31, k35, f29, f30 |
+
+![Routed base top, run k35](runs/img/kalisz_k35_routed.png)
 
 ## Status
 
@@ -84,11 +58,16 @@ review or a failing test, named in its commit, and CI also runs coverage.
 The final revision's RTL and bench changes are patches in `eco/`, applied
 to a copy by `make final-src`.
 
-Signed off (SIGNOFF PASS) in release 1.0.2: `quadrant`, `l1_cache` and
-`quadrant_final`; not signed off: `kalisz` and `kalisz_final`, both
-SIGNOFF OPEN on the static IR analysis alone (below). On the head's RTL,
-`quadrant` (run q26) and `l1_cache` (run l31) are signed off; the
-final quadrant (run f26) and both tops are not.
+On the head's RTL: `quadrant` (run q26) and `l1_cache` (run l31) are
+signed off (SIGNOFF PASS); `kalisz` (run k35) is SIGNOFF OPEN on the
+static IR analysis alone (below). The final revision is laid out but not
+signed off: the final quadrant (run f29) fails the sign-off's clock slew
+limit, and the final top (run f30), built on it, has had only a partial
+sign-off run. The last finished layout of the final revision is therefore
+still release 1.0.2's (commit a778f65), in which the partitions of both
+revisions were SIGNOFF PASS and both tops SIGNOFF OPEN on the same IR
+item. The base revision's is that of runs l31, q26 and k35 (flow of commit
+0ecd6f4).
 
 Closed:
 
@@ -99,8 +78,18 @@ Closed:
   store to another line and a slot asked for a load at the dispatch port,
   each with a bench test that fails on commit 2d9f1d2
   (runs/partition_utilization.rst).
-- The L1 within its utilization target on the mended RTL (run l31), and
-  the final quadrant within its own (run f26, not yet signed off).
+- Layout of both revisions on the mended RTL from an empty `build/`
+  (runs/mended_layout.rst): every partition within its utilization target
+  (L1 56.26%, base quadrant 51.86%, final quadrant 56.42% after routing),
+  both tops routed with no violation and their ECOs ending with WNS 0 in
+  the flow's timing. The final quadrant's ECO aims 10 ps past zero and takes
+  its fillers out before each repair (run f29).
+- Own checks on the mended layout: the scan shift of every level of both
+  revisions, `make check-select`, `make measure-inputs`, `make
+  check-flat-final`, `make measure-inputs-final` and the four-state simulation (`make
+  fourstate-all`, base revision's netlists) pass; `make check-flat` fails
+  one item (below), and `make check-targets` fails only the IR items on
+  the sign-off's figures (`targets` in `signoff/pending`).
 - Specification, interface, integration notes, review table with each
   row's test and result (both reviews, R1 to R27), floorplan, flow, scan and
   own-check documents (`doc/`); a release note (`doc/release.rst`).
@@ -168,16 +157,25 @@ Closed:
   top's clock stage (run k27): flat timing of run k26 had put them 38 ps
   before the mean and 63.1 ps from u_quad3's store registers.
 
-Open after the mends of runs/port_faults.rst and
-runs/partition_utilization.rst:
+Open on the mended layout (runs/mended_layout.rst):
 
-- The final quadrant's sign-off. Run f26 meets the utilization target
-  (runs/partition_utilization.rst) but ended its ECO with WNS -2 ps in the
-  flow's timing; it needs a further repair and `signoff run
-  signoff/quadrant_final.toml`.
-- Both tops, and everything measured on them (flat timing, view
-  measurements, `make check-targets` and `make check-targets-final`), on
-  the mended partitions. The table above is release 1.0.2's.
+- The final quadrant's sign-off. Run f29 fails `clocks` alone among the
+  checks that had ended: 16 of its 3,199 clock pins see more than 60 ps of
+  slew at TT, the worst 67.1 ps at `u_buffer.slot_reg[137]`. Its tree has
+  leaves of up to 50 sinks within 120 um (runs/partition_utilization.rst),
+  and the ECO's two full reroutes routed the clock wires again; f25's
+  smaller leaves passed. The repair (larger leaf buffers, or sinks moved
+  to a near leaf, on the routed database) and a new final top on it are
+  not done.
+- The final top's sign-off (run f30): a partial run passed 17 checks; the
+  whole run needs the final quadrant's PASS for its `levels` check.
+- Flat timing of the base top (`make check-flat`) misses hold at SS by
+  0.4 ps from `scan_in[23]` to the scan input of
+  `u_fanout.quad_ins_line[5]`, a register clocked 37 ps after the mean
+  arrival, with the input timed from the mean edge in function mode. The
+  sign-off, which times the top on the partitions' views, holds +12.6 ps
+  at SS in that mode. The final top passes (+24.7 ps at SS); why it
+  gains there was not looked into.
 - The tests for the slot request's mutant survivors below: written once
   but never through CI, and not in this repository.
 
@@ -185,13 +183,14 @@ Open, each listed in `signoff/pending`:
 
 - Static IR drop at both tops (`kalisz:ir` and `kalisz_final:ir`, reason
   'tool:'). The sign-off's analysis feeds each partition's whole current in
-  at the middle of its supply pins, so its 1.91% on VDD and 2.05% on VSS at
-  `u_l1` (every top since k23, under signoff 1.6d up to runs k33 and f17 of
-  release 1.0.2) are the drop of the vias next to that point. The own items
+  at the middle of its supply pins, so its 1.933% on VDD and 2.068% on VSS
+  at `u_l1` on run k35 (1.91% and 2.05% on every top from k23 to k33 and
+  f17 of release 1.0.2) are the drop of the vias next to that point. The own items
   `ir_top_cells` and `ir_crossings` stand in, each on its own revision's
   sign-off outputs: `ir_crossings` spreads each partition's current over
   its pins by its own via currents, through the V6 arrays that the top
-  draws, and reads 1.461% on VDD and 1.390% on VSS against 2% on both revisions of release 1.0.2.
+  draws, and reads 1.461% on VDD and 1.339% on VSS against 2% on run k35
+  (1.461% and 1.390% on both revisions of release 1.0.2).
   The targets' items `ir/RAIL` on the sign-off's figures fail (`targets`).
 
 Weaknesses found and not yet mended:
@@ -241,13 +240,19 @@ Weaknesses found and not yet mended:
   q21 and l25): like the top's before commit d6387ba, they have no
   loads when the port buffers go in, and the partitions' flow does not
   buffer them afterwards.
-- Flat timing's boundary skew passes with little margin: 60.2 ps on
-  `u_quad3` at SS on run k33 and 61.4 ps on `u_quad0` on run k30, against
-  62.5 ps. The worst pair on k33 is the throttle's
-  `decay_msg_warp[52]` register at 314.9 ps (SS), 36.7 ps before the
-  mean, against u_quad3's `score_decay_warp[3]` at 375.1 ps. The final
-  top's clock ECO delays those throttle registers by one tree buffer; the
-  base top's clock stage does not.
+- Flat timing's boundary skew passes with 9 ps of margin: 53.5 ps at
+  `u_l1` at SS on run k35 (`u_return.ret_valid` at 330.3 ps against the
+  top's `u_fanout.quad_load_valid[0]` at 383.8 ps) and 53.7 ps on run f30,
+  against 62.5 ps; release 1.0.2's top was at 60.2 ps on `u_quad3`.
+- Each quadrant of both revisions holds three cells that drive kept
+  candidate nets which nothing reads (`u_arbiter.want_plain[0]`,
+  `want_added[0]` and `want_added[1]` in the base quadrant): the count's
+  logic was rebuilt around them. Flat timing names their outputs and does
+  not count them as unannotated.
+- The L1's ECO does not repeat exactly: run again under the same script
+  on a copy of l31's routed database, it gave the same netlist and figures
+  but 163 lines of the DEF's wires differ. The base quadrant's full-reroute
+  ECO repeated exactly.
 - The ECO stage ends with whatever slew misses its last round leaves on
   its own new wires, reports their count (`slew_violations` in the stage's
   metrics) and does not fail; only the sign-off's electrical check fails
