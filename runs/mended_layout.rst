@@ -59,7 +59,13 @@ f29  Full reroute, fillers taken out before each round's      WNS 0, hold +4 ps 
 ``clocks``: 16 of 3,199 clock pins see more than 60 ps of slew at TT, the
 worst 67.1 ps at ``u_buffer.slot_reg[137]``. The tree's leaves hold up to
 50 sinks within 120 um (runs/partition_utilization.rst, section 3), and
-each full ECO round routes the clock wires again. That repair is not done.
+each full ECO round routes the clock wires again. All 16 pins, and the
+23 over 55 ps, hang on one leaf net, ``clknet_leaf_43_clk``, whose BUFx12
+drives 50 registers of the warp buffer and the scoreboard. Timed again on
+the sign-off's TT parasitics with that buffer replaced in the session
+alone, a BUFx16f left 9 pins over 60 ps (62.9 ps) and a BUFx24 6 (61.3
+ps): the leaf's wire, not its driver, sets the slew, so the repair must
+move sinks off that leaf. That repair is not done.
 
 ``ECO_FILLERS_FIRST`` is a setting of the ECO script (``eco.tcl``) that only
 the final quadrant sets; without it a full round runs as before. Under the
@@ -179,8 +185,10 @@ from ``scan_in[23]`` gains was not looked into.
 6 Not yet done
 ==============
 
-- The final quadrant's clock slew at TT (section 2): a repair on f29's
-  routed database, then its sign-off.
+- The final quadrant's clock slew at TT (section 2): the far sinks of
+  ``clknet_leaf_43_clk`` moved to near leaf buffers on f29's routed
+  database, as the L1's ECO does in its incremental rounds
+  (``ECO_CLOCK_REACH``), then the quadrant's sign-off.
 - The final top on the repaired quadrant's views, its whole sign-off, ``make
   check-targets-final``, and ``make check-flat-final`` and ``make
   measure-inputs-final`` again on its sign-off outputs.

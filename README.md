@@ -163,10 +163,11 @@ Open on the mended layout (runs/mended_layout.rst):
   checks that had ended: 16 of its 3,199 clock pins see more than 60 ps of
   slew at TT, the worst 67.1 ps at `u_buffer.slot_reg[137]`. Its tree has
   leaves of up to 50 sinks within 120 um (runs/partition_utilization.rst),
-  and the ECO's two full reroutes routed the clock wires again; f25's
-  smaller leaves passed. The repair (larger leaf buffers, or sinks moved
-  to a near leaf, on the routed database) and a new final top on it are
-  not done.
+  and the ECO's two full reroutes routed the clock wires again. All 16
+  pins hang on one leaf, `clknet_leaf_43_clk` (a BUFx12 and 50
+  registers); a BUFx24 in its place still left 6 pins over 60 ps, so the
+  repair must move sinks off that leaf. The repair and a new final top on
+  it are not done.
 - The final top's sign-off (run f30): a partial run passed 17 checks; the
   whole run needs the final quadrant's PASS for its `levels` check.
 - Flat timing of the base top (`make check-flat`) misses hold at SS by
