@@ -133,10 +133,11 @@ Check                                Result
 ``signoff/quadrant.toml``            SIGNOFF PASS, 28 checks (q26)
 ``signoff/l1_cache.toml``            SIGNOFF PASS, 28 checks (l31)
 ``signoff/kalisz.toml``              SIGNOFF OPEN, 28 checks passed, ``ir`` open (k35)
-``signoff/quadrant_final.toml``      SIGNOFF FAIL on ``clocks``: clock slew at TT 67.097
-                                     ps at ``u_buffer.slot_reg[137]``, 16 of 3,199
-                                     pins over 60 ps (f29); setup +2.5 ps at SS,
-                                     hold +3.7 ps at FF
+``signoff/quadrant_final.toml``      SIGNOFF FAIL on ``clocks`` alone, 28 checks
+                                     passed: clock slew at TT 67.097 ps at
+                                     ``u_buffer.slot_reg[137]``, 16 of 3,199 pins over
+                                     60 ps (f29); setup +2.5 ps at SS, hold +3.7 ps at
+                                     FF, 11.83 mW, mutants 26 of 30 and 16 of 20
 ``signoff/kalisz_final.toml``        partial run (``--only``), 17 checks passed, among
                                      them ``slack`` (+22.9 ps, hold +9.7 ps),
                                      ``clocks``, ``electrical`` and ``frozen`` (f30)
@@ -193,6 +194,3 @@ from ``scan_in[23]`` gains was not looked into.
   check-targets-final``, and ``make check-flat-final`` and ``make
   measure-inputs-final`` again on its sign-off outputs.
 - The base top's flat hold miss of 0.4 ps at SS (section 5).
-- The quadrant_final sign-off run of section 5 had not ended its
-  ``mutants``, ``gatesim``, ``drc`` and later checks when this record was
-  written; their results are not given here.

@@ -30,7 +30,7 @@ record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS; kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q26, l31, k35 |
-| Sign-off verdict, final | SIGNOFF PASS at every level | not signed off: quadrant_final fails `clocks` (clock slew at TT 67.1 ps on 16 of 3,199 clock pins, against 60 ps), and every other check of that run that had ended when this table was written passed; kalisz_final has had a partial run only (17 checks passed, among them `slack`, `clocks` and `electrical`) | f29, f30 |
+| Sign-off verdict, final | SIGNOFF PASS at every level | not signed off: quadrant_final fails `clocks` alone (clock slew at TT 67.1 ps on 16 of 3,199 clock pins, against 60 ps; 28 checks passed); kalisz_final has had a partial run only (17 checks passed, among them `slack`, `clocks` and `electrical`) | f29, f30 |
 | Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865.4, 70,040.3 um2, the same in both revisions | q26, l31, k35 |
 | Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level: quadrant +11.6 ps, l1_cache +8.9 ps, kalisz +21.5 ps, quadrant_final +2.5 ps, kalisz_final +22.9 ps (partial run); flat over the hierarchy +21.5 ps (base), +20.9 ps (final) | q26, l31, k35, f29, f30, `make check-flat`, `make check-flat-final` |
 | Hold at FF, 10 ps uncertainty | 0 ns | +4.0 ps, +3.1 ps, +9.2 ps, +3.7 ps, +9.7 ps (partial run); flat +2.1 ps at FF (base), +3.7 ps at FF (final), but -0.4 ps at SS on the base top (below) | q26, l31, k35, f29, f30 |
@@ -44,7 +44,7 @@ record.
 | Static IR drop | 2% a rail, 1% a level | quadrant 0.605%, l1_cache 0.601%; through the partitions' pins 1.461% VDD, 1.339% VSS (own check, base); the sign-off's figure at `u_l1` 1.933% VDD, 2.068% VSS (open, 'tool:') | q26, l31, k35 |
 | Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level laid out; flat at most 53.5 ps (base) and 53.7 ps (final), at `u_l1` | k35, f30, `make check-flat`, `make check-flat-final` |
 | Views against flat timing | at most 5 ps optimistic (own check) | no item over the bound; worst 3.4 ps optimistic (base), 4.2 ps (final) | k35, f30, `make measure-inputs`, `make measure-inputs-final` |
-| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level signed off above | q26, l31, k35, the final revision not yet judged in full |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level signed off above | q26, l31, k35; f29 clean too (fails only clock slew) |
 | Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest holds 800 flops (final quadrant) | scan shift of each level |
 | Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,215, 28,189, 18,551; final quadrant 21,744, final top 18,611 | q26, l31, k35, f29, f30 |
 
@@ -159,8 +159,8 @@ Closed:
 
 Open on the mended layout (runs/mended_layout.rst):
 
-- The final quadrant's sign-off. Run f29 fails `clocks` alone among the
-  checks that had ended: 16 of its 3,199 clock pins see more than 60 ps of
+- The final quadrant's sign-off. Run f29 fails `clocks` alone (28 checks
+  passed): 16 of its 3,199 clock pins see more than 60 ps of
   slew at TT, the worst 67.1 ps at `u_buffer.slot_reg[137]`. Its tree has
   leaves of up to 50 sinks within 120 um (runs/partition_utilization.rst),
   and the ECO's two full reroutes routed the clock wires again. All 16
