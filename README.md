@@ -85,11 +85,13 @@ Closed:
   the flow's timing. The final quadrant's ECO aims 10 ps past zero and takes
   its fillers out before each repair (run f29).
 - Own checks on the mended layout: the scan shift of every level of both
-  revisions, `make check-select`, `make measure-inputs`, `make
-  check-flat-final`, `make measure-inputs-final` and the four-state simulation (`make
-  fourstate-all`, base revision's netlists) pass; `make check-flat` fails
-  one item (below), and `make check-targets` fails only the IR items on
-  the sign-off's figures (`targets` in `signoff/pending`).
+  revisions, `make check-select`, `make measure-inputs` and the
+  four-state simulation (`make fourstate-all`, base revision's netlists)
+  pass, and so do `make check-flat-final` and `make measure-inputs-final`
+  on the outputs of the final top's partial sign-off run; `make check-flat`
+  fails one item (below), `make check-targets` fails only the IR items on
+  the sign-off's figures (`targets` in `signoff/pending`), and `make
+  check-targets-final` waits for the final levels' whole sign-off runs.
 - Specification, interface, integration notes, review table with each
   row's test and result (both reviews, R1 to R27), floorplan, flow, scan and
   own-check documents (`doc/`); a release note (`doc/release.rst`).
