@@ -301,10 +301,13 @@ R20  Every entry is 0 and a base pattern is   minor    The claim is limited to f
      shifted through chain 0 in shift mode.            with scan_out excepted, because it     base model in function mode, every port but
      Each bit leaves scan_out 47 shift cycles          shows the last flop of a chain. The    scan_out compared at every edge. Every final
      late, against the claim that every port           chain lengths, polarities and the      bench run drives a copy of the base RTL in
-     matches the base cycle for cycle.                 796-cycle flush of shift mode are      lockstep with the final block, from the end of
-                                                       given (10.4, interface 3.5).           the first reset to the first table write with
-                                                                                              a nonzero entry (4,267 to 32,926 edges a run),
-                                                                                              and no port differed. Passes. Scan shift
+     matches the base cycle for cycle.                 796-cycle flush of shift mode are      lockstep with the final block, from the third
+                                                       given (10.4, interface 3.5).           pclk edge after presetn first falls, when the
+                                                                                              APB registers have taken their reset
+                                                                                              (interface, 5.2), to the first table write with
+                                                                                              a nonzero entry (5,945 to 34,265 edges a run
+                                                                                              on the bench of the head), and no port
+                                                                                              differed. Passes. Scan shift
                                                                                               simulation of the final quadrant and top (make
                                                                                               scan-shift-quadrant_final and
                                                                                               scan-shift-kalisz_final, runs f4 and f5):

@@ -24,12 +24,12 @@ kalisz,setup_slack_ns,0.021514
 kalisz,synth_cells,15371
 kalisz,timed_endpoints,10710
 kalisz,wire_length_um,313433
-kalisz_final,bench_cycles,4291
-kalisz_final,bench_evictions,324
-kalisz_final,bench_graded_rate_n1,0.6
+kalisz_final,bench_cycles,5969
+kalisz_final,bench_evictions,250
+kalisz_final,bench_graded_rate_n1,0.5
 kalisz_final,bench_graded_rate_n12,0.0833
 kalisz_final,bench_graded_rate_n16,0.0625
-kalisz_final,bench_graded_rate_n2,0.5
+kalisz_final,bench_graded_rate_n2,0.4286
 kalisz_final,bench_graded_rate_n24,0.0417
 kalisz_final,bench_graded_rate_n3,0.3333
 kalisz_final,bench_graded_rate_n32,0.0312
