@@ -155,8 +155,7 @@ export PORT_HOLD_CELL   = HB2xp67_ASAP7_75t_R
 export PORT_HOLD_SLACK  = 50
 # The ECO's rerouting left a scan input 0.1 ps short of hold at FF after
 # one round (run f26), so further rounds repair what the first one's wires
-# leave.
-export ECO_ROUNDS       = 3
+# leave (ECO_ROUNDS below).
 # After two rounds run f26b still left u_arbiter.iss_line[20] 2.4 ps short
 # of setup at its output, since the rerouted wires came out longer than the
 # repair's estimate. The repair aims 10 ps past zero, as in the L1's ECO.
@@ -165,6 +164,18 @@ export ECO_SETUP_MARGIN = 10
 # among the fillers of the first round and stopped (DPL-0036 on four
 # registers, run f27), so the fillers go before each round's repair.
 export ECO_FILLERS_FIRST = 1
+# Run f29 signed off all but the clock slew at TT: 16 pins of one leaf of
+# 50 registers, clknet_leaf_43_clk, saw up to 67.1 ps against 60 ps, and a
+# BUFx24 in place of its BUFx12 still left 6 pins over. On the routed
+# database before the ECO the flow's extracted wires put eight leaves over
+# 55 ps at the slow corner (leaf 43 at 67.3 ps), and the full rounds route
+# the clock wires again. Each full round splits every leaf over 55 ps in
+# two, and a fourth round is allowed for the repair after a late split.
+export ECO_CLOCK_SPLIT  = 55
+export ECO_ROUNDS       = 4
+# These settings stay out of the level's files, so they enter the ECO's
+# input hash here.
+FINAL_ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_FILLERS_FIRST) $(ECO_CLOCK_SPLIT)
 endif
 ifeq ($(LEVEL),kalisz)
 export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb
@@ -340,7 +351,7 @@ ECO_INPUTS += $(ECO_CONFIG)
 endif
 
 stage-eco:
-	$(call run_stage,eco,$(LEVEL).odb,$(ECO_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS), \
+	$(call run_stage,eco,$(LEVEL).odb,$(ECO_INPUTS),$(DONT_USE_CELLS) $(LEVEL_THREADS)$(if $(FINAL_ECO_SETTINGS), $(FINAL_ECO_SETTINGS)), \
 	  $(OPENROAD_RUN) -log $(LEVEL_OUT)/eco/eco.log $(SCRIPTS)/eco.tcl)
 
 # -----------------------------------------------------------------------------

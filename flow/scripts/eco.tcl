@@ -21,6 +21,9 @@
 #                    drives a pin over the slew limit is upsized first (0)
 #   ECO_FILLERS_FIRST 1: a full round takes the fillers out before its
 #                    repair, not after it (0)
+#   ECO_CLOCK_SPLIT  clock slew in ps: a full round splits each leaf net with
+#                    a clock pin over this slew at the repair's corners, and
+#                    the loop goes on while one is left (0, none)
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 proc setting {name default} {
@@ -203,6 +206,84 @@ proc upsize_slew_drivers {} {
   puts "eco: $upsized slew drivers upsized"
 }
 
+# Slow clock leaves
+# A leaf net of many sinks can come out of a full reroute with a wire whose
+# far pins break the clock slew limit, and a larger driver does not mend a
+# slew that the wire sets. Such a leaf gets a second buffer of the same
+# master on the same input net, placed at the centre of the half of the
+# sinks farthest from the first buffer, and that half moves to it. The
+# round's legalization places the new buffer, and the next round repairs
+# hold and setup on the new wires.
+proc slow_leaves {limit} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^clknet_leaf_} [$net getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $limit} {
+      lappend leaves [list $net $worst]
+    }
+  }
+  return $leaves
+}
+
+proc split_slow_leaves {limit} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set split 0
+  foreach leaf [slow_leaves $limit] {
+    lassign $leaf net worst
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    lassign [center $driver] x y
+    set by_distance {}
+    foreach iterm $sinks {
+      lassign [center [$iterm getInst]] sink_x sink_y
+      lappend by_distance [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $iterm $sink_x $sink_y]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $by_distance] 0 [expr {[llength $sinks] / 2 - 1}]]
+    if {[llength $far] == 0} {
+      puts [format "eco: leaf %s (%.1f ps) has too few sinks to split" [$net getName] $worst]
+      continue
+    }
+    set name "[$net getName]_split"
+    set input [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set wire [odb::dbNet_create $block $name]
+    $wire setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $wire
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $far {
+      lassign $item distance iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $wire
+      set sum_x [expr {$sum_x + $sink_x}]
+      set sum_y [expr {$sum_y + $sink_y}]
+    }
+    set count [llength $far]
+    $buffer setLocation [expr {round($sum_x / $count * $unit)}] [expr {round($sum_y / $count * $unit)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: leaf %s (%.1f ps) split: %d of %d sinks to %s" [$net getName] $worst $count \
+      [llength $sinks] $name]
+    incr split
+  }
+  puts "eco: $split clock leaves split"
+  return $split
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
@@ -230,6 +311,10 @@ proc full_round {out slew_margin hold_margin} {
     remove_fillers
   }
   set before [cell_list]
+  set split_limit [setting ECO_CLOCK_SPLIT 0]
+  if {$split_limit > 0} {
+    split_slow_leaves $split_limit
+  }
   repair $slew_margin $hold_margin
   set changed [expr {[cell_list] ne $before}]
   if {!$changed && $fillers_first} {
@@ -358,6 +443,10 @@ proc patch_route {out} {
 # What is left to repair after a round
 proc misses {hold_margin} {
   set slew [sta::max_slew_violation_count]
+  set split_limit [setting ECO_CLOCK_SPLIT 0]
+  if {$split_limit > 0} {
+    incr slew [llength [slow_leaves $split_limit]]
+  }
   set hold [expr {[sta::worst_slack -min -corner fast] < 0.0}]
   set setup [expr {[sta::worst_slack -max -corner slow] < 0.0}]
   return [expr {$slew + $hold + $setup}]
@@ -394,5 +483,9 @@ if {$changed} {
 }
 # Electrical misses on the new wires, which only a further round would mend
 set slew_misses [sta::max_slew_violation_count]
-report_stage eco [dict create changed $changed drc $violations slew_violations $slew_misses \
+set extra [dict create changed $changed drc $violations slew_violations $slew_misses \
   rounds [expr {min($round, $rounds)}]]
+if {[setting ECO_CLOCK_SPLIT 0] > 0} {
+  dict set extra slow_clock_leaves [llength [slow_leaves [setting ECO_CLOCK_SPLIT 0]]]
+}
+report_stage eco $extra
