@@ -168,10 +168,15 @@ export ECO_FILLERS_FIRST = 1
 # 50 registers, clknet_leaf_43_clk, saw up to 67.1 ps against 60 ps, and a
 # BUFx24 in place of its BUFx12 still left 6 pins over. On the routed
 # database before the ECO the flow's extracted wires put eight leaves over
-# 55 ps at the slow corner (leaf 43 at 67.3 ps), and the full rounds route
-# the clock wires again. Each full round splits every leaf over 55 ps in
-# two, and a fourth round is allowed for the repair after a late split.
-export ECO_CLOCK_SPLIT  = 55
+# 55 ps at the slow corner (leaf 43 at 67.3 ps). A first ECO split those
+# eight at 55 ps, and its first round's reroute put seven others over 55 ps
+# (up to 70.6 ps), while the halves of 25 sinks stayed at 21.6 to 33.7 ps:
+# any leaf of 50 sinks can come out slow after a reroute. The leaves of 50
+# sinks lay at 40.8 to 70.6 ps, so each full round splits every leaf over
+# 45 ps, into two buffers of half the drive that add 0.06 um2 a leaf to an
+# outline with about 0.08 points of utilization to spare. A fourth round is
+# allowed for the repair after a late split.
+export ECO_CLOCK_SPLIT  = 45
 export ECO_ROUNDS       = 4
 # These settings stay out of the level's files, so they enter the ECO's
 # input hash here.

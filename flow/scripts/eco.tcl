@@ -209,11 +209,12 @@ proc upsize_slew_drivers {} {
 # Slow clock leaves
 # A leaf net of many sinks can come out of a full reroute with a wire whose
 # far pins break the clock slew limit, and a larger driver does not mend a
-# slew that the wire sets. Such a leaf gets a second buffer of the same
-# master on the same input net, placed at the centre of the half of the
-# sinks farthest from the first buffer, and that half moves to it. The
-# round's legalization places the new buffer, and the next round repairs
-# hold and setup on the new wires.
+# slew that the wire sets. Such a leaf gets a second buffer on the same
+# input net, placed at the centre of the half of the sinks farthest from
+# the first buffer, and that half moves to it. Both buffers take the size of
+# half the drive, in the same threshold voltage, so that a split adds little
+# area. The round's legalization places the new buffer, and the next round
+# repairs hold and setup on the new wires.
 proc slow_leaves {limit} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -258,8 +259,20 @@ proc split_slow_leaves {limit} {
       continue
     }
     set name "[$net getName]_split"
+    for {set index 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
+      set name "[$net getName]_split$index"
+    }
     set input [[$driver findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set master [$driver getMaster]
+    set halves {BUFx24 BUFx12 BUFx16f BUFx8 BUFx12f BUFx6f BUFx12 BUFx6f BUFx10 BUFx5 BUFx8 BUFx4}
+    if {[regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [$master getName] -> size flavor] && [dict exists $halves $size]} {
+      set half [[ord::get_db] findMaster "[dict get $halves $size]_ASAP7_75t_$flavor"]
+      if {$half ne "NULL"} {
+        $driver swapMaster $half
+        set master $half
+      }
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     set wire [odb::dbNet_create $block $name]
     $wire setSigType CLOCK
     [$buffer findITerm A] connect $input
@@ -276,8 +289,8 @@ proc split_slow_leaves {limit} {
     set count [llength $far]
     $buffer setLocation [expr {round($sum_x / $count * $unit)}] [expr {round($sum_y / $count * $unit)}]
     $buffer setPlacementStatus PLACED
-    puts [format "eco: leaf %s (%.1f ps) split: %d of %d sinks to %s" [$net getName] $worst $count \
-      [llength $sinks] $name]
+    puts [format "eco: leaf %s (%.1f ps) split: %d of %d sinks to %s, both buffers %s" [$net getName] \
+      $worst $count [llength $sinks] $name [$master getName]]
     incr split
   }
   puts "eco: $split clock leaves split"
