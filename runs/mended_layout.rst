@@ -186,10 +186,9 @@ from ``scan_in[23]`` gains was not looked into.
 6 Not yet done
 ==============
 
-- The final quadrant's clock slew at TT (section 2): the far sinks of
-  ``clknet_leaf_43_clk`` moved to near leaf buffers on f29's routed
-  database, as the L1's ECO does in its incremental rounds
-  (``ECO_CLOCK_REACH``), then the quadrant's sign-off.
+- The final quadrant's clock slew at TT (section 2): the ECO now splits
+  slow clock leaves instead (runs/lockstep_and_clock_leaves.rst), and the
+  quadrant's sign-off on that run waits.
 - The final top on the repaired quadrant's views, its whole sign-off, ``make
   check-targets-final``, and ``make check-flat-final`` and ``make
   measure-inputs-final`` again on its sign-off outputs.

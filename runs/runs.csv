@@ -121,3 +121,5 @@ f28,quadrant_final,eco with incremental reroute (stopped: RSZ-0074 in the second
 f29,quadrant_final,synth to views with the fillers out before each ECO repair (SIGNOFF FAIL on clocks: 67.1 ps of clock slew at TT on 16 pins; 56.42% after routing),0.000,0.000,0.004,0,0,,21744,0ecd6f4,mended_layout.rst
 k35,kalisz,synth to gds on l31 and q26 views (SIGNOFF OPEN on ir alone; check-flat misses hold at SS by 0.4 ps; measure-inputs passes),0.000,0.000,0.009,0,0,2378.9,18551,0ecd6f4,mended_layout.rst
 f30,kalisz_final,swap on k35's routed database with the clock ECO under f29's views; eco; clean; gds (partial sign-off run: 17 checks passed; check-flat-final and measure-inputs-final pass),0.000,0.000,0.010,0,0,,18611,0ecd6f4,mended_layout.rst
+f31a,quadrant_final,eco from the route stage with clock leaf splits at 55 ps (stopped after round 1: seven other leaves over 55 ps),,,,,,,,486948e,lockstep_and_clock_leaves.rst
+f31,quadrant_final,eco from the route stage with leaf splits at 45 ps into half-drive buffer pairs (running; clocks alone on round 1 and round 2 databases: 47.9 and 38.1 ps at TT),,,,,,,,d69f212,lockstep_and_clock_leaves.rst
