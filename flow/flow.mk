@@ -153,29 +153,21 @@ export CLOCK_TRUNK      = partition_cts.tcl
 export CTS_SINK_CLUSTER = 50 120
 export PORT_HOLD_CELL   = HB2xp67_ASAP7_75t_R
 export PORT_HOLD_SLACK  = 50
-# The ECO's rerouting left a scan input 0.1 ps short of hold at FF after
-# one round (run f26), so further rounds repair what the first one's wires
-# leave (ECO_ROUNDS below).
-# After two rounds run f26b still left u_arbiter.iss_line[20] 2.4 ps short
-# of setup at its output, since the rerouted wires came out longer than the
-# repair's estimate. The repair aims 10 ps past zero, as in the L1's ECO.
+# The ECO reroutes every wire in each round (full), and the new wires can
+# leave a few ps of hold or setup that the repair's estimate did not see,
+# so the rounds go on while a miss is left. The repair aims 10 ps past zero
+# of setup, as in the L1's ECO, and the fillers go out before each repair,
+# since hold buffers of a later round cannot be legalized among them
+# (DPL-0036).
 export ECO_SETUP_MARGIN = 10
-# With that margin the second round's hold repair legalized its buffers
-# among the fillers of the first round and stopped (DPL-0036 on four
-# registers, run f27), so the fillers go before each round's repair.
 export ECO_FILLERS_FIRST = 1
-# Run f29 signed off all but the clock slew at TT: 16 pins of one leaf of
-# 50 registers, clknet_leaf_43_clk, saw up to 67.1 ps against 60 ps, and a
-# BUFx24 in place of its BUFx12 still left 6 pins over. On the routed
-# database before the ECO the flow's extracted wires put eight leaves over
-# 55 ps at the slow corner (leaf 43 at 67.3 ps). A first ECO split those
-# eight at 55 ps, and its first round's reroute put seven others over 55 ps
-# (up to 70.6 ps), while the halves of 25 sinks stayed at 21.6 to 33.7 ps:
-# any leaf of 50 sinks can come out slow after a reroute. The leaves of 50
-# sinks lay at 40.8 to 70.6 ps, so each full round splits every leaf over
-# 45 ps, into two buffers of half the drive that add 0.06 um2 a leaf to an
-# outline with about 0.08 points of utilization to spare. A fourth round is
-# allowed for the repair after a late split.
+# The tree's leaves of 50 sinks come out of a reroute at about 40 to 71 ps
+# of slew at the slow corner on the flow's extracted wires, against the
+# sign-off's 60 ps at TT, and which leaves are slow changes from one reroute
+# to the next. Each full round therefore splits every leaf over 45 ps into
+# two buffers of half the drive (0.06 um2 more a leaf, in an outline with
+# about 0.08 points of utilization to spare), and the rounds go on while
+# such a leaf is left, up to four.
 export ECO_CLOCK_SPLIT  = 45
 export ECO_ROUNDS       = 4
 # These settings stay out of the level's files, so they enter the ECO's
