@@ -8,47 +8,38 @@ Final bench lockstep start and the final quadrant's clock leaves
 1 Lockstep start of the final bench
 ===================================
 
-Gate simulation of ``kalisz_final`` failed run ``test=random,seed=2,graded=random``
-from its third random start on both netlists: at edge 25 (31.75 ns)
-``apb_prdata`` of the final block differed from the base copy that the final
-bench runs beside it. The bench runs ``pclk`` at 10.037 ns, and its first
-rising edge comes half a period after the run's phase (6.95 ns), so the 30 ns
-APB reset of that run holds two rising edges (11.97 and 22.01 ns). The APB
-registers are cleared at the third edge after ``presetn`` falls (interface,
-section 5.2), here 32.05 ns, after the release at 31.25 ns, and the lockstep
-compared the ports from the release on, while each block's ``apb_prdata``
-still held its start value.
+The final bench compares the final block's ports with the base copy that it
+runs beside it (``eco/final_bench.patch``). The APB registers are cleared at
+the third ``pclk`` edge after ``presetn`` falls (interface, section 5.2),
+which with ``pclk`` slower than 10 ns can come after a reset of the minimum
+length has ended; until then ``apb_prdata`` holds each block's start value.
+The comparison therefore starts at that edge (``lockstep_start``), not at
+the release of the reset. Run ``test=random,seed=2,graded=random`` of the
+gate simulation (``pclk`` 10.037 ns, phase 6.95 ns) has a 30 ns APB reset
+that holds two rising edges, so its third edge (32.05 ns) comes after the
+release (31.25 ns).
 
-The fault was seen again on the RTL alone, built with Verilator with
-``--x-initial unique`` and run with ``+verilator+rand+reset+2`` and seeds 1
-to 8 of ``+verilator+seed``: seeds 6 and 7 failed at edge 25 (once the final
-block, once the base copy held a nonzero ``apb_prdata``), with a probe that
-printed the synchronizer and ``apb_prdata`` of both blocks at every ``pclk``
-edge. That build is a working copy outside the repository and not a check of
-the project.
-
-The lockstep now starts at the third ``pclk`` edge after ``presetn`` falls,
-not counting an edge at the instant of the fall (``eco/final_bench.patch``,
-``lockstep_start``). With the change the same RTL build passed seeds 1 to 12
-(6,264 edges compared, none different). On the head:
+The RTL was built with Verilator (``--x-initial unique``, run with
+``+verilator+rand+reset+2`` and seeds 1 to 12 of ``+verilator+seed``) with
+and without that start: without it seeds 6 and 7 failed at edge 25 on
+``apb_prdata``, with it all 12 passed (6,264 edges compared, none
+different). That build is a working copy outside the repository and not a
+check of the project.
 
 =============================================== =======================================
 Run                                             Result
 =============================================== =======================================
-``signoff run signoff/kalisz_final.toml         bench 16 of 16 items passed; the bench
---only bench --record``                         figures of ``kalisz_final`` in
-                                                ``runs/signoff.csv`` renewed (5,969
-                                                cycles, 250 evictions, rate n1 0.5,
-                                                n2 0.4286); the rows before came from an
-                                                older bench (4,291 cycles, 324
-                                                evictions, n1 0.6)
-``make function-kalisz_final``                  lock, design, bench, coverage and
+Sign-off of ``kalisz_final``, bench group alone bench 16 of 16 items passed; the bench
+with ``--record`` (commit f3545bd)              figures of ``kalisz_final`` in
+                                                ``runs/signoff.csv``: 5,969 cycles, 250
+                                                evictions, rate n1 0.5, n2 0.4286
+``make function-kalisz_final`` (commit f3545bd) lock, design, bench, coverage and
                                                 mutants passed (SIGNOFF PARTIAL, as the
                                                 target runs those groups only);
                                                 lockstep 5,945 to 34,265 edges a run
-``make function-quadrant_final``                not run on the head
-Gate simulation of ``kalisz_final``             not run: it needs the final quadrant's
-                                                views, which run f31 has not yet written
+``make function-quadrant_final`` (commit        lock, design, bench (15 of 15),
+bde6d7f)                                        coverage and mutants passed (SIGNOFF
+                                                PARTIAL, as above)
 =============================================== =======================================
 
 2 Clock leaves of the final quadrant
@@ -76,9 +67,16 @@ f31a ``ECO_CLOCK_SPLIT`` 55 ps, a second BUFx12 for each split:     stopped afte
      leaves of 50 sinks over 55 ps (up to 70.6 ps), the halves
      stayed at 21.6 to 33.7 ps. Eight such splits a round would
      pass the 0.08 points of utilization left within four rounds
-f31  ``ECO_CLOCK_SPLIT`` 45 ps, two buffers of half the drive       running at this record's
-     (BUFx12 to two BUFx6f): round 1 split 59 leaves, round 2       commit (round 4)
+f31  ``ECO_CLOCK_SPLIT`` 45 ps, two buffers of half the drive       did not finish: its machine
+     (BUFx12 to two BUFx6f): round 1 split 59 leaves, round 2       stopped in round 4
      seven, round 3 one
+f32  The same flow from an empty ``build/`` (commit bde6d7f, final  in round 4 at this record's
+     quadrant synthesized, placed and routed again): routed with    commit
+     WNS 0 and no violation in the flow's timing; round 1 split
+     59 leaves, round 2 seven, round 3 one, round 4 none, as in
+     f31; the flow still counted a miss after round 3 (its count
+     does not say whether of slew, hold or setup), and round 4
+     added two hold buffers and resized one cell
 ==== ============================================================== ==============================
 
 The sign-off's ``clocks`` check was run alone (``--only clocks``) on copies
@@ -99,12 +97,32 @@ The flow's own figure after round 1 was at most 56.6 ps at the slow corner.
 The 45 ps bound of the rounds is below the flow's spread, so the loop may
 run to its fourth round.
 
-3 Not yet done
+3 Rebuild from an empty build/
+==============================
+
+From 02:10 on the day of this record, the levels were built again from an
+empty ``build/`` with the flow of commit bde6d7f, on 15 cores:
+
+============================== ========================================================
+Step                           Result
+============================== ========================================================
+``make views-l1_cache``        run l32: 28,189 cells after the ECO (three rounds), as
+                               l31; views at 05:34
+Sign-off of ``l1_cache``       SIGNOFF PASS, 29 checks; setup +8.857 ps at SS, hold
+                               +3.112 ps at FF, as l31; the ``record`` check found every
+                               figure within its bound of ``runs/signoff.csv``
+``make views-quadrant``        run q28: 19,215 cells after one ECO round, as q26; not
+                               signed off again
+``make views-quadrant_final``  run f32 (section 2), in its ECO's fourth round at this
+                               record's commit
+``make gds-kalisz``            run k36, in detailed routing at this record's commit
+============================== ========================================================
+
+4 Not yet done
 ==============
 
-- Run f31's remaining rounds, views and the whole sign-off of the final
+- Run f32's last round, its views and the whole sign-off of the final
   quadrant (utilization after routing not yet measured).
-- The final top on f31's views, its whole sign-off with ``--record``
+- The final top on f32's views, its whole sign-off with ``--record``
   (gate simulation with the changed bench among it), and the final
   revision's own checks.
-- ``make function-quadrant_final`` on the head.

@@ -122,4 +122,8 @@ f29,quadrant_final,synth to views with the fillers out before each ECO repair (S
 k35,kalisz,synth to gds on l31 and q26 views (SIGNOFF OPEN on ir alone; check-flat misses hold at SS by 0.4 ps; measure-inputs passes),0.000,0.000,0.009,0,0,2378.9,18551,0ecd6f4,mended_layout.rst
 f30,kalisz_final,swap on k35's routed database with the clock ECO under f29's views; eco; clean; gds (partial sign-off run: 17 checks passed; check-flat-final and measure-inputs-final pass),0.000,0.000,0.010,0,0,,18611,0ecd6f4,mended_layout.rst
 f31a,quadrant_final,eco from the route stage with clock leaf splits at 55 ps (stopped after round 1: seven other leaves over 55 ps),,,,,,,,486948e,lockstep_and_clock_leaves.rst
-f31,quadrant_final,eco from the route stage with leaf splits at 45 ps into half-drive buffer pairs (running; clocks alone on round 1 and round 2 databases: 47.9 and 38.1 ps at TT),,,,,,,,d69f212,lockstep_and_clock_leaves.rst
+f31,quadrant_final,eco from the route stage with leaf splits at 45 ps into half-drive buffer pairs (did not finish: its machine stopped in round 4; clocks alone on round 1 and round 2 databases: 47.9 and 38.1 ps at TT),,,,,,,,d69f212,lockstep_and_clock_leaves.rst
+l32,l1_cache,synth to views from an empty build/ (SIGNOFF PASS; the same cells and sign-off figures as l31),0.000,0.000,0.003,0,0,,28189,bde6d7f,lockstep_and_clock_leaves.rst
+q28,quadrant,synth to views from an empty build/ (19215 cells after one ECO round as q26; not signed off again),,,,,,,19215,bde6d7f,lockstep_and_clock_leaves.rst
+f32,quadrant_final,synth to eco from an empty build/ with leaf splits at 45 ps (splits 59/7/1 in rounds 1 to 3; in round 4 at its record's commit),,,,,,,,bde6d7f,lockstep_and_clock_leaves.rst
+k36,kalisz,synth to gds on l32 and q28 views (in detailed routing at its record's commit),,,,,,,,bde6d7f,lockstep_and_clock_leaves.rst

@@ -60,16 +60,19 @@ to a copy by `make final-src`.
 
 On the head's RTL: `quadrant` (run q26) and `l1_cache` (run l31) are
 signed off (SIGNOFF PASS); `kalisz` (run k35) is SIGNOFF OPEN on the
-static IR analysis alone (below). The final revision is laid out but not
-signed off: the final quadrant (run f29) fails the sign-off's clock slew
-limit, and the final top (run f30), built on it, has had only a partial
-sign-off run. Run f31, the final quadrant with the clock leaf splits of
-commit d69f212, had not finished its ECO at this commit
-(runs/lockstep_and_clock_leaves.rst). The last finished layout of the final revision is therefore
-still release 1.0.2's (commit a778f65), in which the partitions of both
-revisions were SIGNOFF PASS and both tops SIGNOFF OPEN on the same IR
-item. The base revision's is that of runs l31, q26 and k35 (flow of commit
-0ecd6f4).
+static IR analysis alone (below). A rebuild of the L1 from an empty
+`build/` with the flow of commit bde6d7f (run l32) gave l31's cell count
+and passed its whole sign-off again, with every recorded figure within
+its bound. The final revision is laid out but not signed off: run f29
+fails the sign-off's clock slew limit, and the final top (run f30), built
+on it, has had only a partial sign-off run. The final quadrant with the
+clock leaf splits of commit d69f212 (run f32, from an empty `build/`)
+split 59, 7 and 1 leaves in its first three ECO rounds and was in its
+fourth and last round at this commit (runs/lockstep_and_clock_leaves.rst). The last finished layout of
+the final revision is therefore still release 1.0.2's (commit a778f65),
+in which the partitions of both revisions were SIGNOFF PASS and both tops
+SIGNOFF OPEN on the same IR item. The base revision's is that of runs
+l31, q26 and k35 (flow of commit 0ecd6f4).
 
 Closed:
 
@@ -164,23 +167,21 @@ Closed:
 Open on the mended layout (runs/mended_layout.rst):
 
 - The final quadrant's sign-off. Run f29 fails `clocks` alone (28 checks
-  passed): 16 of its 3,199 clock pins see more than 60 ps of
-  slew at TT, the worst 67.1 ps at `u_buffer.slot_reg[137]`, all on one
-  leaf of 50 registers. The ECO now splits each slow leaf into two
-  buffers of half the drive (`ECO_CLOCK_SPLIT`, commit d69f212); on run
-  f31's database after its first and second rounds the sign-off's
-  `clocks` check alone found at most 47.9 and 38.1 ps
-  (runs/lockstep_and_clock_leaves.rst). Run f31 was still in its ECO at
-  this commit: its views, its whole sign-off and a new final top on it
-  are not done.
-- Gate simulation of `kalisz_final` (random seed 2, third random start):
-  the final bench compared `apb_prdata` with the base copy before the APB
-  registers had taken their reset. The lockstep now starts at the third
-  `pclk` edge after `presetn` falls; `make function-kalisz_final` passes
-  on the head, but the gate simulation itself waits for the final
-  quadrant's views (runs/lockstep_and_clock_leaves.rst). The bench
-  figures of `kalisz_final` in `runs/signoff.csv` are renewed from the
-  head's bench.
+  passed): 16 of its 3,199 clock pins see more than 60 ps of slew at TT,
+  the worst 67.1 ps at `u_buffer.slot_reg[137]`, all on one leaf of 50
+  registers. The ECO splits each leaf over 45 ps at the slow corner into
+  two buffers of half the drive (`ECO_CLOCK_SPLIT`). Run f32, the final
+  quadrant from an empty `build/` with these splits, split 59, 7 and 1
+  leaves in its first three rounds and was in its fourth round at this
+  commit: its views, its sign-off and a final top on it are not done
+  (runs/lockstep_and_clock_leaves.rst).
+- Gate simulation of `kalisz_final`: the final bench starts its lockstep
+  with the base copy at the third `pclk` edge after `presetn` falls, when
+  the APB registers have taken their reset. `make function-kalisz_final`
+  and `make function-quadrant_final` pass on the head; the gate
+  simulation runs in the final top's sign-off, which waits for the final
+  quadrant's. The bench figures of `kalisz_final` in `runs/signoff.csv`
+  are those of the head's bench.
 - The final top's sign-off (run f30): a partial run passed 17 checks; the
   whole run needs the final quadrant's PASS for its `levels` check.
 - Flat timing of the base top (`make check-flat`) misses hold at SS by
