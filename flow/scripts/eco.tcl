@@ -258,9 +258,19 @@ proc split_slow_leaves {limit} {
       puts [format "eco: leaf %s (%.1f ps) has too few sinks to split" [$net getName] $worst]
       continue
     }
-    set name "[$net getName]_split"
-    for {set index 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
-      set name "[$net getName]_split$index"
+    # The new buffer and its net take names of their own kind, after the
+    # leaf's buffer and net: an instance and a net of one name make a
+    # netlist that Verilog readers refuse, and a SPEF name map that gives
+    # the net no parasitics.
+    set suffix _split
+    for {set index 2} {1} {incr index} {
+      set inst_name "[$driver getName]$suffix"
+      set name "[$net getName]$suffix"
+      if {$inst_name ne $name && [$block findInst $inst_name] eq "NULL" && [$block findNet $inst_name] eq "NULL" &&
+          [$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL"} {
+        break
+      }
+      set suffix _split$index
     }
     set input [[$driver findITerm A] getNet]
     set master [$driver getMaster]
@@ -272,7 +282,7 @@ proc split_slow_leaves {limit} {
         set master $half
       }
     }
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master $inst_name]
     set wire [odb::dbNet_create $block $name]
     $wire setSigType CLOCK
     [$buffer findITerm A] connect $input
@@ -289,8 +299,8 @@ proc split_slow_leaves {limit} {
     set count [llength $far]
     $buffer setLocation [expr {round($sum_x / $count * $unit)}] [expr {round($sum_y / $count * $unit)}]
     $buffer setPlacementStatus PLACED
-    puts [format "eco: leaf %s (%.1f ps) split: %d of %d sinks to %s, both buffers %s" [$net getName] \
-      $worst $count [llength $sinks] $name [$master getName]]
+    puts [format "eco: leaf %s (%.1f ps) split: %d of %d sinks to %s through %s, both buffers %s" \
+      [$net getName] $worst $count [llength $sinks] $name $inst_name [$master getName]]
     incr split
   }
   puts "eco: $split clock leaves split"
