@@ -70,13 +70,15 @@ f31a ``ECO_CLOCK_SPLIT`` 55 ps, a second BUFx12 for each split:     stopped afte
 f31  ``ECO_CLOCK_SPLIT`` 45 ps, two buffers of half the drive       did not finish: its machine
      (BUFx12 to two BUFx6f): round 1 split 59 leaves, round 2       stopped in round 4
      seven, round 3 one
-f32  The same flow from an empty ``build/`` (commit bde6d7f, final  in round 4 at this record's
-     quadrant synthesized, placed and routed again): routed with    commit
-     WNS 0 and no violation in the flow's timing; round 1 split
-     59 leaves, round 2 seven, round 3 one, round 4 none, as in
-     f31; the flow still counted a miss after round 3 (its count
-     does not say whether of slew, hold or setup), and round 4
-     added two hold buffers and resized one cell
+f32  The same flow from an empty ``build/`` (commit bde6d7f, final  flow's timing after round 4:
+     quadrant synthesized, placed and routed again): routed with    WNS -6 ps, hold +5 ps at FF,
+     WNS 0 and no violation in the flow's timing; round 1 split     21,959 cells, 56.8%
+     59 leaves, round 2 seven, round 3 one, round 4 none, as in     utilization, two leaves over
+     f31. The rounds added 94, 89, 17 and 2 hold buffers. Each      45 ps; sign-off stopped on
+     new buffer had the name of its net, so the sign-off could      the names (below)
+     not read the netlist, and the ECO's later rounds read the
+     split nets without parasitics (commit 407bc97 mends the
+     names)
 ==== ============================================================== ==============================
 
 The sign-off's ``clocks`` check was run alone (``--only clocks``) on copies
@@ -94,8 +96,36 @@ f31 round 2  passed: worst 38.059 ps at
 ============ ================================================================
 
 The flow's own figure after round 1 was at most 56.6 ps at the slow corner.
-The 45 ps bound of the rounds is below the flow's spread, so the loop may
-run to its fourth round.
+
+``signoff run signoff/quadrant_final.toml --record`` on f32 was stopped
+after about an hour, with these groups ended (its ``record`` check did not run
+and ``runs/signoff.csv`` is unchanged):
+
+================================ ================================================
+Group                            Result on f32
+================================ ================================================
+``rtl``, ``structure``,          error: Yosys refused the netlist, which declares
+``crossings``, ``equiv``,        a wire and a cell of one name
+``power``, ``ir``, ``frozen``    (``clknet_leaf_0_clk_split``)
+``parasitics``                   FAIL at SS, TT and FF: 67 of 22,182 loaded nets,
+                                 the split nets, have no or partial parasitics
+``clocks``                       passed (10 of 10), but on the 67 split nets
+                                 without their wires, so the TT slew of half the
+                                 leaves is not measured
+``slack``, ``electrical``,       passed
+``corners``, ``lvs``,
+``routing``, ``sdc``,
+``constrained``,
+``exceptions``, ``placement``,
+``grid``, ``macros``, ``size``,
+``bench``, ``lock``, ``design``
+================================ ================================================
+
+In the written netlist and SPEF each split leaf's new buffer and its net
+had one name. Commit 407bc97 names the buffer after the leaf's buffer; on a
+copy of f32's database two splits of one leaf then gave distinct names, and
+with the 67 old buffers renamed the netlist read in Yosys without error. No
+ECO has run with the change.
 
 3 Rebuild from an empty build/
 ==============================
@@ -113,16 +143,24 @@ Sign-off of ``l1_cache``       SIGNOFF PASS, 29 checks; setup +8.857 ps at SS, h
                                figure within its bound of ``runs/signoff.csv``
 ``make views-quadrant``        run q28: 19,215 cells after one ECO round, as q26; not
                                signed off again
-``make views-quadrant_final``  run f32 (section 2), in its ECO's fourth round at this
-                               record's commit
-``make gds-kalisz``            run k36, in detailed routing at this record's commit
+``make views-quadrant_final``  run f32 (section 2): views at 07:56, on the netlist and
+                               SPEF with the clashing names
+``make gds-kalisz``            run k36: 18,551 cells after two ECO rounds (500 and 66
+                               nets), as k35; GDS at 08:40; not signed off again
+Sign-off of ``kalisz``, ``ir``  not run: the check needs the base quadrant's sign-off
+group alone                    report, and the base quadrant was not signed off again
+                               in this rebuild
+``make gds-kalisz_final``      stopped in its swap stage, since f32's views carry the
+                               clashing names
 ============================== ========================================================
 
 4 Not yet done
 ==============
 
-- Run f32's last round, its views and the whole sign-off of the final
-  quadrant (utilization after routing not yet measured).
-- The final top on f32's views, its whole sign-off with ``--record``
-  (gate simulation with the changed bench among it), and the final
-  revision's own checks.
+- The final quadrant again with commit 407bc97 (ECO, views, and its whole
+  sign-off with ``--record``), and its utilization after routing: f32's
+  flow put it at 56.8%, over the 56.5% that the target allows, after 202
+  hold buffers whose repair timed the split nets without their wires.
+- The final top on that quadrant's views, its whole sign-off with
+  ``--record`` (gate simulation with the changed bench among it), and the
+  final revision's own checks.

@@ -125,5 +125,5 @@ f31a,quadrant_final,eco from the route stage with clock leaf splits at 55 ps (st
 f31,quadrant_final,eco from the route stage with leaf splits at 45 ps into half-drive buffer pairs (did not finish: its machine stopped in round 4; clocks alone on round 1 and round 2 databases: 47.9 and 38.1 ps at TT),,,,,,,,d69f212,lockstep_and_clock_leaves.rst
 l32,l1_cache,synth to views from an empty build/ (SIGNOFF PASS; the same cells and sign-off figures as l31),0.000,0.000,0.003,0,0,,28189,bde6d7f,lockstep_and_clock_leaves.rst
 q28,quadrant,synth to views from an empty build/ (19215 cells after one ECO round as q26; not signed off again),,,,,,,19215,bde6d7f,lockstep_and_clock_leaves.rst
-f32,quadrant_final,synth to eco from an empty build/ with leaf splits at 45 ps (splits 59/7/1 in rounds 1 to 3; in round 4 at its record's commit),,,,,,,,bde6d7f,lockstep_and_clock_leaves.rst
-k36,kalisz,synth to gds on l32 and q28 views (in detailed routing at its record's commit),,,,,,,,bde6d7f,lockstep_and_clock_leaves.rst
+f32,quadrant_final,synth to views from an empty build/ with leaf splits at 45 ps (splits 59/7/1 in rounds 1 to 3; netlist with each split buffer named as its net: sign-off errors in 7 groups and parasitics fails on 67 nets; 56.8% in the flow),-0.006,-0.006,0.005,0,0,,21959,bde6d7f,lockstep_and_clock_leaves.rst
+k36,kalisz,synth to gds on l32 and q28 views (18551 cells after two ECO rounds as k35; not signed off again),0.000,0.000,0.009,0,0,,18551,bde6d7f,lockstep_and_clock_leaves.rst

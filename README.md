@@ -67,8 +67,10 @@ its bound. The final revision is laid out but not signed off: run f29
 fails the sign-off's clock slew limit, and the final top (run f30), built
 on it, has had only a partial sign-off run. The final quadrant with the
 clock leaf splits of commit d69f212 (run f32, from an empty `build/`)
-split 59, 7 and 1 leaves in its first three ECO rounds and was in its
-fourth and last round at this commit (runs/lockstep_and_clock_leaves.rst). The last finished layout of
+could not be signed off: each split buffer had its net's name, so the
+sign-off could not read its netlist and found the 67 split nets without
+parasitics. Commit 407bc97 names the buffers apart; no ECO has run with it
+yet (runs/lockstep_and_clock_leaves.rst). The last finished layout of
 the final revision is therefore still release 1.0.2's (commit a778f65),
 in which the partitions of both revisions were SIGNOFF PASS and both tops
 SIGNOFF OPEN on the same IR item. The base revision's is that of runs
@@ -171,10 +173,17 @@ Open on the mended layout (runs/mended_layout.rst):
   the worst 67.1 ps at `u_buffer.slot_reg[137]`, all on one leaf of 50
   registers. The ECO splits each leaf over 45 ps at the slow corner into
   two buffers of half the drive (`ECO_CLOCK_SPLIT`). Run f32, the final
-  quadrant from an empty `build/` with these splits, split 59, 7 and 1
-  leaves in its first three rounds and was in its fourth round at this
-  commit: its views, its sign-off and a final top on it are not done
-  (runs/lockstep_and_clock_leaves.rst).
+  quadrant from an empty `build/` with these splits, is not signed off:
+  its netlist declared each split buffer and its net under one name, so
+  the sign-off's `rtl`, `structure`, `crossings`, `equiv`, `power`, `ir`
+  and `frozen` could not read it, and `parasitics` failed on the 67 split
+  nets. Its `clocks` check passed, but without those nets' wires, so the
+  slew at TT is not measured. The flow's own figures after four rounds:
+  WNS -6 ps at SS, 56.8% utilization (the target allows 56.5%), 202 hold
+  buffers, two leaves over 45 ps, each from timing that read the split
+  nets without parasitics. Commit 407bc97 names each split buffer after
+  its leaf's buffer; the quadrant, its sign-off and a final top on it are
+  to be run again with it (runs/lockstep_and_clock_leaves.rst).
 - Gate simulation of `kalisz_final`: the final bench starts its lockstep
   with the base copy at the third `pclk` edge after `presetn` falls, when
   the APB registers have taken their reset. `make function-kalisz_final`
