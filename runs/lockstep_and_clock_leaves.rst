@@ -42,6 +42,12 @@ bde6d7f)                                        coverage and mutants passed (SIG
                                                 PARTIAL, as above)
 =============================================== =======================================
 
+The ``gatesim`` group of ``kalisz_final`` alone, on the head's bench and the
+top's synthesized netlist, passed all 12 runs of that netlist, among them
+``test=random,seed=2,graded=random`` with every random start (seed 3: 6,264
+edges compared, none different). Its runs on the final netlist did not
+build, since the final top was not laid out (12 of 13 items).
+
 2 Clock leaves of the final quadrant
 ====================================
 

@@ -188,8 +188,9 @@ Open on the mended layout (runs/mended_layout.rst):
   with the base copy at the third `pclk` edge after `presetn` falls, when
   the APB registers have taken their reset. `make function-kalisz_final`
   and `make function-quadrant_final` pass on the head; the gate
-  simulation runs in the final top's sign-off, which waits for the final
-  quadrant's. The bench figures of `kalisz_final` in `runs/signoff.csv`
+  simulation of the top's synthesized netlist passes all 12 runs (random
+  seed 2 with every random start); on the final netlist it waits for the
+  final top. The bench figures of `kalisz_final` in `runs/signoff.csv`
   are those of the head's bench.
 - The final top's sign-off (run f30): a partial run passed 17 checks; the
   whole run needs the final quadrant's PASS for its `levels` check.
