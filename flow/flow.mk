@@ -153,26 +153,29 @@ export CLOCK_TRUNK      = partition_cts.tcl
 export CTS_SINK_CLUSTER = 50 120
 export PORT_HOLD_CELL   = HB2xp67_ASAP7_75t_R
 export PORT_HOLD_SLACK  = 50
-# The ECO reroutes every wire in each round (full), and the new wires can
-# leave a few ps of hold or setup that the repair's estimate did not see,
-# so the rounds go on while a miss is left. The repair aims 10 ps past zero
-# of setup, as in the L1's ECO, and the fillers go out before each repair,
-# since hold buffers of a later round cannot be legalized among them
-# (DPL-0036).
+# The ECO's first round reroutes every wire (full); the rounds after it
+# route again only the nets that their repair touched (incremental), so
+# that the clock wires of the first round stay as they are. A full reroute
+# can leave a few ps of hold or setup that the repair's estimate did not
+# see. The repair aims 10 ps past zero of setup, as in the L1's ECO, and the
+# fillers go out before the full round's repair, since hold buffers cannot
+# be legalized among them (DPL-0036).
 export ECO_SETUP_MARGIN = 10
 export ECO_FILLERS_FIRST = 1
+export ECO_REROUTE      = full incremental
 # The tree's leaves of 50 sinks come out of a reroute at about 40 to 71 ps
 # of slew at the slow corner on the flow's extracted wires, against the
-# sign-off's 60 ps at TT, and which leaves are slow changes from one reroute
-# to the next. Each full round therefore splits every leaf over 45 ps into
-# two buffers of half the drive (0.06 um2 more a leaf, in an outline with
-# about 0.08 points of utilization to spare), and the rounds go on while
-# such a leaf is left, up to four.
+# sign-off's 60 ps at TT. The full round therefore splits every leaf over
+# 45 ps into two buffers of half the drive. A later split round would route
+# the clock again, and the split halves of 25 sinks stay near 45 to 56 ps
+# at the slow corner, so no later round splits; the rounds go on, up to
+# four, while hold, setup or a slew limit is missed.
 export ECO_CLOCK_SPLIT  = 45
 export ECO_ROUNDS       = 4
 # These settings stay out of the level's files, so they enter the ECO's
 # input hash here.
-FINAL_ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_FILLERS_FIRST) $(ECO_CLOCK_SPLIT)
+FINAL_ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_FILLERS_FIRST) $(ECO_CLOCK_SPLIT) \
+                     $(ECO_REROUTE)
 endif
 ifeq ($(LEVEL),kalisz)
 export ECO_BASE       = $(PROJECT_DIR)/build/flow/kalisz/clean/kalisz.odb

@@ -9,7 +9,8 @@
 #   ECO_SETUP_MARGIN setup margin in ps (SETUP_MARGIN)
 #   ECO_REROUTE      full: every signal and clock wire is routed afresh
 #                    incremental: only the nets that the repair touched
-#                    (full)
+#                    a list gives one of these a round, and its last entry
+#                    serves the rounds after it (full)
 #   ECO_ROUNDS       rounds of repair and routing, ended early once nothing
 #                    is left to repair (1)
 #   ECO_INPUT_MARGIN pairs of input port and margin in ps: the repair times
@@ -23,7 +24,8 @@
 #                    repair, not after it (0)
 #   ECO_CLOCK_SPLIT  clock slew in ps: a full round splits each leaf net with
 #                    a clock pin over this slew at the repair's corners, and
-#                    the loop goes on while one is left (0, none)
+#                    the loop goes on while one is left and the next round
+#                    is a full one (0, none)
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 proc setting {name default} {
@@ -69,11 +71,21 @@ set hold_margin [setting ECO_HOLD_MARGIN $::env(HOLD_MARGIN)]
 set ::setup_margin [setting ECO_SETUP_MARGIN $::env(SETUP_MARGIN)]
 set reroute [setting ECO_REROUTE full]
 set rounds [setting ECO_ROUNDS 1]
-if {$reroute ni {full incremental}} {
-  error "ECO_REROUTE must be full or incremental, not $reroute"
+foreach mode $reroute {
+  if {$mode ni {full incremental}} {
+    error "ECO_REROUTE must list full or incremental, not $mode"
+  }
 }
-if {$reroute eq "full" && [setting ECO_CLOCK_REACH 0] > 0} {
-  error "ECO_CLOCK_REACH needs ECO_REROUTE incremental"
+if {[llength $reroute] == 0} {
+  error "ECO_REROUTE is empty"
+}
+if {[lindex $reroute 0] eq "full" && [setting ECO_CLOCK_REACH 0] > 0} {
+  error "ECO_CLOCK_REACH needs an incremental first round"
+}
+
+# Reroute of a round, counted from 1
+proc round_mode {reroute round} {
+  return [lindex $reroute [expr {min($round, [llength $reroute]) - 1}]]
 }
 
 proc cell_list {} {
@@ -463,11 +475,12 @@ proc patch_route {out} {
   error "eco: detailed route still stops on pins without access after $try tries"
 }
 
-# What is left to repair after a round
-proc misses {hold_margin} {
+# What is left to repair after a round. A slow clock leaf counts only when
+# the next round is a full one, since only a full round splits leaves.
+proc misses {hold_margin next_mode} {
   set slew [sta::max_slew_violation_count]
   set split_limit [setting ECO_CLOCK_SPLIT 0]
-  if {$split_limit > 0} {
+  if {$split_limit > 0 && $next_mode eq "full"} {
     incr slew [llength [slow_leaves $split_limit]]
   }
   set hold [expr {[sta::worst_slack -min -corner fast] < 0.0}]
@@ -478,7 +491,7 @@ proc misses {hold_margin} {
 set changed 0
 set routed 0
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {$reroute eq "full"} {
+  if {[round_mode $reroute $round] eq "full"} {
     set round_changed [full_round $out $slew_margin $hold_margin]
   } else {
     set round_changed [incremental_round $out $round $slew_margin $hold_margin]
@@ -491,7 +504,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set routed 1
   # The next round reads the parasitics of this round's wires.
   write_routed eco
-  if {[misses $hold_margin] == 0} {
+  if {[misses $hold_margin [round_mode $reroute [expr {$round + 1}]]] == 0} {
     break
   }
 }
