@@ -127,11 +127,40 @@ Group                            Result on f32
 ``bench``, ``lock``, ``design``
 ================================ ================================================
 
-In the written netlist and SPEF each split leaf's new buffer and its net
-had one name. Commit 407bc97 names the buffer after the leaf's buffer; on a
-copy of f32's database two splits of one leaf then gave distinct names, and
-with the 67 old buffers renamed the netlist read in Yosys without error. No
-ECO has run with the change.
+In the written netlist and SPEF of f32 each split leaf's new buffer and
+its net had one name. Since commit 407bc97 the buffer is named after the
+leaf's buffer (``clkbuf_leaf_43_clk_split`` drives
+``clknet_leaf_43_clk_split``).
+
+==== ============================================================== ==============================
+Run  Change and outcome                                             Figures
+==== ============================================================== ==============================
+f33  The ECO of commit 407bc97 from f32's route stage (split names  round-1 database: sign-off
+     mended). Round 1 as in f32: 59 leaves split, 94 hold           ``clocks`` alone 47.855 ps at
+     buffers. Its reroute left the split halves of 25 sinks at up   TT, 0 of 3,199 pins over
+     to 56.0 ps at the slow corner in the flow's timing, so round   60 ps; flow: setup +5.1 ps,
+     2 split 45 leaves more (43 of them halves) and added 201 hold  hold -5.1 ps at FF, 56.60%
+     buffers; stopped in round 2's detailed route                   utilization
+f34  Commit a6210aa: one full round with the splits, then rounds    flow after the ECO: WNS 0,
+     that route only the repair's nets (``ECO_REROUTE`` ``full      hold +4 ps at FF, 21,889
+     incremental``). Round 1 equal to f33's; round 2 added 20 hold  cells, 56.66% utilization;
+     buffers on 49 endpoints and routed 105 nets again; the loop    sign-off: SIGNOFF PASS
+     ended after it with nothing left to repair
+==== ============================================================== ==============================
+
+The clocks check on f33's round-1 database ran through a copy of
+``signoff/quadrant_final.toml`` outside the repository that named that
+database; it is a measurement, not sign-off. The flow's slow-corner slew
+and the sign-off's TT slew differ: the slowest leaf of that database in the
+flow's timing, ``clknet_leaf_52_clk`` at 56.6 ps, stays under the sign-off's
+worst pin of 47.855 ps at TT. f34 keeps round 1's clock wires; its flow
+still counts 45 leaves over 45 ps at the slow corner (``slow_clock_leaves``),
+the worst ``clknet_leaf_52_clk`` at 60.4 ps.
+
+The utilization of f34 after routing, 56.66% of the core by the flow's
+count (cells, macros and taps, fillers left out), misses the target of 56%
+within 0.5 points by 0.16 points: the route stage was at 56.42%, the 59
+splits and 114 hold buffers took the rest.
 
 3 Rebuild from an empty build/
 ==============================
@@ -147,26 +176,71 @@ Step                           Result
 Sign-off of ``l1_cache``       SIGNOFF PASS, 29 checks; setup +8.857 ps at SS, hold
                                +3.112 ps at FF, as l31; the ``record`` check found every
                                figure within its bound of ``runs/signoff.csv``
-``make views-quadrant``        run q28: 19,215 cells after one ECO round, as q26; not
-                               signed off again
+``make views-quadrant``        run q28: 19,215 cells after one ECO round, as q26; its
+                               sign-off (a later day, without ``--record``): SIGNOFF
+                               PASS, 29 checks, setup +11.6 ps at SS, hold +4.0 ps at
+                               FF, as q26
 ``make views-quadrant_final``  run f32 (section 2): views at 07:56, on the netlist and
                                SPEF with the clashing names
 ``make gds-kalisz``            run k36: 18,551 cells after two ECO rounds (500 and 66
                                nets), as k35; GDS at 08:40; not signed off again
-Sign-off of ``kalisz``, ``ir``  not run: the check needs the base quadrant's sign-off
-group alone                    report, and the base quadrant was not signed off again
-                               in this rebuild
+Sign-off of ``kalisz``, ``ir``  on k36, after q28's sign-off: open, as on k35: 2.068%
+group alone                    on VSS and 1.9329% on VDD at ``u_l1`` (149.877 um, 50.5
+                               and 50.9 um)
 ``make gds-kalisz_final``      stopped in its swap stage, since f32's views carry the
-                               clashing names
+                               clashing names; the final top was built later as f35
+                               (section 4)
 ============================== ========================================================
 
-4 Not yet done
-==============
+4 Final revision on the head's flow
+===================================
 
-- The final quadrant again with commit 407bc97 (ECO, views, and its whole
-  sign-off with ``--record``), and its utilization after routing: f32's
-  flow put it at 56.8%, over the 56.5% that the target allows, after 202
-  hold buffers whose repair timed the split nets without their wires.
-- The final top on that quadrant's views, its whole sign-off with
-  ``--record`` (gate simulation with the changed bench among it), and the
-  final revision's own checks.
+The final quadrant (f34, commit a6210aa) and the final top (f35) were
+built on the cache of section 3's base levels: ``make
+views-quadrant_final`` from f32's route stage, and the final top's stages
+(swap, eco, clean, gds) run one by one with the flow's own targets on
+k36's routed database, so that the base levels' ECO stages, whose script
+changed after commit bde6d7f in code that they do not run, were not run
+again.
+
+============================== ========================================================
+Step                           Result
+============================== ========================================================
+``make views-quadrant_final``  run f34 (section 2): ECO 16:04 to 17:19, two
+                               rounds; views at 17:32
+Scan shift, final quadrant     SCAN PASS, 4 chains
+Final top stages               run f35: 18,610 cells; flow after its ECO (one round):
+                               WNS 0, hold +10 ps at FF, SLVT 10.6%; GDS at 18:32
+Scan shift, final top          SCAN PASS, 3 chains
+Sign-off of ``quadrant_final`` SIGNOFF PASS, 29 checks (17:32 to 19:32, -j 7): clock
+with ``--record``              slew at TT 52.256 ps at
+                               ``u_scores.g_mask[6].bucket[6]``, 0 of 3,199 pins over
+                               60 ps; setup +14.7 ps at SS, hold +5.1 ps at FF; gate
+                               simulation 24 of 24; 37 figures written to
+                               ``runs/signoff.csv``
+Sign-off of ``kalisz_final``   started 18:41 (-j 7), not ended when this record was
+with ``--record``              written; passed by then: lock, design, placement,
+                               grid, size, structure, crossings, parasitics,
+                               electrical, slack (setup +23.0 ps at SS, hold +9.7 ps
+                               at FF), corners, frozen, lvs and equiv
+``make check-flat-final``      passed: setup +23.0 ps at SS, hold +5.1 ps at FF and
+                               +22.9 ps at SS, boundary skew at most 53.7 ps (``u_l1``
+                               at SS) and arrival at most 47.8 ps from the mean
+``make check-select``          passed: 290.3 ps (quadrant, q28), 250.6 ps (final
+                               quadrant, f34) at SS
+``make measure-inputs-final``  passed: 340 items, none over 5 ps; worst 3.3 ps
+                               optimistic and 3.8 ps pessimistic (``l1_cache``
+                               ``scan_out`` at SS)
+``make check-targets-final``   not run: it needs the final top's sign-off report;
+                               run alone on the final quadrant's database after the
+                               ECO (``TARGETS_STAGE=clean``), ``utilization/quadrant``
+                               fails at 56.66%
+============================== ========================================================
+
+.. image:: img/quadrant_final_f34_routed.png
+
+The final quadrant of run f34 after its ECO (picture of the eco stage).
+
+.. image:: img/kalisz_final_f35_routed.png
+
+The final top of run f35 after its ECO (picture of the eco stage).

@@ -124,6 +124,9 @@ f30,kalisz_final,swap on k35's routed database with the clock ECO under f29's vi
 f31a,quadrant_final,eco from the route stage with clock leaf splits at 55 ps (stopped after round 1: seven other leaves over 55 ps),,,,,,,,486948e,lockstep_and_clock_leaves.rst
 f31,quadrant_final,eco from the route stage with leaf splits at 45 ps into half-drive buffer pairs (did not finish: its machine stopped in round 4; clocks alone on round 1 and round 2 databases: 47.9 and 38.1 ps at TT),,,,,,,,d69f212,lockstep_and_clock_leaves.rst
 l32,l1_cache,synth to views from an empty build/ (SIGNOFF PASS; the same cells and sign-off figures as l31),0.000,0.000,0.003,0,0,,28189,bde6d7f,lockstep_and_clock_leaves.rst
-q28,quadrant,synth to views from an empty build/ (19215 cells after one ECO round as q26; not signed off again),,,,,,,19215,bde6d7f,lockstep_and_clock_leaves.rst
+q28,quadrant,synth to views from an empty build/ (19215 cells after one ECO round as q26; SIGNOFF PASS without --record: setup +11.6 ps and hold +4.0 ps as q26),0.000,0.000,0.003,0,0,,19215,bde6d7f,lockstep_and_clock_leaves.rst
 f32,quadrant_final,synth to views from an empty build/ with leaf splits at 45 ps (splits 59/7/1 in rounds 1 to 3; netlist with each split buffer named as its net: sign-off errors in 7 groups and parasitics fails on 67 nets; 56.8% in the flow),-0.006,-0.006,0.005,0,0,,21959,bde6d7f,lockstep_and_clock_leaves.rst
 k36,kalisz,synth to gds on l32 and q28 views (18551 cells after two ECO rounds as k35; not signed off again),0.000,0.000,0.009,0,0,,18551,bde6d7f,lockstep_and_clock_leaves.rst
+f33,quadrant_final,eco from the route stage with split names mended (stopped in round 2: 45 more splits and 201 hold buffers; round-1 database: clocks alone 47.9 ps at TT; 56.60% utilization; flow hold -5.1 ps at FF),0.000,0.000,-0.005,0,0,,,407bc97,lockstep_and_clock_leaves.rst
+f34,quadrant_final,eco of one full round with leaf splits then incremental rounds; views (SIGNOFF PASS with --record: TT clock slew 52.3 ps; misses its utilization target at 56.66% after the ECO),0.000,0.000,0.004,0,0,,21889,a6210aa,lockstep_and_clock_leaves.rst
+f35,kalisz_final,swap on k36's routed database under f34's views; eco; clean; gds (whole sign-off with --record not ended when recorded: 14 checks passed; check-flat-final and measure-inputs-final pass),0.000,0.000,0.010,0,0,,18610,a6210aa,lockstep_and_clock_leaves.rst

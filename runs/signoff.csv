@@ -135,15 +135,15 @@ quadrant_final,bench_return_gbps,102.4
 quadrant_final,bench_score_loop_cycles,6
 quadrant_final,bench_score_loop_issue_cycles,14
 quadrant_final,bench_vta_drops,0
-quadrant_final,cell_area_um2,3048.01
+quadrant_final,cell_area_um2,3057.5
 quadrant_final,core_area_um2,5756.87
 quadrant_final,die_area_um2,6089.53
 quadrant_final,excepted_endpoints,0
 quadrant_final,exceptions,2
-quadrant_final,hold_slack_ns,0.003664
+quadrant_final,hold_slack_ns,0.005099
 quadrant_final,period_ns,1.25
-quadrant_final,power_mw,11.8263
-quadrant_final,setup_slack_ns,0.002537
+quadrant_final,power_mw,11.893
+quadrant_final,setup_slack_ns,0.014694
 quadrant_final,synth_cells,24245
 quadrant_final,timed_endpoints,13178
-quadrant_final,wire_length_um,123374
+quadrant_final,wire_length_um,124087

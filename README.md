@@ -21,32 +21,39 @@ a waiting store to another line that shared its address bits 11:0, and, in
 the final revision, a slot asked for a load still at the dispatch port that
 the scoreboard then barred.
 
-Both revisions are laid out on the mended RTL (runs/mended_layout.rst):
-runs l31 (L1), q26 (base quadrant), f29 (final quadrant), k35 (base top)
-and f30 (final top), built with the flow of commit 0ecd6f4 from an empty
-`build/`. The table below gives their figures; release 1.0.2's are in its
-record.
+Both revisions are laid out on the mended RTL. The base revision's runs
+l31 (L1), q26 (quadrant) and k35 (top) were built with the flow of commit
+0ecd6f4 from an empty `build/` (runs/mended_layout.rst), and again with the
+flow of commit bde6d7f as l32, q28 and k36, with the same cells and
+sign-off figures. The final revision's runs f34 (quadrant) and f35 (top, on
+the views of f34 and l32) were built with the flow of commit a6210aa on
+those base levels (runs/lockstep_and_clock_leaves.rst). The ECO script
+changed after commit bde6d7f only in the clock leaf split and in the
+reroute of each round, which the base levels do not use; since the script
+is among their ECO stages' inputs, `make` at the head runs those stages
+again. The table below gives the figures of these runs; release 1.0.2's
+are in its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS; kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q26, l31, k35 |
-| Sign-off verdict, final | SIGNOFF PASS at every level | not signed off: quadrant_final fails `clocks` alone (clock slew at TT 67.1 ps on 16 of 3,199 clock pins, against 60 ps; 28 checks passed); kalisz_final has had a partial run only (17 checks passed, among them `slack`, `clocks` and `electrical`) | f29, f30 |
+| Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS; kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q26 and q28, l31 and l32, k35 |
+| Sign-off verdict, final | SIGNOFF PASS at every level | quadrant_final SIGNOFF PASS (clock slew at TT 52.3 ps, against 60 ps); kalisz_final not yet judged: its whole run with `--record` had not ended when these figures were written, and 14 checks had passed (lock, design, placement, grid, size, structure, crossings, parasitics, electrical, slack, corners, frozen, lvs and equiv) | f34, f35 |
 | Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865.4, 70,040.3 um2, the same in both revisions | q26, l31, k35 |
-| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level: quadrant +11.6 ps, l1_cache +8.9 ps, kalisz +21.5 ps, quadrant_final +2.5 ps, kalisz_final +22.9 ps (partial run); flat over the hierarchy +21.5 ps (base), +20.9 ps (final) | q26, l31, k35, f29, f30, `make check-flat`, `make check-flat-final` |
-| Hold at FF, 10 ps uncertainty | 0 ns | +4.0 ps, +3.1 ps, +9.2 ps, +3.7 ps, +9.7 ps (partial run); flat +2.1 ps at FF (base), +3.7 ps at FF (final), but -0.4 ps at SS on the base top (below) | q26, l31, k35, f29, f30 |
-| Issue select in one cycle, 10% of the period as slack | 125 ps | base 290.3 ps, final 248.7 ps at SS (`make check-select`) | q26, f29 |
+| Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level: quadrant +11.6 ps, l1_cache +8.9 ps, kalisz +21.5 ps, quadrant_final +14.7 ps, kalisz_final +23.0 ps; flat over the hierarchy +21.5 ps (base), +23.0 ps (final) | q26, l31, k35, f34, f35, `make check-flat`, `make check-flat-final` |
+| Hold at FF, 10 ps uncertainty | 0 ns | +4.0 ps, +3.1 ps, +9.2 ps, +5.1 ps, +9.7 ps; flat +2.1 ps at FF (base), +5.1 ps at FF (final), but -0.4 ps at SS on the base top (below) | q26, l31, k35, f34, f35 |
+| Issue select in one cycle, 10% of the period as slack | 125 ps | base 290.3 ps, final 250.6 ps at SS (`make check-select`) | q28, f34 |
 | Line rate | 102.0 GB/s (locked goal) | 102.4 GB/s | bench run workload (k35's sign-off) |
 | Load issue to line data, no bank contention | at most 8 cycles | 6 cycles over 1,000 loads | bench run workload |
 | Victim-tag hit to throttle mask | at most 8 cycles | 6 cycles | bench run throttle |
-| Utilization | quadrant 52% (base), 56% (final), l1_cache 56%, each within 0.5 points | 51.86%, 56.42%, 56.26% after routing (`make check-targets`, `make check-targets-final`) | q26, f29, l31 |
+| Utilization | quadrant 52% (base), 56% (final), l1_cache 56%, each within 0.5 points | 51.86%, 56.26% after routing (`make check-targets`); final quadrant 56.66% after its ECO, a miss by 0.16 points (56.42% at the route stage, which `make check-targets-final` measures) | q26, l31, f34 |
 | Channels between partitions | at most 12 um | 11.994 um between quadrants, 11.976 um spine | k35 |
-| SLVT share | at most 32% a level | quadrant 12.77% (final 6.51%), l1_cache 4.28%, kalisz 10.47% (final 10.57%) | q26, f29, l31, k35, f30 |
+| SLVT share | at most 32% a level | quadrant 12.77% (final 6.5%), l1_cache 4.28%, kalisz 10.47% (final 10.6%) | q26, f34, l31, k35, f35 |
 | Static IR drop | 2% a rail, 1% a level | quadrant 0.605%, l1_cache 0.601%; through the partitions' pins 1.461% VDD, 1.339% VSS (own check, base); the sign-off's figure at `u_l1` 1.933% VDD, 2.068% VSS (open, 'tool:') | q26, l31, k35 |
-| Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level laid out; flat at most 53.5 ps (base) and 53.7 ps (final), at `u_l1` | k35, f30, `make check-flat`, `make check-flat-final` |
-| Views against flat timing | at most 5 ps optimistic (own check) | no item over the bound; worst 3.4 ps optimistic (base), 4.2 ps (final) | k35, f30, `make measure-inputs`, `make measure-inputs-final` |
-| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level signed off above | q26, l31, k35; f29 clean too (fails only clock slew) |
-| Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest holds 800 flops (final quadrant) | scan shift of each level |
-| Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,215, 28,189, 18,551; final quadrant 21,744, final top 18,611 | q26, l31, k35, f29, f30 |
+| Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level laid out; flat at most 53.5 ps (base) and 53.7 ps (final) | k35, f35, `make check-flat`, `make check-flat-final` |
+| Views against flat timing | at most 5 ps optimistic (own check) | no item over the bound; worst 3.4 ps optimistic (base), 3.3 ps (final) | k35, f35, `make measure-inputs`, `make measure-inputs-final` |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level signed off above; the final top's `drc` and `gatesim` had not reported (below) | q26, l31, k35, f34, f35 |
+| Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest holds 800 flops (final quadrant) | scan shift of each level (f34 and f35 on this build) |
+| Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,215, 28,189, 18,551; final quadrant 21,889, final top 18,610 | q26, l31, k35, f34, f35 |
 
 ![Routed base top, run k35](runs/img/kalisz_k35_routed.png)
 
@@ -58,23 +65,21 @@ review or a failing test, named in its commit, and CI also runs coverage.
 The final revision's RTL and bench changes are patches in `eco/`, applied
 to a copy by `make final-src`.
 
-On the head's RTL: `quadrant` (run q26) and `l1_cache` (run l31) are
-signed off (SIGNOFF PASS); `kalisz` (run k35) is SIGNOFF OPEN on the
-static IR analysis alone (below). A rebuild of the L1 from an empty
-`build/` with the flow of commit bde6d7f (run l32) gave l31's cell count
-and passed its whole sign-off again, with every recorded figure within
-its bound. The final revision is laid out but not signed off: run f29
-fails the sign-off's clock slew limit, and the final top (run f30), built
-on it, has had only a partial sign-off run. The final quadrant with the
-clock leaf splits of commit d69f212 (run f32, from an empty `build/`)
-could not be signed off: each split buffer had its net's name, so the
-sign-off could not read its netlist and found the 67 split nets without
-parasitics. Commit 407bc97 names the buffers apart; no ECO has run with it
-yet (runs/lockstep_and_clock_leaves.rst). The last finished layout of
-the final revision is therefore still release 1.0.2's (commit a778f65),
-in which the partitions of both revisions were SIGNOFF PASS and both tops
-SIGNOFF OPEN on the same IR item. The base revision's is that of runs
-l31, q26 and k35 (flow of commit 0ecd6f4).
+On the head's RTL: `quadrant` (runs q26 and q28) and `l1_cache` (runs l31
+and l32) are signed off (SIGNOFF PASS); `kalisz` (run k35) is SIGNOFF OPEN
+on the static IR analysis alone (below), and its `ir` group, run alone
+again on k36, gives the same figures. The final revision is laid out on
+the mended RTL: the final quadrant (run f34) is signed off (SIGNOFF PASS, with `--record`); the final top
+(run f35), built on the views of f34 and l32, had its whole sign-off run with `--record` under way when these records were written, with 14 checks passed and none failed. The final
+quadrant's ECO splits its slow clock leaves in one full round and repairs
+hold and setup in later rounds that route only the repair's nets; the
+sign-off's clock slew at TT is at most 52.3 ps there, against 60 ps.
+Its utilization after the ECO, 56.66%, misses the target of 56% within 0.5
+points by 0.16 points (runs/lockstep_and_clock_leaves.rst). The last
+finished layout of the final revision is that of runs f34 and f35 (flow
+of commit a6210aa); the base revision's is that of runs l31, q26 and k35
+(flow of commit 0ecd6f4), built again as l32, q28 and k36 (flow of commit
+bde6d7f).
 
 Closed:
 
@@ -85,20 +90,24 @@ Closed:
   store to another line and a slot asked for a load at the dispatch port,
   each with a bench test that fails on commit 2d9f1d2
   (runs/partition_utilization.rst).
-- Layout of both revisions on the mended RTL from an empty `build/`
-  (runs/mended_layout.rst): every partition within its utilization target
-  (L1 56.26%, base quadrant 51.86%, final quadrant 56.42% after routing),
-  both tops routed with no violation and their ECOs ending with WNS 0 in
-  the flow's timing. The final quadrant's ECO aims 10 ps past zero and takes
-  its fillers out before each repair (run f29).
+- Layout of both revisions on the mended RTL (runs/mended_layout.rst,
+  runs/lockstep_and_clock_leaves.rst): the L1 (56.26% at the route stage,
+  56.46% after its ECO) and the base quadrant (51.86%) within their
+  utilization targets, the final quadrant over its target (56.66% after
+  its ECO, below), both tops routed with no violation and their ECOs
+  ending with WNS 0 in the flow's timing. The final quadrant's ECO splits
+  each clock leaf over 45 ps at the slow corner once, in a full round,
+  aims 10 ps past zero of setup, and repairs what is left in rounds that
+  route only the repair's nets (run f34).
 - Own checks on the mended layout: the scan shift of every level of both
-  revisions, `make check-select`, `make measure-inputs` and the
-  four-state simulation (`make fourstate-all`, base revision's netlists)
-  pass, and so do `make check-flat-final` and `make measure-inputs-final`
-  on the outputs of the final top's partial sign-off run; `make check-flat`
-  fails one item (below), `make check-targets` fails only the IR items on
-  the sign-off's figures (`targets` in `signoff/pending`), and `make
-  check-targets-final` waits for the final levels' whole sign-off runs.
+  revisions (f34 and f35 on this build), `make check-select` (q28, f34),
+  `make measure-inputs` and the four-state simulation (`make
+  fourstate-all`, base revision's netlists) pass, and so does `make
+  check-flat-final` on the outputs of the final top's sign-off run (f35);
+  `make measure-inputs-final` passes on them too (340 items, worst 3.3 ps
+  optimistic); `make check-flat` fails one item (below), `make check-targets`
+  fails only the IR items on the sign-off's figures (`targets` in
+  `signoff/pending`), and `make check-targets-final` waits for the final top's sign-off report.
 - Specification, interface, integration notes, review table with each
   row's test and result (both reviews, R1 to R27), floorplan, flow, scan and
   own-check documents (`doc/`); a release note (`doc/release.rst`).
@@ -168,38 +177,26 @@ Closed:
 
 Open on the mended layout (runs/mended_layout.rst):
 
-- The final quadrant's sign-off. Run f29 fails `clocks` alone (28 checks
-  passed): 16 of its 3,199 clock pins see more than 60 ps of slew at TT,
-  the worst 67.1 ps at `u_buffer.slot_reg[137]`, all on one leaf of 50
-  registers. The ECO splits each leaf over 45 ps at the slow corner into
-  two buffers of half the drive (`ECO_CLOCK_SPLIT`). Run f32, the final
-  quadrant from an empty `build/` with these splits, is not signed off:
-  its netlist declared each split buffer and its net under one name, so
-  the sign-off's `rtl`, `structure`, `crossings`, `equiv`, `power`, `ir`
-  and `frozen` could not read it, and `parasitics` failed on the 67 split
-  nets. Its `clocks` check passed, but without those nets' wires, so the
-  slew at TT is not measured. The flow's own figures after four rounds:
-  WNS -6 ps at SS, 56.8% utilization (the target allows 56.5%), 202 hold
-  buffers, two leaves over 45 ps, each from timing that read the split
-  nets without parasitics. Commit 407bc97 names each split buffer after
-  its leaf's buffer; the quadrant, its sign-off and a final top on it are
-  to be run again with it (runs/lockstep_and_clock_leaves.rst).
-- Gate simulation of `kalisz_final`: the final bench starts its lockstep
-  with the base copy at the third `pclk` edge after `presetn` falls, when
-  the APB registers have taken their reset. `make function-kalisz_final`
-  and `make function-quadrant_final` pass on the head; the gate
-  simulation of the top's synthesized netlist passes all 12 runs (random
-  seed 2 with every random start); on the final netlist it waits for the
-  final top. The bench figures of `kalisz_final` in `runs/signoff.csv`
-  are those of the head's bench.
-- The final top's sign-off (run f30): a partial run passed 17 checks; the
-  whole run needs the final quadrant's PASS for its `levels` check.
+- The final quadrant's utilization after its ECO (run f34): 56.66% of the
+  core (cells 3,057.5, taps 28.6 and macros 175.6 um2 over 5,756.9 um2),
+  against 56% within 0.5 points. The route stage was at 56.42%; the ECO's
+  59 clock leaf splits and 114 hold buffers took the rest. `make
+  check-targets-final` reads the route stage, where the item passes; with
+  `TARGETS_STAGE=clean` it fails at 56.66% (listed under `targets` in
+  `signoff/pending`).
+- The final top's sign-off (run f35): the whole run with `--record`
+  started at 18:41 and had not ended when these records were written. Its
+  lock, design, placement, grid, size, structure, crossings, parasitics, electrical, slack, corners, frozen, `lvs` and
+  `equiv` checks had passed; `bench`, `gatesim` (with the gate
+  simulation of the final netlist), `mutants`, `coverage`, `drc`, `power`,
+  `ir`, `levels`, `record` and the rest had not reported. `make
+  check-targets-final` needs its report.
 - Flat timing of the base top (`make check-flat`) misses hold at SS by
   0.4 ps from `scan_in[23]` to the scan input of
   `u_fanout.quad_ins_line[5]`, a register clocked 37 ps after the mean
   arrival, with the input timed from the mean edge in function mode. The
   sign-off, which times the top on the partitions' views, holds +12.6 ps
-  at SS in that mode. The final top passes (+24.7 ps at SS); why it
+  at SS in that mode. The final top passes (+22.9 ps at SS on run f35); why it
   gains there was not looked into.
 - The tests for the slot request's mutant survivors below: written once
   but never through CI, and not in this repository.
