@@ -222,7 +222,8 @@ Sign-off of ``kalisz_final``   started 18:41 (-j 7), not ended when this record 
 with ``--record``              written; passed by then: lock, design, placement,
                                grid, size, structure, crossings, parasitics,
                                electrical, slack (setup +23.0 ps at SS, hold +9.7 ps
-                               at FF), corners, frozen, lvs and equiv
+                               at FF), corners, frozen, lvs, equiv, clocks,
+                               constrained, exceptions, sdc, bench and macros
 ``make check-flat-final``      passed: setup +23.0 ps at SS, hold +5.1 ps at FF and
                                +22.9 ps at SS, boundary skew at most 53.7 ps (``u_l1``
                                at SS) and arrival at most 47.8 ps from the mean

@@ -129,4 +129,4 @@ f32,quadrant_final,synth to views from an empty build/ with leaf splits at 45 ps
 k36,kalisz,synth to gds on l32 and q28 views (18551 cells after two ECO rounds as k35; not signed off again),0.000,0.000,0.009,0,0,,18551,bde6d7f,lockstep_and_clock_leaves.rst
 f33,quadrant_final,eco from the route stage with split names mended (stopped in round 2: 45 more splits and 201 hold buffers; round-1 database: clocks alone 47.9 ps at TT; 56.60% utilization; flow hold -5.1 ps at FF),0.000,0.000,-0.005,0,0,,,407bc97,lockstep_and_clock_leaves.rst
 f34,quadrant_final,eco of one full round with leaf splits then incremental rounds; views (SIGNOFF PASS with --record: TT clock slew 52.3 ps; misses its utilization target at 56.66% after the ECO),0.000,0.000,0.004,0,0,,21889,a6210aa,lockstep_and_clock_leaves.rst
-f35,kalisz_final,swap on k36's routed database under f34's views; eco; clean; gds (whole sign-off with --record not ended when recorded: 14 checks passed; check-flat-final and measure-inputs-final pass),0.000,0.000,0.010,0,0,,18610,a6210aa,lockstep_and_clock_leaves.rst
+f35,kalisz_final,swap on k36's routed database under f34's views; eco; clean; gds (whole sign-off with --record not ended when recorded: 20 checks passed; check-flat-final and measure-inputs-final pass),0.000,0.000,0.010,0,0,,18610,a6210aa,lockstep_and_clock_leaves.rst

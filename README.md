@@ -37,7 +37,7 @@ are in its record.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict, base | SIGNOFF PASS at every level | quadrant SIGNOFF PASS, l1_cache SIGNOFF PASS; kalisz SIGNOFF OPEN (every check passed but `ir`, listed in `signoff/pending`) | q26 and q28, l31 and l32, k35 |
-| Sign-off verdict, final | SIGNOFF PASS at every level | quadrant_final SIGNOFF PASS (clock slew at TT 52.3 ps, against 60 ps); kalisz_final not yet judged: its whole run with `--record` had not ended when these figures were written, and 14 checks had passed (lock, design, placement, grid, size, structure, crossings, parasitics, electrical, slack, corners, frozen, lvs and equiv) | f34, f35 |
+| Sign-off verdict, final | SIGNOFF PASS at every level | quadrant_final SIGNOFF PASS (clock slew at TT 52.3 ps, against 60 ps); kalisz_final not yet judged: its whole run with `--record` had not ended when these figures were written, and 20 checks had passed (lock, design, placement, grid, size, structure, crossings, parasitics, electrical, slack, corners, frozen, lvs, equiv, clocks, constrained, exceptions, sdc, bench and macros) | f34, f35 |
 | Outline | quadrant at most 6,090, l1_cache 28,870, kalisz 70,041 um2 | 6,089.5, 28,865.4, 70,040.3 um2, the same in both revisions | q26, l31, k35 |
 | Core clock, setup at SS with 5% OCV and 35 ps uncertainty, extracted wires | 1.25 ns | met at every level: quadrant +11.6 ps, l1_cache +8.9 ps, kalisz +21.5 ps, quadrant_final +14.7 ps, kalisz_final +23.0 ps; flat over the hierarchy +21.5 ps (base), +23.0 ps (final) | q26, l31, k35, f34, f35, `make check-flat`, `make check-flat-final` |
 | Hold at FF, 10 ps uncertainty | 0 ns | +4.0 ps, +3.1 ps, +9.2 ps, +5.1 ps, +9.7 ps; flat +2.1 ps at FF (base), +5.1 ps at FF (final), but -0.4 ps at SS on the base top (below) | q26, l31, k35, f34, f35 |
@@ -51,7 +51,7 @@ are in its record.
 | Static IR drop | 2% a rail, 1% a level | quadrant 0.605%, l1_cache 0.601%; through the partitions' pins 1.461% VDD, 1.339% VSS (own check, base); the sign-off's figure at `u_l1` 1.933% VDD, 2.068% VSS (open, 'tool:') | q26, l31, k35 |
 | Boundary clock skew | 5% of the period (62.5 ps) | sign-off `clocks` passes at every level laid out; flat at most 53.5 ps (base) and 53.7 ps (final) | k35, f35, `make check-flat`, `make check-flat-final` |
 | Views against flat timing | at most 5 ps optimistic (own check) | no item over the bound; worst 3.4 ps optimistic (base), 3.3 ps (final) | k35, f35, `make measure-inputs`, `make measure-inputs-final` |
-| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level signed off above; the final top's `drc` and `gatesim` had not reported (below) | q26, l31, k35, f34, f35 |
+| DRC, LVS, routing, gate simulation, equivalence | clean | clean at every level signed off above; the final top's `routing`, `drc` and `gatesim` had not reported (below) | q26, l31, k35, f34, f35 |
 | Scan | chains flushed, at most 1,000 flops a chain | every chain of every level of both revisions flushes on the final netlists; the longest holds 800 flops (final quadrant) | scan shift of each level (f34 and f35 on this build) |
 | Cells (planned in the specification) | quadrant 20,000, l1_cache 27,000, top 18,000 | 19,215, 28,189, 18,551; final quadrant 21,889, final top 18,610 | q26, l31, k35, f34, f35 |
 
@@ -70,7 +70,7 @@ and l32) are signed off (SIGNOFF PASS); `kalisz` (run k35) is SIGNOFF OPEN
 on the static IR analysis alone (below), and its `ir` group, run alone
 again on k36, gives the same figures. The final revision is laid out on
 the mended RTL: the final quadrant (run f34) is signed off (SIGNOFF PASS, with `--record`); the final top
-(run f35), built on the views of f34 and l32, had its whole sign-off run with `--record` under way when these records were written, with 14 checks passed and none failed. The final
+(run f35), built on the views of f34 and l32, had its whole sign-off run with `--record` under way when these records were written, with 20 checks passed and none failed. The final
 quadrant's ECO splits its slow clock leaves in one full round and repairs
 hold and setup in later rounds that route only the repair's nets; the
 sign-off's clock slew at TT is at most 52.3 ps there, against 60 ps.
@@ -186,11 +186,12 @@ Open on the mended layout (runs/mended_layout.rst):
   `signoff/pending`).
 - The final top's sign-off (run f35): the whole run with `--record`
   started at 18:41 and had not ended when these records were written. Its
-  lock, design, placement, grid, size, structure, crossings, parasitics, electrical, slack, corners, frozen, `lvs` and
-  `equiv` checks had passed; `bench`, `gatesim` (with the gate
-  simulation of the final netlist), `mutants`, `coverage`, `drc`, `power`,
-  `ir`, `levels`, `record` and the rest had not reported. `make
-  check-targets-final` needs its report.
+  lock, design, placement, grid, size, structure, crossings, parasitics,
+  electrical, slack, corners, frozen, lvs, equiv, clocks, constrained,
+  exceptions, sdc, bench and macros checks had passed; `rtl`, `routing`,
+  `gatesim` (with the gate simulation of the final netlist), `mutants`,
+  `coverage`, `drc`, `power`, `ir`, `levels` and `record` had not
+  reported. `make check-targets-final` needs its report.
 - Flat timing of the base top (`make check-flat`) misses hold at SS by
   0.4 ps from `scan_in[23]` to the scan input of
   `u_fanout.quad_ins_line[5]`, a register clocked 37 ps after the mean
